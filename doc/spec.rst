@@ -1,0 +1,356 @@
+Haiphong-MPT specification
+==========================
+
+Haiphong-MPT is the flow-state table of a switch ASIC: 512 entries of 128
+bits, read by three lookup ports and written by two update ports, all able to
+act in every cycle at 1.0 GHz. Three ingress pipelines share it and abut its
+south edge, and the die carries eight copies. The block is built in ASAP7
+from twelve single-port 256x128 SRAMs (``fakeram_256x128``) in two XOR-coded
+levels, after the scheme of "Multi-ported Memories for FPGAs via XOR"
+(sections "2W/2R XOR Design" and "Generalized XOR Design"). This document is
+the plan of the block. The ports, registers and the outcome of every request
+are in the interface document, which you need to use the block.
+
+Function
+--------
+
+Level one: a two-read memory
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the four level-one memories (``mpt_l1_mem``) holds 512 x 128 in three
+SRAMs: half 0 (H0, address bit 8 clear), half 1 (H1) and their parity
+P[r] = H0[r] ^ H1[r], where the row r is address bits 7:0. It has two read
+ports and one write port.
+
+Two reads of different halves read H0 and H1 directly and leave P free. Two
+reads of the same half serve port 0 directly and rebuild port 1 from the
+other half and P, which takes all three SRAMs. A lone read of half h is
+served directly (H_h busy, the other half and P free) or rebuilt (the other
+half and P busy, H_h free). The scheduler picks the way that frees the SRAM
+that the most urgent drain step needs.
+
+Writes go through a write cache of ``CACHE_DEPTH`` entries (half, row and
+data). A write to a half and row that has an entry whose drain has not
+started replaces that entry's data. Otherwise it takes a free entry. The
+oldest entry drains first, in three steps, each on an SRAM that no read needs
+in that cycle:
+
+#. Capture: read the opposite half at the row. The SRAM output is loaded into
+   the drain's captured-row register at the end of the next cycle.
+#. Data write: write the entry's data into its own half, in the capture's
+   cycle or later.
+#. Parity write: write data ^ captured row into P, once the captured row is
+   loaded.
+
+At most two drains are in flight, never two on one row. An entry leaves the
+cache one cycle after its last write, and until then it forwards. A read
+returns the youngest cache entry of its half and row, else the captured row
+of an in-flight drain of the opposite half at that row, else the SRAM result
+(direct, or the other half ^ P when rebuilt). The 9-bit compares against
+every entry run from the registered read address in parallel with the SRAM
+access, so the SRAM path is one XOR and one select into the result register.
+
+The captured row is what keeps rebuilt reads right during a drain. Between
+the data write and the parity write the SRAMs of a row disagree, and a
+rebuilt read of the opposite half would return garbage from them. Capture
+comes first so that a lone read in every cycle can never block a drain: a
+read of either half can be served so as to free the opposite half for the
+capture, then its own half for the data write, then P. With one read in
+every cycle a drain therefore finishes in at most three cycles, and with
+none it overlaps the next (one entry a cycle when successive entries share a
+half).
+
+A memory that holds an entry and has issued no drain step for 8 cycles is
+starved. It tells the lookup ports that read it, and a lookup port above its
+rate then loses ready for that cycle (see the interface document), so that
+lookups beyond their rate cannot stop the updates.
+
+Level two: two write ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bank 0 belongs to update port 0 and bank 1 to update port 1. Each bank is
+held in two level-one memories, which gives four reads of each bank per
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Bank
+     - Read port 0
+     - Read port 1
+     - Written by
+   * - 0
+     - 0
+     - lookup 0
+     - lookup 1
+     - update 0
+   * - 1
+     - 0
+     - lookup 2
+     - update 1 (reads bank 0)
+     - update 0
+   * - 2
+     - 1
+     - lookup 0
+     - lookup 1
+     - update 1
+   * - 3
+     - 1
+     - lookup 2
+     - update 0 (reads bank 1)
+     - update 1
+
+An update on port u to address a reads the other bank and stores
+X = data ^ B(1-u)[a] into both memories of bank u, in the same cycle. A
+lookup returns B0[a] ^ B1[a], which is the data of the last update.
+
+An update becomes visible in the level-one memories three cycles after it is
+accepted, when its cache entry is present at the compare of a read accepted
+three cycles later. Updates one and two cycles older than a read are
+forwarded from the in-flight table (``mpt_inflight``):
+
+- A lookup that matches one takes the youngest matching update's plain data.
+  Of two updates in one cycle, update 1 is the younger.
+- Update u's read of the other bank takes the youngest matching coded value
+  X of the other port. Update 1 also takes update 0's X of the same cycle
+  (X1 = data1 ^ X0). Update 0 never takes update 1's, which would close a
+  loop. This orders same-cycle updates as update 0, then update 1.
+
+The matches are found from the port registers in cycles 1 to 3 and
+registered, so cycle 4 holds only the selects and XORs. The serial path in
+cycle 4 is update 0's select and XOR followed by update 1's.
+
+Pipelines
+---------
+
+Cycle 0 is the cycle in which the request transfers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Lookup
+     - Update
+   * - 1
+     - port register at the south edge
+     - port register at the south edge
+   * - 2
+     - read issue at the level-one memory, SRAM pins set up
+     - read issue of the other bank at memory 1 or 3
+   * - 3
+     - SRAM access, parity XOR and cache forwarding into the level-one
+       result register
+     - same, giving B(1-u)[a]
+   * - 4
+     - B0 ^ B1, or the forwarded update data, into the level-two result
+       register
+     - X = data ^ B(1-u)[a] with in-flight forwarding
+   * - 5
+     - return wire to the output register at the south edge
+     - X travels to both memories of bank u and enters their caches at the
+       end of the cycle
+   * - 6
+     - ``lkN_rsp_valid`` and ``lkN_rsp_data``
+     -
+
+The lookup latency is 6 cycles against a limit of 7. The seventh cycle is
+held in reserve for one repeater stage.
+
+Traffic rules
+-------------
+
+Lookups
+~~~~~~~
+
+A lookup port may carry 4 + floor(n/2) lookups in any n cycles. Within this
+rate lookups never stall, because reads always have their SRAMs and drains
+use only what reads leave free. The meter that finds a port above its rate is
+a token bucket in half-lookups: it gains one each cycle up to 9 and a lookup
+costs two. Starting full, 8 lookups in 8 cycles empty it, and the ninth must
+wait two cycles, which is exactly the rule.
+
+Updates
+~~~~~~~
+
+The write caches return a credit for each freed or merged entry. Each update
+port keeps one credit count for each of its two memories and is ready when
+both are positive. The credit round trip R runs from the transfer to the
+first cycle in which the freed entry's credit can be used by a new transfer.
+With no lookups it is 10 cycles: the entry enters the cache at the end of
+cycle 5, is captured in cycle 6, written in cycles 7 and 8, leaves the cache
+at the end of cycle 9, and ready is high again in cycle 10. Lookups within
+their rate can hold a memory's SRAMs for up to 8 cycles (two aligned bursts
+on one half), which delays the first drain of a burst by that much. The
+stated rule allows ``CACHE_DEPTH`` updates in any n < R cycles and
+``CACHE_DEPTH`` + floor((n - R)/4) in any n >= R cycles, with R = 20, which
+covers this delay with two cycles to spare. The pipeline model checks the
+round trip, and the bench drives both ports at the edge of the rule with the
+lookups at theirs.
+
+Reset and initialization
+------------------------
+
+Each reset is synchronized into its own domain by ``mpt_reset_sync``: two
+flip-flops sample the raw reset, and a third delays it by one cycle. The
+first output (the request) lowers the domain's ready outputs, or
+``reg_ack``, at the next edge. The second (the logic reset) resets the
+logic's control state synchronously from the edge after. Every output
+therefore changes only at a clock edge, and no transfer is taken at an edge
+where the logic behind the port is in reset. Core logic uses synchronous
+reset because the ASAP7 scan flip-flop has no reset pin. ``test_mode``
+bypasses both synchronizers for scan capture.
+
+A core reset empties the caches and pipelines, drops responses in flight and
+then clears the table: ``mpt_init`` writes zero to every row of all twelve
+SRAMs in 256 cycles, with the ready outputs low until it ends. A register
+reset alone resets the register block and its side of the crossings.
+Lookups, updates and BIST go on.
+
+Register block and crossings
+----------------------------
+
+The register block (``mpt_regs``) runs on ``reg_clk``, and its partner in
+the core (``mpt_core_status``) on ``clk``. Commands cross as a toggle on a
+two-flop synchronizer. The core acts when the synchronized toggle differs
+from its last-seen copy. During its own logic reset, and while the
+synchronized register-reset level is high, the core's copy adopts the toggle
+without acting, so that a reset of either domain alone never creates a
+command. The register-reset level reaches the core (two flops, at most 3 ns)
+well before the toggle can change after a register reset (one ``reg_clk``
+cycle, 4 ns, and two more flops).
+
+Status crosses as held data qualified by a toggle. The core takes a snapshot
+of its status (BIST busy, done, pass and fail flags, initialization, cache
+high-water marks and the last command toggle that it acted on), flips the
+snapshot toggle, and holds the snapshot until the register block echoes the
+toggle back. A BIST start write is acknowledged only when a snapshot whose
+command echo matches the new toggle has arrived, so a poll after the
+acknowledge never reads the previous run's result. The register block also
+synchronizes a level that is high while the core is in reset or clearing the
+table. While it is high the status copies read zero, INIT_STATUS.busy reads
+1, and a BIST start write is acknowledged at once with no effect.
+
+BIST
+----
+
+``mpt_bist`` runs March C- (10 operations a row, 2,560 cycles a background)
+with a solid and a checkerboard background on all twelve SRAMs in parallel.
+A start lowers every ready and waits until no request is in flight and every
+cache has drained. The engine then takes the SRAM pins through the mux in
+each wrapper (``mpt_sram``). The SRAM enables are held low for two cycles on
+either side of each change of the BIST select, which is why that select can
+be set by case analysis in each mode. The wrapper makes write and expected
+data locally from a two-bit background code and the row's parity, compares
+each read in the next cycle and keeps one sticky fail flag. After the run the
+select returns to the functional side, the table is cleared and the ports
+become ready again.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Enters
+     - Reaches
+   * - ``clk``
+     - 1.000 ns (shift 10.000 ns)
+     - east edge
+     - every core register and the twelve SRAM clock pins
+   * - ``reg_clk``
+     - 4.000 ns, asynchronous (shift 10.000 ns)
+     - west edge
+     - the register block
+
+The modes are ``func``, ``bist`` (memory BIST at core speed) and ``shift``
+(scan shift at 100 MHz). ``func`` and ``bist`` hold ``scan_en`` and
+``test_mode`` at 0 and set the BIST select by case analysis (0 and 1).
+Crossings between the clocks are bounded by ``set_max_delay`` and have no
+hold check. Clock gates are ASAP7 ICG cells behind ``mpt_clock_gate``, with
+their test enable on ``scan_en``.
+
+Full scan uses 16 chains: 15 on ``clk``, balanced, and chain 15 on
+``reg_clk``. Scan flip-flops are swapped in after the floorplan and stitched
+by location after global placement. No chain ends on a synchronizer's first
+stage.
+
+Timing budget of the forwarding path
+------------------------------------
+
+The level-one forwarding path in cycle 3 is the block's critical path. At
+the slow corner it is budgeted as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ps
+   * - SRAM clock to output (typical-only view, derated by 10%)
+     - 240
+   * - Up to 40 um of wire from the SRAM pin
+     - 30
+   * - Parity XOR
+     - 35
+   * - Forwarding select (match vector precomputed in parallel)
+     - 80
+   * - Result register setup
+     - 30
+   * - Clock uncertainty
+     - 30
+   * - Total
+     - 445
+
+This leaves about 550 ps of the period for clock skew and wire beyond the
+40 um, so the level-one logic must stay within about 40 um of its SRAM pins.
+The 9-bit compares against ``CACHE_DEPTH`` entries and the youngest-first
+priority run from the registered read address and finish before the SRAM
+data arrives.
+
+Floorplan
+---------
+
+The twelve SRAMs (16.72 x 84 um, 16,854 um2 together) stand in one row
+along the north edge, unrotated, so that their M4 pins leave sideways. They
+are mirrored in pairs (MY, R0, MY, R0, ...) so that each pair's pin edges
+face one channel. The groups run from west to east as level-one memories 0,
+2, 1, 3, three macros each, so that the two memories that one lookup XORs
+are neighbours. Each memory's cache and forwarding logic sits in the band
+under its own macros. The south band holds the port registers, the
+level-two XOR of lookups 0 and 1 under memories 0 and 2, that of lookup 2
+under memories 1 and 3, and the update paths. The register block sits at the
+west edge. The channels between SRAMs get soft placement blockages so that
+their mouths stay routable.
+
+The core is sized from 53% starting utilization, cells and macros over the
+core, with the standard-cell area of the first synthesis. The outline is a
+rectangle of about 2:1. The row of twelve macros and six channels of about
+15 um takes 12 x 16.72 + 6 x 15 = 291 um of the width. Each channel carries
+two macros' 269 pins on M4 tracks, of which an 84 um macro edge offers about
+960 each way.
+
+The south edge carries 698 pins in the pipelines' fixed order, about 0.43 um
+apart over 300 um, on the vertical layers M3 and M5.
+
+Power
+-----
+
+Signals route on M1 to M7. M8 and M9 carry power from a bump array on a
+50 um pitch over the block, alternating VDD and VSS in a checkerboard: the
+bump in column i and row j lies at (25 + 50i, 25 + 50j) um from the die's
+lower left corner and is VDD where i + j is even. Each bump column and row
+therefore alternates between the rails, so the grid runs a VDD and a VSS
+strap side by side under every bump column on M9 and every bump row on M8,
+and each bump lands on its own rail's strap. Below them run M7, M6 and M5
+straps and the M1 and M2 rails. The SRAMs join through M5 straps over their
+M4 pins.
+
+Static IR drop must stay within 3% per rail at 1.25 times the virus power.
+Static drop is linear in load current, so the limit at the virus power is
+2.4% (15 mV of 630 mV at the slow corner, 16.8 mV at TT's 0.7 V). Each SRAM
+counts at no less than 3 mW. The SRAM row is the hottest band (about
+1.4 W/mm2 at the virus power, 2.1 W/mm2 over each macro), and the south third
+carries the port wiring and port logic, so strap widths and pitches over both
+are set from the drop map.
