@@ -1,0 +1,30 @@
+# Functional mode
+
+set constraints_dir [file dirname [info script]]
+
+# Set the clock periods
+set core_period 1000
+set register_period 4000
+source [file join $constraints_dir clocks.tcl]
+
+# Hold scan_en low, since the scan chains shift only in shift mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# Hold test_mode low, since it only bypasses the reset synchronizers for scan.
+set_case_analysis 0 [get_ports test_mode]
+
+# Give the SRAMs to the functional logic
+set bist_select 0
+source [file join $constraints_dir bist_select.tcl]
+
+# Set the port budgets
+set request_input 400
+set response_output 450
+set register_input 2000
+set register_output 2000
+set scan_input 400
+set scan_output 450
+source [file join $constraints_dir ports.tcl]
+
+# Bound the crossings and the raw resets
+source [file join $constraints_dir crossings.tcl]
