@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan of the block was reviewed before design work by reviewers who had
+no part in it and were given only the requirements and the plan. They worked
+concrete cases through it and reported only faults that they could show. A
+second reading of the plan and the requirements added the cases R-1 to R-3.
+Each fault below was fixed in the plan, and the specification is the fixed
+version. The last column names the test or run that covers the case. Bench
+runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Under the virus, lookups 0 and 1 read one half in 8 of every 16
+       cycles. Drains done one at a time (capture, parity two cycles later,
+       then the next) finish 3 entries in 16 cycles, an update rate of
+       18.75% against 25%, at every depth.
+     - high
+     - Pipelined drain: at most two drains in flight, never two on one row,
+       each forwarding its captured row, so that a free cycle can finish an
+       entry.
+     - Level-one model; bench ``workload`` (update_rate_pct, goal at least
+       25); bench ``turns``.
+   * - DR-2
+     - Lookups 0 and 1 go on at one a cycle after their burst. Memory 0
+       never has a free SRAM for a drain, its cache fills and ``up0_ready``
+       stays low although update 0 keeps to its rate.
+     - high
+     - A rate meter on each lookup port. A port above its rate loses ready
+       for one cycle whenever a memory that it reads has been starved for 8
+       cycles. Within their rate lookups never stall.
+     - Bench ``overrate``; level-one model (progress).
+   * - DR-3
+     - At depth 4 the rule ceil(3D/4) + floor(n/4) admits updates in cycles
+       0 to 3 and 7, but the first entry is free no earlier than cycle 8, so
+       ready falls within the rule. Depths 5 to 7 fail alike.
+     - medium
+     - The update rule is derived from the credit round trip R: D updates in
+       any n < R cycles, D + floor((n - R)/4) in any n >= R, for every depth
+       from 4 to 12.
+     - Pipeline model (R); bench ``workload`` and ``random`` drive both
+       update ports at the edge of the rule.
+   * - DR-4
+     - A lookup accepted in the cycle of a BIST start reaches the SRAM pins
+       when BIST owns them, and a cache entry captured before the start
+       writes stale parity over cleared rows. The select, held by case
+       analysis, is timed only in shift mode.
+     - high
+     - A start lowers every ready and waits until the pipelines are empty
+       and the caches drained. SRAM enables are low two cycles either side
+       of each select change, which is the reason for the case analysis. The
+       table is cleared after BIST.
+     - Bench ``bist`` (start in mid-traffic, then lookups of cleared
+       entries); assertion on the enables around select changes.
+   * - DR-5
+     - If an update takes the other port's same-cycle X, X0 and X1 form a
+       loop. If neither does, the next lookup returns D0 ^ D1 ^ B0 ^ B1.
+     - high
+     - One-sided rule: update 1 takes update 0's X of the same cycle, never
+       the reverse. The pair is flagged in cycle 1 and the serial path in
+       cycle 4 is budgeted.
+     - Bench ``collisions``; pipeline model; placed timing of cycle 4.
+   * - DR-6
+     - A poll a few ``reg_clk`` cycles after a BIST start reads the previous
+       run's done and fail bits. Initialization status can read done through
+       a core reset alone.
+     - medium
+     - A write that crosses to ``clk`` is acknowledged only once a snapshot
+       echoing its command toggle has arrived. The core's reset state is
+       synchronized into the register block.
+     - Bench ``registers`` (poll right after each start); bench
+       ``core_reset`` (status read during the reset).
+   * - DR-7
+     - ``rst_n`` falls 300 ps after an edge with ``lk0_valid`` high.
+       ``lk0_ready`` stays high to the next edge, where the upstream counts a
+       transfer that the reset then drops. Update ports and ``reg_ack``
+       alike.
+     - high
+     - Ready outputs and ``reg_ack`` fall from the synchronized reset
+       request one edge before the logic reset acts, so no transfer is taken
+       at an edge where the logic is in reset (see R-3 for why the gate is
+       not asynchronous).
+     - Bench ``core_reset``, ``reg_reset`` and ``reset_edges``.
+   * - DR-8
+     - Each SRAM clock pin is at the top of its macro, 84 um from the nearest
+       register. The wire gives 73 to 115 ps of slew against ASAP7's 60 ps,
+       and its lateness eats the 80 ps skew budget.
+     - medium
+     - A clock buffer at the north end of each channel drives the two facing
+       SRAM clock pins.
+     - Sign-off clocks check (clock slew); the project's skew script.
+   * - DR-9
+     - With checkerboard bumps no one-net strap lies under every bump. The
+       SRAM row draws about 1.4 W/mm2 and its drop, scaled from a measured
+       ASAP7 case, is about 2.5% against 2.4%.
+     - high
+     - Paired VDD and VSS straps under every bump column on M9 and every
+       bump row on M8, each bump on its own rail's strap. Strap widths over
+       the SRAM row and the south third are set from the drop map.
+     - Sign-off ir at the virus power; the project's IR map at 1.25 times.
+   * - R-1
+     - Lookup 0 in every even cycle and lookup 1 in every odd cycle, each
+       within its rate, give memory 0 one read every cycle. A drain that
+       needs both halves in one cycle (capture one, write the other) never
+       starts, and ``up0_ready`` stays low. The meter does not help because
+       neither port is above its rate.
+     - high
+     - The capture and the data write are separate steps, capture first. A
+       lone read is served directly or rebuilt so that each step gets its
+       SRAM, and the captured row forwards from the capture on.
+     - Level-one model; bench ``turns``.
+   * - R-2
+     - After one BIST start the command toggle and the core's copy are both
+       1. A core reset alone clears the copy, the core sees a difference and
+       runs BIST that nobody asked for. A register reset alone clears the
+       toggle, with the same effect during live traffic.
+     - high
+     - After a reset of either domain the core adopts the synchronized
+       toggle without acting. A start written during a core reset is
+       acknowledged and dropped.
+     - Bench ``reset_bist``.
+   * - R-3
+     - An asynchronous gate on ``lk0_ready`` changes it inside the setup
+       window of the running ingress pipeline, and the synchronous-reset
+       flops take an asynchronously asserted reset as data, so
+       ``lk0_rsp_valid`` can go metastable. No timing check sees either.
+     - high
+     - Both resets assert through their synchronizers too. Ready falls from
+       a flop one edge before the logic reset acts, so every output changes
+       only at a clock edge.
+     - Bench ``reset_edges``; sign-off timing of the ready outputs against
+       their 450 ps budget.
+
+The reviewers also noted that the kit's SRAM model ORs each write into the
+old word, so every simulation of the project uses its own behavioural model
+of ``fakeram_256x128``.
+
+Found sound by the reviewers: captured-row forwarding keeps parity right with
+either write first, merging only into entries not yet draining, the
+level-two coding over sequences of updates on both ports, the 6-cycle
+latency, 53% utilization with about 7,000 um2 of cells, the macro row at
+291 of 300 um with about 960 tracks for each channel's 534 signal pins, 0.43 um a
+south-edge pin, and 3% / 1.25 = 2.4%.
