@@ -147,5 +147,5 @@ Found sound by the reviewers: captured-row forwarding keeps parity right with
 either write first, merging only into entries not yet draining, the
 level-two coding over sequences of updates on both ports, the 6-cycle
 latency, 53% utilization with about 7,000 um2 of cells, the macro row at
-291 of 300 um with about 960 tracks for each channel's 534 signal pins, 0.43 um a
+291 of 300 um, 0.43 um a
 south-edge pin, and 3% / 1.25 = 2.4%.

@@ -327,9 +327,9 @@ their mouths stay routable.
 The core is sized from 53% starting utilization, cells and macros over the
 core, with the standard-cell area of the first synthesis. The outline is a
 rectangle of about 2:1. The row of twelve macros and six channels of about
-15 um takes 12 x 16.72 + 6 x 15 = 291 um of the width. Each channel carries
-two macros' 534 signal pins on M4 tracks, of which an 84 um macro edge offers about
-960 each way.
+15 um takes 12 x 16.72 + 6 x 15 = 291 um of the width. Each channel takes
+the 534 signal pins of the two macros that face it, on M4 along 84 um of
+macro edge.
 
 The south edge carries 698 pins in the pipelines' fixed order, about 0.43 um
 apart over 300 um, on the vertical layers M3 and M5.
