@@ -1,0 +1,103 @@
+# Haiphong-MPT build
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+-include tools/tools.mk
+-include model/model.mk
+-include tb/tb.mk
+
+# Tools and inputs of the layout
+PNR ?=
+PNR_BATCH ?= $(PNR) -exit
+VIEWER ?= openroad
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/haiphong_mpt.v)
+SDC ?= $(or $(SYNTH_SDC),constraints/func.sdc)
+B ?= build/flow
+
+SDC_FILES := $(SDC) $(wildcard constraints/*.tcl)
+COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FILES)
+STAMPS := $(B)/stamps
+
+.PHONY: floorplan scan grid place cts route eco final picture ci-flow \
+	check-layout check-layout-bad power-sources signoff FORCE
+
+floorplan: $(B)/1_floorplan.odb
+scan: $(B)/2_scan.odb
+grid: $(B)/3_grid.odb
+place: $(B)/5_place.odb
+cts: $(B)/6_cts.odb
+route: $(B)/7_route.odb
+eco: $(B)/8_eco.odb
+final: $(B)/haiphong_mpt.gds
+
+# Keep a stamp of each stage's inputs, rewritten only when their content
+# changes, so that a stage is redone for a new input and never for a date
+define update_stamp
+@mkdir -p $(@D)
+@md5sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(@F) changed"; fi
+endef
+
+# Run one stage from the previous stage's database
+# (1: database, 2: script, 3: previous database, 4: further inputs)
+define stage
+$(STAMPS)/$(1): $(if $(3),$(B)/$(3).odb,$(NETLIST)) $(COMMON) flow/$(2).tcl $(4) FORCE
+	$$(update_stamp)
+
+$(B)/$(1).odb: $(STAMPS)/$(1)
+	$$(if $$(PNR),,$$(error PNR names the router: set it in tools/tools.mk or on the command line))
+	@mkdir -p $(B)/logs
+	@echo "Running $(1)"
+	FLOW_BUILD=$(B) NETLIST=$(NETLIST) SDC=$(SDC) $(if $(3),FLOW_INPUT_DB=$(B)/$(3).odb) \
+	  FLOW_OUTPUT_DB=$$@ $$(PNR_BATCH) flow/$(2).tcl 2>&1 | tee $(B)/logs/$(1).log
+endef
+
+$(eval $(call stage,1_floorplan,floorplan,))
+$(eval $(call stage,2_scan,scan,1_floorplan))
+$(eval $(call stage,3_grid,grid,2_scan))
+$(eval $(call stage,4_global_place,global_place,3_grid,flow/stitch.tcl))
+$(eval $(call stage,5_place,place,4_global_place))
+$(eval $(call stage,6_cts,cts,5_place))
+$(eval $(call stage,7_route,route,6_cts))
+$(eval $(call stage,8_eco,eco,7_route))
+$(eval $(call stage,9_final,final,8_eco))
+
+# Stream the routed layout with the cells' layouts
+$(B)/haiphong_mpt.gds: $(B)/9_final.odb flow/gds_merge.py
+	$(GDS_PYTHON) flow/gds_merge.py $(B)/haiphong_mpt.def $@
+
+# Write the bumps' feed points for sign-off from the power grid
+power-sources: $(B)/3_grid.odb
+	FLOW_BUILD=$(B) NETLIST=$(NETLIST) SDC=$(SDC) FLOW_INPUT_DB=$(B)/3_grid.odb \
+	  $(PNR_BATCH) flow/power_sources.tcl
+
+# Check the placed design against the floorplan and scan targets
+check-layout: $(B)/5_place.odb
+	FLOW_BUILD=$(B) NETLIST=$(NETLIST) SDC=$(SDC) FLOW_INPUT_DB=$< \
+	  $(PNR_BATCH) flow/check_layout.tcl
+
+# Show that the check fails on a broken placement
+check-layout-bad: $(B)/5_place.odb
+	@if FLOW_BUILD=$(B) NETLIST=$(NETLIST) SDC=$(SDC) FLOW_INPUT_DB=$< \
+	    LAYOUT_EDIT=tests/cases/layout_broken.tcl $(PNR_BATCH) flow/check_layout.tcl; then \
+	  echo "FAIL: the layout check passed a broken placement"; exit 1; \
+	else \
+	  echo "PASS: the layout check rejected the broken placement"; \
+	fi
+
+ci-flow: check-layout check-layout-bad
+
+# Draw the final layout
+picture: runs/layout.png
+
+runs/layout.png: $(B)/9_final.odb flow/picture.tcl
+	PICTURE_DEF=$(B)/haiphong_mpt.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -exit flow/picture.tcl
+
+signoff:
+	signoff run signoff/haiphong_mpt.toml
+
+FORCE:

@@ -1,0 +1,309 @@
+# Floorplan and scan check
+
+source [file join [file dirname [info script]] setup.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures 0
+
+if {[info exists ::env(LAYOUT_EDIT)]} {
+  puts "Applying $::env(LAYOUT_EDIT)"
+  source $::env(LAYOUT_EDIT)
+}
+
+proc check {condition message} {
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "pass: $message"
+  } else {
+    puts "FAIL: $message"
+    incr ::failures
+  }
+}
+
+proc inside {box x y} {
+  expr {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]}
+}
+
+proc um {value} {
+  return [format %.3f [expr {$value / double($::dbu)}]]
+}
+
+# Starting utilization and outline
+set sram_area 0
+set srams {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    lappend srams $inst
+    set sram_area [expr {$sram_area + [[$inst getBBox] getDX] * [[$inst getBBox] getDY]}]
+  }
+}
+set core_area [expr {[$core dx] * double([$core dy])}]
+set synth_area [[odb::dbDoubleProperty_find $block synth_cell_area] getValue]
+set start [expr {($synth_area * $dbu * $dbu + $sram_area) / $core_area}]
+set aspect [expr {[$core dx] / double([$core dy])}]
+set sram_width [[[lindex $srams 0] getBBox] getDX]
+set row_limited [expr {[$core dx] - 12 * $sram_width < 6 * ($channel_min + $row_block) * $dbu}]
+check {abs($start - $utilization) <= 0.01 || ($row_limited && $start < $utilization)} \
+  [format "starting utilization %.1f%% against %.1f%%" [expr {100 * $start}] [expr {100 * $utilization}]]
+check {abs($aspect - $aspect_ratio) <= 0.1 * $aspect_ratio || ($row_limited && $aspect > $aspect_ratio)} [format "core aspect %.2f against %.2f" $aspect $aspect_ratio]
+
+# SRAM row: order, orientation, flush with the core top, channels
+set expected {}
+foreach memory $macro_order {
+  foreach part $macro_parts {
+    lappend expected "u_l1_$memory.u_sram_$part.u_ram"
+  }
+}
+set srams [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $srams]
+set names {}
+set orients {}
+foreach inst $srams {
+  lappend names [string map {/ .} [$inst getName]]
+  lappend orients [$inst getOrient]
+  check {[[$inst getBBox] yMax] == [$core yMax]} "[$inst getName] flush with the core top"
+}
+check {$names eq $expected} "SRAM order west to east: $names"
+check {$orients eq {MY R0 MY R0 MY R0 MY R0 MY R0 MY R0}} "SRAM orientations $orients"
+for {set pair 0} {$pair < 6} {incr pair} {
+  set west [[lindex $srams [expr {2 * $pair}]] getBBox]
+  set east [[lindex $srams [expr {2 * $pair + 1}]] getBBox]
+  set channel [expr {[$east xMin] - [$west xMax]}]
+  check {$channel >= $channel_min * $dbu} "channel $pair is [um $channel] um wide"
+}
+
+# Keep-outs: no cell over an SRAM, no register in a channel, soft blockages kept
+set soft 0
+set channels {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    incr soft
+    lappend channels [$blockage getBBox]
+  }
+}
+check {$soft == 6} "$soft soft blockages over the channels"
+set over_sram 0
+set registers_in_channels 0
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach sram $srams {
+    if {[inside [$sram getBBox] $x $y]} {
+      incr over_sram
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach channel $channels {
+    if {[inside $channel $x $y]} {
+      incr registers_in_channels
+      puts "  register [$inst getName] in a channel"
+    }
+  }
+}
+check {$over_sram == 0} "$over_sram cells over the SRAMs"
+check {$registers_in_channels == 0} "$registers_in_channels registers in the channels"
+
+# Pin sides and the south order
+set sides {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    check 0 "port $name has a pin"
+    continue
+  }
+  set box [[lindex [[lindex $pins 0] getBoxes] 0] getBox]
+  if {[$box xMin] == [$die xMin]} {
+    set side west
+  } elseif {[$box xMax] == [$die xMax]} {
+    set side east
+  } elseif {[$box yMin] == [$die yMin]} {
+    set side south
+  } else {
+    set side north
+  }
+  dict lappend sides $side [list $name [$box xMin] [$box yMin]]
+}
+set west_ok 1
+foreach item [dict get $sides west] {
+  if {![string match reg_* [lindex $item 0]]} {
+    set west_ok 0
+  }
+}
+set east_ok 1
+foreach item [dict get $sides east] {
+  if {![regexp {^(clk|rst_n|test_mode|scan_)} [lindex $item 0]]} {
+    set east_ok 0
+  }
+}
+check {[llength [dict get $sides west]] == 85 && $west_ok} "register port on the west edge"
+check {[llength [dict get $sides east]] == 36 && $east_ok} "clock, reset and test pins on the east edge"
+check {![dict exists $sides north]} "no pins on the north edge"
+set south_order {}
+foreach port {lk0 lk1 lk2 up0 up1} {
+  lappend south_order ${port}_valid ${port}_ready
+  for {set bit 0} {$bit < 9} {incr bit} {
+    lappend south_order "${port}_addr\[$bit\]"
+  }
+  set data [expr {[string match lk* $port] ? "${port}_rsp_data" : "${port}_data"}]
+  if {[string match lk* $port]} {
+    lappend south_order ${port}_rsp_valid
+  }
+  for {set bit 0} {$bit < 128} {incr bit} {
+    lappend south_order "$data\[$bit\]"
+  }
+}
+set south_names {}
+foreach item [lsort -integer -index 1 [dict get $sides south]] {
+  lappend south_names [lindex $item 0]
+}
+check {$south_names eq $south_order} "[llength $south_names] south pins in the pipelines' order"
+
+# Scan chains: trace each from scan_in through the SI pins to scan_out
+proc next_stage {net} {
+  set loads [list $net]
+  set found {}
+  while {[llength $loads]} {
+    set net [lindex $loads 0]
+    set loads [lrange $loads 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend loads [[$inst getFirstOutput] getNet]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [$bterm getName]
+      }
+    }
+  }
+  return $found
+}
+
+set clk_set {}
+foreach inst [clock_domain_flops clk] {
+  dict set clk_set [$inst getName] 1
+}
+set reg_set {}
+foreach inst [clock_domain_flops reg_clk] {
+  dict set reg_set [$inst getName] 1
+}
+set on_chain {}
+set lengths {}
+set sync_pattern "\[./\]([join $sync_first_stage |])\\M"
+for {set chain 0} {$chain < 16} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  set ending {}
+  while {1} {
+    set next [next_stage $net]
+    if {[llength $next] != 1} {
+      break
+    }
+    set next [lindex $next 0]
+    if {[string match scan_out* $next]} {
+      set ending $next
+      break
+    }
+    lappend flops $next
+    dict set on_chain [$next getName] 1
+    set net [[$next findITerm QN] getNet]
+  }
+  set domain [expr {$chain < $clk_chains ? $clk_set : $reg_set}]
+  set in_domain 1
+  foreach inst $flops {
+    if {![dict exists $domain [$inst getName]]} {
+      set in_domain 0
+    }
+  }
+  set drivers 0
+  foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    }
+  }
+  check {$drivers == 1} "scan_out\[$chain\] has $drivers driver"
+  check {$ending eq "scan_out\[$chain\]"} "chain $chain runs from scan_in to $ending through [llength $flops] flops"
+  check {$in_domain} "chain $chain stays on [expr {$chain < $clk_chains ? {clk} : {reg_clk}}]"
+  check {[llength $flops] && ![regexp $sync_pattern [[lindex $flops end] getName]]} \
+    "chain $chain ends off a synchronizer's first stage"
+  if {$chain < $clk_chains} {
+    lappend lengths [llength $flops]
+  }
+}
+set lengths [lsort -integer $lengths]
+check {[lindex $lengths end] - [lindex $lengths 0] <= 1} "clk chains balanced, [lindex $lengths 0] to [lindex $lengths end] flops"
+set scan_flops 0
+set enable_net [[$block findBTerm scan_en] getNet]
+set enable_nets [dict create [$enable_net getName] 1]
+set pending [list $enable_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      set output [[$inst getFirstOutput] getNet]
+      dict set enable_nets [$output getName] 1
+      lappend pending $output
+    }
+  }
+}
+set off_enable 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+    set se [[$inst findITerm SE] getNet]
+    if {$se eq "NULL" || ![dict exists $enable_nets [$se getName]]} {
+      incr off_enable
+    }
+  }
+}
+check {[dict size $on_chain] == $scan_flops} "[dict size $on_chain] of $scan_flops scan flops on the chains"
+check {$off_enable == 0} "$off_enable scan flops off the scan_en tree"
+check {[llength [$enable_net getITerms]] <= 64} "scan_en port drives [llength [$enable_net getITerms]] pins through a buffer tree"
+
+# Routing layers: signals up to M7, M8 and M9 for the grid alone
+check {$top_signal_layer eq "M7" && [string match *-M7 $signal_layers] && [string match *-M7 $clock_layers]} \
+  "signal and clock layers end at M7"
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {[[$shape getTechLayer] getName] in $power_only_layers} {
+        incr high_wires
+      }
+    }
+  }
+}
+check {$high_wires == 0} "$high_wires signal wires on [join $power_only_layers { and }]"
+
+if {$failures} {
+  error "$failures layout checks failed"
+}
+puts "All layout checks passed"

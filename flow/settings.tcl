@@ -1,0 +1,74 @@
+# Layout settings
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lef_dir $platform_dir/lef
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set vt_flavors {R L SL}
+set site_name asap7sc7p5t
+set sram_master fakeram_256x128
+set sram_lef $lef_dir/$sram_master.lef
+set sram_lib $lib_dir/$sram_master.lib
+set thread_count 6
+
+# Corners
+set corner_names {ss ff}
+set corner_tags {ss SS ff FF}
+
+# Cells kept out of repair
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *DC*_ASAP7*}
+set delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set routing_adjustment 0.25
+set power_only_layers {M8 M9}
+
+# Floorplan
+set utilization 0.53
+set aspect_ratio 2.0
+set core_margin 2.16
+set row_block 2.16
+set channel_min 15.0
+set macro_halo_x 0.5
+set macro_halo_y 1.08
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_order {0 2 1 3}
+set macro_parts {h0 h1 p}
+
+# Pins
+set south_layer M5
+set side_layer M4
+set side_pin_band {6.0 58.0}
+
+# Scan
+set clk_chains 15
+set reg_chain 15
+set sync_first_stage {first_q}
+
+# Power grid
+set bump_pitch 50.0
+set bump_offset 25.0
+set bump_pad 16.0
+set m9_width 6.0
+set m9_spacing 1.0
+set m8_width 2.0
+set m8_spacing 1.0
+
+# Placement
+set place_density 0.62
+
+# Clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 40
+set clock_max_slew 45
+set sram_clock_buffer BUFx24_ASAP7_75t_L
+
+# Timing repair
+set setup_margin 0
+set hold_margin 15

@@ -1,0 +1,136 @@
+# Design setup
+
+source [file join [file dirname [info script]] settings.tcl]
+set build_dir $::env(FLOW_BUILD)
+set_thread_count $thread_count
+
+# Read the technology and the cells
+read_lef $tech_lef
+foreach vt $vt_flavors {
+  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $sram_lef
+
+# Read the slow and fast libraries, with the SRAM's only view in both
+define_corners {*}$corner_names
+foreach {corner tag} $corner_tags {
+  foreach vt $vt_flavors {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+  }
+  read_liberty -corner $corner $sram_lib
+}
+
+# Load the netlist or the previous stage's database
+if {[info exists ::env(FLOW_INPUT_DB)]} {
+  read_db $::env(FLOW_INPUT_DB)
+} else {
+  read_verilog $::env(NETLIST)
+  link_design haiphong_mpt
+}
+
+# Read the constraints, with propagated clocks once the tree stands. Free
+# scan_en and test_mode, which the functional constraints hold at 0, so
+# that the shift paths into the scan inputs get hold repair too.
+proc read_constraints {} {
+  tee -variable ::sdc_messages [list read_sdc $::env(SDC)]
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 0
+}
+read_constraints
+
+# Set the wire models
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_wire_rc -clock -layer M5
+if {[info exists ::env(FLOW_INPUT_DB)]} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+}
+
+# Keep weak and special cells out of repair, but free the delay cells for hold
+set_dont_use $dont_use_cells
+unset_dont_use $delay_cells
+
+# Write the stage's database
+proc save_stage {} {
+  write_db $::env(FLOW_OUTPUT_DB)
+  puts "Saved $::env(FLOW_OUTPUT_DB)"
+}
+
+# Report the stage's timing, size and worst paths
+proc report_stage {stage} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller]} {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+  set line [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d cells, %.1f um2, utilization %.1f%%" \
+    $stage [worst_slack -max] [total_negative_slack -max] [worst_slack -min] \
+    $cells $cell_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+  puts $line
+  file mkdir $::build_dir/reports
+  set summary [open $::build_dir/reports/$stage.txt w]
+  puts $summary $line
+  close $summary
+  report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \
+    > $::build_dir/reports/$stage.setup.rpt
+  report_checks -path_delay min -group_path_count 5 -digits 1 > $::build_dir/reports/$stage.hold.rpt
+}
+
+# Find each scan flop's clock by walking from the clock ports through
+# buffers, inverters and clock gates
+proc clock_domain_flops {port} {
+  set block [ord::get_db_block]
+  set flops {}
+  set pending [list [[$block findBTerm $port] getNet]]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend flops $inst
+        }
+      } elseif {![$inst isBlock] && ![regexp {^(DFF|DHL|DLL)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $flops
+}
