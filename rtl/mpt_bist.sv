@@ -92,7 +92,8 @@ module mpt_bist (
       sram_clear_fail <= 1'b0;
       clear_start <= 1'b0;
       case (state_q)
-        IDLE: begin
+        // Wait in IDLE for a start; the unused code falls here too
+        default: begin
           if (start) begin
             state_q <= SETTLE;
             step_q <= 3'd0;
@@ -163,10 +164,6 @@ module mpt_bist (
             pass <= fail_q == 12'd0;
             fail_flags <= fail_q;
           end
-        end
-
-        default: begin
-          state_q <= IDLE;
         end
       endcase
     end

@@ -27,6 +27,7 @@ module mpt_core_status #(
   logic echo_synced;
   logic reset_tail_q;
   logic in_reset;
+  logic init_clearing;
   logic adopt;
   logic command_seen_q;
   logic command_echo_q;
@@ -56,6 +57,7 @@ module mpt_core_status #(
   end
 
   assign in_reset = core_reset_request || logic_reset || reset_tail_q;
+  assign init_clearing = in_reset || init_busy;
 
   // Report reset and the clear that follows it, not the clear after BIST
   always_ff @(posedge clk) begin
@@ -85,7 +87,7 @@ module mpt_core_status #(
 
   always_ff @(posedge clk) begin
     if (!reg_reset_synced && take) begin
-      snapshot_data <= {hwm, init_done, in_reset || init_busy, bist_fail, bist_pass, bist_done, bist_busy, command_echo_q};
+      snapshot_data <= {hwm, init_done && !init_clearing, init_clearing, bist_fail, bist_pass, bist_done, bist_busy, command_echo_q};
     end
   end
 
