@@ -67,6 +67,7 @@ module mpt_core_status #(
   // Follow the command toggle, acting only outside either reset
   assign adopt = reg_reset_synced || core_reset_request || logic_reset;
 
+  // Echo the command a cycle after the start pulse, so that any snapshot that carries it already shows BIST busy
   always_ff @(posedge clk) begin
     command_seen_q <= command_synced;
     bist_start <= !adopt && (command_synced != command_seen_q);
@@ -76,7 +77,8 @@ module mpt_core_status #(
   // Take a snapshot whenever the last one has been echoed
   assign take = snapshot_toggle == echo_synced;
 
-  // Park the toggle and hold the data while the register block is in reset
+  // Park the toggle and hold the data while the register block is in reset.
+  // The block takes nothing up until the level has fallen here, so no capture sees the data move.
   always_ff @(posedge clk) begin
     if (reg_reset_synced) begin
       snapshot_toggle <= 1'b0;

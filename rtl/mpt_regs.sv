@@ -66,7 +66,7 @@ module mpt_regs #(
     .q   (core_busy_synced)
   );
 
-  // Hold the reset level one cycle past the logic reset
+  // Hold the reset level one cycle past the logic reset, so that the core has adopted the reset toggle before it sees the level fall
   always_ff @(posedge reg_clk) begin
     reset_tail_q <= logic_reset;
     reset_level <= reset_request || logic_reset || reset_tail_q;
@@ -116,7 +116,8 @@ module mpt_regs #(
   assign take = reg_req && !reg_ack && !start_wait_q && !start_pending_q && !reset_request && !logic_reset;
   assign start_write = take && reg_write && (reg_addr[15:2] == BIST_CTRL_WORD) && reg_wdata[0];
 
-  // Send a command only when the last one has come back
+  // Send a command only when the last one has come back.
+  // After a register reset this also waits for a snapshot taken since, because one held from before the reset may echo a stale toggle.
   assign echoed = command_echo_q == command_toggle;
   assign sendable = captured_q && echoed;
   assign send = !core_busy_synced && sendable && (start_write || start_wait_q);
