@@ -261,8 +261,8 @@ not in reset, so a requester that drops ``reg_req`` at the edge where it sees
 the next edge with ``reg_rdata``. Writes are acknowledged at the next edge,
 except a write that starts BIST, which is acknowledged once the core has
 taken the command and reported status taken after it, so that a read that
-follows returns status of the new run. This takes about 12 ``reg_clk``
-cycles. Reads of unmapped addresses return zero. Writes to unmapped or
+follows returns status of the new run. This takes 7 to 8 ``reg_clk``
+cycles, and up to 12 just after a register reset. Reads of unmapped addresses return zero. Writes to unmapped or
 read-only addresses are ignored and acknowledged.
 
 .. list-table::
@@ -304,7 +304,7 @@ read-only addresses are ignored and acknowledged.
 Status registers are copies of core status that the core sends across the
 clock boundary about every 3 ``reg_clk`` cycles, so a change in the core
 shows there within about 12 ns. They read zero, with INIT_STATUS.busy at 1,
-while the core is in reset.
+while the core is in reset and while it clears the table after the reset.
 
 Requests meeting a reset or BIST
 --------------------------------
@@ -330,7 +330,8 @@ Requests meeting a reset or BIST
    * - Register read during a core reset
      - Served. BIST_STATUS, CACHE_HWM and INIT_STATUS.done read zero,
        INIT_STATUS.busy reads 1.
-   * - BIST start written during a core reset, or overtaken by one
+   * - BIST start written during a core reset or the table clear after
+       it, or overtaken by a core reset
      - Acknowledged. BIST does not run.
    * - BIST start while BIST runs
      - Acknowledged and ignored.
