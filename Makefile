@@ -21,7 +21,7 @@ SDC_FILES := $(SDC) $(wildcard constraints/*.tcl)
 COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FILES)
 STAMPS := $(B)/stamps
 
-.PHONY: floorplan scan grid place cts route eco final picture ci-flow \
+.PHONY: floorplan scan grid place cts global-route route eco final picture ci-flow \
 	check-layout check-layout-bad power-sources signoff FORCE
 
 floorplan: $(B)/1_floorplan.odb
@@ -29,8 +29,9 @@ scan: $(B)/2_scan.odb
 grid: $(B)/3_grid.odb
 place: $(B)/5_place.odb
 cts: $(B)/6_cts.odb
-route: $(B)/7_route.odb
-eco: $(B)/8_eco.odb
+global-route: $(B)/7_global_route.odb
+route: $(B)/8_route.odb
+eco: $(B)/9_eco.odb
 final: $(B)/haiphong_mpt.gds
 
 # Keep a stamp of each stage's inputs, rewritten only when their content
@@ -61,12 +62,13 @@ $(eval $(call stage,3_grid,grid,2_scan))
 $(eval $(call stage,4_global_place,global_place,3_grid,flow/stitch.tcl))
 $(eval $(call stage,5_place,place,4_global_place))
 $(eval $(call stage,6_cts,cts,5_place))
-$(eval $(call stage,7_route,route,6_cts))
-$(eval $(call stage,8_eco,eco,7_route))
-$(eval $(call stage,9_final,final,8_eco))
+$(eval $(call stage,7_global_route,global_route,6_cts))
+$(eval $(call stage,8_route,route,7_global_route))
+$(eval $(call stage,9_eco,eco,8_route))
+$(eval $(call stage,10_final,final,9_eco))
 
 # Stream the routed layout with the cells' layouts
-$(B)/haiphong_mpt.gds: $(B)/9_final.odb flow/gds_merge.py
+$(B)/haiphong_mpt.gds: $(B)/10_final.odb flow/gds_merge.py
 	$(GDS_PYTHON) flow/gds_merge.py $(B)/haiphong_mpt.def $@
 
 # Write the bumps' feed points for sign-off from the power grid
@@ -93,7 +95,7 @@ ci-flow: check-layout check-layout-bad
 # Draw the final layout
 picture: runs/layout.png
 
-runs/layout.png: $(B)/9_final.odb flow/picture.tcl
+runs/layout.png: $(B)/10_final.odb flow/picture.tcl
 	PICTURE_DEF=$(B)/haiphong_mpt.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER) -exit flow/picture.tcl
 

@@ -8,7 +8,7 @@ foreach vt $vt_flavors {
 read_lef $sram_lef
 read_def $::env(PICTURE_DEF)
 
-# Draw the cells, the SRAMs and the wires, without the fill
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -width 1200 $::env(PICTURE_PNG)
+# Draw the cells, SRAMs and signal wires without the supply grid, which
+# would cover them
+save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(PICTURE_PNG)
