@@ -1,0 +1,1720 @@
+// Haiphong-MPT top-level testbench
+
+`timescale 1ns/1ps
+
+module haiphong_mpt_tb;
+
+  import mpt_tb_pkg::*;
+
+  // Register map
+  localparam bit [15:0] ADDR_ID = 16'h0000;
+  localparam bit [15:0] ADDR_CONFIG = 16'h0004;
+  localparam bit [15:0] ADDR_BIST_CTRL = 16'h0008;
+  localparam bit [15:0] ADDR_BIST_STATUS = 16'h000C;
+  localparam bit [15:0] ADDR_INIT_STATUS = 16'h0010;
+  localparam bit [15:0] ADDR_CACHE_HWM = 16'h0014;
+  localparam bit [31:0] ID_VALUE = 32'h4D50_0100;
+
+  // Timing of the specification, in cycles of the port's clock
+  localparam int RESET_FALL_MIN = 3;
+  localparam int RESET_FALL_MAX = 4;
+  localparam int CLEAR_RISE_MIN = 258;
+  localparam int CLEAR_RISE_MAX = 262;
+  localparam int BIST_HOLD_MIN = 5300;
+  localparam int BIST_HOLD_MAX = 6200;
+  localparam int REG_ACK_HELD_LOW = 4;
+  localparam int REG_FIRST_ACK_MIN = 3;
+  localparam int REG_FIRST_ACK_MAX = 6;
+  localparam int BIST_ACK_MIN = 3;
+  localparam int BIST_ACK_MAX = 40;
+  localparam int UPDATE_WAIT_MAX = 300;
+  localparam int MAX_ERRORS = 20;
+
+  localparam bit [127:0] PATTERN = {64{2'b10}};
+
+  // Clocks, resets and test inputs
+  real period_ns;
+  real reg_period_ns;
+  real clk_rise_time;
+  real reg_clk_rise_time;
+  logic clk;
+  logic reg_clk;
+  logic rst_n;
+  logic reg_rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+
+  // Lookup ports
+  logic lk_valid [LOOKUP_PORTS];
+  logic [8:0] lk_addr [LOOKUP_PORTS];
+  wire lk_ready [LOOKUP_PORTS];
+  wire lk_rsp_valid [LOOKUP_PORTS];
+  wire [127:0] lk_rsp_data [LOOKUP_PORTS];
+
+  // Update ports
+  logic up_valid [UPDATE_PORTS];
+  logic [8:0] up_addr [UPDATE_PORTS];
+  logic [127:0] up_data [UPDATE_PORTS];
+  wire up_ready [UPDATE_PORTS];
+
+  // Register port
+  logic reg_req;
+  logic reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+
+  haiphong_mpt dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .lk0_valid(lk_valid[0]),
+    .lk0_ready(lk_ready[0]),
+    .lk0_addr(lk_addr[0]),
+    .lk0_rsp_valid(lk_rsp_valid[0]),
+    .lk0_rsp_data(lk_rsp_data[0]),
+    .lk1_valid(lk_valid[1]),
+    .lk1_ready(lk_ready[1]),
+    .lk1_addr(lk_addr[1]),
+    .lk1_rsp_valid(lk_rsp_valid[1]),
+    .lk1_rsp_data(lk_rsp_data[1]),
+    .lk2_valid(lk_valid[2]),
+    .lk2_ready(lk_ready[2]),
+    .lk2_addr(lk_addr[2]),
+    .lk2_rsp_valid(lk_rsp_valid[2]),
+    .lk2_rsp_data(lk_rsp_data[2]),
+    .up0_valid(up_valid[0]),
+    .up0_ready(up_ready[0]),
+    .up0_addr(up_addr[0]),
+    .up0_data(up_data[0]),
+    .up1_valid(up_valid[1]),
+    .up1_ready(up_ready[1]),
+    .up1_addr(up_addr[1]),
+    .up1_data(up_data[1]),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata)
+  );
+
+  // Bench state
+  mpt_ref_model model;
+  mpt_random rng;
+  string test_name;
+  int unsigned seed;
+  int errors;
+  int unsigned cycle;
+  int unsigned reg_cycle;
+  bit finishing;
+
+  // What the core is doing, as seen at its ports
+  typedef enum int {
+    CORE_POWERUP,
+    CORE_RUN,
+    CORE_RESET_WAIT,
+    CORE_RESET_HELD,
+    CORE_BIST_WAIT,
+    CORE_BIST
+  } core_state_t;
+
+  core_state_t core_state;
+  int unsigned reset_fall_cycle;
+  int unsigned reset_rise_cycle;
+  int unsigned reset_act_cycle;
+  int unsigned ready_rise_cycle;
+  bit reset_released;
+  bit reset_from_hold;
+  int unsigned bist_request_cycle;
+  int unsigned bist_fall_cycle;
+  int unsigned bist_rise_cycle;
+  int unsigned bist_runs;
+  int unsigned core_resets;
+  bit bist_late_reported;
+  bit rise_late_reported;
+  bit changes_armed;
+
+  // Checks and counters
+  bit update_checks_armed;
+  bit strict_update_ready;
+  int unsigned lookup_stalls;
+  int unsigned update_stalls;
+  int unsigned lookup_drops [LOOKUP_PORTS];
+  int unsigned update_low_cycles [UPDATE_PORTS];
+  int unsigned update_wait [UPDATE_PORTS];
+  int unsigned update_wait_longest [UPDATE_PORTS];
+  int unsigned first_transfer_lookup [LOOKUP_PORTS];
+  int unsigned first_transfer_update [UPDATE_PORTS];
+  bit rsp_known [LOOKUP_PORTS];
+  logic [127:0] rsp_last [LOOKUP_PORTS];
+  int unsigned window_lookups [LOOKUP_PORTS];
+  int unsigned window_updates [UPDATE_PORTS];
+  bit window_open;
+
+  // Traffic generators
+  typedef enum int {
+    LOOKUP_IDLE,
+    LOOKUP_RANDOM,
+    LOOKUP_BURST,
+    LOOKUP_TURNS,
+    LOOKUP_SWEEP,
+    LOOKUP_OVER,
+    LOOKUP_HOLD
+  } lookup_mode_t;
+
+  typedef enum int {
+    UPDATE_IDLE,
+    UPDATE_RANDOM,
+    UPDATE_GREEDY,
+    UPDATE_EVERY4,
+    UPDATE_FILL,
+    UPDATE_FLOOD,
+    UPDATE_HOLD
+  } update_mode_t;
+
+  lookup_mode_t lookup_mode;
+  update_mode_t update_mode;
+  bit driver_on;
+  bit lk_consumed [LOOKUP_PORTS];
+  bit up_consumed [UPDATE_PORTS];
+  int unsigned lookup_percent;
+  int unsigned update_percent;
+  int unsigned hot_percent;
+  bit [8:0] hot_addr [8];
+  int unsigned burst_origin;
+  bit [8:0] hold_lookup_addr [LOOKUP_PORTS];
+  bit [8:0] hold_update_addr [UPDATE_PORTS];
+  bit [127:0] hold_update_data [UPDATE_PORTS];
+  int unsigned sweep_next;
+  int unsigned fill_next [UPDATE_PORTS];
+  int unsigned row_next [UPDATE_PORTS];
+  bit over_half;
+  bit turns_lookup_half;
+  bit turns_update_half;
+  bit turns_random_half;
+  bit [8:0] turns_last_update;
+
+  // Directed requests, keyed by cycle * 4 + port
+  bit [8:0] plan_lookup [longint];
+  bit [136:0] plan_update [longint];
+
+  // Register requester and monitor
+  bit reg_busy;
+  bit reg_outstanding;
+  bit reg_done;
+  bit [31:0] reg_result;
+  int unsigned reg_raise_cycle;
+  int reg_min_latency;
+  int reg_max_latency;
+  bit reg_ack_prev;
+  bit reg_armed;
+  bit reg_reset_active;
+  bit reg_reset_released;
+  bit reg_reset_overlapped;
+  int unsigned reg_reset_fall_cycle;
+  int unsigned reg_reset_rise_cycle;
+  bit reg_first_reported;
+  int unsigned last_ack_latency;
+
+  // Stuck bit planted in the SRAM model
+  int stuck_mem;
+  int stuck_bit;
+  string stuck_sram;
+
+  // Report and count one failure
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL cycle %0d (%0.3f ns): %s", cycle, $realtime, message);
+    if (errors >= MAX_ERRORS && !finishing) begin
+      finishing = 1;
+      $display("BENCH FAIL: stopping after %0d errors", errors);
+      $fatal(1, "too many errors");
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  // Clocks
+  task automatic run_clocks(real reg_phase_ns);
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        clk_rise_time = $realtime;
+        clk = 1'b1;
+        #(period_ns / 2.0);
+        clk = 1'b0;
+      end
+      begin
+        #(reg_phase_ns);
+        forever begin
+          reg_clk_rise_time = $realtime;
+          reg_clk = 1'b1;
+          #(reg_period_ns / 2.0);
+          reg_clk = 1'b0;
+          #(reg_period_ns / 2.0);
+        end
+      end
+    join_none
+  endtask
+
+  // Outputs change only at their clock's rising edge
+  always @(lk_ready[0] or lk_ready[1] or lk_ready[2] or up_ready[0] or up_ready[1]
+           or lk_rsp_valid[0] or lk_rsp_valid[1] or lk_rsp_valid[2]
+           or lk_rsp_data[0] or lk_rsp_data[1] or lk_rsp_data[2]) begin
+    if (changes_armed && $realtime - clk_rise_time > 0.0005)
+      fail($sformatf("a core output changed %0.3f ns after the clk edge",
+                     $realtime - clk_rise_time));
+  end
+
+  always @(reg_ack or reg_rdata) begin
+    if (changes_armed && reg_armed && $realtime - reg_clk_rise_time > 0.0005)
+      fail($sformatf("a register port output changed %0.3f ns after the reg_clk edge",
+                     $realtime - reg_clk_rise_time));
+  end
+
+  // Request generators
+  function automatic bit [8:0] pick_addr();
+    if (rng.chance(hot_percent))
+      return hot_addr[rng.below(8)];
+    return 9'(rng.below(ENTRIES));
+  endfunction
+
+  function automatic void choose_hot_set();
+    bit [7:0] row;
+    row = 8'(rng.below(256));
+    hot_addr[0] = {1'b0, row};
+    hot_addr[1] = {1'b1, row};
+    hot_addr[2] = {1'b0, row + 8'd1};
+    hot_addr[3] = {1'b1, row + 8'd1};
+    for (int i = 4; i < 8; i++)
+      hot_addr[i] = 9'(rng.below(ENTRIES));
+  endfunction
+
+  // Half of the level-one memories that a burst period reads
+  function automatic bit burst_half(int unsigned now);
+    return ((now - burst_origin) / 16) % 2 == 1;
+  endfunction
+
+  function automatic bit make_lookup(int port, int unsigned now, output bit [8:0] addr);
+    longint key;
+    addr = 9'(rng.below(ENTRIES));
+    key = longint'(now) * 4 + port;
+    if (plan_lookup.exists(key)) begin
+      addr = plan_lookup[key];
+      plan_lookup.delete(key);
+      if (!model.lookup_within_rate(port))
+        fail($sformatf("bench plan puts lk%0d above its rate", port));
+      return 1;
+    end
+    case (lookup_mode)
+      LOOKUP_RANDOM: begin
+        if (!model.lookup_within_rate(port) || !rng.chance(lookup_percent))
+          return 0;
+        addr = pick_addr();
+        return 1;
+      end
+      LOOKUP_BURST: begin
+        if ((now - burst_origin) % 16 >= 8)
+          return 0;
+        if (!model.lookup_within_rate(port))
+          fail($sformatf("bench burst puts lk%0d above its rate", port));
+        addr = {burst_half(now), 7'(rng.below(128)), now[0]};
+        return 1;
+      end
+      LOOKUP_TURNS: begin
+        if (port == 2 || now[0] != port[0])
+          return 0;
+        if (!model.lookup_within_rate(port))
+          fail($sformatf("bench turns put lk%0d above its rate", port));
+        if (rng.chance(40))
+          addr = turns_last_update;
+        else
+          addr = {turns_random_half ? rng.next() % 2 == 1 : turns_lookup_half, 8'(rng.below(256))};
+        return 1;
+      end
+      LOOKUP_SWEEP: begin
+        if (sweep_next >= ENTRIES || !model.lookup_within_rate(port))
+          return 0;
+        addr = 9'(sweep_next);
+        sweep_next++;
+        return 1;
+      end
+      LOOKUP_OVER: begin
+        if (port == 2) begin
+          if (!model.lookup_within_rate(port))
+            return 0;
+          addr = pick_addr();
+          return 1;
+        end
+        addr = {over_half, 8'(rng.below(256))};
+        return 1;
+      end
+      LOOKUP_HOLD: begin
+        if (!model.lookup_within_rate(port))
+          return 0;
+        addr = hold_lookup_addr[port];
+        return 1;
+      end
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic bit make_update(int port, int unsigned now, output bit [8:0] addr,
+                                     output bit [127:0] data);
+    longint key;
+    addr = 9'(rng.below(ENTRIES));
+    data = rng.word();
+    key = longint'(now) * 4 + port;
+    if (plan_update.exists(key)) begin
+      {addr, data} = plan_update[key];
+      plan_update.delete(key);
+      if (!model.update_allowed(port, now))
+        fail($sformatf("bench plan puts up%0d beyond the update rule", port));
+      return 1;
+    end
+    case (update_mode)
+      UPDATE_RANDOM: begin
+        if (!model.update_allowed(port, now) || !rng.chance(update_percent))
+          return 0;
+        addr = pick_addr();
+        return 1;
+      end
+      UPDATE_GREEDY: begin
+        if (!model.update_allowed(port, now))
+          return 0;
+        addr = {burst_half(now), 8'(row_next[port])};
+        data = addr[0] ? ~PATTERN : PATTERN;
+        row_next[port] = (row_next[port] + 1) % 256;
+        return 1;
+      end
+      UPDATE_EVERY4: begin
+        if (port != 0 || now % 4 != 0)
+          return 0;
+        if (!model.update_allowed(port, now))
+          fail("bench puts up0 beyond the update rule");
+        addr = {turns_random_half ? rng.next() % 2 == 1 : turns_update_half, 8'(rng.below(256))};
+        turns_last_update = addr;
+        return 1;
+      end
+      UPDATE_FILL: begin
+        if (fill_next[port] >= ENTRIES / 2 || !model.update_allowed(port, now))
+          return 0;
+        addr = 9'(2 * fill_next[port] + port);
+        data[0] = 1'b1;
+        fill_next[port]++;
+        return 1;
+      end
+      UPDATE_FLOOD: begin
+        addr = pick_addr();
+        return 1;
+      end
+      UPDATE_HOLD: begin
+        if (!model.update_allowed(port, now))
+          return 0;
+        addr = hold_update_addr[port];
+        data = hold_update_data[port];
+        return 1;
+      end
+      default: return 0;
+    endcase
+  endfunction
+
+  // Drive the next requests in the middle of the cycle; a request that was
+  // not taken stays on the port unchanged.
+  always @(negedge clk) begin
+    bit [8:0] addr;
+    bit [127:0] data;
+    if (driver_on) begin
+      for (int port = 0; port < LOOKUP_PORTS; port++) begin
+        if (!(lk_valid[port] && !lk_consumed[port])) begin
+          lk_consumed[port] = 0;
+          lk_valid[port] = make_lookup(port, cycle, addr);
+          lk_addr[port] = addr;
+        end
+      end
+      for (int port = 0; port < UPDATE_PORTS; port++) begin
+        if (!(up_valid[port] && !up_consumed[port])) begin
+          up_consumed[port] = 0;
+          up_valid[port] = make_update(port, cycle, addr, data);
+          up_addr[port] = addr;
+          up_data[port] = data;
+        end
+      end
+    end
+  end
+
+  // Check one cycle of responses against the model
+  function automatic void check_responses(int unsigned now);
+    response_t expected;
+    response_check_t result;
+    logic valid;
+    for (int port = 0; port < LOOKUP_PORTS; port++) begin
+      valid = lk_rsp_valid[port];
+      if (valid !== 1'b0 && valid !== 1'b1)
+        fail($sformatf("lk%0d_rsp_valid is unknown", port));
+      result = model.check_response(port, now, valid === 1'b1, lk_rsp_data[port], expected);
+      case (result)
+        RESPONSE_MISMATCH:
+          fail($sformatf("lk%0d response for addr 0x%03h accepted in cycle %0d: expected %032h got %032h",
+                         port, expected.addr, expected.accept_cycle, expected.data, lk_rsp_data[port]));
+        RESPONSE_MISSING:
+          fail($sformatf("lk%0d missing response for addr 0x%03h accepted in cycle %0d (due in cycle %0d, expected %032h)",
+                         port, expected.addr, expected.accept_cycle, expected.due_cycle, expected.data));
+        RESPONSE_UNEXPECTED:
+          fail($sformatf("lk%0d unexpected response %032h (no lookup accepted in cycle %0d)",
+                         port, lk_rsp_data[port], now - LATENCY));
+        default: ;
+      endcase
+      if (valid === 1'b1) begin
+        rsp_last[port] = lk_rsp_data[port];
+        rsp_known[port] = 1;
+      end else if (rsp_known[port] && lk_rsp_data[port] !== rsp_last[port]) begin
+        fail($sformatf("lk%0d_rsp_data changed while lk%0d_rsp_valid was low: %032h to %032h",
+                       port, port, rsp_last[port], lk_rsp_data[port]));
+        rsp_last[port] = lk_rsp_data[port];
+      end
+    end
+  endfunction
+
+  // Ready checks while the core runs
+  function automatic void check_run_readies(int unsigned now, bit lk_high [LOOKUP_PORTS],
+                                            bit up_high [UPDATE_PORTS]);
+    for (int port = 0; port < LOOKUP_PORTS; port++) begin
+      if (!lk_high[port]) begin
+        if (model.lookup_within_rate(port)) begin
+          lookup_stalls++;
+          fail($sformatf("lk%0d_ready low within the lookup rate (meter %0d)",
+                         port, model.meter_level[port]));
+        end else begin
+          lookup_drops[port]++;
+        end
+      end
+    end
+    for (int port = 0; port < UPDATE_PORTS; port++) begin
+      if (!up_high[port]) begin
+        update_low_cycles[port]++;
+        if (strict_update_ready) begin
+          update_stalls++;
+          fail($sformatf("up%0d_ready fell", port));
+        end else if (update_checks_armed && model.update_checks_hold(port)
+                     && model.update_allowed(port, now)) begin
+          update_stalls++;
+          fail($sformatf("up%0d_ready low within the update rule (%0d updates since the rule restarted)",
+                         port, model.update_count(port)));
+        end
+      end
+    end
+  endfunction
+
+  // Core-side monitor: one call per rising edge of clk, with the values of
+  // the cycle that the edge ends
+  function automatic void monitor_cycle(int unsigned now);
+    bit lk_high [LOOKUP_PORTS];
+    bit up_high [UPDATE_PORTS];
+    bit any_high;
+    bit all_high;
+    bit lk_take;
+    bit up_take;
+    int unsigned waited;
+
+    if (core_state == CORE_POWERUP) begin
+      if (now >= 8) begin
+        core_state = CORE_RESET_HELD;
+        model.core_reset(now);
+        changes_armed = 1;
+      end
+      return;
+    end
+
+    any_high = 0;
+    all_high = 1;
+    for (int port = 0; port < LOOKUP_PORTS; port++) begin
+      if (lk_ready[port] !== 1'b0 && lk_ready[port] !== 1'b1)
+        fail($sformatf("lk%0d_ready is unknown", port));
+      lk_high[port] = lk_ready[port] === 1'b1;
+      any_high |= lk_high[port];
+      all_high &= lk_high[port];
+    end
+    for (int port = 0; port < UPDATE_PORTS; port++) begin
+      if (up_ready[port] !== 1'b0 && up_ready[port] !== 1'b1)
+        fail($sformatf("up%0d_ready is unknown", port));
+      up_high[port] = up_ready[port] === 1'b1;
+      any_high |= up_high[port];
+      all_high &= up_high[port];
+    end
+
+    check_responses(now);
+
+    case (core_state)
+      CORE_RUN:
+        check_run_readies(now, lk_high, up_high);
+      CORE_BIST_WAIT: begin
+        if (!any_high) begin
+          core_state = CORE_BIST;
+          bist_fall_cycle = now;
+          note($sformatf("BIST holds the ports from cycle %0d, %0d cycles after the start write began",
+                         now, now - bist_request_cycle));
+        end else begin
+          check_run_readies(now, lk_high, up_high);
+          if (now - bist_request_cycle > 600 && !bist_late_reported) begin
+            bist_late_reported = 1;
+            fail("the readies did not fall within 600 cycles of a BIST start");
+          end
+        end
+      end
+      CORE_RESET_WAIT: begin
+        if (!any_high) begin
+          reset_act_cycle = now;
+          if (!reset_from_hold && (now - reset_fall_cycle < RESET_FALL_MIN
+                                   || now - reset_fall_cycle > RESET_FALL_MAX))
+            fail($sformatf("the readies fell %0d cycles after rst_n fell, not %0d to %0d",
+                           now - reset_fall_cycle, RESET_FALL_MIN, RESET_FALL_MAX));
+          model.core_reset(now);
+          for (int port = 0; port < LOOKUP_PORTS; port++)
+            rsp_known[port] = 0;
+          core_state = CORE_RESET_HELD;
+          note($sformatf("core reset: readies low from cycle %0d, rst_n fell in cycle %0d",
+                         now, reset_fall_cycle));
+        end else if (now - reset_fall_cycle >= RESET_FALL_MAX && !reset_from_hold) begin
+          fail($sformatf("a ready is still high %0d cycles after rst_n fell, so a transfer is taken in reset",
+                         now - reset_fall_cycle));
+          reset_act_cycle = now;
+          model.core_reset(now);
+          core_state = CORE_RESET_HELD;
+        end else begin
+          check_run_readies(now, lk_high, up_high);
+        end
+      end
+      CORE_RESET_HELD: begin
+        if (any_high) begin
+          if (!reset_released || now <= reset_rise_cycle) begin
+            fail("a ready rose while rst_n was low");
+          end else begin
+            if (!all_high)
+              fail("the readies did not rise together after the core reset");
+            if (now - reset_rise_cycle < CLEAR_RISE_MIN || now - reset_rise_cycle > CLEAR_RISE_MAX)
+              fail($sformatf("the readies rose %0d cycles after rst_n rose, not %0d to %0d",
+                             now - reset_rise_cycle, CLEAR_RISE_MIN, CLEAR_RISE_MAX));
+            note($sformatf("core reset: readies high from cycle %0d, %0d cycles after rst_n rose",
+                           now, now - reset_rise_cycle));
+          end
+          ready_rise_cycle = now;
+          core_state = CORE_RUN;
+          model.restart_update_rule();
+          for (int port = 0; port < LOOKUP_PORTS; port++)
+            first_transfer_lookup[port] = 0;
+          for (int port = 0; port < UPDATE_PORTS; port++)
+            first_transfer_update[port] = 0;
+        end else if (reset_released && now - reset_rise_cycle > 400 && !rise_late_reported) begin
+          rise_late_reported = 1;
+          fail("the readies did not rise within 400 cycles of the core reset's end");
+        end
+      end
+      CORE_BIST: begin
+        if (any_high) begin
+          if (!all_high)
+            fail("the readies did not rise together after BIST");
+          if (now - bist_fall_cycle < BIST_HOLD_MIN || now - bist_fall_cycle > BIST_HOLD_MAX)
+            fail($sformatf("BIST held the ports for %0d cycles, not %0d to %0d",
+                           now - bist_fall_cycle, BIST_HOLD_MIN, BIST_HOLD_MAX));
+          note($sformatf("BIST released the ports in cycle %0d after %0d cycles",
+                         now, now - bist_fall_cycle));
+          bist_rise_cycle = now;
+          ready_rise_cycle = now;
+          bist_runs++;
+          core_state = CORE_RUN;
+          model.clear_table();
+          model.restart_update_rule();
+          for (int port = 0; port < LOOKUP_PORTS; port++)
+            first_transfer_lookup[port] = 0;
+          for (int port = 0; port < UPDATE_PORTS; port++)
+            first_transfer_update[port] = 0;
+        end else if (now - bist_fall_cycle > BIST_HOLD_MAX + 1000 && !bist_late_reported) begin
+          bist_late_reported = 1;
+          fail("BIST did not release the ports");
+        end
+      end
+      default: ;
+    endcase
+
+    // Transfers of the cycle, lookups before updates
+    for (int port = 0; port < LOOKUP_PORTS; port++) begin
+      lk_take = lk_valid[port] === 1'b1 && lk_high[port];
+      if (lk_take) begin
+        if (core_state == CORE_RESET_HELD || core_state == CORE_BIST)
+          fail($sformatf("lk%0d transfer taken while the core is held", port));
+        model.accept_lookup(port, now, lk_addr[port]);
+        lk_consumed[port] = 1;
+        if (first_transfer_lookup[port] == 0)
+          first_transfer_lookup[port] = now;
+        if (window_open)
+          window_lookups[port]++;
+      end
+    end
+    for (int port = 0; port < UPDATE_PORTS; port++) begin
+      up_take = up_valid[port] === 1'b1 && up_high[port];
+      if (up_take) begin
+        if (core_state == CORE_RESET_HELD || core_state == CORE_BIST)
+          fail($sformatf("up%0d transfer taken while the core is held", port));
+        model.accept_update(port, now, up_addr[port], up_data[port]);
+        up_consumed[port] = 1;
+        if (first_transfer_update[port] == 0)
+          first_transfer_update[port] = now;
+        if (window_open)
+          window_updates[port]++;
+        update_wait[port] = 0;
+      end else if (up_valid[port] === 1'b1 && core_state == CORE_RUN) begin
+        update_wait[port]++;
+        waited = update_wait[port];
+        if (waited > update_wait_longest[port])
+          update_wait_longest[port] = waited;
+        if (waited == UPDATE_WAIT_MAX)
+          fail($sformatf("up%0d has waited %0d cycles without a transfer", port, waited));
+      end
+    end
+    model.end_cycle(now);
+  endfunction
+
+  always @(posedge clk) begin
+    monitor_cycle(cycle);
+    cycle++;
+  end
+
+  // Register-side monitor
+  function automatic void reg_monitor_cycle(int unsigned now);
+    logic ack;
+    int unsigned latency;
+    if (!reg_armed)
+      return;
+    ack = reg_ack;
+    if (ack !== 1'b0 && ack !== 1'b1) begin
+      fail("reg_ack is unknown");
+      ack = 1'b0;
+    end
+    if (ack) begin
+      latency = now - reg_raise_cycle;
+      if (reg_ack_prev) begin
+        fail("reg_ack was high for more than one reg_clk cycle");
+      end else if (!reg_outstanding) begin
+        fail("reg_ack without a request");
+      end else begin
+        if (reg_reset_active && now >= reg_reset_fall_cycle + REG_ACK_HELD_LOW
+            && !(reg_reset_released && now >= reg_reset_rise_cycle + REG_FIRST_ACK_MIN))
+          fail($sformatf("reg_ack %0d reg_clk cycles after reg_rst_n fell, while the register block is in reset",
+                         now - reg_reset_fall_cycle));
+        else if (reg_reset_overlapped && now >= reg_reset_fall_cycle + REG_ACK_HELD_LOW) begin
+          if (now > reg_reset_rise_cycle + REG_FIRST_ACK_MAX)
+            fail($sformatf("the request held across the register reset was acknowledged %0d reg_clk cycles after reg_rst_n rose",
+                           now - reg_reset_rise_cycle));
+        end else if (int'(latency) < reg_min_latency || int'(latency) > reg_max_latency)
+          fail($sformatf("register access to 0x%04h acknowledged after %0d reg_clk cycles, not %0d to %0d",
+                         reg_addr, latency, reg_min_latency, reg_max_latency));
+        last_ack_latency = latency;
+        reg_result = reg_rdata;
+        reg_outstanding = 0;
+        reg_done = 1;
+        reg_reset_overlapped = 0;
+      end
+    end
+    reg_ack_prev = ack;
+    // A request outstanding before the register logic can have left reset
+    // is served in the first cycle after it
+    if (reg_reset_active && reg_outstanding
+        && !(reg_reset_released && now > reg_reset_rise_cycle + REG_FIRST_ACK_MIN))
+      reg_reset_overlapped = 1;
+    if (reg_outstanding && reg_reset_overlapped && reg_reset_released
+        && now > reg_reset_rise_cycle + REG_FIRST_ACK_MAX && !reg_first_reported) begin
+      reg_first_reported = 1;
+      fail("the register request held across the register reset was not served after it");
+    end
+    if (reg_outstanding && now - reg_raise_cycle > 3000) begin
+      fail($sformatf("register access to 0x%04h was never acknowledged", reg_addr));
+      reg_outstanding = 0;
+      reg_done = 1;
+      reg_result = '0;
+    end
+    if (reg_reset_active && reg_reset_released && !reg_outstanding
+        && now > reg_reset_rise_cycle + 2 * REG_FIRST_ACK_MAX)
+      reg_reset_active = 0;
+  endfunction
+
+  always @(posedge reg_clk) begin
+    reg_monitor_cycle(reg_cycle);
+    reg_cycle++;
+  end
+
+  // Register requester
+  task automatic reg_access(input bit write, input bit [15:0] addr, input bit [31:0] wdata,
+                            output bit [31:0] rdata, input int min_latency = 1,
+                            input int max_latency = 1);
+    wait (!reg_busy);
+    reg_busy = 1;
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_raise_cycle = reg_cycle;
+    reg_min_latency = min_latency;
+    reg_max_latency = max_latency;
+    reg_done = 0;
+    reg_outstanding = 1;
+    wait (reg_done);
+    rdata = reg_result;
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = 16'(rng.below(65536));
+    reg_wdata = rng.next();
+    reg_busy = 0;
+  endtask
+
+  task automatic reg_read(input bit [15:0] addr, output bit [31:0] data);
+    reg_access(0, addr, 32'h0, data);
+  endtask
+
+  task automatic reg_write_word(input bit [15:0] addr, input bit [31:0] data);
+    bit [31:0] unused;
+    reg_access(1, addr, data, unused);
+  endtask
+
+  task automatic expect_reg(input bit [15:0] addr, input bit [31:0] expected, input string what);
+    bit [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected)
+      fail($sformatf("%s: read 0x%04h gave 0x%08h, expected 0x%08h", what, addr, data, expected));
+  endtask
+
+  // Test steps run a quarter period after an edge, where the monitor has
+  // taken the edge and the driver has not yet drawn the next requests
+  task automatic wait_cycles(int count);
+    repeat (count) begin
+      @(posedge clk);
+      #(0.25 * period_ns);
+    end
+  endtask
+
+  task automatic wait_run(int limit);
+    int waited;
+    waited = 0;
+    while (core_state != CORE_RUN && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (core_state != CORE_RUN)
+      fail($sformatf("the core did not return to operation within %0d cycles", limit));
+  endtask
+
+  task automatic set_traffic(lookup_mode_t lookups, update_mode_t updates);
+    wait_cycles(1);
+    lookup_mode = lookups;
+    update_mode = updates;
+  endtask
+
+  // Stop new requests and let every accepted lookup answer
+  task automatic wait_quiet();
+    int waited;
+    set_traffic(LOOKUP_IDLE, UPDATE_IDLE);
+    waited = 0;
+    while (waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+      if (!lk_valid[0] && !lk_valid[1] && !lk_valid[2] && !up_valid[0] && !up_valid[1]
+          && model.responses_pending() == 0 && core_state == CORE_RUN)
+        break;
+    end
+    if (waited >= 2000)
+      fail("traffic did not drain");
+    wait_cycles(2);
+  endtask
+
+  // Read every entry once and compare it with the model
+  task automatic sweep_table(string why);
+    int unsigned first_error_count;
+    first_error_count = errors;
+    wait_quiet();
+    sweep_next = 0;
+    set_traffic(LOOKUP_SWEEP, UPDATE_IDLE);
+    wait (sweep_next >= ENTRIES);
+    wait_cycles(1);
+    wait_quiet();
+    note($sformatf("swept all %0d entries (%s): %0d errors", ENTRIES, why, errors - first_error_count));
+  endtask
+
+  // Write every entry with random data, bit 0 set
+  task automatic fill_table();
+    for (int port = 0; port < UPDATE_PORTS; port++)
+      fill_next[port] = 0;
+    set_traffic(LOOKUP_RANDOM, UPDATE_FILL);
+    wait (fill_next[0] >= ENTRIES / 2 && fill_next[1] >= ENTRIES / 2);
+    wait_cycles(1);
+    wait_quiet();
+    note("filled the table");
+  endtask
+
+  // Let caches drain after traffic beyond the rules, then hold the update
+  // rule from here on again
+  task automatic rearm_rules();
+    wait_quiet();
+    wait_cycles(64);
+    model.restart_update_rule();
+    update_checks_armed = 1;
+  endtask
+
+  // Pulse rst_n; it falls a fraction of a period after an edge and is held
+  // for whole periods
+  task automatic core_reset_pulse(real fraction, int hold_cycles);
+    @(posedge clk);
+    #(fraction * period_ns);
+    rst_n = 1'b0;
+    reset_fall_cycle = cycle;
+    reset_released = 0;
+    rise_late_reported = 0;
+    reset_from_hold = core_state == CORE_BIST;
+    core_state = CORE_RESET_WAIT;
+    core_resets++;
+    note($sformatf("rst_n falls %0.3f ns after the edge", fraction * period_ns));
+    repeat (hold_cycles) @(posedge clk);
+    #(fraction * period_ns);
+    rst_n = 1'b1;
+    reset_rise_cycle = cycle;
+    reset_released = 1;
+    note("rst_n rises");
+  endtask
+
+  task automatic reg_reset_pulse(real fraction, int hold_cycles);
+    @(posedge reg_clk);
+    #(fraction * reg_period_ns);
+    reg_rst_n = 1'b0;
+    reg_reset_fall_cycle = reg_cycle;
+    reg_reset_released = 0;
+    reg_reset_active = 1;
+    reg_first_reported = 0;
+    reg_reset_overlapped = reg_outstanding;
+    note($sformatf("reg_rst_n falls %0.3f ns after the reg_clk edge%s", fraction * reg_period_ns,
+                   reg_outstanding ? " with a request held" : ""));
+    repeat (hold_cycles) @(posedge reg_clk);
+    #(fraction * reg_period_ns);
+    reg_rst_n = 1'b1;
+    reg_reset_rise_cycle = reg_cycle;
+    reg_reset_released = 1;
+    note("reg_rst_n rises");
+  endtask
+
+  // BIST
+  task automatic bist_start(bit expect_run);
+    bit [31:0] status;
+    if (expect_run) begin
+      bist_request_cycle = cycle;
+      bist_late_reported = 0;
+      core_state = CORE_BIST_WAIT;
+    end
+    reg_access(1, ADDR_BIST_CTRL, 32'h1, status, BIST_ACK_MIN, BIST_ACK_MAX);
+    note($sformatf("BIST start acknowledged after %0d reg_clk cycles", last_ack_latency));
+  endtask
+
+  task automatic bist_wait_done(output bit [31:0] status);
+    int polls;
+    polls = 0;
+    status = '0;
+    while (polls < 4000) begin
+      reg_read(ADDR_BIST_STATUS, status);
+      polls++;
+      if (status[1])
+        break;
+      if (!status[0])
+        fail($sformatf("BIST_STATUS 0x%08h during a BIST run: busy is low and done is not set", status));
+      wait_cycles(64);
+    end
+    if (!status[1])
+      fail("BIST never reported done");
+    if (status[0])
+      fail($sformatf("BIST_STATUS 0x%08h: busy with done", status));
+    wait_run(200);
+  endtask
+
+  // Status while the core is in reset or clearing
+  task automatic expect_status_in_reset(string why);
+    expect_reg(ADDR_INIT_STATUS, 32'h1, {why, ": INIT_STATUS"});
+    expect_reg(ADDR_BIST_STATUS, 32'h0, {why, ": BIST_STATUS"});
+    expect_reg(ADDR_CACHE_HWM, 32'h0, {why, ": CACHE_HWM"});
+  endtask
+
+  task automatic expect_init_done(string why);
+    bit [31:0] data;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(ADDR_INIT_STATUS, data);
+      polls++;
+    end while (data != 32'h2 && polls < 8);
+    if (data !== 32'h2)
+      fail($sformatf("%s: INIT_STATUS reads 0x%08h after the clear, expected 0x2", why, data));
+  endtask
+
+  // Power-up: both resets from time zero
+  task automatic start_up();
+    bit [31:0] data;
+    int depth;
+    repeat (6) @(posedge reg_clk);
+    #(0.4 * reg_period_ns);
+    reg_rst_n = 1'b1;
+    repeat (6) @(posedge reg_clk);
+    reg_armed = 1;
+    expect_reg(ADDR_ID, ID_VALUE, "ID");
+    reg_read(ADDR_CONFIG, data);
+    depth = int'(data[3:0]);
+    if (data[7:4] != 4'(LATENCY) || depth < 4 || depth > 12 || data[31:8] != 0)
+      fail($sformatf("CONFIG reads 0x%08h, expected latency 6 and a depth of 4 to 12", data));
+    if (depth < 4 || depth > 12)
+      depth = 8;
+    model.set_depth(depth);
+    note($sformatf("CONFIG 0x%08h: cache depth %0d", data, depth));
+    expect_status_in_reset("power-up reset");
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+    reset_rise_cycle = cycle;
+    reset_released = 1;
+    wait_run(400);
+    expect_init_done("power-up");
+  endtask
+
+  // Check that all five ports took a request in the first ready cycle
+  task automatic expect_first_transfers(string why);
+    for (int port = 0; port < LOOKUP_PORTS; port++)
+      if (first_transfer_lookup[port] != ready_rise_cycle)
+        fail($sformatf("%s: lk%0d held request not taken in the first ready cycle %0d (taken in %0d)",
+                       why, port, ready_rise_cycle, first_transfer_lookup[port]));
+    for (int port = 0; port < UPDATE_PORTS; port++)
+      if (first_transfer_update[port] != ready_rise_cycle)
+        fail($sformatf("%s: up%0d held request not taken in the first ready cycle %0d (taken in %0d)",
+                       why, port, ready_rise_cycle, first_transfer_update[port]));
+  endtask
+
+  // Hold a request on every port through an event, to the same addresses
+  task automatic hold_all_ports();
+    bit [8:0] base;
+    base = 9'(rng.below(ENTRIES));
+    hold_lookup_addr[0] = base;
+    hold_lookup_addr[1] = base;
+    hold_lookup_addr[2] = base ^ 9'h100;
+    hold_update_addr[0] = base;
+    hold_update_addr[1] = base ^ 9'h100;
+    hold_update_data[0] = rng.word();
+    hold_update_data[1] = rng.word();
+    set_traffic(LOOKUP_HOLD, UPDATE_HOLD);
+  endtask
+
+  task automatic random_traffic(int cycles, int lookups, int updates, int hot);
+    lookup_percent = lookups;
+    update_percent = updates;
+    hot_percent = hot;
+    choose_hot_set();
+    set_traffic(LOOKUP_RANDOM, UPDATE_RANDOM);
+    wait_cycles(cycles);
+  endtask
+
+  task automatic print_counts();
+    note($sformatf("lookups accepted %0d %0d %0d, updates accepted %0d %0d, responses checked %0d",
+                   model.lookups_accepted[0], model.lookups_accepted[1], model.lookups_accepted[2],
+                   model.updates_accepted[0], model.updates_accepted[1], model.responses_checked));
+    note($sformatf("lookup ready drops above the rate %0d %0d %0d, update ready low cycles %0d %0d, longest update wait %0d %0d",
+                   lookup_drops[0], lookup_drops[1], lookup_drops[2],
+                   update_low_cycles[0], update_low_cycles[1],
+                   update_wait_longest[0], update_wait_longest[1]));
+  endtask
+
+  task automatic finish_run();
+    wait_quiet();
+    print_counts();
+    $display("FIGURE cycles %0d", cycle);
+    finishing = 1;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $fatal(1, "bench failed");
+    end
+  endtask
+
+  // Tests
+
+  // Power virus: every lookup port in bursts of 8 every 16 cycles, ports 0
+  // and 1 on one half and port 2 on the half that the updates read, both
+  // update ports as fast as their rule allows, complementary data
+  task automatic test_workload();
+    int unsigned start_cycle;
+    int unsigned window;
+    real start_ns;
+    int unsigned lowest_lookups;
+    int unsigned lowest_updates;
+    window = 256 * 16;
+    wait_quiet();
+    wait_cycles(10);
+    for (int port = 0; port < UPDATE_PORTS; port++)
+      row_next[port] = port * 128;
+    burst_origin = cycle;
+    start_cycle = cycle;
+    model.restart_update_rule();
+    window_open = 1;
+    for (int port = 0; port < LOOKUP_PORTS; port++)
+      window_lookups[port] = 0;
+    for (int port = 0; port < UPDATE_PORTS; port++)
+      window_updates[port] = 0;
+    start_ns = $realtime - 0.25 * period_ns;
+    lookup_mode = LOOKUP_BURST;
+    update_mode = UPDATE_GREEDY;
+    wait_cycles(window);
+    window_open = 0;
+    lookup_mode = LOOKUP_IDLE;
+    update_mode = UPDATE_IDLE;
+    note($sformatf("virus window cycles %0d to %0d", start_cycle, start_cycle + window - 1));
+    wait_quiet();
+    lowest_lookups = window_lookups[0];
+    for (int port = 1; port < LOOKUP_PORTS; port++)
+      if (window_lookups[port] < lowest_lookups)
+        lowest_lookups = window_lookups[port];
+    lowest_updates = window_updates[0] < window_updates[1] ? window_updates[0] : window_updates[1];
+    note($sformatf("virus lookups %0d %0d %0d, updates %0d %0d in %0d cycles",
+                   window_lookups[0], window_lookups[1], window_lookups[2],
+                   window_updates[0], window_updates[1], window));
+    $display("FIGURE lookup_latency_cycles %0d", model.longest_latency);
+    $display("FIGURE lookup_stalls %0d", lookup_stalls);
+    $display("FIGURE lookup_rate_pct %0d", lowest_lookups * 100 / window);
+    $display("FIGURE update_rate_pct %0d", lowest_updates * 100 / window);
+    $display("FIGURE virus_start_ns %0d", int'(start_ns));
+    $display("FIGURE virus_end_ns %0d", int'(start_ns + window * period_ns));
+    if (model.longest_latency != LATENCY)
+      fail($sformatf("lookup latency %0d", model.longest_latency));
+    if (lowest_lookups * 2 < window)
+      fail("a lookup port carried less than one lookup every two cycles");
+    if (lowest_updates * 4 < window)
+      fail("an update port carried less than one update every four cycles");
+    sweep_table("after the virus");
+  endtask
+
+  // Random traffic within the rates, in phases of different mixes
+  task automatic test_random();
+    int lookups;
+    int updates;
+    int hot;
+    for (int phase = 0; phase < 12; phase++) begin
+      lookups = (phase % 4 == 3) ? 100 : 20 + int'(rng.below(81));
+      updates = (phase % 3 == 2) ? 100 : 10 + int'(rng.below(91));
+      hot = (phase % 2 == 1) ? 70 : 10;
+      note($sformatf("random phase %0d: lookups %0d%%, updates %0d%%, hot addresses %0d%%",
+                     phase, lookups, updates, hot));
+      random_traffic(500, lookups, updates, hot);
+    end
+    sweep_table("after random traffic");
+  endtask
+
+  // Directed collisions on one address, then lookups at distances 0 to 8
+  task automatic plan_collision(int unsigned base, int first_port, int second_port, int distance,
+                                bit [8:0] addr);
+    bit [127:0] first_data;
+    bit [127:0] second_data;
+    int unsigned last;
+    first_data = rng.word();
+    second_data = rng.word();
+    plan_update[longint'(base) * 4 + first_port] = {addr, first_data};
+    plan_update[longint'(base + distance) * 4 + second_port] = {addr, second_data};
+    last = base + distance;
+    for (int step = 0; step <= 8; step++)
+      plan_lookup[longint'(last + step) * 4 + step % 3] = addr;
+    for (int port = 0; port < LOOKUP_PORTS; port++)
+      plan_lookup[longint'(last + 10) * 4 + port] = addr;
+    // The same row of the other half, in the cycle after the first update
+    plan_update[longint'(base + 1 + (distance == 1 ? 2 : 0)) * 4 + (1 - first_port)] =
+      {addr ^ 9'h100, rng.word()};
+  endtask
+
+  task automatic test_collisions();
+    int unsigned base;
+    int first_port;
+    int second_port;
+    bit [8:0] addr;
+    int scenarios;
+    set_traffic(LOOKUP_IDLE, UPDATE_IDLE);
+    wait_quiet();
+    scenarios = 0;
+    // Pair kinds: same cycle on both ports, then each order of ports at
+    // distances 1, 2 and 3
+    for (int round = 0; round < 6; round++) begin
+      for (int kind = 0; kind < 13; kind++) begin
+        wait_cycles(1);
+        base = cycle + 4;
+        addr = 9'(rng.below(ENTRIES));
+        if (kind == 0) begin
+          plan_collision(base, 0, 1, 0, addr);
+        end else begin
+          first_port = ((kind - 1) / 3) / 2;
+          second_port = ((kind - 1) / 3) % 2;
+          plan_collision(base, first_port, second_port, 1 + (kind - 1) % 3, addr);
+        end
+        scenarios++;
+        wait_cycles(base + 24 - cycle);
+      end
+    end
+    wait_quiet();
+    note($sformatf("ran %0d directed collision scenarios", scenarios));
+    // Dense traffic on a few addresses
+    for (int phase = 0; phase < 6; phase++)
+      random_traffic(500, 100, 100, 95);
+    sweep_table("after collisions");
+  endtask
+
+  // Lookups above their rate, then updates beyond their rule
+  task automatic test_overrate();
+    int unsigned earlier [UPDATE_PORTS];
+    int unsigned drops_before;
+    random_traffic(300, 60, 60, 10);
+    wait_quiet();
+
+    // Lookups 0 and 1 every cycle on one half; lookup 2 and the updates at
+    // their limits
+    note("lookups 0 and 1 above their rate");
+    update_checks_armed = 0;
+    for (int port = 0; port < UPDATE_PORTS; port++) begin
+      earlier[port] = model.updates_accepted[port];
+      row_next[port] = port * 128;
+    end
+    drops_before = lookup_drops[0] + lookup_drops[1];
+    hot_percent = 20;
+    wait_cycles(1);
+    burst_origin = cycle;
+    for (int half = 0; half < 2; half++) begin
+      over_half = half[0];
+      set_traffic(LOOKUP_OVER, UPDATE_GREEDY);
+      wait_cycles(1000);
+    end
+    set_traffic(LOOKUP_IDLE, UPDATE_IDLE);
+    note($sformatf("updates accepted with lookups above their rate: %0d %0d in 2000 cycles, lookup drops %0d",
+                   model.updates_accepted[0] - earlier[0], model.updates_accepted[1] - earlier[1],
+                   lookup_drops[0] + lookup_drops[1] - drops_before));
+    for (int port = 0; port < UPDATE_PORTS; port++)
+      if (model.updates_accepted[port] - earlier[port] < 20)
+        fail($sformatf("up%0d took only %0d updates in 2000 cycles with lookups above their rate",
+                       port, model.updates_accepted[port] - earlier[port]));
+    if (lookup_drops[0] + lookup_drops[1] == drops_before)
+      fail("lookups above their rate never lost ready");
+    rearm_rules();
+    sweep_table("after lookups above their rate");
+
+    // Updates every cycle on both ports while the lookups burst on one half
+    note("updates beyond their rule");
+    update_checks_armed = 0;
+    for (int port = 0; port < UPDATE_PORTS; port++)
+      earlier[port] = update_low_cycles[port];
+    hot_percent = 30;
+    choose_hot_set();
+    wait_cycles(10);
+    burst_origin = cycle;
+    lookup_mode = LOOKUP_BURST;
+    update_mode = UPDATE_FLOOD;
+    wait_cycles(1500);
+    set_traffic(LOOKUP_IDLE, UPDATE_IDLE);
+    note($sformatf("update ready low for %0d and %0d cycles", update_low_cycles[0] - earlier[0],
+                   update_low_cycles[1] - earlier[1]));
+    for (int port = 0; port < UPDATE_PORTS; port++)
+      if (update_low_cycles[port] == earlier[port])
+        fail($sformatf("up%0d_ready never fell with updates beyond the rule", port));
+    rearm_rules();
+    sweep_table("after updates beyond their rule");
+
+    random_traffic(1000, 100, 100, 20);
+    sweep_table("after the rules were restored");
+  endtask
+
+  // Core reset alone, in mid-traffic
+  task automatic test_core_reset();
+    bit [31:0] data;
+    fill_table();
+    random_traffic(300, 60, 60, 20);
+
+    // Reset 0.3 ns after an edge with a request on every port, reading
+    // status while the core is in reset and clearing
+    rearm_rules();
+    hold_all_ports();
+    wait_cycles(2);
+    fork
+      core_reset_pulse(0.3, 12);
+    join_none
+    wait_cycles(20);
+    while (core_state != CORE_RUN) begin
+      reg_read(ADDR_INIT_STATUS, data);
+      if (core_state != CORE_RUN && data !== 32'h1)
+        fail($sformatf("INIT_STATUS reads 0x%08h during the core reset, expected 0x1", data));
+      reg_read(ADDR_BIST_STATUS, data);
+      if (core_state != CORE_RUN && data !== 32'h0)
+        fail($sformatf("BIST_STATUS reads 0x%08h during the core reset, expected 0", data));
+      reg_read(ADDR_CACHE_HWM, data);
+      if (core_state != CORE_RUN && data !== 32'h0)
+        fail($sformatf("CACHE_HWM reads 0x%08h during the core reset, expected 0", data));
+    end
+    expect_first_transfers("core reset");
+    wait_cycles(12);
+    expect_init_done("after the core reset");
+    sweep_table("after the core reset");
+
+    // A BIST start written while the core is in reset has no effect
+    random_traffic(200, 60, 60, 20);
+    fork
+      core_reset_pulse(0.6, 40);
+    join_none
+    wait_cycles(16);
+    reg_access(1, ADDR_BIST_CTRL, 32'h1, data, 1, 4);
+    note($sformatf("BIST start during the core reset acknowledged after %0d reg_clk cycles", last_ack_latency));
+    wait_run(500);
+    random_traffic(1000, 60, 60, 20);
+    expect_reg(ADDR_BIST_STATUS, 32'h0, "BIST_STATUS after a start written during reset");
+    if (bist_runs != 0)
+      fail("BIST ran after a start written during the core reset");
+
+    // A BIST run overtaken by a core reset stops
+    set_traffic(LOOKUP_RANDOM, UPDATE_IDLE);
+    bist_start(1);
+    wait (core_state == CORE_BIST);
+    wait_cycles(500);
+    core_reset_pulse(0.3, 8);
+    wait_run(500);
+    random_traffic(800, 60, 60, 20);
+    expect_reg(ADDR_BIST_STATUS, 32'h0, "BIST_STATUS after a BIST run overtaken by a core reset");
+    expect_init_done("after the reset during BIST");
+    sweep_table("after the reset during BIST");
+  endtask
+
+  // Register reset alone, in mid-traffic and during BIST
+  task automatic test_reg_reset();
+    bit [31:0] data;
+    fill_table();
+    random_traffic(200, 60, 60, 20);
+    fork
+      reg_reset_pulse(0.3, 6);
+    join_none
+    wait (reg_reset_active);
+    reg_read(ADDR_ID, data);
+    if (data !== ID_VALUE)
+      fail($sformatf("ID reads 0x%08h across the register reset", data));
+    wait (reg_reset_released);
+    expect_reg(ADDR_CONFIG, {24'h0, 4'(LATENCY), 4'(model.cache_depth)}, "CONFIG after the register reset");
+    expect_reg(ADDR_INIT_STATUS, 32'h2, "INIT_STATUS after the register reset");
+    random_traffic(500, 60, 60, 20);
+    sweep_table("after the register reset: nothing erased");
+
+    // A register reset during BIST does not disturb the run
+    set_traffic(LOOKUP_RANDOM, UPDATE_RANDOM);
+    bist_start(1);
+    wait (core_state == CORE_BIST);
+    wait_cycles(300);
+    reg_reset_pulse(0.5, 5);
+    // Status copies restart after a register reset
+    repeat (16) @(posedge reg_clk);
+    bist_wait_done(data);
+    if (data !== 32'h6)
+      fail($sformatf("BIST_STATUS reads 0x%08h after a run with a register reset, expected 0x6", data));
+    random_traffic(1000, 60, 60, 20);
+    if (bist_runs != 1)
+      fail($sformatf("%0d BIST runs, expected 1", bist_runs));
+    expect_reg(ADDR_BIST_STATUS, 32'h6, "BIST_STATUS after traffic");
+    sweep_table("after BIST with a register reset");
+  endtask
+
+  // BIST started with traffic in flight
+  task automatic test_bist();
+    bit [31:0] data;
+    fill_table();
+    random_traffic(300, 80, 80, 20);
+    bist_start(1);
+    expect_reg(ADDR_ID, ID_VALUE, "ID during BIST");
+    wait (core_state == CORE_BIST);
+    hold_all_ports();
+    bist_wait_done(data);
+    if (data !== 32'h6)
+      fail($sformatf("BIST_STATUS reads 0x%08h after a passing run, expected 0x6", data));
+    expect_first_transfers("BIST");
+    set_traffic(LOOKUP_IDLE, UPDATE_IDLE);
+    sweep_table("after BIST: cleared entries");
+    random_traffic(1000, 60, 60, 20);
+    sweep_table("after BIST and traffic");
+  endtask
+
+  // BIST finds the planted stuck bit
+  task automatic test_bist_fault();
+    bit [31:0] data;
+    bit [31:0] expected;
+    int macro;
+    macro = 3 * stuck_mem + (stuck_sram == "h0" ? 0 : stuck_sram == "h1" ? 1 : 2);
+    expected = 32'h2 | (32'h1 << (16 + macro));
+    note($sformatf("stuck bit %0d in memory %0d macro %s: expecting BIST_STATUS 0x%08h",
+                   stuck_bit, stuck_mem, stuck_sram, expected));
+    bist_start(1);
+    bist_wait_done(data);
+    if (data !== expected)
+      fail($sformatf("BIST_STATUS reads 0x%08h with the planted fault, expected 0x%08h", data, expected));
+
+    // A poll right after the next start shows the new run, not this result
+    bist_start(1);
+    reg_read(ADDR_BIST_STATUS, data);
+    if (data !== 32'h1)
+      fail($sformatf("BIST_STATUS reads 0x%08h right after a new start, expected 0x1", data));
+    bist_wait_done(data);
+    if (data !== expected)
+      fail($sformatf("BIST_STATUS reads 0x%08h after the second run, expected 0x%08h", data, expected));
+    // The stuck bit corrupts the table, so no lookup is compared here
+    for (int port = 0; port < LOOKUP_PORTS; port++)
+      rsp_known[port] = 0;
+  endtask
+
+  // Register map
+  task automatic test_registers();
+    bit [31:0] data;
+    bit [31:0] config_value;
+    bit [15:0] unmapped [6];
+    int burst;
+    burst = model.cache_depth < 8 ? model.cache_depth : 8;
+    config_value = {24'h0, 4'(LATENCY), 4'(model.cache_depth)};
+    expect_reg(ADDR_ID, ID_VALUE, "ID");
+    expect_reg(ADDR_CONFIG, config_value, "CONFIG");
+    expect_reg(16'h0001, ID_VALUE, "ID at byte offset 1");
+    expect_reg(16'h0007, config_value, "CONFIG at byte offset 3");
+    expect_reg(ADDR_BIST_CTRL, 32'h0, "BIST_CTRL");
+    expect_reg(ADDR_BIST_STATUS, 32'h0, "BIST_STATUS before any run");
+    expect_reg(ADDR_INIT_STATUS, 32'h2, "INIT_STATUS");
+    expect_reg(ADDR_CACHE_HWM, 32'h0, "CACHE_HWM before any update");
+
+    // Unmapped addresses read zero; writes there and to read-only
+    // registers change nothing and start nothing
+    unmapped = '{16'h0018, 16'h001C, 16'h0100, 16'h1008, 16'h8008, 16'hFFFC};
+    foreach (unmapped[i])
+      expect_reg(unmapped[i], 32'h0, "unmapped address");
+    foreach (unmapped[i]) begin
+      reg_write_word(unmapped[i], 32'hFFFF_FFFF);
+      expect_reg(unmapped[i], 32'h0, "unmapped address after a write");
+    end
+    reg_write_word(ADDR_ID, 32'h0);
+    reg_write_word(ADDR_CONFIG, 32'h0);
+    reg_write_word(ADDR_BIST_STATUS, 32'hFFFF_FFFF);
+    reg_write_word(ADDR_INIT_STATUS, 32'h0);
+    reg_write_word(ADDR_CACHE_HWM, 32'hFFFF_FFFF);
+    reg_write_word(ADDR_BIST_CTRL, 32'hFFFF_FFFE);
+    expect_reg(ADDR_ID, ID_VALUE, "ID after a write");
+    expect_reg(ADDR_CONFIG, config_value, "CONFIG after a write");
+    expect_reg(ADDR_BIST_STATUS, 32'h0, "BIST_STATUS after a write");
+    expect_reg(ADDR_INIT_STATUS, 32'h2, "INIT_STATUS after a write");
+    expect_reg(ADDR_CACHE_HWM, 32'h0, "CACHE_HWM after a write");
+    random_traffic(300, 50, 0, 10);
+    wait_quiet();
+    if (bist_runs != 0)
+      fail("a write other than BIST_CTRL bit 0 started BIST");
+
+    // High-water marks: update 0 fills memories 0 and 1, update 1 fills 2 and 3
+    wait_cycles(1);
+    for (int i = 0; i < burst; i++)
+      plan_update[longint'(cycle + 4 + i) * 4] = {9'(i * 37), rng.word()};
+    wait_cycles(40);
+    reg_read(ADDR_CACHE_HWM, data);
+    note($sformatf("CACHE_HWM after a burst on update 0: 0x%08h", data));
+    if (data[3:0] < 4 || data[7:4] < 4 || data[3:0] > model.cache_depth
+        || data[7:4] > model.cache_depth || data[15:8] != 0 || data[31:16] != 0)
+      fail($sformatf("CACHE_HWM reads 0x%08h after a burst of 8 on update 0", data));
+    wait_cycles(1);
+    for (int i = 0; i < burst; i++)
+      plan_update[longint'(cycle + 4 + i) * 4 + 1] = {9'(i * 41 + 3), rng.word()};
+    wait_cycles(40);
+    reg_read(ADDR_CACHE_HWM, data);
+    note($sformatf("CACHE_HWM after a burst on update 1: 0x%08h", data));
+    if (data[11:8] < 4 || data[15:12] < 4 || data[11:8] > model.cache_depth
+        || data[15:12] > model.cache_depth || data[7:0] == 0 || data[31:16] != 0)
+      fail($sformatf("CACHE_HWM reads 0x%08h after a burst of 8 on update 1", data));
+    sweep_table("after the high-water bursts");
+
+    // BIST status, polled right after each start
+    bist_start(1);
+    reg_read(ADDR_BIST_STATUS, data);
+    if (data !== 32'h1)
+      fail($sformatf("BIST_STATUS reads 0x%08h right after the first start, expected 0x1", data));
+    expect_reg(ADDR_INIT_STATUS, 32'h2, "INIT_STATUS during BIST");
+    bist_wait_done(data);
+    if (data !== 32'h6)
+      fail($sformatf("BIST_STATUS reads 0x%08h after the first run, expected 0x6", data));
+    expect_reg(ADDR_BIST_CTRL, 32'h0, "BIST_CTRL after a run");
+
+    bist_start(1);
+    reg_read(ADDR_BIST_STATUS, data);
+    if (data !== 32'h1)
+      fail($sformatf("BIST_STATUS reads 0x%08h right after the second start, expected 0x1", data));
+    wait (core_state == CORE_BIST);
+    wait_cycles(200);
+    // A start while BIST runs is acknowledged and ignored
+    reg_access(1, ADDR_BIST_CTRL, 32'h1, data, 1, BIST_ACK_MAX);
+    reg_read(ADDR_BIST_STATUS, data);
+    if (data !== 32'h1)
+      fail($sformatf("BIST_STATUS reads 0x%08h after a start during a run, expected 0x1", data));
+    bist_wait_done(data);
+    if (data !== 32'h6)
+      fail($sformatf("BIST_STATUS reads 0x%08h after the second run, expected 0x6", data));
+    random_traffic(500, 60, 60, 20);
+    if (bist_runs != 2)
+      fail($sformatf("%0d BIST runs, expected 2", bist_runs));
+    expect_reg(ADDR_INIT_STATUS, 32'h2, "INIT_STATUS after BIST");
+    sweep_table("after the register test");
+  endtask
+
+  // (a) Lookups 0 and 1 taking turns while update 0 writes the same memories
+  task automatic test_turns();
+    update_checks_armed = 1;
+    strict_update_ready = 1;
+    wait_quiet();
+    for (int phase = 0; phase < 3; phase++) begin
+      turns_lookup_half = 0;
+      turns_update_half = phase == 1;
+      turns_random_half = phase == 2;
+      turns_last_update = 9'h0;
+      note($sformatf("turns phase %0d: lookups on half %0d, updates on half %0d%s", phase,
+                     turns_lookup_half, turns_update_half, turns_random_half ? " (both random)" : ""));
+      set_traffic(LOOKUP_TURNS, UPDATE_EVERY4);
+      wait_cycles(1200);
+    end
+    wait_quiet();
+    strict_update_ready = 0;
+    sweep_table("after the turns");
+  endtask
+
+  // (b) No BIST run that nobody requested after a reset of either domain
+  task automatic test_reset_bist();
+    bit [31:0] data;
+    fill_table();
+    set_traffic(LOOKUP_RANDOM, UPDATE_RANDOM);
+    bist_start(1);
+    bist_wait_done(data);
+    if (data !== 32'h6)
+      fail($sformatf("BIST_STATUS reads 0x%08h, expected 0x6", data));
+
+    // Core reset alone in mid-traffic
+    random_traffic(300, 60, 60, 20);
+    core_reset_pulse(0.3, 10);
+    wait_run(500);
+    random_traffic(200, 60, 60, 20);
+    for (int poll = 0; poll < 8; poll++) begin
+      expect_reg(ADDR_BIST_STATUS, 32'h0, "BIST_STATUS after the core reset");
+      wait_cycles(100);
+    end
+    fill_table();
+
+    // Register reset alone in mid-traffic
+    random_traffic(200, 60, 60, 20);
+    reg_reset_pulse(0.3, 6);
+    random_traffic(100, 60, 60, 20);
+    for (int poll = 0; poll < 8; poll++) begin
+      expect_reg(ADDR_BIST_STATUS, 32'h0, "BIST_STATUS after the register reset");
+      wait_cycles(100);
+    end
+    if (bist_runs != 1)
+      fail($sformatf("%0d BIST runs, expected 1", bist_runs));
+    sweep_table("after the register reset: nothing erased");
+  endtask
+
+  // (c) Resets asserted just before and just after an edge with valid high
+  task automatic test_reset_edges();
+    bit [31:0] data;
+    real fractions [2];
+    fractions = '{0.95, 0.05};
+    foreach (fractions[i]) begin
+      hot_percent = 20;
+      for (int port = 0; port < UPDATE_PORTS; port++)
+        fill_next[port] = ENTRIES / 2 - 64;
+      set_traffic(LOOKUP_RANDOM, UPDATE_FILL);
+      wait_cycles(300);
+      rearm_rules();
+      hold_all_ports();
+      wait_cycles(2);
+      core_reset_pulse(fractions[i], 4);
+      wait_run(500);
+      expect_first_transfers($sformatf("core reset %0.2f of a period after the edge", fractions[i]));
+      wait_cycles(8);
+      sweep_table("after a short core reset");
+    end
+    random_traffic(100, 60, 60, 20);
+    foreach (fractions[i]) begin
+      fork
+        reg_reset_pulse(fractions[i], 4);
+      join_none
+      wait (reg_reset_active);
+      @(negedge reg_clk);
+      reg_read(ADDR_CONFIG, data);
+      if (data !== {24'h0, 4'(LATENCY), 4'(model.cache_depth)})
+        fail($sformatf("CONFIG reads 0x%08h across a register reset", data));
+      wait (reg_reset_released);
+      expect_reg(ADDR_ID, ID_VALUE, "ID after a short register reset");
+    end
+    random_traffic(200, 60, 60, 20);
+    sweep_table("after the register resets");
+  endtask
+
+  // Watchdog
+  task automatic watchdog(int unsigned limit_cycles);
+    #(limit_cycles * period_ns);
+    $display("BENCH FAIL: watchdog after %0d cycles in test %s", limit_cycles, test_name);
+    $fatal(1, "watchdog");
+  endtask
+
+  initial begin
+    string period_text;
+    errors = 0;
+    cycle = 0;
+    reg_cycle = 0;
+    finishing = 0;
+    changes_armed = 0;
+    clk = 1'b0;
+    reg_clk = 1'b0;
+    clk_rise_time = 0.0;
+    reg_clk_rise_time = 0.0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 16'h0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = 16'h0;
+    reg_wdata = 32'h0;
+    for (int port = 0; port < LOOKUP_PORTS; port++) begin
+      lk_valid[port] = 1'b0;
+      lk_addr[port] = 9'h0;
+      lk_consumed[port] = 0;
+      rsp_known[port] = 0;
+      rsp_last[port] = '0;
+      lookup_drops[port] = 0;
+      first_transfer_lookup[port] = 0;
+      window_lookups[port] = 0;
+      hold_lookup_addr[port] = 9'h0;
+    end
+    for (int port = 0; port < UPDATE_PORTS; port++) begin
+      up_valid[port] = 1'b0;
+      up_addr[port] = 9'h0;
+      up_data[port] = '0;
+      up_consumed[port] = 0;
+      update_low_cycles[port] = 0;
+      update_wait[port] = 0;
+      update_wait_longest[port] = 0;
+      first_transfer_update[port] = 0;
+      window_updates[port] = 0;
+      fill_next[port] = 0;
+      row_next[port] = 0;
+      hold_update_addr[port] = 9'h0;
+      hold_update_data[port] = '0;
+    end
+    core_state = CORE_POWERUP;
+    reset_fall_cycle = 0;
+    reset_rise_cycle = 0;
+    reset_act_cycle = 0;
+    ready_rise_cycle = 0;
+    reset_released = 0;
+    reset_from_hold = 0;
+    bist_request_cycle = 0;
+    bist_fall_cycle = 0;
+    bist_rise_cycle = 0;
+    bist_runs = 0;
+    core_resets = 0;
+    bist_late_reported = 0;
+    rise_late_reported = 0;
+    update_checks_armed = 1;
+    strict_update_ready = 0;
+    lookup_stalls = 0;
+    update_stalls = 0;
+    window_open = 0;
+    lookup_mode = LOOKUP_IDLE;
+    update_mode = UPDATE_IDLE;
+    driver_on = 1;
+    lookup_percent = 0;
+    update_percent = 0;
+    hot_percent = 0;
+    burst_origin = 0;
+    sweep_next = ENTRIES;
+    over_half = 0;
+    turns_lookup_half = 0;
+    turns_update_half = 0;
+    turns_random_half = 0;
+    turns_last_update = 9'h0;
+    reg_busy = 0;
+    reg_outstanding = 0;
+    reg_done = 0;
+    reg_result = '0;
+    reg_raise_cycle = 0;
+    reg_min_latency = 1;
+    reg_max_latency = 1;
+    reg_ack_prev = 0;
+    reg_armed = 0;
+    reg_reset_active = 0;
+    reg_reset_released = 0;
+    reg_reset_overlapped = 0;
+    reg_reset_fall_cycle = 0;
+    reg_reset_rise_cycle = 0;
+    reg_first_reported = 0;
+    last_ack_latency = 0;
+
+    // Options
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    period_ns = 1.0;
+    if ($value$plusargs("period_ns=%s", period_text))
+      period_ns = period_text.atoreal();
+    if (period_ns <= 0.0)
+      period_ns = 1.0;
+    // A register clock 0.25% slow of four core periods lets the two clocks
+    // slide past each other through every phase.
+    reg_period_ns = 4.0 * period_ns * 1.0025;
+    if (!$value$plusargs("stuck_mem=%d", stuck_mem))
+      stuck_mem = -1;
+    if (!$value$plusargs("stuck_bit=%d", stuck_bit))
+      stuck_bit = -1;
+    if (!$value$plusargs("stuck_sram=%s", stuck_sram))
+      stuck_sram = "";
+
+    rng = new(seed);
+    model = new(8);
+    for (int i = 0; i < 8; i++)
+      hot_addr[i] = 9'(i);
+    $display("test %s, seed %0d, clk %0.3f ns, reg_clk %0.4f ns", test_name, seed, period_ns, reg_period_ns);
+
+    run_clocks(0.37 * period_ns);
+    fork
+      watchdog(200000);
+    join_none
+
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "collisions": test_collisions();
+      "overrate": test_overrate();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "bist": test_bist();
+      "bist_fault": test_bist_fault();
+      "registers": test_registers();
+      "turns": test_turns();
+      "reset_bist": test_reset_bist();
+      "reset_edges": test_reset_edges();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,62 @@
+# Testbench runs
+
+SIM_RUN ?=
+SIM_OPTIONS ?=
+VERILATOR ?= verilator
+
+TB_TOP := haiphong_mpt_tb
+TB_BUILD := build/tb
+TB_RUNS := tests/cases/bench_runs.txt
+TB_PERIOD_NS := 1.0
+TB_RTL := $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$$/\1/p' design.json)
+TB_SOURCES := tb/fakeram_256x128.sv $(TB_RTL) tb/mpt_ref_model.sv tb/haiphong_mpt_tb.sv
+TB_VERILATOR_DIR := $(TB_BUILD)/verilator
+TB_VERILATOR_BIN := $(TB_VERILATOR_DIR)/V$(TB_TOP)
+
+.PHONY: sim sim-verilator sim-simulator
+
+sim: sim-verilator sim-simulator
+
+$(TB_BUILD)/files.f: $(TB_SOURCES) tb/tb.mk design.json
+	mkdir -p $(TB_BUILD)
+	printf '%s\n' $(TB_SOURCES) > $@
+
+$(TB_VERILATOR_BIN): $(TB_BUILD)/files.f
+	$(VERILATOR) --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(TB_TOP) -Mdir $(TB_VERILATOR_DIR) -f $(TB_BUILD)/files.f \
+	  > $(TB_BUILD)/verilator_build.log 2>&1 || { tail -40 $(TB_BUILD)/verilator_build.log; exit 1; }
+
+# Run each line of the run list; a run passes when its last line is BENCH PASS
+sim-verilator: $(TB_VERILATOR_BIN)
+	@mkdir -p $(TB_BUILD)/logs
+	@failed=0; index=0; \
+	while read -r args; do \
+	  [ -z "$$args" ] && continue; index=$$((index + 1)); \
+	  log=$(TB_BUILD)/logs/verilator_$$index.log; \
+	  start=$$(date +%s.%N); \
+	  $(TB_VERILATOR_BIN) $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  if [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then verdict=pass; \
+	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  printf 'verilator %-4s %6.2f s  %s\n' $$verdict $$(echo "$$end - $$start" | bc) "$$args"; \
+	  grep -h '^FIGURE' $$log | sed 's/^/    /'; \
+	  [ $$verdict = FAIL ] && grep -m 5 'BENCH FAIL' $$log | sed 's/^/    /'; \
+	done < $(TB_RUNS); \
+	echo "verilator: $$failed of $$index runs failed"; [ $$failed -eq 0 ]
+
+sim-simulator: $(TB_BUILD)/files.f
+	@[ -n "$(SIM_RUN)" ] || { echo "SIM_RUN is not set; tools/tools.mk defines it"; exit 1; }
+	@mkdir -p $(TB_BUILD)/logs
+	@failed=0; index=0; \
+	while read -r args; do \
+	  [ -z "$$args" ] && continue; index=$$((index + 1)); \
+	  log=$(TB_BUILD)/logs/simulator_$$index.log; \
+	  start=$$(date +%s.%N); \
+	  $(SIM_RUN) $(SIM_OPTIONS) -f $(TB_BUILD)/files.f --top $(TB_TOP) $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1 < /dev/null; \
+	  end=$$(date +%s.%N); \
+	  if grep -q "^BENCH PASS$$" $$log && ! grep -q "BENCH FAIL" $$log; then verdict=pass; \
+	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  printf 'simulator %-4s %6.2f s  %s\n' $$verdict $$(echo "$$end - $$start" | bc) "$$args"; \
+	  [ $$verdict = FAIL ] && grep -m 5 'BENCH FAIL' $$log | sed 's/^/    /'; \
+	done < $(TB_RUNS); \
+	echo "simulator: $$failed of $$index runs failed"; [ $$failed -eq 0 ]
