@@ -26,7 +26,7 @@ module haiphong_mpt_tb;
   localparam int REG_FIRST_ACK_MIN = 3;
   localparam int REG_FIRST_ACK_MAX = 6;
   localparam int BIST_ACK_MIN = 3;
-  localparam int BIST_ACK_MAX = 40;
+  localparam int BIST_ACK_MAX = 12;
   localparam int UPDATE_WAIT_MAX = 300;
   localparam int MAX_ERRORS = 20;
 
