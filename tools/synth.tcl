@@ -42,10 +42,20 @@ report_results
 report_cell_usage > [file join $build_dir cell_usage.txt]
 report_checks -path_count 50 > [file join $build_dir worst_paths.txt]
 
-# Measure the threshold mix of the standard cells
+# Count the cells by kind and the standard cells by threshold
+set kinds [dict create sequential 0 clock_gate 0 buffer 0 inverter 0 tie 0 logic 0 macro 0]
 set mix [dict create LVT 0 RVT 0 SLVT 0]
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
+    switch -glob -- $master {
+        DFF* - SDF* - DHL* - DLL* { dict incr kinds sequential }
+        ICG* { dict incr kinds clock_gate }
+        BUF* - HB* { dict incr kinds buffer }
+        INV* { dict incr kinds inverter }
+        TIE* { dict incr kinds tie }
+        *_ASAP7_75t_* { dict incr kinds logic }
+        default { dict incr kinds macro }
+    }
     switch -glob -- $master {
         *_ASAP7_75t_SL { dict incr mix SLVT }
         *_ASAP7_75t_L { dict incr mix LVT }
@@ -57,9 +67,12 @@ dict for {vt count} $mix {
     incr standard_cells $count
 }
 set slvt_share [expr {double([dict get $mix SLVT]) / $standard_cells}]
-set report [open [file join $build_dir threshold_mix.txt] w]
+set report [open [file join $build_dir cell_mix.txt] w]
+dict for {kind count} $kinds {
+    puts $report [format "%-11s %7d" $kind $count]
+}
 dict for {vt count} $mix {
-    puts $report [format "%-5s %7d %6.2f%%" $vt $count [expr {100.0 * $count / $standard_cells}]]
+    puts $report [format "%-11s %7d %6.2f%%" $vt $count [expr {100.0 * $count / $standard_cells}]]
 }
 close $report
 puts [format "SLVT share: %d of %d standard cells, %.2f%%" [dict get $mix SLVT] $standard_cells [expr {100 * $slvt_share}]]

@@ -37,12 +37,14 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*) tools/synth.tcl tools/tools.mk
 	@mkdir -p $(SYNTH_DIR)
 	@rm -f $@ $(SYNTH_DIR)/synth.status
-	{ SYNTH_LIBS="$(strip $(SYNTH_LIBS))" SYNTH_THREADS=$(SYNTH_THREADS) \
+	@echo "Synthesizing $(words $(RTL_FILES)) RTL files under $(SYNTH_SDC)"
+	@{ SYNTH_LIBS="$(strip $(SYNTH_LIBS))" SYNTH_THREADS=$(SYNTH_THREADS) \
 	  $(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR)/netlist.new.v $(SYNTH_SDC) $(RTL_FILES) 2>&1; \
 	  echo $$? > $(SYNTH_DIR)/synth.status; } | tee $(SYNTH_DIR)/synth.log
 	@test "$$(cat $(SYNTH_DIR)/synth.status)" = 0 || { echo "synthesis failed"; exit 1; }
 	@! grep 'SDC-002' $(SYNTH_DIR)/synth.log || { echo "synthesis passed over constraints"; exit 1; }
-	mv $(SYNTH_DIR)/netlist.new.v $@
+	@mv $(SYNTH_DIR)/netlist.new.v $@
+	@echo "Wrote $@"
 
 # Equivalence of a netlist with the RTL, scan held off
 EQ_NETLIST ?= $(SYNTH_NETLIST)
