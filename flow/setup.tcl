@@ -73,12 +73,15 @@ proc report_stage {stage} {
   set dbu [$block getDbUnitsPerMicron]
   set cells 0
   set cell_area 0.0
+  set tap_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+      set tap_area [expr {$tap_area + $area}]
     } elseif {![$master isFiller]} {
       incr cells
       set cell_area [expr {$cell_area + $area}]
@@ -88,7 +91,7 @@ proc report_stage {stage} {
   set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
   set line [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d cells, %.1f um2, utilization %.1f%%" \
     $stage [worst_slack -max] [total_negative_slack -max] [worst_slack -min] \
-    $cells $cell_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+    $cells $cell_area [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
   puts $line
   file mkdir $::build_dir/reports
   set summary [open $::build_dir/reports/$stage.txt w]
