@@ -71,6 +71,10 @@ $(eval $(call stage,10_final,final,9_eco))
 $(B)/haiphong_mpt.gds: $(B)/10_final.odb flow/gds_merge.py
 	$(GDS_PYTHON) flow/gds_merge.py $(B)/haiphong_mpt.def $@
 
+# Write any stage's database as DEF, for the early sign-off and the picture
+$(B)/%.def: $(B)/%.odb flow/write_def.tcl
+	FLOW_INPUT_DB=$< FLOW_DEF=$@ $(PNR_BATCH) flow/write_def.tcl
+
 # Write the bumps' feed points for sign-off from the power grid
 power-sources: $(B)/3_grid.odb
 	FLOW_BUILD=$(B) NETLIST=$(NETLIST) SDC=$(SDC) FLOW_INPUT_DB=$(B)/3_grid.odb \
