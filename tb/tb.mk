@@ -1,5 +1,8 @@
 # Testbench runs
 
+# Keep the including Makefile's default goal
+tb_default_goal := $(.DEFAULT_GOAL)
+
 SIM_RUN ?=
 SIM_OPTIONS ?=
 VERILATOR ?= verilator
@@ -60,3 +63,5 @@ sim-simulator: $(TB_BUILD)/files.f
 	  [ $$verdict = FAIL ] && grep -m 5 'BENCH FAIL' $$log | sed 's/^/    /'; \
 	done < $(TB_RUNS); \
 	echo "simulator: $$failed of $$index runs failed"; [ $$failed -eq 0 ]
+
+.DEFAULT_GOAL := $(tb_default_goal)
