@@ -22,15 +22,17 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 1.0
 
 # Run a VDD and a VSS strap side by side under every bump column on M9
-# and every bump row on M8, so that each bump lands on its own rail.
-# The offsets place the first strap's centre from the core's corner, and
-# the bumps count from the die's.
+# and every bump row on M8, so that each bump lands on its own rail, and
+# more pairs between them: the pairs under the bumps alone left most of
+# the drop in M8 and M9, which carry no signals. The offsets place the
+# first strap's centre from the core's corner, and the bumps count from
+# the die's.
 set m9_offset [expr {$bump_offset - $core_x - ($m9_width + $m9_spacing) / 2}]
 set m8_offset [expr {$bump_offset - $core_y - ($m8_width + $m8_spacing) / 2}]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing \
-  -pitch $bump_pitch -offset $m8_offset -starts_with POWER -extend_to_boundary
+  -pitch $m8_pitch -offset $m8_offset -starts_with POWER -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing \
-  -pitch $bump_pitch -offset $m9_offset -starts_with POWER -extend_to_boundary
+  -pitch $m9_pitch -offset $m9_offset -starts_with POWER -extend_to_boundary
 
 # Join the layers. Vias between M6 and M7 and between M8 and M9 take the
 # wider cut pitches, because the default arrays break the deck's spacing.
@@ -41,9 +43,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join the SRAMs' M4 supply pins to the M5 straps above them
+# Feed the SRAMs, the hottest band, from dense M5 straps over their M4
+# supply pins and M6 straps up to the core's M7
 define_pdn_grid -name sram -macro -cells $sram_master -halo {0.5 1.08 0.5 0} -voltage_domains CORE
+add_pdn_stripe -grid sram -layer M5 -width $sram_m5_width -pitch $sram_m5_pitch -offset 1.0
+add_pdn_stripe -grid sram -layer M6 -width $sram_m6_width -pitch $sram_m6_pitch -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 

@@ -54,10 +54,16 @@ set sync_first_stage {first_q}
 set bump_pitch 50.0
 set bump_offset 25.0
 set bump_pad 16.0
+set sram_m5_width 0.408
+set sram_m5_pitch 2.16
+set sram_m6_width 0.544
+set sram_m6_pitch 4.32
 set m9_width 6.0
 set m9_spacing 1.0
+set m9_pitch 25.0
 set m8_width 2.0
 set m8_spacing 1.0
+set m8_pitch 12.5
 
 # Placement
 set place_density 0.62
