@@ -902,8 +902,11 @@ module haiphong_mpt_tb;
     reg_reset_active = 1;
     reg_first_reported = 0;
     reg_reset_overlapped = reg_outstanding;
-    note($sformatf("reg_rst_n falls %0.3f ns after the reg_clk edge%s", fraction * reg_period_ns,
-                   reg_outstanding ? " with a request held" : ""));
+    if (reg_outstanding)
+      note($sformatf("reg_rst_n falls %0.3f ns after the reg_clk edge, a request raised",
+                     fraction * reg_period_ns));
+    else
+      note($sformatf("reg_rst_n falls %0.3f ns after the reg_clk edge", fraction * reg_period_ns));
     repeat (hold_cycles) @(posedge reg_clk);
     #(fraction * reg_period_ns);
     reg_rst_n = 1'b1;
@@ -1275,7 +1278,7 @@ module haiphong_mpt_tb;
     fork
       core_reset_pulse(0.6, 40);
     join_none
-    wait_cycles(16);
+    wait_cycles(30);
     reg_access(1, ADDR_BIST_CTRL, 32'h1, data, 1, 4);
     note($sformatf("BIST start during the core reset acknowledged after %0d reg_clk cycles", last_ack_latency));
     wait_run(500);
@@ -1305,11 +1308,17 @@ module haiphong_mpt_tb;
     fork
       reg_reset_pulse(0.3, 6);
     join_none
+    // One request raised in the cycle in which the reset falls, and one
+    // raised after it, which waits for the end of the reset
     wait (reg_reset_active);
     reg_read(ADDR_ID, data);
     if (data !== ID_VALUE)
       fail($sformatf("ID reads 0x%08h across the register reset", data));
+    reg_read(ADDR_CONFIG, data);
+    if (data !== {24'h0, 4'(LATENCY), 4'(model.cache_depth)})
+      fail($sformatf("CONFIG reads 0x%08h across the register reset", data));
     wait (reg_reset_released);
+    repeat (16) @(posedge reg_clk);
     expect_reg(ADDR_CONFIG, {24'h0, 4'(LATENCY), 4'(model.cache_depth)}, "CONFIG after the register reset");
     expect_reg(ADDR_INIT_STATUS, 32'h2, "INIT_STATUS after the register reset");
     random_traffic(500, 60, 60, 20);
@@ -1484,8 +1493,11 @@ module haiphong_mpt_tb;
       turns_update_half = phase == 1;
       turns_random_half = phase == 2;
       turns_last_update = 9'h0;
-      note($sformatf("turns phase %0d: lookups on half %0d, updates on half %0d%s", phase,
-                     turns_lookup_half, turns_update_half, turns_random_half ? " (both random)" : ""));
+      if (turns_random_half)
+        note($sformatf("turns phase %0d: lookups and updates on random halves", phase));
+      else
+        note($sformatf("turns phase %0d: lookups on half %0d, updates on half %0d", phase,
+                       turns_lookup_half, turns_update_half));
       set_traffic(LOOKUP_TURNS, UPDATE_EVERY4);
       wait_cycles(1200);
     end
