@@ -59,7 +59,7 @@ foreach blockage $held {
 }
 
 # Stop on an endpoint without a constraint
-tee -variable unconstrained {check_setup -unconstrained_endpoints}
+tee -variable unconstrained {check_setup -verbose -unconstrained_endpoints}
 if {[regexp {There (is|are) ([0-9]+) unconstrained} $unconstrained]} {
   error "Unconstrained endpoints: $unconstrained"
 }

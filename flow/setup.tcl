@@ -34,13 +34,17 @@ if {[info exists ::env(FLOW_INPUT_DB)]} {
 
 # Read the constraints, with propagated clocks once the tree stands. Free
 # scan_en and test_mode, which the functional constraints hold at 0, so
-# that the shift paths into the scan inputs get hold repair too.
+# that the shift paths into the scan inputs get hold repair too, and time
+# them like scan_in, since sign-off holds them constant in every mode.
 proc read_constraints {} {
   tee -variable ::sdc_messages [list read_sdc $::env(SDC)]
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
-  unset_case_analysis [get_ports {scan_en test_mode}]
+  set test_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_ports
+  set_input_delay 400 -clock clk $test_ports
+  set_input_delay 0 -min -clock clk $test_ports
 }
 if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
