@@ -26,7 +26,8 @@ set srams [lsort -command {apply {{a b} {
   expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
 }}} $srams]
 
-# Find the clk tree's leaf buffers, the ones that drive registers
+# Find the clk tree's leaf buffers, the ones that drive registers, ahead of
+# any clock gate, since the SRAMs must see every clock edge
 set leaves {}
 set pending [list [[$block findBTerm clk] getNet]]
 while {[llength $pending]} {
@@ -41,7 +42,7 @@ while {[llength $pending]} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
       set drives_registers 1
-    } elseif {[regexp {^(BUF|ICG)} $master]} {
+    } elseif {[string match BUF* $master]} {
       lappend pending [[$inst getFirstOutput] getNet]
     }
   }

@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 
 # Mend the last hold and setup misses on the routed wires, and route the edits
-estimate_parasitics -global_routing
+extract_routed
 global_route -start_incremental
 repair_timing -hold -hold_margin 0
 repair_timing -setup -setup_margin 0
@@ -12,5 +12,7 @@ detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
 
+extract_routed
+report_clock_skew
 report_stage eco
 save_stage

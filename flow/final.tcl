@@ -17,6 +17,8 @@ check_placement
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+extract_routed
+report_clock_skew
 report_stage final
 save_stage
 write_def $build_dir/haiphong_mpt.def

@@ -13,6 +13,7 @@ if {![check_antennas]} {
   detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 }
 
-estimate_parasitics -global_routing
+extract_routed
+report_clock_skew
 report_stage route
 save_stage

@@ -141,3 +141,14 @@ proc clock_domain_flops {port} {
   }
   return $flops
 }
+
+# Extract the routed wires and time with them in both corners
+proc extract_routed {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  set spef $::build_dir/[file rootname [file tail $::env(FLOW_OUTPUT_DB)]].spef
+  write_spef $spef
+  foreach corner $::corner_names {
+    read_spef -corner $corner $spef
+  }
+}
