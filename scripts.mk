@@ -1,0 +1,118 @@
+# Own sign-off checks
+
+own_default_goal := $(.DEFAULT_GOAL)
+-include tools/own_checks.mk
+
+OWN := build/own
+OWN_PYTHON ?= python3
+OWN_TIMER ?= openroad
+OWN_THREADS := 2
+OWN_SIGNOFF ?= build/signoff/haiphong_mpt
+OWN_FLOW ?= build/flow
+OWN_DEF ?= $(shell sed -n 's/^def *= *"\(.*\)"/\1/p' signoff/haiphong_mpt.toml)
+OWN_NETLIST ?= $(OWN_SIGNOFF)/layout/final.v
+OWN_CHAIN_REPORT ?= $(OWN_FLOW)/scan_chains.rpt
+OWN_RTL := $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$$/\1/p' design.json)
+OWN_CELLS := $(OWN)/cells/cells.f
+
+.PHONY: own-checks own-bad own-skew own-skew-cts own-skew-bad own-slvt own-slvt-bad \
+	own-reset-x own-reset-x-rtl own-reset-x-netlist own-reset-x-bad own-scan own-scan-bad \
+	own-bist own-bist-bad own-ir own-ir-bad
+
+own-checks: own-skew own-slvt own-reset-x own-scan own-bist own-ir
+own-bad: own-skew-bad own-slvt-bad own-reset-x-bad own-scan-bad own-bist-bad own-ir-bad
+
+# Run a check on a bad input; it must fail and print the given reason
+# (1: command, 2: text of the failure, 3: log)
+define own_expect_failure
+	@mkdir -p $(dir $(3))
+	@$(1) 2>&1 | tee $(3); status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 0 ]; then echo "FAIL: the check passed a bad input"; exit 1; fi; \
+	if ! grep -q "$(2)" $(3); then echo "FAIL: the check failed, but not with '$(2)'"; exit 1; fi; \
+	echo "PASS: the check rejected the bad input"
+endef
+
+# Write run-time copies of the kit's cell models
+$(OWN_CELLS): scripts/cell_models.py
+	$(OWN_PYTHON) scripts/cell_models.py --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --out $(OWN)/cells
+
+# Clock skew with sign-off's parasitics
+own-skew:
+	$(OWN_PYTHON) scripts/clock_skew.py --def $(OWN_DEF) --parasitics $(OWN_SIGNOFF)/parasitics \
+	  --timer $(OWN_TIMER) --threads $(OWN_THREADS) --out $(OWN)/skew
+
+# Clock skew at the clock-tree stage, on the placement estimate
+$(OWN)/6_cts.def: $(OWN_FLOW)/6_cts.odb
+	@mkdir -p $(OWN)
+	FLOW_INPUT_DB=$< FLOW_DEF=$@ $(OWN_WRITE_DEF)
+
+own-skew-cts: $(OWN)/6_cts.def
+	$(OWN_PYTHON) scripts/clock_skew.py --def $< --estimate \
+	  --timer $(OWN_TIMER) --threads $(OWN_THREADS) --out $(OWN)/skew_cts
+
+# Show that the skew check fails with one SRAM clocked from the root
+own-skew-bad: $(OWN)/6_cts.def
+	$(call own_expect_failure,$(OWN_PYTHON) scripts/clock_skew.py --def $< --estimate --corners TT \
+	  --edit tests/cases/own/skew_sram_on_root.tcl --timer $(OWN_TIMER) --threads $(OWN_THREADS) \
+	  --out $(OWN)/skew_bad,FAIL clock_skew,$(OWN)/skew_bad/check.log)
+
+# SLVT share of the final netlist
+own-slvt:
+	$(OWN_PYTHON) scripts/slvt_share.py $(OWN_NETLIST)
+
+# Show that the SLVT check fails on a copy with every RVT cell made SLVT
+own-slvt-bad:
+	@mkdir -p $(OWN)/slvt_bad
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/' $(OWN_NETLIST) > $(OWN)/slvt_bad/netlist.v
+	$(call own_expect_failure,$(OWN_PYTHON) scripts/slvt_share.py $(OWN)/slvt_bad/netlist.v,FAIL slvt_share,$(OWN)/slvt_bad/check.log)
+
+# Control outputs after reset from an unknown start, RTL and final netlist
+own-reset-x: own-reset-x-rtl own-reset-x-netlist
+
+own-reset-x-rtl: $(OWN_CELLS)
+	$(OWN_PYTHON) scripts/reset_x.py --sim "$(OWN_SIM_RTL)" --cells $(OWN_CELLS) --out $(OWN)/reset_x
+
+own-reset-x-netlist: $(OWN_CELLS)
+	$(OWN_PYTHON) scripts/reset_x.py --sim "$(OWN_SIM_NETLIST)" --cells $(OWN_CELLS) --netlist $(OWN_NETLIST) \
+	  --out $(OWN)/reset_x
+
+# Show that the reset check fails on RTL whose logic reset never acts
+own-reset-x-bad: $(OWN_CELLS)
+	@mkdir -p $(OWN)/reset_x_bad
+	sed 's/assign logic_reset = .*/assign logic_reset = 1'"'"'b0;/' rtl/mpt_reset_sync.sv > $(OWN)/reset_x_bad/mpt_reset_sync.sv
+	$(call own_expect_failure,$(OWN_PYTHON) scripts/reset_x.py --sim "$(OWN_SIM_RTL)" --cells $(OWN_CELLS) \
+	  --rtl $(patsubst rtl/mpt_reset_sync.sv,$(OWN)/reset_x_bad/mpt_reset_sync.sv,$(OWN_RTL)) \
+	  --out $(OWN)/reset_x_bad,control output samples unknown,$(OWN)/reset_x_bad/check.log)
+
+# Scan shift through every chain of the final netlist
+own-scan: $(OWN_CELLS)
+	$(OWN_PYTHON) scripts/scan_shift.py --netlist $(OWN_NETLIST) --report $(OWN_CHAIN_REPORT) \
+	  --sim "$(OWN_SIM_NETLIST)" --cells $(OWN_CELLS) --out $(OWN)/scan
+
+# Show that the scan check fails on a copy with one scan connection cut
+own-scan-bad: $(OWN_CELLS)
+	@mkdir -p $(OWN)/scan_bad
+	$(OWN_PYTHON) tests/cases/own/cut_scan.py $(OWN_NETLIST) $(OWN)/scan_bad/netlist.v
+	$(call own_expect_failure,$(OWN_PYTHON) scripts/scan_shift.py --netlist $(OWN)/scan_bad/netlist.v \
+	  --report $(OWN_CHAIN_REPORT) --sim "$(OWN_SIM_NETLIST)" --cells $(OWN_CELLS) --out $(OWN)/scan_bad,broken after,$(OWN)/scan_bad/check.log)
+
+# BIST runs of the testbench on the final netlist
+own-bist: $(OWN_CELLS)
+	$(OWN_PYTHON) scripts/bist_netlist.py --netlist $(OWN_NETLIST) --sim "$(OWN_SIM_NETLIST)" --cells $(OWN_CELLS) \
+	  --out $(OWN)/bist
+
+# Show that the BIST check fails when a macro has a stuck bit in a run that expects none
+own-bist-bad: $(OWN_CELLS)
+	$(call own_expect_failure,$(OWN_PYTHON) scripts/bist_netlist.py --netlist $(OWN_NETLIST) --sim "$(OWN_SIM_NETLIST)" \
+	  --cells $(OWN_CELLS) --tests bist --plusargs "+stuck_mem=0 +stuck_sram=h1 +stuck_bit=5" \
+	  --out $(OWN)/bist_bad,runs failed on the netlist,$(OWN)/bist_bad/check.log)
+
+# IR drop maps at 1.25 times the virus power
+own-ir:
+	$(OWN_PYTHON) scripts/ir_map.py --ir $(OWN_SIGNOFF)/ir --out runs
+
+# Show that the IR check fails on voltages with a 25 mV drop on VDD
+own-ir-bad:
+	$(call own_expect_failure,$(OWN_PYTHON) scripts/ir_map.py --ir tests/cases/own/ir_deep --out $(OWN)/ir_bad,FAIL ir_map,$(OWN)/ir_bad/check.log)
+
+.DEFAULT_GOAL := $(own_default_goal)
