@@ -99,9 +99,9 @@ The figures are from ``make model`` on this machine with two threads.
      - time
      - result
    * - level-one memory
-     - 298,336
-     - 17,366,560
-     - 95 to 105 s
+     - 194,528
+     - 14,645,920
+     - 91 s
      - pass
    * - pipeline
      - 524,977
@@ -166,8 +166,13 @@ here for the RTL:
   use the entry's data from the next cycle on.
 * A drain's data write has priority over its parity write, and an older drain
   over a younger one, for the urgency that steers a lone read.
-* A drain slot counts as in flight until its entry is freed, for both the
-  limit of two and the row rule.
+* A drain slot is released in the cycle in which its entry is being freed,
+  for both the limit of two and the row rule, while the entry itself still
+  forwards in that cycle. A slot held until the entry has gone drains at most
+  one entry every two free cycles, and the pattern of DR-1 (lookups 0 and 1
+  in bursts of 8 on one half every 16 cycles) then stalled the update ports
+  in 3,415 of 5,000 cycles of an RTL run. The early release is safe for the
+  reason that makes fault 3 pass.
 
 Credit round trip and update rule
 ---------------------------------
@@ -185,12 +190,13 @@ confirms. Two lookup ports within their rate read at most 8 + n times in any
 n cycles, so such cycles come at most 8 in a row, and every further one must
 be paid for by a cycle without reads, in which all steps of the drain can
 issue. An entry that meets no queue therefore waits at most 8 cycles more,
-and R is 18 in the worst case. The same bound holds for memories 1 and 3,
+and R is 18 in the worst case. The interface states the rule with R = 20,
+which leaves two cycles of margin. The same bound holds for memories 1 and 3,
 where one read port belongs to an update port.
 
-The update traffic rule is therefore: at most D updates in any n < 18 cycles,
-and at most D + floor((n - 18)/4) in any n >= 18 cycles, for every
-``CACHE_DEPTH`` D from 4 to 12.
+The update traffic rule is therefore: at most D updates in any n < R cycles,
+and at most D + floor((n - R)/4) in any n >= R cycles, for every
+``CACHE_DEPTH`` D from 4 to 12, with R = 18 at least.
 
 What the models leave out
 -------------------------

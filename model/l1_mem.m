@@ -54,7 +54,7 @@ var n: count_t;
 begin
   n := 0;
   for i: index_t do
-    if i < count & cache[i].phase = DRAINING then
+    if i < count & cache[i].phase = DRAINING & !cache[i].freeing then
       n := n + 1;
     end;
   end;
@@ -64,7 +64,7 @@ end;
 function row_in_flight(r: row_t): boolean;
 begin
   for i: index_t do
-    if i < count & cache[i].phase = DRAINING & cache[i].row = r then
+    if i < count & cache[i].phase = DRAINING & !cache[i].freeing & cache[i].row = r then
       return true;
     end;
   end;
