@@ -204,11 +204,11 @@ What the models leave out
 * The update traffic rule is derived above, not model-checked. Neither model
   holds a rate-limited traffic source, and the bench run at the edge of the
   rule covers it.
-* An entry queued behind earlier entries of the same row waits 4 cycles for
-  each (the row rule and the cycle before freeing make same-row drains exactly
-  4 cycles apart). Coalescing limits a row to three entries, but the sustained
-  update rate is also one per 4 cycles, so a delay of a same-row chain is not
-  made up. This case lies outside R as derived.
+* An entry queued behind earlier entries of the same row waits 3 cycles for
+  each (the row rule makes same-row drains exactly 3 cycles apart). Coalescing limits a row to three entries, and a same-row chain
+  drains at one entry every 3 cycles, faster than the sustained update rate,
+  so its delay is made up. This case lies outside R as derived and is left to
+  the bench.
 * The level-one model has two entries, so the limit of two drains in flight
   never binds, and it checks the greedy drain order, not every legal order.
 * The pipeline model has one lookup port, one replica per bank, at most three
