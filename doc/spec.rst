@@ -43,7 +43,11 @@ in that cycle:
    loaded.
 
 At most two drains are in flight, never two on one row. An entry leaves the
-cache one cycle after its last write, and until then it forwards. A read
+cache one cycle after its last write, and until then it forwards. Its drain
+slot and its row are free for a new capture in that last cycle already,
+because a read issued with the last write cannot use the SRAM being written.
+Holding the slot one cycle longer halves the drain rate in the free cycles
+that the virus leaves. A read
 returns the youngest cache entry of its half and row, else the captured row
 of an in-flight drain of the opposite half at that row, else the SRAM result
 (direct, or the other half ^ P when rebuilt). The 9-bit compares against
