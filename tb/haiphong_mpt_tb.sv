@@ -1114,13 +1114,15 @@ module haiphong_mpt_tb;
     int lookups;
     int updates;
     int hot;
-    for (int phase = 0; phase < 12; phase++) begin
+    for (int phase = 0; phase < 24; phase++) begin
       lookups = (phase % 4 == 3) ? 100 : 20 + int'(rng.below(81));
       updates = (phase % 3 == 2) ? 100 : 10 + int'(rng.below(91));
       hot = (phase % 2 == 1) ? 70 : 10;
       note($sformatf("random phase %0d: lookups %0d%%, updates %0d%%, hot addresses %0d%%",
                      phase, lookups, updates, hot));
-      random_traffic(500, lookups, updates, hot);
+      random_traffic(1000, lookups, updates, hot);
+      if (phase % 8 == 7)
+        sweep_table("during random traffic");
     end
     sweep_table("after random traffic");
   endtask
@@ -1156,7 +1158,7 @@ module haiphong_mpt_tb;
     scenarios = 0;
     // Pair kinds: same cycle on both ports, then each order of ports at
     // distances 1, 2 and 3
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 16; round++) begin
       for (int kind = 0; kind < 13; kind++) begin
         wait_cycles(1);
         base = cycle + 4;
@@ -1175,8 +1177,8 @@ module haiphong_mpt_tb;
     wait_quiet();
     note($sformatf("ran %0d directed collision scenarios", scenarios));
     // Dense traffic on a few addresses
-    for (int phase = 0; phase < 6; phase++)
-      random_traffic(500, 100, 100, 95);
+    for (int phase = 0; phase < 8; phase++)
+      random_traffic(1000, 100, 100, 95);
     sweep_table("after collisions");
   endtask
 
@@ -1499,7 +1501,7 @@ module haiphong_mpt_tb;
         note($sformatf("turns phase %0d: lookups on half %0d, updates on half %0d", phase,
                        turns_lookup_half, turns_update_half));
       set_traffic(LOOKUP_TURNS, UPDATE_EVERY4);
-      wait_cycles(1200);
+      wait_cycles(2000);
     end
     wait_quiet();
     strict_update_ready = 0;
@@ -1705,7 +1707,7 @@ module haiphong_mpt_tb;
       hot_addr[i] = 9'(i);
     $display("test %s, seed %0d, clk %0.3f ns, reg_clk %0.4f ns", test_name, seed, period_ns, reg_period_ns);
 
-    run_clocks(0.37 * period_ns);
+    run_clocks((0.37 + 0.29 * (seed % 13)) * period_ns);
     fork
       watchdog(200000);
     join_none

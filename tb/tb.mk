@@ -12,7 +12,7 @@ TB_BUILD := build/tb
 TB_RUNS := tests/cases/bench_runs.txt
 TB_PERIOD_NS := 1.0
 TB_RTL := $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$$/\1/p' design.json)
-TB_SOURCES := tb/fakeram_256x128.sv $(TB_RTL) tb/mpt_ref_model.sv tb/haiphong_mpt_tb.sv
+TB_SOURCES := tb/fakeram_256x128.sv tb/icg_model.sv $(TB_RTL) tb/mpt_ref_model.sv tb/haiphong_mpt_tb.sv
 TB_VERILATOR_DIR := $(TB_BUILD)/verilator
 TB_VERILATOR_BIN := $(TB_VERILATOR_DIR)/V$(TB_TOP)
 
