@@ -33,18 +33,18 @@ if {[info exists ::env(FLOW_INPUT_DB)]} {
 }
 
 # Read the constraints, with propagated clocks once the tree stands. Free
-# scan_en and test_mode, which the functional constraints hold at 0, so
-# that the shift paths into the scan inputs get hold repair too, and time
-# them like scan_in, since sign-off holds them constant in every mode.
+# scan_en, which the functional constraints hold at 0, so that the shift
+# paths into the scan inputs get hold repair too, and time it like scan_in.
+# test_mode stays held: freed, its reset bypass became the worst path.
 proc read_constraints {} {
   tee -variable ::sdc_messages [list read_sdc $::env(SDC)]
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
-  set test_ports [get_ports {scan_en test_mode}]
-  unset_case_analysis $test_ports
-  set_input_delay 400 -clock clk $test_ports
-  set_input_delay 0 -min -clock clk $test_ports
+  set scan_enable [get_ports scan_en]
+  unset_case_analysis $scan_enable
+  set_input_delay 400 -clock clk $scan_enable
+  set_input_delay 0 -min -clock clk $scan_enable
 }
 if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
