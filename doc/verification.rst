@@ -269,7 +269,10 @@ twelve Verilator runs take 2.1 s together against the 40 s allowed.
      - 0.78
      - pass
 
-The simulator's times include its compilation.
+The simulator's times include its compilation. The sign-off bench check,
+run with these twelve entries as its plusargs, passed every run in 2.3 s of
+simulation and found the applied periods of ``clk`` and ``reg_clk`` (1.0 ns
+and 4.01 ns) and the reset level as stated.
 
 The workload run printed these figures against the specification's goals.
 
