@@ -42,3 +42,42 @@ reason = "scan flops are swapped and stitched in the layout flow"
 [power]
 mode = "func"
 macro_mw.fakeram_256x128 = 3.0
+
+# Power window: the virus part of the workload run
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
+
+# Crossings between clk and reg_clk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func", "bist"]
+reason = "each raw reset enters its domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers during scan test"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.command_toggle*", "u_regs.reset_level*", "u_regs.snapshot_echo*", "u_core_status.snapshot_toggle*", "u_core_status.core_busy_level*"]
+reason = "command toggle, register-reset level, snapshot echo, snapshot toggle and core-busy level, each a single flop into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_status.snapshot_data*"]
+reason = "status snapshot held while its toggle differs from the echo, and taken up by the synchronized toggle"
+
+# Register bits that no register uses
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
+reason = "no register of the map has a one in these bits"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]",
+  "reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "registers are word aligned, and only bit 0 of BIST_CTRL is writable"
