@@ -91,6 +91,8 @@ for corner in arguments.corners:
     print(f"  {len(arrivals) - SRAMS} registers and {SRAMS} SRAM clock pins")
     print(f"  earliest {arrivals[0][0]:.1f} ps at {arrivals[0][1]}")
     print(f"  latest   {arrivals[-1][0]:.1f} ps at {arrivals[-1][1]}")
+    registers = [entry for entry in arrivals if entry[2] != "fakeram_256x128"]
+    print(f"  registers {registers[0][0]:.1f} to {registers[-1][0]:.1f} ps")
     print(f"  SRAM clock pins {min(srams)[0]:.1f} to {max(srams)[0]:.1f} ps")
     print(f"  skew {skew:.1f} ps")
 
