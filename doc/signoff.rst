@@ -1,0 +1,285 @@
+Own sign-off checks
+===================
+
+The sign-off command judges most of the specification's targets. Six
+targets that it does not measure are checked by the project's own scripts in
+``scripts/``, and ``scripts.mk`` gives each one a make target. Every script
+reports its progress, ends with one ``PASS`` or ``FAIL`` line that carries
+its figure, and exits non-zero on a failure. A missing input, a missing
+report section, a tool that is not installed or a simulation that stops
+early is a failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - Make target
+     - Reads
+   * - Core clock skew
+     - 80 ps at SS, TT and FF
+     - ``own-skew``
+     - the routed DEF (``[files] def``), sign-off's ``parasitics/CORNER.spef``, ``constraints/func.sdc``
+   * - SLVT share
+     - 32% of the instances
+     - ``own-slvt``
+     - the final netlist
+   * - Control outputs after reset
+     - no unknown value
+     - ``own-reset-x``
+     - the RTL of ``design.json`` and the final netlist
+   * - Scan shift
+     - every chain shifts true
+     - ``own-scan``
+     - the final netlist and the flow's chain report
+   * - BIST on the netlist
+     - both BIST runs pass
+     - ``own-bist``
+     - the final netlist and the testbench
+   * - IR drop at 1.25 times the virus power
+     - 3% per rail
+     - ``own-ir``
+     - sign-off's ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``
+
+Running the checks
+------------------
+
+Run the checks after a whole sign-off run, from the project's root:
+
+.. code-block:: sh
+
+   make -k own-checks
+
+Without ``-k``, make stops at the first check that fails. The final netlist
+is sign-off's own export of the layout,
+``build/signoff/haiphong_mpt/layout/final.v``, which holds no tap or filler
+cell. You can point the checks at other inputs with these make variables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``OWN_NETLIST``
+     - ``build/signoff/haiphong_mpt/layout/final.v``
+   * - ``OWN_DEF``
+     - the ``def`` entry of ``[files]`` in ``signoff/haiphong_mpt.toml``
+   * - ``OWN_SIGNOFF``
+     - ``build/signoff/haiphong_mpt``
+   * - ``OWN_FLOW``
+     - ``build/flow``
+   * - ``OWN_CHAIN_REPORT``
+     - ``$(OWN_FLOW)/scan_chains.rpt``
+
+Outputs go to ``build/own/``, and the IR maps to ``runs/``. The IR check
+draws with matplotlib, which the machine's Python lacks. Install it once
+with ``python3 -m pip install matplotlib``. The check fails and says so when
+it is missing.
+
+Each check has a second target, ending in ``-bad``, that runs it on a bad
+input and passes only when the check fails with the expected reason.
+``make own-bad`` runs all six.
+
+Core clock skew
+---------------
+
+``scripts/clock_skew.py`` times the layout in one OpenROAD session per
+corner, with the corner's Liberty files of all three thresholds, the
+functional constraints and propagated clocks. The sinks are the clock pins
+of every ``clk`` register and the twelve SRAM clock pins. Clock gates are
+not sinks. The skew is the latest rising arrival minus the earliest, over
+all sinks, and the check fails when any sink has no arrival or when an SRAM
+clock pin is missing. Arrivals include the mode's 5% late derate, so the
+figure is about 5% pessimistic.
+
+The check takes sign-off's extracted parasitics for each corner. Before
+sign-off has run, ``make own-skew-cts`` times the flow's clock-tree
+database on the flow's own placement estimate (the kit's wire values, with
+clock nets on M5) and says so on its last line. That figure is an estimate
+and does not sign off the target.
+
+The bad input is ``tests/cases/own/skew_sram_on_root.tcl``, which moves one
+SRAM's clock pin onto the clock root net before timing.
+
+SLVT share
+----------
+
+``scripts/slvt_share.py`` counts the instances of the netlist by the
+threshold suffix of their cell names (``_SL``, ``_L``, ``_R``). The twelve
+SRAMs count in the total as instances of no threshold. Tap and filler cells are left out,
+and the check also accepts a DEF, from which it drops them by name. The bad
+input is a copy of the netlist with every RVT cell renamed to its SLVT twin.
+
+Control outputs after reset
+---------------------------
+
+``scripts/reset_x.py`` simulates its own harness, ``scripts/reset_x_tb.sv``,
+in the simulator in four states, on the RTL and on the netlist. Every
+register and SRAM word starts unknown. The harness holds both resets from
+time zero for 40 ``clk`` cycles, with every request input low and the test
+inputs at 0, then releases them and runs 400 more cycles, past the table
+clear. From the ninth ``clk`` cycle and the seventh ``reg_clk`` cycle on,
+it samples these outputs between edges and counts every unknown value:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Domain
+   * - ``lk0_ready``, ``lk1_ready``, ``lk2_ready``
+     - ``clk``
+   * - ``up0_ready``, ``up1_ready``
+     - ``clk``
+   * - ``lk0_rsp_valid``, ``lk1_rsp_valid``, ``lk2_rsp_valid``
+     - ``clk``
+   * - ``reg_ack``
+     - ``reg_clk``
+
+``scan_out`` is left out, because each chain ends on a data register that
+reset does not clear. Response data and ``reg_rdata`` are data, not
+control. The bad input is a copy of ``rtl/mpt_reset_sync.sv`` whose logic
+reset is tied low, so that reset never reaches the logic.
+
+Scan shift
+----------
+
+``scripts/scan_shift.py`` traces each of the 16 chains in the netlist from
+``scan_in[k]``, through buffers and inverters, to ``scan_out[k]``. Each scan
+flop has only an inverted output, so a chain inverts when it holds an odd
+number of flops and inverters. A chain that breaks, forks, loops or ends on
+another chain's output fails, and so does a scan flop on no chain. The trace
+is compared with the flow's chain report, whose length and polarity are
+used for a chain that the trace could not follow.
+
+The script then writes a bench with each chain's length and polarity and
+simulates the netlist with ``test_mode`` and ``scan_en`` at 1 and both
+clocks driven together at 10 ns. Each chain takes a pseudo-random pattern 64
+bits longer than the longest chain, and every bit that leaves ``scan_out[k]``
+after the chain's length is compared. The bad input is made by
+``tests/cases/own/cut_scan.py``, which leaves the scan input of the 100th
+scan flop of the netlist unconnected.
+
+BIST on the netlist
+-------------------
+
+``scripts/bist_netlist.py`` takes the runs ``+test=bist`` and
+``+test=bist_fault`` from ``tests/cases/bench_runs.txt`` and runs the
+testbench with each on the netlist, with the clock period of 1.0 ns. A run
+passes when the simulator exits 0 and the log ends with ``BENCH PASS``. The
+lines about BIST, the figures and the verdicts of both runs are kept in
+``build/own/bist/bist_excerpt.txt``. In the bad input the ``+test=bist``
+run gets a stuck bit in one macro, which the run must not tolerate. It fails
+on the lookup data that the stuck bit corrupts, ahead of BIST.
+
+IR drop at 1.25 times the virus power
+-------------------------------------
+
+Sign-off solves the static drop at the virus power and writes the voltage of
+every cell's supply pin. Static drop is linear in the load current, so
+``scripts/ir_map.py`` multiplies each drop by 1.25. Drops are taken from the
+0.70 V supply of the typical corner, at which sign-off computes power, and
+from 0 V on ``VSS``. The worst drop of each rail is held to 3% of the
+supply, and each rail's map is drawn to ``runs/ir_map_VDD.png`` and
+``runs/ir_map_VSS.png``, with the largest drop in every 2 um square and the
+worst node marked. The bad input is ``tests/cases/own/ir_deep``, with one
+node 25 mV below the supply.
+
+Simulation models
+-----------------
+
+Netlists are simulated with run-time copies of the kit's cell models in
+``build/own/cells/``, written by ``scripts/cell_models.py``. The kit ships
+RVT models only, so the copies are renamed for LVT and SLVT. The clock tree
+has no delay in such a simulation, so a register clocked a few buffers
+after its neighbour would take that neighbour's new value. Every register
+output in the copies is therefore delayed by 0.1 ps, which stays within the
+testbench's 0.5 ps window for an output at its clock edge. The SRAMs use the
+project's behavioural model, ``tb/fakeram_256x128.sv``.
+
+Results as run
+--------------
+
+No sign-off run and no final layout existed when these results were taken,
+so none of them signs off a target. The layout checks ran on a trial layout
+of the flow (clock tree at 8,312 scan flops, from an earlier netlist), and
+the simulations also ran on a netlist synthesized from the current RTL,
+without scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Figure
+     - Verdict
+   * - Clock skew
+     - trial clock-tree database, placement estimate
+     - 87.1 ps at SS, 84.9 at TT, 83.4 at FF
+     - FAIL
+   * - SLVT share
+     - trial final netlist
+     - 3.57% (1,169 of 32,739)
+     - PASS
+   * - SLVT share
+     - synthesized current RTL
+     - 1.24% (531 of 42,946)
+     - PASS
+   * - Reset
+     - current RTL
+     - 0 unknown of 3,560 samples
+     - PASS
+   * - Reset
+     - trial final netlist, synthesized current RTL
+     - 0 unknown of 3,560 samples each
+     - PASS
+   * - Scan shift
+     - trial final netlist
+     - 16 chains, 8,312 flops, 1,496 bits compared, none wrong
+     - PASS
+   * - BIST
+     - synthesized current RTL
+     - both runs ``BENCH PASS``
+     - PASS
+   * - BIST
+     - trial final netlist
+     - ``bist_fault`` passes, ``bist`` fails on ``upN_ready`` low within the update rule
+     - FAIL
+   * - IR drop
+     - not run
+     - no sign-off voltage files yet
+     - not run
+
+In the skew run the registers alone spread over 51 ps at SS (316.9 to
+368.3 ps), and the SRAM clock pins arrive from 369.4 to 404.0 ps, up to
+36 ps after the latest register. The trial netlist predates the current
+RTL, which passes the same ``bist`` run on its synthesized netlist, so the
+trial's ``bist`` failure is not taken as a fault of the current design. The
+IR script was only tried on the flow's own drop file for ``VDD``, with a
+``VSS`` file mirrored from it, not on sign-off's.
+
+Every check was seen to fail on its bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bad input
+     - Failure
+   * - ``own-skew-bad``
+     - one SRAM clock pin on the root net, TT only
+     - 305.3 ps
+   * - ``own-slvt-bad``
+     - every RVT cell renamed SLVT
+     - 93.55%
+   * - ``own-reset-x-bad``
+     - logic reset tied low
+     - 1,995 of 3,560 samples unknown
+   * - ``own-scan-bad``
+     - one scan input cut
+     - chain 0 broken after 439 flops, 65 bits unknown
+   * - ``own-bist-bad``
+     - stuck bit in memory 0, half 1, bit 5
+     - ``bist`` run fails
+   * - ``own-ir-bad``
+     - 25 mV drop on VDD
+     - 4.46% on VDD
