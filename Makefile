@@ -7,6 +7,8 @@ SHELL := bash
 -include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
+-include scripts.mk
+-include ci.mk
 
 # Tools and inputs of the layout
 PNR ?=

@@ -1,0 +1,6 @@
+# Netlist of a stage
+
+read_db $::env(FLOW_INPUT_DB)
+
+# Leave out taps and fill, which have no function
+write_verilog -remove_cells {FILLER* TAPCELL*} $::env(FLOW_NETLIST)
