@@ -5,8 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/haiphong_mpt.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "build/flow/haiphong_mpt.def"
+gds = "build/flow/haiphong_mpt.gds"
 
 # Modes
 [[mode]]
