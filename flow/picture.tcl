@@ -8,7 +8,10 @@ foreach vt $vt_flavors {
 read_lef $sram_lef
 read_def $::env(PICTURE_DEF)
 
-# Draw the cells, SRAMs and signal wires without the supply grid, which
-# would cover them
-save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(PICTURE_PNG)
+# Draw the SRAMs and the signal wires from M5 up, without the supply grid
+# and the local wiring, which would cover them
+set hidden {}
+foreach name {Nets/Power Nets/Ground Layers/M1 Layers/M2 Layers/M3 Layers/M4} {
+  lappend hidden -display_option [list $name false]
+}
+save_image -width 600 {*}$hidden $::env(PICTURE_PNG)
