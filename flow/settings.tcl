@@ -65,8 +65,10 @@ set m8_width 2.0
 set m8_spacing 1.0
 set m8_pitch 12.5
 
-# Placement
-set place_density 0.62
+# Placement. A target density of 0.62 packed the in-flight table and the
+# level-two logic in the middle of the south band, where 58 gcell edges
+# then overflowed the global router's reserve; 0.50 left 5.
+set place_density 0.50
 
 # Clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
