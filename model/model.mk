@@ -1,5 +1,7 @@
 # Protocol models
 
+model_default_goal := $(.DEFAULT_GOAL)
+
 MODEL_BUILD := build/model
 MODEL_NAMES := l1_mem pipeline
 MODEL_RUMUR ?= rumur
@@ -47,3 +49,5 @@ $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
 
 .SECONDARY: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.m) $(MODEL_NAMES:%=$(MODEL_BUILD)/%_fault.m) \
   $(MODEL_NAMES:%=$(MODEL_BUILD)/%.c) $(MODEL_NAMES:%=$(MODEL_BUILD)/%_fault.c)
+
+.DEFAULT_GOAL := $(model_default_goal)
