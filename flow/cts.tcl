@@ -71,6 +71,13 @@ for {set pair 0} {$pair < 6} {incr pair} {
     }
   }
   set tap_net [[$best findITerm A] getNet]
+  for {set level 1} {$level < $sram_clock_tap_level} {incr level} {
+    set driver [$tap_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set tap_net [[[$driver getInst] findITerm A] getNet]
+  }
 
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "sram_clock_buffer_$pair"]
   set sram_net [odb::dbNet_create $block "sram_clock_$pair"]

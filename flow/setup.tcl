@@ -34,7 +34,9 @@ if {[info exists ::env(FLOW_INPUT_DB)]} {
 
 # Read the constraints, with propagated clocks once the tree stands. Free
 # scan_en, which the functional constraints hold at 0, so that the shift
-# paths into the scan inputs get hold repair too, and time it like scan_in.
+# paths into the scan inputs get hold repair too. It arrives with the
+# registers' mean clock, since sign-off holds it constant and a budget
+# like scan_in's only bought hold buffers and crossing misses on its tree.
 # test_mode stays held: freed, its reset bypass became the worst path.
 proc read_constraints {} {
   tee -variable ::sdc_messages [list read_sdc $::env(SDC)]
@@ -43,8 +45,7 @@ proc read_constraints {} {
   }
   set scan_enable [get_ports scan_en]
   unset_case_analysis $scan_enable
-  set_input_delay 400 -clock clk $scan_enable
-  set_input_delay 0 -min -clock clk $scan_enable
+  set_input_delay 0 {*}[at_mean_arrival clk] $scan_enable
 }
 if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
