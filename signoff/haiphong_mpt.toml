@@ -3,10 +3,15 @@
 include = ["signoff/haiphong_mpt.limits.toml"]
 design = "design.json"
 
-[files]
+# Layout and netlist to judge; -D layout=DIR and -D synth=FILE judge a kept copy
+[vars]
+layout = "build/flow"
 synth = "build/synth/haiphong_mpt.v"
-def = "build/flow/haiphong_mpt.def"
-gds = "build/flow/haiphong_mpt.gds"
+
+[files]
+synth = "$synth"
+def = "$layout/haiphong_mpt.def"
+gds = "$layout/haiphong_mpt.gds"
 
 # Modes
 [[mode]]
