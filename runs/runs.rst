@@ -1,0 +1,29 @@
+Layout runs
+===========
+
+Each run is named by its record, with the commit of the flow that it ran. Slacks are the worst over the slow (setup) and
+fast (hold) corners at the last stage reached. Overflow counts the gcell
+edges over the global router's 25% reserve at the first global route (none
+had an edge over the tracks). DRC is the router's count after the last
+detailed route. Area is the standard-cell area without taps and fill; the
+SRAMs add 16,853.8 um2 in every run.
+
+=====================================  =======  ====================  ==========  =========  =========  ========  ===  ===========
+run                                    commit   stage reached         setup WNS   setup TNS  hold WNS   overflow  DRC  area
+=====================================  =======  ====================  ==========  =========  =========  ========  ===  ===========
+r01 (r01-ci-func.rst)                  43da4f7  grid; stopped at the  n/a         n/a        n/a        n/a       n/a  6,744.8 um2
+                                                placement check                                                            (synth.)
+r02 (r03-test-mode.rst)                43da4f7  GDS                   +2.1 ps     0          +6.3 ps    30        0    8,510.6 um2
+r03 (r03-test-mode.rst)                e789925  GDS                   +14.6 ps    0          +12.9 ps   65        0    8,371.2 um2
+r04 (r04-grid.rst)                     55bd628  GDS                   +29.2 ps    0          +7.8 ps    58        0    8,346.4 um2
+r05a (r05-density-scan-enable.rst)     b9926d6  global route          +0.2 ps     0          +15.0 ps   5         n/a  8,484.6 um2
+r05d (r05-density-scan-enable.rst)     trial    global route          +62.1 ps    0          +15.0 ps   52        n/a  8,395.2 um2
+r05e (r05-density-scan-enable.rst)     dde2248  global route          +77.5 ps    0          +15.0 ps   15        n/a  8,325.2 um2
+r06 (r06-reference.rst)                dde2248  GDS                   +87.0 ps    0          +14.3 ps   71        0    8,280.1 um2
+=====================================  =======  ====================  ==========  =========  =========  ========  ===  ===========
+
+Runs r02 to r05 used a run-time copy of the functional constraints with
+input delays on the two raw resets (r01); r06 used the repository's. Run
+r05d, with the SRAM clock tapped one level higher, was a trial whose flow
+was not committed. The picture ``layout.png`` is r06, drawn from M5 up
+without the supply grid.
