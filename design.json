@@ -58,7 +58,7 @@
       "+test=core_reset +seed=4",
       "+test=reg_reset +seed=5",
       "+test=bist +seed=6",
-      "+test=bist_fault +stuck_mem=2 +stuck_sram=p +stuck_bit=37",
+      "+test=bist_fault +stuck_mem=2 +stuck_sram=p +stuck_bit=37 +stuck_all=1 +stuck_window_ns=12000",
       "+test=registers +seed=7",
       "+test=turns +seed=8",
       "+test=reset_bist +seed=9",

@@ -11,6 +11,9 @@ module fakeram_256x128 (
 
   logic [127:0] mem [0:255];
   logic [127:0] stuck_mask;
+  logic [127:0] window_mask [0:5];
+  bit           stuck_all;
+  real          window_ns;
 
   function automatic bit path_has(string path, string part);
     for (int index = 0; index + part.len() <= path.len(); index++) begin
@@ -37,13 +40,66 @@ module fakeram_256x128 (
     end
   end
 
+  // Plant stuck bits in every macro, window by window
+  // With +stuck_all=1, time is cut into windows of +stuck_window_ns. The
+  // named bit above acts in window 0 only. In windows 1 to 4 each macro has
+  // one stuck bit in one 32-bit slice, a different slice in each window, so
+  // that every slice of every macro must raise its macro's fail flag on its
+  // own. In window 5 each macro has a stuck bit in all four slices. Later
+  // windows have no stuck bit.
+  initial begin
+    string path;
+    int    macro;
+    int    slice;
+    int    offset;
+    path = $sformatf("%m");
+    stuck_all = 1'b0;
+    window_ns = 0.0;
+    for (int window = 0; window < 6; window++) begin
+      window_mask[window] = 128'd0;
+    end
+    if ($value$plusargs("stuck_all=%d", stuck_all) && stuck_all) begin
+      if (!$value$plusargs("stuck_window_ns=%f", window_ns) || window_ns <= 0.0) begin
+        $fatal(1, "fakeram_256x128: +stuck_all needs +stuck_window_ns");
+      end
+      macro = -1;
+      for (int memory = 0; memory < 4; memory++) begin
+        if (path_has(path, $sformatf("u_l1_%0d", memory))) begin
+          macro = 3 * memory + (path_has(path, "u_sram_h0") ? 0 : path_has(path, "u_sram_h1") ? 1 : 2);
+        end
+      end
+      if (macro < 0) begin
+        $fatal(1, "fakeram_256x128: cannot place %s in a level-one memory", path);
+      end
+      offset = (7 * macro + 3) % 32;
+      window_mask[0] = stuck_mask;
+      for (int window = 1; window < 5; window++) begin
+        slice = (window + macro) % 4;
+        window_mask[window][32 * slice + offset] = 1'b1;
+        window_mask[5][32 * (window - 1) + offset] = 1'b1;
+      end
+    end
+  end
+
+  function automatic logic [127:0] read_mask();
+    int window;
+    if (!stuck_all) begin
+      return stuck_mask;
+    end
+    window = int'($floor($realtime / window_ns));
+    if (window > 5) begin
+      return 128'd0;
+    end
+    return window_mask[window];
+  endfunction
+
   // Write the whole word; read the old word, registered
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end
-      rd_out <= mem[addr_in] | stuck_mask;
+      rd_out <= mem[addr_in] | read_mask();
     end
   end
 

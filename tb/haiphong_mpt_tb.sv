@@ -225,10 +225,12 @@ module haiphong_mpt_tb;
   bit reg_first_reported;
   int unsigned last_ack_latency;
 
-  // Stuck bit planted in the SRAM model
+  // Stuck bits planted in the SRAM model
   int stuck_mem;
   int stuck_bit;
   string stuck_sram;
+  int stuck_all;
+  real stuck_window_ns;
 
   // Report and count one failure
   function automatic void fail(string message);
@@ -1385,6 +1387,25 @@ module haiphong_mpt_tb;
     bist_wait_done(data);
     if (data !== expected)
       fail($sformatf("BIST_STATUS reads 0x%08h after the second run, expected 0x%08h", data, expected));
+
+    // Every fail flag, from one slice of each macro at a time and then from
+    // all four slices
+    if (stuck_all) begin
+      expected = 32'h0FFF_0002;
+      for (int window = 1; window < 6; window++) begin
+        if ($realtime > window * stuck_window_ns)
+          fail($sformatf("fault window %0d began before its BIST run", window));
+        #(window * stuck_window_ns + 20.0 * period_ns - $realtime);
+        wait_cycles(1);
+        note($sformatf("fault window %0d: expecting BIST_STATUS 0x%08h", window, expected));
+        bist_start(1);
+        bist_wait_done(data);
+        if (data !== expected)
+          fail($sformatf("BIST_STATUS reads 0x%08h in fault window %0d, expected 0x%08h", data, window, expected));
+        if ($realtime > (window + 1) * stuck_window_ns)
+          fail($sformatf("the BIST run of fault window %0d ended after the window", window));
+      end
+    end
     // The stuck bit corrupts the table, so no lookup is compared here
     for (int port = 0; port < LOOKUP_PORTS; port++)
       rsp_known[port] = 0;
@@ -1700,6 +1721,10 @@ module haiphong_mpt_tb;
       stuck_bit = -1;
     if (!$value$plusargs("stuck_sram=%s", stuck_sram))
       stuck_sram = "";
+    if (!$value$plusargs("stuck_all=%d", stuck_all))
+      stuck_all = 0;
+    if (!$value$plusargs("stuck_window_ns=%f", stuck_window_ns))
+      stuck_window_ns = 0.0;
 
     rng = new(seed);
     model = new(8);
