@@ -168,7 +168,9 @@ module haiphong_mpt_tb;
     LOOKUP_TURNS,
     LOOKUP_SWEEP,
     LOOKUP_OVER,
-    LOOKUP_HOLD
+    LOOKUP_HOLD,
+    LOOKUP_VIRUS,
+    LOOKUP_MIXED
   } lookup_mode_t;
 
   typedef enum int {
@@ -178,7 +180,9 @@ module haiphong_mpt_tb;
     UPDATE_EVERY4,
     UPDATE_FILL,
     UPDATE_FLOOD,
-    UPDATE_HOLD
+    UPDATE_HOLD,
+    UPDATE_VIRUS,
+    UPDATE_BURSTS
   } update_mode_t;
 
   lookup_mode_t lookup_mode;
@@ -198,6 +202,11 @@ module haiphong_mpt_tb;
   int unsigned fill_next [UPDATE_PORTS];
   int unsigned row_next [UPDATE_PORTS];
   bit over_half;
+  bit lookup_over [LOOKUP_PORTS];
+  bit [7:0] virus_row [LOOKUP_PORTS];
+  bit pair_open [UPDATE_PORTS];
+  bit pair_half [UPDATE_PORTS];
+  bit data_flip [UPDATE_PORTS];
   bit turns_lookup_half;
   bit turns_update_half;
   bit turns_random_half;
@@ -368,8 +377,42 @@ module haiphong_mpt_tb;
         addr = hold_lookup_addr[port];
         return 1;
       end
+      LOOKUP_VIRUS: begin
+        if ((now - burst_origin) % 16 >= 8)
+          return 0;
+        if (!model.lookup_within_rate(port))
+          fail($sformatf("bench virus puts lk%0d above its rate", port));
+        virus_row[port] = virus_lookup_row(port);
+        addr = {burst_half(now), virus_row[port]};
+        return 1;
+      end
+      LOOKUP_MIXED: begin
+        addr = {over_half, 8'(rng.below(256))};
+        if (lookup_over[port])
+          return 1;
+        // Rest 16 cycles in every 64 so that each burst starts full
+        return (now - burst_origin) % 64 < 48 && model.lookup_within_rate(port);
+      end
       default: return 0;
     endcase
+  endfunction
+
+  // Rows of the virus: lookup 1 never shares lookup 0's row, so the second
+  // read of the half is rebuilt, and lookup 2 keeps off the rows that the
+  // updates read in memories 1 and 3 for the same reason.
+  function automatic bit [7:0] virus_lookup_row(int port);
+    bit [7:0] row;
+    bit taken;
+    do begin
+      row = 8'(rng.below(256));
+      taken = 0;
+      if (port == 1)
+        taken = row == virus_row[0];
+      if (port == 2)
+        for (int update = 0; update < UPDATE_PORTS; update++)
+          taken |= row == 8'(row_next[update]) || row == 8'(row_next[update] + 1);
+    end while (taken);
+    return row;
   endfunction
 
   function automatic bit make_update(int port, int unsigned now, output bit [8:0] addr,
@@ -428,8 +471,45 @@ module haiphong_mpt_tb;
         data = hold_update_data[port];
         return 1;
       end
+      UPDATE_VIRUS: begin
+        if (!model.update_allowed(port, now))
+          return 0;
+        addr = virus_update_addr(port, now);
+        data = data_flip[port] ? ~PATTERN : PATTERN;
+        data_flip[port] = !data_flip[port];
+        return 1;
+      end
+      UPDATE_BURSTS: begin
+        if ((now - burst_origin) % (3 * model.cache_depth + ROUND_TRIP) >= model.cache_depth)
+          return 0;
+        if (!model.update_allowed(port, now))
+          fail($sformatf("bench burst puts up%0d beyond the update rule", port));
+        addr = 9'(rng.below(ENTRIES));
+        return 1;
+      end
       default: return 0;
     endcase
+  endfunction
+
+  // Virus updates come in pairs on the two halves of one row, so that the
+  // second waits for the first's drain to leave the row. In burst cycles the
+  // half is the lookups' half; a pair started outside a burst takes the
+  // half that the next burst does not read, so that its partner fits there.
+  function automatic bit [8:0] virus_update_addr(int port, int unsigned now);
+    bit in_burst;
+    bit half;
+    in_burst = (now - burst_origin) % 16 < 8;
+    half = burst_half(now);
+    if (pair_open[port] && !(in_burst && pair_half[port] == half)) begin
+      pair_open[port] = 0;
+      row_next[port] = (row_next[port] + 1) % 256;
+      return {!pair_half[port], 8'(row_next[port] - 1)};
+    end
+    if (pair_open[port])
+      row_next[port] = (row_next[port] + 1) % 256;
+    pair_open[port] = 1;
+    pair_half[port] = half;
+    return {half, 8'(row_next[port])};
   endfunction
 
   // Drive the next requests in the middle of the cycle; a request that was
@@ -1057,9 +1137,7 @@ module haiphong_mpt_tb;
 
   // Tests
 
-  // Power virus: every lookup port in bursts of 8 every 16 cycles, ports 0
-  // and 1 on one half and port 2 on the half that the updates read, both
-  // update ports as fast as their rule allows, complementary data
+  // Power virus of design review case DR-1
   task automatic test_workload();
     int unsigned start_cycle;
     int unsigned window;
@@ -1069,19 +1147,24 @@ module haiphong_mpt_tb;
     window = 256 * 16;
     wait_quiet();
     wait_cycles(10);
-    for (int port = 0; port < UPDATE_PORTS; port++)
+    for (int port = 0; port < UPDATE_PORTS; port++) begin
       row_next[port] = port * 128;
+      pair_open[port] = 0;
+    end
     burst_origin = cycle;
     start_cycle = cycle;
     model.restart_update_rule();
+    update_checks_armed = 1;
     window_open = 1;
     for (int port = 0; port < LOOKUP_PORTS; port++)
       window_lookups[port] = 0;
     for (int port = 0; port < UPDATE_PORTS; port++)
       window_updates[port] = 0;
+    for (int port = 0; port < UPDATE_PORTS; port++)
+      update_wait_longest[port] = 0;
     start_ns = $realtime - 0.25 * period_ns;
-    lookup_mode = LOOKUP_BURST;
-    update_mode = UPDATE_GREEDY;
+    lookup_mode = LOOKUP_VIRUS;
+    update_mode = UPDATE_VIRUS;
     wait_cycles(window);
     window_open = 0;
     lookup_mode = LOOKUP_IDLE;
@@ -1093,9 +1176,10 @@ module haiphong_mpt_tb;
       if (window_lookups[port] < lowest_lookups)
         lowest_lookups = window_lookups[port];
     lowest_updates = window_updates[0] < window_updates[1] ? window_updates[0] : window_updates[1];
-    note($sformatf("virus lookups %0d %0d %0d, updates %0d %0d in %0d cycles",
+    note($sformatf("virus lookups %0d %0d %0d, updates %0d %0d in %0d cycles, longest update wait %0d %0d",
                    window_lookups[0], window_lookups[1], window_lookups[2],
-                   window_updates[0], window_updates[1], window));
+                   window_updates[0], window_updates[1], window,
+                   update_wait_longest[0], update_wait_longest[1]));
     $display("FIGURE lookup_latency_cycles %0d", model.longest_latency);
     $display("FIGURE lookup_stalls %0d", lookup_stalls);
     $display("FIGURE lookup_rate_pct %0d", lowest_lookups * 100 / window);
@@ -1108,6 +1192,9 @@ module haiphong_mpt_tb;
       fail("a lookup port carried less than one lookup every two cycles");
     if (lowest_updates * 4 < window)
       fail("an update port carried less than one update every four cycles");
+    for (int port = 0; port < UPDATE_PORTS; port++)
+      if (update_wait_longest[port] != 0)
+        fail($sformatf("up%0d waited %0d cycles for ready under the virus", port, update_wait_longest[port]));
     sweep_table("after the virus");
   endtask
 
@@ -1650,6 +1737,9 @@ module haiphong_mpt_tb;
       window_updates[port] = 0;
       fill_next[port] = 0;
       row_next[port] = 0;
+      pair_open[port] = 0;
+      pair_half[port] = 0;
+      data_flip[port] = port[0];
       hold_update_addr[port] = 9'h0;
       hold_update_data[port] = '0;
     end
