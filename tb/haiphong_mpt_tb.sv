@@ -25,8 +25,10 @@ module haiphong_mpt_tb;
   localparam int REG_ACK_HELD_LOW = 4;
   localparam int REG_FIRST_ACK_MIN = 3;
   localparam int REG_FIRST_ACK_MAX = 6;
-  localparam int BIST_ACK_MIN = 3;
-  localparam int BIST_ACK_MAX = 12;
+  localparam int BIST_ACK_MIN = 6;
+  localparam int BIST_ACK_MAX = 8;
+  localparam int BIST_ACK_AFTER_RESET_MAX = 11;
+  localparam int STATUS_RESTART = 16;
   localparam int UPDATE_WAIT_MAX = 300;
   localparam int MAX_ERRORS = 20;
 
@@ -149,6 +151,9 @@ module haiphong_mpt_tb;
   int unsigned lookup_stalls;
   int unsigned update_stalls;
   int unsigned lookup_drops [LOOKUP_PORTS];
+  int unsigned drop_run [LOOKUP_PORTS];
+  int unsigned drop_longest [LOOKUP_PORTS];
+  bit drains_idle;
   int unsigned update_low_cycles [UPDATE_PORTS];
   int unsigned update_wait [UPDATE_PORTS];
   int unsigned update_wait_longest [UPDATE_PORTS];
@@ -574,13 +579,20 @@ module haiphong_mpt_tb;
                                             bit up_high [UPDATE_PORTS]);
     for (int port = 0; port < LOOKUP_PORTS; port++) begin
       if (!lk_high[port]) begin
+        drop_run[port]++;
+        if (drop_run[port] > drop_longest[port])
+          drop_longest[port] = drop_run[port];
         if (model.lookup_within_rate(port)) begin
           lookup_stalls++;
           fail($sformatf("lk%0d_ready low within the lookup rate (meter %0d)",
                          port, model.meter_level[port]));
+        end else if (drains_idle) begin
+          fail($sformatf("lk%0d_ready low above the lookup rate while no update waits to drain", port));
         end else begin
           lookup_drops[port]++;
         end
+      end else begin
+        drop_run[port] = 0;
       end
     end
     for (int port = 0; port < UPDATE_PORTS; port++) begin
@@ -751,6 +763,7 @@ module haiphong_mpt_tb;
           fail($sformatf("up%0d transfer taken while the core is held", port));
         model.accept_update(port, now, up_addr[port], up_data[port]);
         up_consumed[port] = 1;
+        drains_idle = 0;
         if (first_transfer_update[port] == 0)
           first_transfer_update[port] = now;
         if (window_open)
@@ -1000,13 +1013,21 @@ module haiphong_mpt_tb;
   // BIST
   task automatic bist_start(bit expect_run);
     bit [31:0] status;
+    int latest;
     if (expect_run) begin
       bist_request_cycle = cycle;
       bist_late_reported = 0;
       core_state = CORE_BIST_WAIT;
     end
-    reg_access(1, ADDR_BIST_CTRL, 32'h1, status, BIST_ACK_MIN, BIST_ACK_MAX);
+    latest = BIST_ACK_MAX;
+    if (reg_reset_released && reg_cycle < reg_reset_rise_cycle + STATUS_RESTART)
+      latest = BIST_ACK_AFTER_RESET_MAX;
+    reg_access(1, ADDR_BIST_CTRL, 32'h1, status, BIST_ACK_MIN, latest);
     note($sformatf("BIST start acknowledged after %0d reg_clk cycles", last_ack_latency));
+    // The core has taken the command before the acknowledge, and every
+    // ready falls as it does
+    if (expect_run && core_state == CORE_BIST_WAIT)
+      fail("BIST start acknowledged while a ready is still high");
   endtask
 
   task automatic bist_wait_done(output bit [31:0] status);
@@ -1213,6 +1234,20 @@ module haiphong_mpt_tb;
       if (phase % 8 == 7)
         sweep_table("during random traffic");
     end
+
+    // Bursts of CACHE_DEPTH on both update ports as often as the rule
+    // allows, so that every cache entry is taken and freed many times
+    for (int phase = 0; phase < 2; phase++) begin
+      rearm_rules();
+      lookup_percent = phase == 0 ? 100 : 40;
+      update_percent = 0;
+      hot_percent = 0;
+      note($sformatf("update bursts at the edge of the rule, lookups %0d%%", lookup_percent));
+      wait_cycles(1);
+      burst_origin = cycle;
+      set_traffic(LOOKUP_RANDOM, UPDATE_BURSTS);
+      wait_cycles(1500);
+    end
     sweep_table("after random traffic");
   endtask
 
@@ -1271,6 +1306,50 @@ module haiphong_mpt_tb;
     sweep_table("after collisions");
   endtask
 
+  // Lookup ports above their rate where over is set, the others at the edge
+  // of their rate in bursts of 8 and then one every two cycles, all on one
+  // half that changes halfway, with both update ports at their rule if asked
+  task automatic mixed_rates(bit [LOOKUP_PORTS-1:0] over, bit with_updates);
+    int unsigned earlier [UPDATE_PORTS];
+    int unsigned drops_before [LOOKUP_PORTS];
+    wait_quiet();
+    note($sformatf("lookups above their rate: %0d %0d %0d, updates %0d", over[0], over[1], over[2],
+                   with_updates));
+    update_checks_armed = 0;
+    for (int port = 0; port < UPDATE_PORTS; port++)
+      earlier[port] = model.updates_accepted[port];
+    for (int port = 0; port < LOOKUP_PORTS; port++) begin
+      lookup_over[port] = over[port];
+      drops_before[port] = lookup_drops[port];
+      drop_longest[port] = 0;
+    end
+    wait_cycles(1);
+    burst_origin = cycle;
+    for (int half = 0; half < 2; half++) begin
+      over_half = half[0];
+      set_traffic(LOOKUP_MIXED, with_updates ? UPDATE_GREEDY : UPDATE_IDLE);
+      wait_cycles(1000);
+    end
+    set_traffic(LOOKUP_IDLE, UPDATE_IDLE);
+    note($sformatf("lookup drops %0d %0d %0d, longest %0d %0d %0d, updates accepted %0d %0d in 2000 cycles",
+                   lookup_drops[0] - drops_before[0], lookup_drops[1] - drops_before[1],
+                   lookup_drops[2] - drops_before[2], drop_longest[0], drop_longest[1],
+                   drop_longest[2], model.updates_accepted[0] - earlier[0],
+                   model.updates_accepted[1] - earlier[1]));
+    for (int port = 0; port < LOOKUP_PORTS; port++) begin
+      if (drop_longest[port] > 1)
+        fail($sformatf("lk%0d_ready stayed low for %0d cycles", port, drop_longest[port]));
+    end
+    if (with_updates)
+      for (int port = 0; port < UPDATE_PORTS; port++)
+        if (model.updates_accepted[port] - earlier[port] < 100)
+          fail($sformatf("up%0d took only %0d updates in 2000 cycles beside a lookup port above its rate",
+                         port, model.updates_accepted[port] - earlier[port]));
+    for (int port = 0; port < LOOKUP_PORTS; port++)
+      lookup_over[port] = 0;
+    rearm_rules();
+  endtask
+
   // Lookups above their rate, then updates beyond their rule
   task automatic test_overrate();
     int unsigned earlier [UPDATE_PORTS];
@@ -1307,6 +1386,18 @@ module haiphong_mpt_tb;
       fail("lookups above their rate never lost ready");
     rearm_rules();
     sweep_table("after lookups above their rate");
+
+    // One port above its rate beside two at the edge of theirs
+    mixed_rates(3'b001, 1);
+    mixed_rates(3'b100, 1);
+    sweep_table("after one lookup port above its rate");
+
+    // Lookups above their rate with every write cache empty
+    rearm_rules();
+    drains_idle = 1;
+    note("all lookups above their rate with no update");
+    mixed_rates(3'b111, 0);
+    drains_idle = 0;
 
     // Updates every cycle on both ports while the lookups burst on one half
     note("updates beyond their rule");
@@ -1409,7 +1500,7 @@ module haiphong_mpt_tb;
     if (data !== {24'h0, 4'(LATENCY), 4'(model.cache_depth)})
       fail($sformatf("CONFIG reads 0x%08h across the register reset", data));
     wait (reg_reset_released);
-    repeat (16) @(posedge reg_clk);
+    repeat (STATUS_RESTART) @(posedge reg_clk);
     expect_reg(ADDR_CONFIG, {24'h0, 4'(LATENCY), 4'(model.cache_depth)}, "CONFIG after the register reset");
     expect_reg(ADDR_INIT_STATUS, 32'h2, "INIT_STATUS after the register reset");
     random_traffic(500, 60, 60, 20);
@@ -1422,7 +1513,7 @@ module haiphong_mpt_tb;
     wait_cycles(300);
     reg_reset_pulse(0.5, 5);
     // Status copies restart after a register reset
-    repeat (16) @(posedge reg_clk);
+    repeat (STATUS_RESTART) @(posedge reg_clk);
     bist_wait_done(data);
     if (data !== 32'h6)
       fail($sformatf("BIST_STATUS reads 0x%08h after a run with a register reset, expected 0x6", data));
@@ -1450,6 +1541,22 @@ module haiphong_mpt_tb;
     sweep_table("after BIST: cleared entries");
     random_traffic(1000, 60, 60, 20);
     sweep_table("after BIST and traffic");
+
+    // Start BIST as bursts fill every write cache, with lookups at the edge
+    // of their rate and a request on every port across the start
+    rearm_rules();
+    lookup_percent = 100;
+    hot_percent = 0;
+    set_traffic(LOOKUP_RANDOM, UPDATE_FLOOD);
+    bist_start(1);
+    wait (core_state == CORE_BIST);
+    hold_all_ports();
+    bist_wait_done(data);
+    if (data !== 32'h6)
+      fail($sformatf("BIST_STATUS reads 0x%08h after a start with full caches, expected 0x6", data));
+    expect_first_transfers("BIST with full caches");
+    set_traffic(LOOKUP_IDLE, UPDATE_IDLE);
+    sweep_table("after BIST with full caches");
   endtask
 
   // BIST finds the planted stuck bit
@@ -1721,6 +1828,10 @@ module haiphong_mpt_tb;
       rsp_known[port] = 0;
       rsp_last[port] = '0;
       lookup_drops[port] = 0;
+      drop_run[port] = 0;
+      drop_longest[port] = 0;
+      lookup_over[port] = 0;
+      virus_row[port] = 8'h0;
       first_transfer_lookup[port] = 0;
       window_lookups[port] = 0;
       hold_lookup_addr[port] = 9'h0;
@@ -1771,6 +1882,7 @@ module haiphong_mpt_tb;
     burst_origin = 0;
     sweep_next = ENTRIES;
     over_half = 0;
+    drains_idle = 0;
     turns_lookup_half = 0;
     turns_update_half = 0;
     turns_random_half = 0;
