@@ -25,6 +25,13 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
 set routing_adjustment 0.25
+
+# Keep a smaller reserve on the horizontal layers. The fixed south pin
+# order sends the ports' buses sideways through the south band, and only
+# horizontal edges overflowed the usual 25%, while every detailed route
+# of them ended with no violation.
+set horizontal_layers {M2 M4 M6}
+set horizontal_adjustment 0.15
 set power_only_layers {M8 M9}
 
 # Floorplan

@@ -60,6 +60,9 @@ set_wire_rc -clock -layer M5
 if {[info exists ::env(FLOW_INPUT_DB)]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+  foreach layer $horizontal_layers {
+    set_global_routing_layer_adjustment $layer $horizontal_adjustment
+  }
 }
 
 # Keep weak and special cells out of repair, but free the delay cells for hold
