@@ -60,12 +60,6 @@ modes = ["func", "bist"]
 reason = "each raw reset enters its domain through a two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers during scan test"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.command_toggle*", "u_regs.reset_level*", "u_regs.snapshot_echo*", "u_core_status.snapshot_toggle*", "u_core_status.core_busy_level*"]
 reason = "command toggle, register-reset level, snapshot echo, snapshot toggle and core-busy level, each a single flop into a two-flop synchronizer"
@@ -76,11 +70,6 @@ from = ["u_core_status.snapshot_data*"]
 reason = "status snapshot held while its toggle differs from the echo, and taken up by the synchronized toggle"
 
 # Register bits that no register uses
-[[allow]]
-what = "constant_output"
-names = ["reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
-reason = "no register of the map has a one in these bits"
-
 [[allow]]
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]",
