@@ -595,6 +595,14 @@ module haiphong_mpt_tb;
         drop_run[port] = 0;
       end
     end
+    // Lookups 0 and 1 read the same write caches, so a drop of one shows a
+    // starved cache that the other must also answer if above its rate
+    if (core_state == CORE_RUN)
+      for (int port = 0; port < 2; port++)
+        if (!lk_high[port] && !model.lookup_within_rate(port)
+            && lk_high[1 - port] && !model.lookup_within_rate(1 - port))
+          fail($sformatf("lk%0d lost ready above its rate but lk%0d, above its rate on the same memories, did not",
+                         port, 1 - port));
     for (int port = 0; port < UPDATE_PORTS; port++) begin
       if (!up_high[port]) begin
         update_low_cycles[port]++;
