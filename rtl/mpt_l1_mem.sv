@@ -42,6 +42,7 @@ module mpt_l1_mem #(
   logic [1:0]            request_valid;
   logic [1:0]            request_half;
   logic [1:0][7:0]       request_row;
+  logic [1:0]            compare_valid;
   logic [1:0]            compare_half;
   logic [1:0][7:0]       compare_row;
 
@@ -150,6 +151,8 @@ module mpt_l1_mem #(
   logic [1:0]            parity_grant;
   logic                  capture_open;
   logic                  capture_grant;
+  logic                  compare_single_half;
+  logic                  head_advance;
   logic                  capture_slot;
   logic [1:0]            data_to_half;
   logic [1:0]            capture_to_half;
@@ -213,8 +216,16 @@ module mpt_l1_mem #(
     request_row <= {read1_addr[7:0], read0_addr[7:0]};
   end
 
-  // Copy the read address for the cache compares, which keeps their load off
-  // the SRAM address path
+  // Copy the read requests for the cache compares and the head of the queue,
+  // which keeps their load off the SRAM pins and the capture grant
+  always_ff @(posedge clk) begin
+    if (logic_reset) begin
+      compare_valid <= 2'b00;
+    end else begin
+      compare_valid <= {read1_valid, read0_valid};
+    end
+  end
+
   always_ff @(posedge clk) begin
     compare_half <= {read1_addr[8], read0_addr[8]};
     compare_row <= {read1_addr[7:0], read0_addr[7:0]};
@@ -293,6 +304,12 @@ module mpt_l1_mem #(
   assign capture_grant = capture_open & (~(|request_valid)
                                          | ((^request_valid) & ((single_half != head_half) ? slots_quiet : ~slot_urgent[head_half])));
   assign capture_slot = slot_busy[0];
+
+  // Find the capture again from the copies of the reads for the queue and the
+  // head, which halves the load on the capture grant
+  assign compare_single_half = compare_valid[0] ? compare_half[0] : compare_half[1];
+  assign head_advance = capture_open & (~(|compare_valid)
+                                        | ((^compare_valid) & ((compare_single_half != head_half) ? slots_quiet : ~slot_urgent[head_half])));
 
   // Note a drain step from the read pattern. With no read or one read the
   // urgent step always issues. Two reads leave only P free, and only when
@@ -549,7 +566,7 @@ module mpt_l1_mem #(
   always_ff @(posedge clk) begin
     if (logic_reset) begin
       queue_second <= IW'(1);
-    end else if (capture_grant) begin
+    end else if (head_advance) begin
       queue_second <= queue_third;
     end
   end
@@ -576,14 +593,14 @@ module mpt_l1_mem #(
   assign second_move = (queue_tail == queue_third) ? alloc_index : queue[queue_third];
   assign second_half = entry_half[second_index];
   assign second_row = entry_row[second_index];
-  assign head_valid_kept = ~logic_reset & (capture_grant ? waiting_several : head_valid);
+  assign head_valid_kept = ~logic_reset & (head_advance ? waiting_several : head_valid);
   assign head_index_capture = waiting_several ? second_index : alloc_index;
   assign head_index_hold = head_valid ? head_index : alloc_index;
   assign head_half_capture = waiting_several ? second_half : insert_half;
   assign head_half_hold = head_valid ? head_half : insert_half;
 
   always_ff @(posedge clk) begin
-    second_index <= capture_grant ? second_move : second_stay;
+    second_index <= head_advance ? second_move : second_stay;
   end
 
   always_ff @(posedge clk) begin
@@ -591,15 +608,8 @@ module mpt_l1_mem #(
   end
 
   always_ff @(posedge clk) begin
-    if (logic_reset) begin
-      head_index <= '0;
-    end else begin
-      head_index <= capture_grant ? head_index_capture : head_index_hold;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    head_half <= capture_grant ? head_half_capture : head_half_hold;
+    head_index <= head_advance ? head_index_capture : head_index_hold;
+    head_half <= head_advance ? head_half_capture : head_half_hold;
   end
 
   assign head_entry = N'(1) << head_index;
@@ -613,7 +623,7 @@ module mpt_l1_mem #(
     assign match_insert[s] = slot_row_next[s] == insert_row;
     assign head_match_capture[s] = waiting_several ? match_second[s] : match_insert[s];
     assign head_match_hold[s] = head_valid ? (slot_idle[s] | head_match[s]) : match_insert[s];
-    assign head_match_next[s] = capture_grant ? head_match_capture[s] : head_match_hold[s];
+    assign head_match_next[s] = head_advance ? head_match_capture[s] : head_match_hold[s];
   end
 
   always_ff @(posedge clk) begin
@@ -743,7 +753,7 @@ module mpt_l1_mem #(
   busy_as_steered: assert property (@(posedge clk) disable iff (logic_reset !== 1'b0)
     read_busy == (read_use[0] | read_use[1]));
   capture_as_steered: assert property (@(posedge clk) disable iff (logic_reset !== 1'b0)
-    capture_grant == ((capture_to_half[0] & ~read_busy[0]) | (capture_to_half[1] & ~read_busy[1])));
+    (capture_grant == ((capture_to_half[0] & ~read_busy[0]) | (capture_to_half[1] & ~read_busy[1]))) && (head_advance == capture_grant));
   one_drain_a_row: assert property (@(posedge clk) disable iff (logic_reset !== 1'b0)
     !(slot_active[0] & slot_active[1] & (slot_row[0] == slot_row[1])));
   insert_has_room: assert property (@(posedge clk) disable iff (logic_reset !== 1'b0)
