@@ -24,6 +24,7 @@ set delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
+set power_only_layers {M8 M9}
 set routing_adjustment 0.25
 
 # Keep a smaller reserve on the horizontal layers. The fixed south pin
@@ -32,7 +33,6 @@ set routing_adjustment 0.25
 # of them ended with no violation.
 set horizontal_layers {M2 M4 M6}
 set horizontal_adjustment 0.15
-set power_only_layers {M8 M9}
 
 # Floorplan
 set utilization 0.53

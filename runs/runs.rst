@@ -20,10 +20,13 @@ r05a (r05-density-scan-enable.rst)     b9926d6  global route          +0.2 ps   
 r05d (r05-density-scan-enable.rst)     trial    global route          +62.1 ps    0          +15.0 ps   52        n/a  8,395.2 um2
 r05e (r05-density-scan-enable.rst)     dde2248  global route          +77.5 ps    0          +15.0 ps   15        n/a  8,325.2 um2
 r06 (r06-reference.rst)                dde2248  GDS                   +87.0 ps    0          +14.3 ps   71        0    8,280.1 um2
+r07 (r07-horizontal-reserve.rst)       3d4f302  GDS                   +70.7 ps    0          +12.2 ps   6         0    8,322.8 um2
+r08 (r07-horizontal-reserve.rst)       3d4f302  GDS                   +98.2 ps    0          +13.1 ps   6         0    8,370.4 um2
 =====================================  =======  ====================  ==========  =========  =========  ========  ===  ===========
 
 Runs r02 to r05 used a run-time copy of the functional constraints with
-input delays on the two raw resets (r01); r06 used the repository's. Run
-r05d, with the SRAM clock tapped one level higher, was a trial whose flow
-was not committed. The picture ``layout.png`` is r06, drawn from M5 up
-without the supply grid.
+input delays on the two raw resets (r01); r06 to r08 used the repository's.
+Run r05d, with the SRAM clock tapped one level higher, was a trial whose
+flow was not committed. r08 ran the RTL of commit 7c970fe, the others that
+of c825072 or its re-synthesis. The picture ``layout.png`` is r08, drawn
+from M5 up without the supply grid.
