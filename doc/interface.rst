@@ -261,8 +261,9 @@ not in reset, so a requester that drops ``reg_req`` at the edge where it sees
 the next edge with ``reg_rdata``. Writes are acknowledged at the next edge,
 except a write that starts BIST, which is acknowledged once the core has
 taken the command and reported status taken after it, so that a read that
-follows returns status of the new run. This takes 7 to 8 ``reg_clk``
-cycles, and up to 12 just after a register reset. Reads of unmapped addresses return zero. Writes to unmapped or
+follows returns status of the new run. Its acknowledge comes 6 to 8
+``reg_clk`` edges after the edge that takes the request, depending on the
+phase of the two clocks, and up to 11 just after a register reset. Reads of unmapped addresses return zero. Writes to unmapped or
 read-only addresses are ignored and acknowledged.
 
 .. list-table::
