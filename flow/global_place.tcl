@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
   if {[$inst getOrient] ni {R0 MY}} {
     error "Macro [$inst getName] is turned to [$inst getOrient]"
   }
-  if {[$box yMin] % 48 != 0} {
+  if {[$box yMin] % round(0.048 * $dbu) != 0} {
     error "Macro [$inst getName] puts its pins off the M4 tracks"
   }
   foreach other $macros {

@@ -2,8 +2,10 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# Repair slew, load and fanout, scan enable included
+# Put a buffer on each port, since sign-off wants one between every port
+# that switches and its logic, then repair slew, load and fanout
 estimate_parasitics -placement
+buffer_ports -buffer_cell $port_buffer
 repair_design
 report_net -connections scan_en
 

@@ -72,9 +72,12 @@ set m8_width 2.0
 set m8_spacing 1.0
 set m8_pitch 12.5
 
-# Placement. A target density of 0.62 packed the in-flight table and the
-# level-two logic in the middle of the south band, where 58 gcell edges
-# then overflowed the global router's reserve; 0.50 left 5.
+# Placement
+set port_buffer BUFx2_ASAP7_75t_R
+
+# Place at a lower target density than usual: at 0.62 the in-flight table
+# and the level-two logic packed the middle of the south band, whose
+# horizontal routes then overflowed the global router's reserve.
 set place_density 0.50
 
 # Clock tree

@@ -1,8 +1,7 @@
 # Scan chain stitching
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set scan_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set scan_buffer [[ord::get_db] findMaster $port_buffer]
 
 # Order flops in rows of 2.16 um, alternately west to east and back
 proc serpentine {flops} {
