@@ -18,10 +18,11 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 
-# Hang each channel's two SRAM clock pins on a buffer at the channel's north
-# end. Its input joins the net above the leaf buffer nearest the channel's
-# mouth, so that the SRAMs are clocked about as late as their registers. The
-# two pins load it with 50 fF, hence a strong buffer.
+# Hang each channel's two SRAM clock pins on a strong buffer at the
+# channel's north end, driven up the channel by a repeater at its mouth.
+# The repeater joins the tree some levels above the registers nearest the
+# mouth, so that the channel's wire and two buffers make the SRAMs about as
+# late as their registers, and no upper net of the tree carries that wire.
 set srams [lsort -command {apply {{a b} {
   expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
 }}} $srams]
@@ -79,13 +80,20 @@ for {set pair 0} {$pair < 6} {incr pair} {
     set tap_net [[[$driver getInst] findITerm A] getNet]
   }
 
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_repeater] "sram_clock_repeater_$pair"]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "sram_clock_buffer_$pair"]
+  set trunk_net [odb::dbNet_create $block "sram_clock_trunk_$pair"]
   set sram_net [odb::dbNet_create $block "sram_clock_$pair"]
+  $trunk_net setSigType CLOCK
   $sram_net setSigType CLOCK
-  [$buffer findITerm A] connect $tap_net
+  [$repeater findITerm A] connect $tap_net
+  [$repeater findITerm Y] connect $trunk_net
+  [$buffer findITerm A] connect $trunk_net
   [$buffer findITerm Y] connect $sram_net
   [$west findITerm clk] connect $sram_net
   [$east findITerm clk] connect $sram_net
+  $repeater setLocation [expr {$x - [[$repeater getMaster] getWidth] / 2}] [expr {$mouth - 4 * 270}]
+  $repeater setPlacementStatus PLACED
   $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {$top - 2 * 270}]
   $buffer setPlacementStatus PLACED
   puts [format "SRAM clock buffer %d at %.2f um on net %s" $pair [expr {$x / double($dbu)}] [$tap_net getName]]

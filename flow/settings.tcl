@@ -86,7 +86,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 40
 set clock_max_slew 45
 set sram_clock_buffer BUFx24_ASAP7_75t_L
-set sram_clock_tap_level 1
+set sram_clock_repeater BUFx12_ASAP7_75t_L
+set sram_clock_tap_level 3
 
 # Timing repair
 set setup_margin 0
