@@ -1,6 +1,6 @@
 # Haiphong-MPT sign-off configuration
 
-include = ["signoff/haiphong_mpt.limits.toml"]
+include = ["signoff/haiphong_mpt.limits.toml", "signoff/haiphong_mpt.power.toml"]
 design = "design.json"
 
 # Layout and netlist to judge; -D layout=DIR and -D synth=FILE judge a kept copy
@@ -41,12 +41,11 @@ stage = "layout"
 reason = "scan flops are swapped and stitched in the layout flow"
 
 # SRAM power beyond its Liberty figure
-# Each SRAM counts at no less than 3 mW; the whole 3 mW is added on top of
-# Liberty's figure, which is below the specification's 3 mW for an access
-# every cycle.
+# Liberty gives each SRAM 2.88 to 2.96 mW on the workload, so 0.12 mW more
+# takes every one of them to at least the 3 mW that the specification sets.
 [power]
 mode = "func"
-macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram_256x128 = 0.12
 
 # Power window: the virus part of the workload run
 from_ns = "virus_start_ns"
