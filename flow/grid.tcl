@@ -26,9 +26,10 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offs
 # Run a VDD and a VSS strap side by side under every bump column on M9
 # and every bump row on M8, so that each bump lands on its own rail, and
 # more pairs between them: the pairs under the bumps alone left most of
-# the drop in M8 and M9, which carry no signals. The offsets place the
-# first strap's centre from the core's corner, and the bumps count from
-# the die's.
+# the drop in M8 and M9, which carry no signals. Neither layer takes a
+# strap over 2 um, so M9 gets five pairs a bump pitch. The offsets place
+# the first strap's centre from the core's corner, and the bumps count
+# from the die's.
 set m9_offset [expr {$bump_offset - $core_x - ($m9_width + $m9_spacing) / 2}]
 set m8_offset [expr {$bump_offset - $core_y - ($m8_width + $m8_spacing) / 2}]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing \

@@ -18,7 +18,7 @@ foreach net {VDD VSS} {
   }
 }
 
-# Put five feed points on the bump's own strap, spread over the pad, since
+# Put five feed points on each of the bump's own straps under the pad, since
 # one point a bump overstates the drop in the thin M9
 set sources(VDD) {}
 set sources(VSS) {}
@@ -27,19 +27,19 @@ for {set i 0} {$bump_offset + $bump_pitch * $i < [$die xMax] / double($dbu)} {in
     set net [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
     set x [expr {round(($bump_offset + $bump_pitch * $i) * $dbu)}]
     set y [expr {$bump_offset + $bump_pitch * $j}]
-    set found {}
+    set found 0
     foreach strap $straps($net) {
       lassign $strap low high
-      if {abs(($low + $high) / 2 - $x) < $bump_pad * $dbu / 2} {
-        set found $strap
+      set strap_x [expr {($low + $high) / 2.0}]
+      if {abs($strap_x - $x) < $bump_pad * $dbu / 2} {
+        foreach step {-6 -3 0 3 6} {
+          lappend sources($net) [format {["M9", %.3f, %.3f]} [expr {$strap_x / $dbu}] [expr {$y + $step}]]
+        }
+        incr found
       }
     }
-    if {$found eq {}} {
+    if {!$found} {
       error "No $net strap on M9 under bump $i $j"
-    }
-    set strap_x [expr {([lindex $found 0] + [lindex $found 1]) / 2.0 / $dbu}]
-    foreach step {-6 -3 0 3 6} {
-      lappend sources($net) [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $step}]]
     }
   }
 }

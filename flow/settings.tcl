@@ -65,12 +65,12 @@ set sram_m5_width 0.408
 set sram_m5_pitch 2.16
 set sram_m6_width 0.544
 set sram_m6_pitch 4.32
-set m9_width 6.0
+set m9_width 2.0
 set m9_spacing 1.0
-set m9_pitch 25.0
+set m9_pitch 6.25
 set m8_width 2.0
 set m8_spacing 1.0
-set m8_pitch 12.5
+set m8_pitch 6.25
 
 # Placement
 set port_buffer BUFx2_ASAP7_75t_R
