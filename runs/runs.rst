@@ -22,11 +22,15 @@ r05e (r05-density-scan-enable.rst)     dde2248  global route          +77.5 ps  
 r06 (r06-reference.rst)                dde2248  GDS                   +87.0 ps    0          +14.3 ps   71        0    8,280.1 um2
 r07 (r07-horizontal-reserve.rst)       3d4f302  GDS                   +70.7 ps    0          +12.2 ps   6         0    8,322.8 um2
 r08 (r07-horizontal-reserve.rst)       3d4f302  GDS                   +98.2 ps    0          +13.1 ps   6         0    8,370.4 um2
+r09 (r09-ports-sram-clock.rst)         41fd6ef  GDS                   +99.9 ps    0          +13.1 ps   2         0    8,278.5 um2
+r10 (r09-ports-sram-clock.rst)         021ec22  GDS                   +115.3 ps   0          +13.3 ps   7         0    8,317.2 um2
+r11 (r11-m9-width.rst)                 39a96e2  GDS                   +114.2 ps   0          +14.3 ps   0         0    8,288.6 um2
 =====================================  =======  ====================  ==========  =========  =========  ========  ===  ===========
 
 Runs r02 to r05 used a run-time copy of the functional constraints with
 input delays on the two raw resets (r01); r06 to r08 used the repository's.
 Run r05d, with the SRAM clock tapped one level higher, was a trial whose
-flow was not committed. r08 ran the RTL of commit 7c970fe, the others that
-of c825072 or its re-synthesis. The picture ``layout.png`` is r08, drawn
-from M5 up without the supply grid.
+flow was not committed. r08 to r11 ran the RTL of commit 7c970fe, the
+others that of c825072 or its re-synthesis. Sign-off's slack and electrical
+checks passed on r09 (setup +44.6 ps, hold +3.0 ps). The picture
+``layout.png`` is r11, drawn from M5 up without the supply grid.
