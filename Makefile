@@ -9,6 +9,7 @@ SHELL := bash
 -include tb/tb.mk
 -include scripts.mk
 -include ci.mk
+-include views.mk
 
 # Tools and inputs of the layout
 PNR ?=

@@ -1,7 +1,10 @@
 # Port drivers, loads and budgets
 
-# Set drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Set drivers and loads. The block's timing views are written without the
+# drivers, since a driver would be counted into every arc of the view.
+if {![info exists ::views_without_drivers] || !$::views_without_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 set_load 10 [get_ports reg_*]
