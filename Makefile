@@ -106,7 +106,12 @@ runs/layout.png: $(B)/10_final.odb flow/picture.tcl
 	PICTURE_DEF=$(B)/haiphong_mpt.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER) -exit flow/picture.tcl
 
-signoff:
-	signoff run signoff/haiphong_mpt.toml
+# Build the layout, run the whole sign-off, then the own checks on its
+# outputs, and fail if either failed
+signoff: final
+	@status=0; \
+	signoff run signoff/haiphong_mpt.toml -j 6 || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
 
 FORCE:
