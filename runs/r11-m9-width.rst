@@ -44,5 +44,7 @@ against the cache entries to ``u_l1_1.result_forward[0]``, +114.2 ps, with
 46 ps of clock skew against it. The worst hold path is a lookup's output
 register, +14.3 ps.
 
-Sign-off's drc, slack and electrical checks were started on this layout;
-the grid's drop at the virus power was not run here.
+Sign-off's slack and electrical checks passed on this layout, with +135.4 ps
+of setup (func, SS) and +11.5 ps of hold (FF) in its reports. Its drc check
+was still running when this record was written, and the drop at the virus
+power was not run here.
