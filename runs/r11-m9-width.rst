@@ -44,7 +44,14 @@ against the cache entries to ``u_l1_1.result_forward[0]``, +114.2 ps, with
 46 ps of clock skew against it. The worst hold path is a lookup's output
 register, +14.3 ps.
 
-Sign-off's slack and electrical checks passed on this layout, with +135.4 ps
-of setup (func, SS) and +11.5 ps of hold (FF) in its reports. Its drc check
-was still running when this record was written, and the drop at the virus
-power was not run here.
+Sign-off's drc, slack and electrical checks passed on this layout
+(``signoff run --only slack,electrical,drc``, 24 minutes beside other runs):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  drc          3 of 3 items passed
+   figures: period_ns=1 setup_slack_ns=0.1015 hold_slack_ns=0.01152
+
+The drop at the virus power was not run on this grid.

@@ -32,7 +32,7 @@ input delays on the two raw resets (r01); r06 to r08 used the repository's.
 Run r05d, with the SRAM clock tapped one level higher, was a trial whose
 flow was not committed. r08 to r11 ran the RTL of commit 7c970fe, the
 others that of c825072 or its re-synthesis. Sign-off's slack and electrical
-checks passed on r09 (setup +44.6 ps, hold +3.0 ps), r10 and r11 (setup
-+135.4 ps, hold +11.5 ps, from its reports); its clocks check on r10 did not
-end within 40 minutes beside other runs. The picture
+checks passed on r09 (setup +44.6 ps, hold +3.0 ps), r10 and r11, and its drc
+check on r11 (setup +101.5 ps, hold +11.5 ps); its clocks check on r10 did
+not end within 40 minutes beside other runs. The picture
 ``layout.png`` is r11, drawn from M5 up without the supply grid.
