@@ -47,7 +47,10 @@ runs are named by their ``+test=`` argument.
        any n < R cycles, D + floor((n - R)/4) in any n >= R, for every depth
        from 4 to 12.
      - Pipeline model (R); bench ``workload`` and ``random`` drive both
-       update ports at the edge of the rule.
+       update ports at the edge of the rule. Still open: at depths 6 and 7
+       the workload stalls the update ports within the rule, so the rule
+       holds at the built depth of 8 and at 12, not at every depth (the
+       record of the write-cache depth).
    * - DR-4
      - A lookup accepted in the cycle of a BIST start reaches the SRAM pins
        when BIST owns them, and a cache entry captured before the start
