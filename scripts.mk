@@ -9,7 +9,7 @@ OWN_TIMER ?= openroad
 OWN_THREADS := 2
 OWN_SIGNOFF ?= build/signoff/haiphong_mpt
 OWN_FLOW ?= build/flow
-OWN_DEF ?= $(shell sed -n 's/^def *= *"\(.*\)"/\1/p' signoff/haiphong_mpt.toml)
+OWN_DEF ?= $(OWN_FLOW)/haiphong_mpt.def
 OWN_NETLIST ?= $(OWN_SIGNOFF)/layout/final.v
 OWN_CHAIN_REPORT ?= $(OWN_FLOW)/scan_chains.rpt
 OWN_RTL := $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$$/\1/p' design.json)

@@ -20,7 +20,8 @@ def fail(reason):
 
 configuration = tomllib.loads(pathlib.Path("signoff/haiphong_mpt.toml").read_text())
 parser = argparse.ArgumentParser(description="Spread of the clk arrival over its registers and SRAM clock pins.")
-parser.add_argument("--def", dest="layout", default=configuration["files"]["def"], help="routed layout")
+layout_default = configuration["files"]["def"].replace("$layout", configuration.get("vars", {}).get("layout", "build/flow"))
+parser.add_argument("--def", dest="layout", default=layout_default, help="routed layout")
 parser.add_argument("--parasitics", default="build/signoff/haiphong_mpt/parasitics", help="folder of CORNER.spef")
 parser.add_argument("--estimate", action="store_true", help="without SPEF files, use the placement estimate")
 parser.add_argument("--sdc", default="constraints/func.sdc")
