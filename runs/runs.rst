@@ -25,7 +25,16 @@ r08 (r07-horizontal-reserve.rst)       3d4f302  GDS                   +98.2 ps  
 r09 (r09-ports-sram-clock.rst)         41fd6ef  GDS                   +99.9 ps    0          +13.1 ps   2         0    8,278.5 um2
 r10 (r09-ports-sram-clock.rst)         021ec22  GDS                   +115.3 ps   0          +13.3 ps   7         0    8,317.2 um2
 r11 (r11-m9-width.rst)                 39a96e2  GDS                   +114.2 ps   0          +14.3 ps   0         0    8,288.6 um2
+d7 (cache-depth.rst)                   36945f5  placement             -41.7 ps    -117.8 ps  +11.3 ps   n/a       n/a  7,541.5 um2
+S1 (s1-first-signoff.rst)              ba7f2bd  sign-off of r06       +64.5 ps    0          +13.5 ps   n/a       22   8,280.1 um2
+S2 (s2-signoff.rst)                    e7a8927  sign-off of r11       +101.5 ps   0          +11.5 ps   n/a       0    8,288.6 um2
 =====================================  =======  ====================  ==========  =========  =========  ========  ===  ===========
+
+Run d7 placed the RTL of commit 7c970fe with ``CACHE_DEPTH`` 7 on its own
+floorplan. S1 and
+S2 are whole sign-off runs of r06 and r11: their slacks are sign-off's worst
+over every mode and corner with extracted parasitics, and their DRC column is
+the markers of the kit's deck beyond a stock block.
 
 Runs r02 to r05 used a run-time copy of the functional constraints with
 input delays on the two raw resets (r01); r06 to r08 used the repository's.
