@@ -190,7 +190,11 @@ stated rule allows ``CACHE_DEPTH`` updates in any n < R cycles and
 ``CACHE_DEPTH`` + floor((n - R)/4) in any n >= R cycles, with R = 20, which
 covers this delay with two cycles to spare. The pipeline model checks the
 round trip, and the bench drives both ports at the edge of the rule with the
-lookups at theirs.
+lookups at theirs. The bound assumes an entry with no queue ahead of it. Under
+the virus a burst queues behind the first aligned lookup bursts, and the
+bench shows ``upN_ready`` falling within the rule at depths 6 and 7. The rule
+holds at the built depth of 8 and at 12, which is why the depth is not set
+lower.
 
 Reset and initialization
 ------------------------
