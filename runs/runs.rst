@@ -28,11 +28,12 @@ r11 (r11-m9-width.rst)                 39a96e2  GDS                   +114.2 ps 
 d7 (cache-depth.rst)                   36945f5  placement             -41.7 ps    -117.8 ps  +11.3 ps   n/a       n/a  7,541.5 um2
 S1 (s1-first-signoff.rst)              ba7f2bd  sign-off of r06       +64.5 ps    0          +13.5 ps   n/a       22   8,280.1 um2
 S2 (s2-signoff.rst)                    e7a8927  sign-off of r11       +101.5 ps   0          +11.5 ps   n/a       0    8,288.6 um2
+S3 (s3-signoff.rst)                    e7a8927  sign-off of r11       +101.5 ps   0          +11.5 ps   n/a       0    8,288.6 um2
 =====================================  =======  ====================  ==========  =========  =========  ========  ===  ===========
 
 Run d7 placed the RTL of commit 7c970fe with ``CACHE_DEPTH`` 7 on its own
-floorplan. S1 and
-S2 are whole sign-off runs of r06 and r11: their slacks are sign-off's worst
+floorplan. S1, S2
+and S3 are whole sign-off runs of r06 and r11 (twice): their slacks are sign-off's worst
 over every mode and corner with extracted parasitics, and their DRC column is
 the markers of the kit's deck beyond a stock block.
 
