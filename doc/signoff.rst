@@ -199,63 +199,38 @@ project's behavioural model, ``tb/fakeram_256x128.sv``.
 Results as run
 --------------
 
-No sign-off run and no final layout existed when these results were taken,
-so none of them signs off a target. The layout checks ran on a trial layout
-of the flow (clock tree at 8,312 scan flops, from an earlier netlist), and
-the simulations also ran on a netlist synthesized from the current RTL,
-without scan.
+These results come from the outputs of sign-off run S2 on layout r11 (the
+layout that S3 signed off), with ``make -k own-checks``.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Input
      - Figure
      - Verdict
    * - Clock skew
-     - trial clock-tree database, placement estimate
-     - 87.1 ps at SS, 84.9 at TT, 83.4 at FF
-     - FAIL
-   * - SLVT share
-     - trial final netlist
-     - 3.57% (1,169 of 32,739)
+     - 35.2 ps at SS, 24.8 at TT, 25.8 at FF
      - PASS
    * - SLVT share
-     - synthesized current RTL
-     - 1.24% (531 of 42,946)
+     - 0.27% (141 of 51,692 instances)
      - PASS
    * - Reset
-     - current RTL
-     - 0 unknown of 3,560 samples
-     - PASS
-   * - Reset
-     - trial final netlist, synthesized current RTL
-     - 0 unknown of 3,560 samples each
+     - 0 unknown of 3,560 samples, on the RTL and on the netlist
      - PASS
    * - Scan shift
-     - trial final netlist
-     - 16 chains, 8,312 flops, 1,496 bits compared, none wrong
+     - 16 chains, 10,707 flops, 1,661 bits compared, none wrong
      - PASS
    * - BIST
-     - synthesized current RTL
-     - both runs ``BENCH PASS``
+     - both runs ``BENCH PASS`` on the netlist
      - PASS
-   * - BIST
-     - trial final netlist
-     - ``bist_fault`` passes, ``bist`` fails on ``upN_ready`` low within the update rule
-     - FAIL
-   * - IR drop
-     - not run
-     - no sign-off voltage files yet
-     - not run
+   * - IR drop at 1.25 times
+     - 0.97% on VSS, 0.81% on VDD
+     - PASS
 
-In the skew run the registers alone spread over 51 ps at SS (316.9 to
-368.3 ps), and the SRAM clock pins arrive from 369.4 to 404.0 ps, up to
-36 ps after the latest register. The trial netlist predates the current
-RTL, which passes the same ``bist`` run on its synthesized netlist, so the
-trial's ``bist`` failure is not taken as a fault of the current design. The
-IR script was only tried on the flow's own drop file for ``VDD``, with a
-``VSS`` file mirrored from it, not on sign-off's.
+Before the layout existed, the same skew check on a trial clock tree read
+87.1 ps at SS, with the SRAM clock pins up to 36 ps after the latest
+register. A repeater at the mouth of each SRAM channel, three levels up the
+tree, brought them in.
 
 Every check was seen to fail on its bad input:
 
