@@ -19,7 +19,7 @@ early is a failure.
    * - Core clock skew
      - 80 ps at SS, TT and FF
      - ``own-skew``
-     - the routed DEF (``[files] def``), sign-off's ``parasitics/CORNER.spef``, ``constraints/func.sdc``
+     - the routed DEF, sign-off's ``parasitics/CORNER.spef``, ``constraints/func.sdc``
    * - SLVT share
      - 32% of the instances
      - ``own-slvt``
@@ -63,7 +63,7 @@ cell. You can point the checks at other inputs with these make variables:
    * - ``OWN_NETLIST``
      - ``build/signoff/haiphong_mpt/layout/final.v``
    * - ``OWN_DEF``
-     - the ``def`` entry of ``[files]`` in ``signoff/haiphong_mpt.toml``
+     - ``$(OWN_FLOW)/haiphong_mpt.def``
    * - ``OWN_SIGNOFF``
      - ``build/signoff/haiphong_mpt``
    * - ``OWN_FLOW``
