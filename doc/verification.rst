@@ -65,11 +65,9 @@ any of the following:
 - an unknown value on any ready, response valid or ``reg_ack`` once reset has
   acted.
 
-The interface document gives 7 to 8 ``reg_clk`` cycles for the acknowledge
-of a BIST start without naming the edge it counts from. The RTL takes 6, 7
-or 8 edges after the taking edge, depending on the phase of the two clocks,
-which is three values where the interface document allows two, so the bench
-accepts that range and the interface document needs the count made exact.
+The acknowledge of a BIST start is held to 6 to 8 ``reg_clk`` edges after
+the edge that takes the request, and up to 11 just after a register reset,
+as the interface document gives it.
 
 No output is judged before the power-up reset has acted. Both resets are low
 from time zero, and the monitors start 8 ``clk`` cycles later. The bench's
