@@ -23,3 +23,7 @@ netlist and a DEF identical to the copy that S2 and S3 judged, so the verdict
 holds for the layout that the repository builds. ``make signoff`` as one
 command, which would also rerun the sign-off on that rebuilt layout, was not
 run.
+
+The equivalence check of the project (``make equiv`` on the final netlist of
+r11, 38 s) also proved that netlist equal to the RTL of commit 7c970fe, with
+``scan_en`` held at 0. Its verdict is kept in ``tools/logs/equiv_final.txt``.
