@@ -382,9 +382,12 @@ here.
 Mutation testing
 ----------------
 
-The sign-off mutant check caught 27 of 30 mutants drawn over all
-modules (bar 26) and 18 of 20 in control logic (bar 14). The
-survivors are below, with the reason that the ports do not show them.
+Sign-off run S3 (the RTL of commit 7c970fe) caught 27 of 30 mutants drawn
+over all modules (bar 26) and 18 of 20 in control logic (bar 14). The draw
+follows each expression's text, so the rewrite of the level-one memory for
+timing changed it from the earlier run on commit 4f56fa5, which also caught
+27 and 18. The survivors of S3 are below, with what the bench lacks to show
+them. Each one stays listed until a better test kills it.
 
 .. list-table::
    :header-rows: 1
@@ -392,32 +395,32 @@ survivors are below, with the reason that the ports do not show them.
 
    * - Survivor
      - Why no run shows it
-   * - ``u_l1_2.entry_draining[2]`` stuck at 1
-     - It changes a lookup's data only from some start states. The random
-       run fails with every register starting at zero, but passes from the
-       random start that the check uses.
+   * - ``request_half[0] != request_half[1]`` inverted in the drain-step
+       flag ``step_issued`` of ``u_l1_1``
+     - The flag only feeds the starvation count. A count that is wrong
+       while drains go on makes a lookup port above its rate drop in cycles
+       that the interface document allows whenever a cache has starved, and
+       the ports do not show whether one has.
+   * - ``u_l1_1.result_entry[12]`` stuck at 0 (one forwarding select of
+       read port 1, which serves update 1's read of bank 0)
+     - It needs update 1 to read an address of bank 0 whose update 0 entry
+       sits in entry 4 of memory 1's cache when the read is compared. No run
+       builds five waiting entries in memory 1 and then reads the newest
+       from update 1. A directed case for it is not written yet.
    * - ``level + 4'd1`` becomes ``level + 4'd0`` in ``u_lookup_1`` (meter
        never refills)
      - A ready falls only when a cache has starved for 8 cycles, and
        memories 0 and 2 starve only while lookups 0 and 1 read one half
        together. Lookup 1 within its rate can do that for at most 8 cycles,
        so the count reaches 8 only as its burst ends, where its meter rightly
-       reads above the rate. Above its rate a meter stuck low drops as the
-       right one does.
-   * - The ENTER term of ``hold_ports`` stuck at 0 (BIST engine)
-     - The readies fell in the same cycle with and without it at every BIST
-       start, including one made as bursts fill every write cache. The
-       interface document places the fall only before the start's
-       acknowledge, which the bench checks.
+       reads above the rate.
    * - The constant 2 of ``level_filled - 4'd2`` becomes 10 in
        ``u_lookup_2``
      - Lookup 2 is the only lookup port on memories 1 and 3, and no cache
        there starved for 8 cycles even with lookup 2 above its rate, so its
        meter is never asked.
-   * - ``step_issued`` inverted in the starvation count of ``u_l1_3``
-     - With lookup 2 above its rate beside updates at their rule, memory 3
-       kept draining around its reads, so a count that never reaches 8 shows
-       nothing. A count that reaches 8 while drains go on makes lookup 2 drop
-       in cycles where it is above its rate, which the interface document
-       allows whenever a cache has starved, and the ports do not show
-       whether one has.
+   * - The choice of the older drain slot inverted in ``older_slot``
+     - It changes which of two drains takes a free SRAM first. Both orders
+       keep the data and the parity right, which the level-one model also
+       shows, so only the drain rate can move, and no run is tight enough
+       for one cycle to show at the ports.
