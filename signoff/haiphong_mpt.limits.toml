@@ -96,3 +96,9 @@ min = 50
 [[goal]]
 figure = "bench_update_rate_pct"
 min = 25
+
+# Outline fixed at RTL freeze: die 304.56 x 153.36 um from 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 46700
+max = 46715
