@@ -332,9 +332,14 @@ under memories 1 and 3, and the update paths. The register block sits at the
 west edge. The channels between SRAMs get soft placement blockages so that
 their mouths stay routable.
 
-The core is sized from 53% starting utilization, cells and macros over the
-core, with the standard-cell area of the first synthesis. The outline is a
-rectangle of about 2:1. The row of twelve macros and six channels of about
+The outline was fixed at RTL freeze from 53% starting utilization, cells
+and macros over the core. The frozen RTL synthesized to 6,714.9 um2 of
+standard cells, which with the SRAMs' 16,853.8 um2 gives a core of
+44,469 um2 at 53%. At 2:1 that is 298.2 um wide. Both sides are rounded to
+2.16 um (8 rows, 40 sites, 45 tracks of M4 and M5), which gives a core of
+300.24 x 149.04 um, and a margin of 2.16 um on each side gives the die of
+304.56 x 153.36 um (46,707 um2). The flow takes this outline as a setting
+and reports the utilization that the current netlist gives in it. The row of twelve macros and six channels of about
 15 um takes 12 x 16.72 + 6 x 15 = 291 um of the width. Each channel takes
 the 534 signal pins of the two macros that face it, on M4 along 84 um of
 macro edge.

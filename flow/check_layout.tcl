@@ -30,6 +30,8 @@ proc um {value} {
 }
 
 # Starting utilization and outline
+check {abs([$die dx] - round($die_width * $dbu)) <= 1 && abs([$die dy] - round($die_height * $dbu)) <= 1} \
+  [format "die %s x %s um against the fixed %.2f x %.2f um" [um [$die dx]] [um [$die dy]] $die_width $die_height]
 set sram_area 0
 set srams {}
 foreach inst [$block getInsts] {

@@ -18,21 +18,14 @@ foreach inst [$block getInsts] {
 }
 odb::dbDoubleProperty_create $block synth_cell_area $cell_area
 
-# Size the core from the starting utilization at 2:1. The core is
-# (cell area + SRAM area) / utilization, its width sqrt(2 x core area) but
-# never under the SRAM row with its six channels, and both sides are
-# rounded to 2.16 um (8 rows, 40 sites, 45 tracks of M4 and M5), so that
-# the SRAMs' M4 pins sit on tracks when the row is flush with the core top.
 set sram [[ord::get_db] findMaster $sram_master]
 set sram_width [expr {[$sram getWidth] / double($dbu)}]
 set sram_height [expr {[$sram getHeight] / double($dbu)}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set row_width [expr {12 * $sram_width + 6 * $channel_min}]
-set core_width [expr {max(sqrt($core_area * $aspect_ratio), $row_width)}]
-set core_width [expr {ceil($core_width / $row_block) * $row_block}]
-set core_height [expr {round($core_area / $core_width / $row_block) * $row_block}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+
+# Take the outline fixed at RTL freeze, and report the utilization that
+# the netlist gives in it
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 puts [format "Cells %.1f um2, SRAMs %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
