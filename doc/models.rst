@@ -99,9 +99,9 @@ The figures are from ``make model`` on this machine with two threads.
      - time
      - result
    * - level-one memory
-     - 194,528
-     - 14,645,920
-     - 91 s
+     - 204,000
+     - 15,548,320
+     - 103 s
      - pass
    * - pipeline
      - 524,977
@@ -138,7 +138,11 @@ hand.
    * - level-one memory, 2: two drains on one row
      - passes
      - Not needed for data or parity while every step goes oldest drain
-       first. It is kept, and it costs the wait described below.
+       first. The RTL still keeps two drains of one half and row apart,
+       because a read would then match two draining entries, and lets a
+       drain of the opposite half start once the other's data write has
+       issued, so that both forwarding sources of the row hold the same
+       word.
    * - level-one memory, 3: entry freed at the edge of its last write
      - passes
      - The extra cycle before freeing is not needed for data, because a read

@@ -42,7 +42,11 @@ in that cycle:
 #. Parity write: write data ^ captured row into P, once the captured row is
    loaded.
 
-At most two drains are in flight, never two on one row. An entry leaves the
+At most two drains are in flight. A drain of the same half on the row keeps
+a capture waiting until it leaves, and a drain of the opposite half on the
+row keeps it waiting until that drain's data write has issued. The capture
+then reads the new word of the other half, and the older drain's parity
+write goes first, so P ends as the XOR of both new words. An entry leaves the
 cache one cycle after its last write, and until then it forwards. Its drain
 slot and its row are free for a new capture in that last cycle already,
 because a read issued with the last write cannot use the SRAM being written.
@@ -179,22 +183,45 @@ Updates
 
 The write caches return a credit for each freed or merged entry. Each update
 port keeps one credit count for each of its two memories and is ready when
-both are positive. The credit round trip R runs from the transfer to the
-first cycle in which the freed entry's credit can be used by a new transfer.
-With no lookups it is 10 cycles: the entry enters the cache at the end of
-cycle 5, is captured in cycle 6, written in cycles 7 and 8, leaves the cache
-at the end of cycle 9, and ready is high again in cycle 10. Lookups within
-their rate can hold a memory's SRAMs for up to 8 cycles (two aligned bursts
-on one half), which delays the first drain of a burst by that much. The
-stated rule allows ``CACHE_DEPTH`` updates in any n < R cycles and
-``CACHE_DEPTH`` + floor((n - R)/4) in any n >= R cycles, with R = 20, which
-covers this delay with two cycles to spare. The pipeline model checks the
-round trip, and the bench drives both ports at the edge of the rule with the
-lookups at theirs. The bound assumes an entry with no queue ahead of it. Under
-the virus a burst queues behind the first aligned lookup bursts, and the
-bench shows ``upN_ready`` falling within the rule at depths 6 and 7. The rule
-holds at the built depth of 8 and at 12, which is why the depth is not set
-lower.
+both are positive. The credit round trip runs from the transfer to the first
+cycle in which the freed entry's credit can be used by a new transfer. With
+no lookups it is 10 cycles: the entry enters the cache at the end of cycle 5,
+is captured in cycle 6, written in cycles 7 and 8, leaves the cache at the end
+of cycle 9, and ready is high again in cycle 10.
+
+Lookups delay drains only in cycles in which two reads of one half take all
+three SRAMs. Two lookup ports within their rate give at most 8 such cycles in
+a row, and at least n/2 - 4 of any n cycles leave every SRAM free. On
+memories 1 and 3 the second read port belongs to the other update port, whose
+reads keep to its own rule, and lookup 2 alone bounds the cycles in which
+both read one half in the same way.
+
+Queued entries drain at one entry per two free cycles at worst. A capture
+takes one free cycle and the data and parity writes take a later one, since
+the captured row is loaded by then. The slowest queue holds pairs on the two
+halves of one row in the order (h, r), (1 - h, r), (h, r'), where each
+capture waits for the data write before it on the SRAM that it reads. With
+lookups that leave every other cycle free, that is one entry every four
+cycles, which equals the sustained update rate, so the queue behind a burst
+never grows after the lookups' first setback of 8 cycles. Under the earlier
+row rule, which held a capture until any drain on its row had left, such a
+pair took 5 cycles of free SRAMs instead of 4. In the free halves of the
+virus that drained less than one entry every four cycles, and the update
+ports stalled within the rule at depths 6 and 7.
+
+The first entry of a burst meets at most 8 blocked cycles, captures by cycle
+14, writes by cycle 16, leaves at the end of cycle 17, and its credit is
+usable in cycle 18. The stated rule allows ``CACHE_DEPTH`` updates in any
+n < R cycles and ``CACHE_DEPTH`` + floor((n - R)/4) in any n >= R cycles,
+with R = 20. It admits the update after a burst no earlier than cycle R + 3 =
+23, and each further one four cycles later, while entries leave at least one
+every four cycles behind the first. The first credit therefore returns 5
+cycles before it is needed, at every depth. The rule carries a burst of
+``CACHE_DEPTH`` and one update every four cycles sustained. Over a window of
+n cycles it carries ``CACHE_DEPTH`` + floor((n - 20)/4), which is at least
+n/4 from depth 5 up, so the workload's update rate reads 25% from depth 5 and
+24.9% at depth 4. The record of the write-cache depth gives the bench at
+every depth from 4 to 12.
 
 Reset and initialization
 ------------------------

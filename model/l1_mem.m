@@ -71,12 +71,26 @@ begin
   return false;
 end;
 
+-- A drain on the row blocks a capture of its own half, and of the other
+-- half until its data write is done
+function row_blocked(h: half_t; r: row_t): boolean;
+begin
+  for i: index_t do
+    if i < count & cache[i].phase = DRAINING & !cache[i].freeing & cache[i].row = r then
+      if cache[i].half = h | !cache[i].data_done then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 function can_capture(i: index_t): boolean;
 begin
   if FAULT = 2 then
     return in_flight() < 2;
   end;
-  return in_flight() < 2 & !row_in_flight(cache[i].row);
+  return in_flight() < 2 & !row_blocked(cache[i].half, cache[i].row);
 end;
 
 -- SRAM wanted by the first step in drain order, 3 for none

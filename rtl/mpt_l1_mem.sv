@@ -233,7 +233,11 @@ module mpt_l1_mem #(
 
   // Find each SRAM's drain step from the drain state alone, oldest slot first
   assign parity_ready = parity_pending & slot_loaded;
-  assign head_blocked = |(slot_busy & head_match);
+
+  // A drain of the opposite half on the head's row blocks the capture only
+  // until its data write has issued. The capture then reads the new word,
+  // and the older drain's parity write still goes first.
+  assign head_blocked = |(slot_busy & head_match & (data_ready | ~(slot_half ^ {2{head_half}})));
   assign capture_ready = head_valid & ~(slot_busy[0] & slot_busy[1]) & ~head_blocked;
 
   for (genvar s = 0; s < 2; s++) begin : g_step
@@ -755,7 +759,9 @@ module mpt_l1_mem #(
   capture_as_steered: assert property (@(posedge clk) disable iff (logic_reset !== 1'b0)
     (capture_grant == ((capture_to_half[0] & ~read_busy[0]) | (capture_to_half[1] & ~read_busy[1]))) && (head_advance == capture_grant));
   one_drain_a_row: assert property (@(posedge clk) disable iff (logic_reset !== 1'b0)
-    !(slot_active[0] & slot_active[1] & (slot_row[0] == slot_row[1])));
+    !(slot_active[0] & slot_active[1] & (slot_row[0] == slot_row[1]) & ((slot_half[0] == slot_half[1]) | data_ready[older_slot])));
+  older_parity_first: assert property (@(posedge clk) disable iff (logic_reset !== 1'b0)
+    !(parity_grant[~older_slot] & slot_busy[older_slot] & parity_pending[older_slot] & (slot_row[0] == slot_row[1])));
   insert_has_room: assert property (@(posedge clk) disable iff (logic_reset !== 1'b0)
     !(allocate & ~(|entry_free)));
   quiet_during_init: assert property (@(posedge clk) disable iff (logic_reset !== 1'b0)
