@@ -64,4 +64,24 @@ sim-simulator: $(TB_BUILD)/files.f
 	done < $(TB_RUNS); \
 	echo "simulator: $$failed of $$index runs failed"; [ $$failed -eq 0 ]
 
+# Whole bench at every write-cache depth from 4 to 12, outside CI
+sim-depths:
+	bash scripts/depth_bench.sh build/depths 4 5 6 7 8 9 10 11 12
+
+# Drain and credit trace of one run at one depth
+TRACE_DEPTH ?= 7
+TRACE_TEST ?= +test=workload
+TRACE_FROM ?= 400
+TRACE_TO ?= 600
+
+drain-trace:
+	@mkdir -p build/trace
+	echo "$(TRACE_TEST)" > build/trace/runs.txt
+	BENCH_RUNS=build/trace/runs.txt BENCH_PLUSARGS="+trace_from=$(TRACE_FROM) +trace_to=$(TRACE_TO)" \
+	  bash scripts/depth_bench.sh build/trace $(TRACE_DEPTH) -- scripts/drain_trace.sv || true
+	grep -h '^TRACE\|BENCH FAIL' build/trace/depth$(TRACE_DEPTH)/logs/run1.log > build/trace/trace.txt
+	@echo "Trace lines in build/trace/trace.txt"
+
+.PHONY: sim-depths drain-trace
+
 .DEFAULT_GOAL := $(tb_default_goal)

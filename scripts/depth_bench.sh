@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+# Bench at several write-cache depths
+#
+# Usage: scripts/depth_bench.sh OUT_DIR DEPTH... [-- EXTRA_SOURCE...]
+# Each depth gets a copy of the RTL with CACHE_DEPTH changed, a Verilator
+# build of the bench, and every run of the run list. A depth passes when
+# every run ends with BENCH PASS. BENCH_RUNS names another run list, and
+# BENCH_PLUSARGS adds plusargs to every run (a trace window, for example).
+
+set -u -o pipefail
+
+out=$1
+shift
+depths=()
+while [ $# -gt 0 ] && [ "$1" != "--" ]; do
+  depths+=("$1")
+  shift
+done
+[ $# -gt 0 ] && shift
+extra=("$@")
+
+runs=${BENCH_RUNS:-tests/cases/bench_runs.txt}
+plusargs=${BENCH_PLUSARGS:-}
+rtl=$(sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$/\1/p' design.json)
+[ -n "$rtl" ] || { echo "FAIL depth_bench: no RTL files in design.json"; exit 1; }
+mkdir -p "$out"
+
+# Build and run one depth
+run_depth() {
+  local depth=$1
+  local dir=$out/depth$depth
+  local files=()
+  rm -rf "$dir"
+  mkdir -p "$dir/rtl" "$dir/logs"
+  for file in $rtl; do
+    cp "$file" "$dir/rtl/"
+    files+=("$dir/rtl/$(basename "$file")")
+  done
+  sed -i "s/parameter int CACHE_DEPTH = [0-9]*/parameter int CACHE_DEPTH = $depth/" "$dir/rtl/haiphong_mpt.sv"
+  if ! grep -q "parameter int CACHE_DEPTH = $depth\b" "$dir/rtl/haiphong_mpt.sv"; then
+    echo "depth $depth: FAIL, CACHE_DEPTH not found in haiphong_mpt.sv" > "$dir/result.txt"
+    return
+  fi
+  if ! verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+      --top-module haiphong_mpt_tb -Mdir "$dir/obj" tb/fakeram_256x128.sv tb/icg_model.sv \
+      "${files[@]}" "${extra[@]}" tb/mpt_ref_model.sv tb/haiphong_mpt_tb.sv > "$dir/build.log" 2>&1; then
+    echo "depth $depth: FAIL, the bench did not build" > "$dir/result.txt"
+    return
+  fi
+  local index=0 failed=0
+  : > "$dir/result.txt"
+  while read -r args; do
+    [ -z "$args" ] && continue
+    index=$((index + 1))
+    "$dir/obj/Vhaiphong_mpt_tb" $args $plusargs +period_ns=1.0 > "$dir/logs/run$index.log" 2>&1
+    if [ "$(grep -v '^- ' "$dir/logs/run$index.log" | tail -n 1)" = "BENCH PASS" ] \
+        && ! grep -q "BENCH FAIL" "$dir/logs/run$index.log"; then
+      echo "depth $depth: pass  $args" >> "$dir/result.txt"
+    else
+      failed=$((failed + 1))
+      echo "depth $depth: FAIL  $args: $(grep -m 1 'BENCH FAIL' "$dir/logs/run$index.log")" >> "$dir/result.txt"
+    fi
+    grep -h '^FIGURE update_rate_pct' "$dir/logs/run$index.log" | sed "s/^/depth $depth:       /" >> "$dir/result.txt"
+  done < "$runs"
+  echo "depth $depth: $failed of $index runs failed" >> "$dir/result.txt"
+}
+
+# Run three depths at a time
+echo "Bench at depths ${depths[*]} in $out"
+for depth in "${depths[@]}"; do
+  run_depth "$depth" &
+  while [ "$(jobs -r | wc -l)" -ge 3 ]; do
+    sleep 2
+  done
+done
+wait
+
+failed=0
+for depth in "${depths[@]}"; do
+  cat "$out/depth$depth/result.txt"
+  grep -q "^depth $depth: 0 of [0-9]* runs failed" "$out/depth$depth/result.txt" || failed=$((failed + 1))
+done
+echo "depth_bench: $failed of ${#depths[@]} depths failed"
+[ "$failed" -eq 0 ]
