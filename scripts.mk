@@ -17,9 +17,17 @@ OWN_CELLS := $(OWN)/cells/cells.f
 
 .PHONY: own-checks own-bad own-skew own-skew-cts own-skew-bad own-slvt own-slvt-bad \
 	own-reset-x own-reset-x-rtl own-reset-x-netlist own-reset-x-bad own-scan own-scan-bad \
-	own-bist own-bist-bad own-ir own-ir-bad
+	own-bist own-bist-bad own-ir own-ir-bad own-deps
 
 own-checks: own-skew own-slvt own-reset-x own-scan own-bist own-ir
+
+# Install the plotting package of the IR maps where it is missing
+own-deps:
+	@$(OWN_PYTHON) -c "import matplotlib" 2>/dev/null || { \
+	  echo "Installing matplotlib for the IR maps"; \
+	  $(OWN_PYTHON) -m pip install --quiet matplotlib \
+	  || { apt-get update -q && DEBIAN_FRONTEND=noninteractive apt-get install -y -q python3-matplotlib; }; }
+	@$(OWN_PYTHON) -c "import matplotlib" || { echo "FAIL own-deps: matplotlib could not be installed"; exit 1; }
 own-bad: own-skew-bad own-slvt-bad own-reset-x-bad own-scan-bad own-bist-bad own-ir-bad
 
 # Run a check on a bad input; it must fail and print the given reason
@@ -108,11 +116,11 @@ own-bist-bad: $(OWN_CELLS)
 	  --out $(OWN)/bist_bad,runs failed on the netlist,$(OWN)/bist_bad/check.log)
 
 # IR drop maps at 1.25 times the virus power
-own-ir:
+own-ir: own-deps
 	$(OWN_PYTHON) scripts/ir_map.py --ir $(OWN_SIGNOFF)/ir --out runs
 
 # Show that the IR check fails on voltages with a 25 mV drop on VDD
-own-ir-bad:
+own-ir-bad: own-deps
 	$(call own_expect_failure,$(OWN_PYTHON) scripts/ir_map.py --ir tests/cases/own/ir_deep --out $(OWN)/ir_bad,FAIL ir_map,$(OWN)/ir_bad/check.log)
 
 .DEFAULT_GOAL := $(own_default_goal)
