@@ -37,8 +37,8 @@ in that cycle:
 
 #. Capture: read the opposite half at the row. The SRAM output is loaded into
    the drain's captured-row register at the end of the next cycle.
-#. Data write: write the entry's data into its own half, in the capture's
-   cycle or later.
+#. Data write: write the entry's data into its own half, from the cycle
+   after the capture.
 #. Parity write: write data ^ captured row into P, once the captured row is
    loaded.
 
@@ -46,17 +46,21 @@ At most two drains are in flight. A drain of the same half on the row keeps
 a capture waiting until it leaves, and a drain of the opposite half on the
 row keeps it waiting until that drain's data write has issued. The capture
 then reads the new word of the other half, and the older drain's parity
-write goes first, so P ends as the XOR of both new words. An entry leaves the
-cache one cycle after its last write, and until then it forwards. Its drain
-slot and its row are free for a new capture in that last cycle already,
-because a read issued with the last write cannot use the SRAM being written.
-Holding the slot one cycle longer halves the drain rate in the free cycles
-that the virus leaves. A read
-returns the youngest cache entry of its half and row, else the captured row
-of an in-flight drain of the opposite half at that row, else the SRAM result
-(direct, or the other half ^ P when rebuilt). The 9-bit compares against
-every entry run from the registered read address in parallel with the SRAM
-access, so the SRAM path is one XOR and one select into the result register.
+write goes first, so P ends as the XOR of both new words. An entry whose
+last write issues in cycle L forwards up to the end of cycle L + 1 and then
+leaves the cache. Its drain slot and its row take a new capture from cycle
+L + 1, because no step of the old drain remains, and a read issued with the
+last write cannot use the SRAM being written.
+
+A read returns the youngest cache entry of its half and row, else the
+captured row of an in-flight drain of the opposite half at that row, else
+the SRAM result (direct, or the other half ^ P when rebuilt). The 9-bit
+compares run in the read's issue cycle, from the registered read address, in
+parallel with the SRAM access, so the SRAM path is one XOR and one select
+into the result register. A captured row is selected only for a read issued
+after its capture cycle, whose result is formed in the cycle after the row
+is loaded. A read issued with the capture gets the SRAM result, which the
+drain's writes cannot yet have changed.
 
 The captured row is what keeps rebuilt reads right during a drain. Between
 the data write and the parity write the SRAMs of a row disagree, and a
@@ -189,39 +193,67 @@ no lookups it is 10 cycles: the entry enters the cache at the end of cycle 5,
 is captured in cycle 6, written in cycles 7 and 8, leaves the cache at the end
 of cycle 9, and ready is high again in cycle 10.
 
-Lookups delay drains only in cycles in which two reads of one half take all
-three SRAMs. Two lookup ports within their rate give at most 8 such cycles in
-a row, and at least n/2 - 4 of any n cycles leave every SRAM free. On
-memories 1 and 3 the second read port belongs to the other update port, whose
-reads keep to its own rule, and lookup 2 alone bounds the cycles in which
-both read one half in the same way.
+Reads hold up drains in two ways: two reads of one half take all three
+SRAMs, and two reads of different halves leave only P. A cycle with at most
+one read always leaves the SRAMs for the most urgent drain step, because a
+lone read is steered to free them, so a drain needs at most three such
+cycles. Two lookup ports within their rate read together in at most 8
+cycles in a row. On memories 1 and 3 the second read port belongs to the
+other update port, whose reads keep to its own rule, so two reads come
+together there only while that port's burst meets lookup 2.
 
-Queued entries drain at one entry per two free cycles at worst. A capture
-takes one free cycle and the data and parity writes take a later one, since
-the captured row is loaded by then. The slowest queue holds pairs on the two
-halves of one row in the order (h, r), (1 - h, r), (h, r'), where each
-capture waits for the data write before it on the SRAM that it reads. With
-lookups that leave every other cycle free, that is one entry every four
-cycles, which equals the sustained update rate, so the queue behind a burst
-never grows after the lookups' first setback of 8 cycles. Under the earlier
-row rule, which held a capture until any drain on its row had left, such a
-pair took 5 cycles of free SRAMs instead of 4. In the free halves of the
-virus that drained less than one entry every four cycles, and the update
-ports stalled within the rule at depths 6 and 7.
+The first entry of a burst enters the cache at the end of cycle 5. On memory
+0 it meets at most 8 cycles with two reads, captures in cycle 14, writes in
+cycle 16, leaves at the end of cycle 17, and its credit is usable in cycle
+18. On memories 1 and 3 a long burst of the other port's reads after lookup
+2's burst can turn the following cycles into one-read cycles, and with a
+burst of 12 the credit is usable in cycle 20 at the latest.
 
-The first entry of a burst meets at most 8 blocked cycles, captures by cycle
-14, writes by cycle 16, leaves at the end of cycle 17, and its credit is
-usable in cycle 18. The stated rule allows ``CACHE_DEPTH`` updates in any
-n < R cycles and ``CACHE_DEPTH`` + floor((n - R)/4) in any n >= R cycles,
-with R = 20. It admits the update after a burst no earlier than cycle R + 3 =
-23, and each further one four cycles later, while entries leave at least one
-every four cycles behind the first. The first credit therefore returns 5
-cycles before it is needed, at every depth. The rule carries a burst of
-``CACHE_DEPTH`` and one update every four cycles sustained. Over a window of
-n cycles it carries ``CACHE_DEPTH`` + floor((n - 20)/4), which is at least
-n/4 from depth 5 up, so the workload's update rate reads 25% from depth 5 and
-24.9% at depth 4. The record of the write-cache depth gives the bench at
-every depth from 4 to 12.
+Queued entries drain at one entry per two cycles with at most one read at
+worst. The slowest queue holds pairs on the two halves of one row in the
+order (h, r), (1 - h, r), (h, r'), where each capture waits for the data
+write before it on the SRAM that it reads. With lookups that read together
+in every other cycle that is one entry every four cycles, which equals the
+sustained update rate, so the queue behind a burst never grows after the
+first setback. Under the earlier row rule, which held a capture until any
+drain on its row had left, such a pair took 5 cycles of free SRAMs instead
+of 4. In the free halves of the virus that drained less than one entry every
+four cycles, and the update ports stalled within the rule at depths 6 and 7.
+
+The rule allows ``CACHE_DEPTH`` updates in any n < R cycles and
+``CACHE_DEPTH`` + floor((n - R)/4) in any n >= R cycles. It admits the update
+after a burst no earlier than cycle R + 3, and each further one four cycles
+later, while entries leave at least one every four cycles behind the first.
+A stream of one update every four cycles keeps to the rule only if
+``CACHE_DEPTH`` >= R/4 + 1. The round trip R therefore depends on the depth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CACHE_DEPTH``
+     - R
+     - First credit usable, worst
+     - Update after a burst, earliest
+   * - 6 to 12
+     - 20
+     - cycle 20
+     - cycle 23
+   * - 5
+     - 16
+     - cycle 18
+     - cycle 19
+   * - 4
+     - none
+     - cycle 18
+     - cycle 15 (R = 12)
+
+At depth 5 the other port's burst is 5 reads, so memories 1 and 3 return
+their first credit by cycle 15 and memory 0 sets the bound. At depth 4 a
+stream of one update every four cycles needs R <= 12, and an entry that meets
+a lookup burst returns its credit in cycle 18, so no rule carries one update
+every four cycles there under lookups within their rate. The accepted range
+of the depth therefore starts at 5. The built depth is 8, with R = 20. The
+record of the write-cache depth gives the bench at every depth from 4 to 12.
 
 Reset and initialization
 ------------------------
