@@ -10,6 +10,7 @@ SHELL := bash
 -include scripts.mk
 -include ci.mk
 -include views.mk
+-include handoff.mk
 
 # Tools and inputs of the layout
 PNR ?=
