@@ -47,10 +47,11 @@ runs are named by their ``+test=`` argument.
        any n < R cycles, D + floor((n - R)/4) in any n >= R, for every depth
        from 4 to 12.
      - Pipeline model (R); bench ``workload`` and ``random`` drive both
-       update ports at the edge of the rule. Still open: at depths 6 and 7
-       the workload stalls the update ports within the rule, so the rule
-       holds at the built depth of 8 and at 12, not at every depth (the
-       record of the write-cache depth).
+       update ports at the edge of the rule. At depths 6 and 7 the workload
+       stalled the update ports within the rule until the row rule changed
+       (C-1 to C-4). ``make sim-depths`` now passes every run at depths 6 to
+       12; depth 4 cannot carry one update every four cycles (C-2), which
+       the record of the write-cache depth lists.
    * - DR-4
      - A lookup accepted in the cycle of a BIST start reaches the SRAM pins
        when BIST owns them, and a cache entry captured before the start
@@ -141,6 +142,61 @@ runs are named by their ``+test=`` argument.
        only at a clock edge.
      - Bench ``reset_edges``; sign-off timing of the ready outputs against
        their 450 ps budget.
+
+The drain scheduling was changed after RTL freeze, so that a capture may
+follow a drain of the opposite half on its row once that drain's data write
+has issued. The change was reviewed in the same way, by a reader given only
+the requirements and the specification, who found the cases C-1 to C-4 and
+no fault in data or parity with two drains on one row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - As written, a read that meets a drain slot in the cycle after its
+       capture could take the slot's captured-row register before the
+       register is loaded, and return the previous drain's row.
+     - medium
+     - None needed in the RTL: the compare runs in the read's issue cycle
+       against the slots as they will be in the SRAM cycle, so only a read
+       issued after the capture selects the captured row, and its result is
+       formed after the load. The specification now says so.
+     - Level-one model (planted fault 1 shows the captured-row forward is
+       needed); every bench run through the level-one memories.
+   * - C-2
+     - At depth 5, updates at cycles 0, 4, ..., 20 are 6 in 21 cycles, above
+       the 5 that the rule allows with R = 20. At depth 4, lookups 0 and 1
+       together in cycles 6 to 13 hold the first entry to cycle 18, so the
+       update in cycle 16 of a one-in-four stream finds no credit.
+     - medium
+     - R depends on the depth: 20 for 6 to 12, 16 at depth 5. At depth 4 no
+       R carries one update every four cycles, so the accepted range of the
+       depth starts at 5.
+     - ``make sim-depths`` (record of the write-cache depth); the bench's
+       ``turns`` run drives one update every four cycles.
+   * - C-3
+     - The derivation counted only two reads of one half as blocking, and
+       claimed cycles with every SRAM free. Behind a burst of 12 of update
+       1's reads on memory 1, the first entry of update 0 returns its credit
+       in cycle 20, not 18.
+     - low
+     - Count cycles with at most one read, three for a drain. The first
+       credit is usable in cycle 20 at worst, 3 cycles before the rule
+       needs it.
+     - Specification, section Updates; the level-one rate model.
+   * - C-4
+     - The cycle in which a drain slot takes a new capture was unclear, and
+       the stated halving of the drain rate held only for one reading.
+     - low
+     - The specification gives the cycles: last write in L, the entry leaves
+       after L + 1, and the slot takes a capture from L + 1.
+     - Bench ``workload`` at depths 6 to 12.
 
 The reviewers also noted that the kit's SRAM model ORs each write into the
 old word, so every simulation of the project uses its own behavioural model

@@ -2,10 +2,130 @@ Write-cache depth
 =================
 
 ``CACHE_DEPTH`` is the parameter that moves area most, and the plan sets it
-within 4 to 12 to come nearest 48,000 placed cells. Each depth was
-synthesized from the RTL of commit 7c970fe with only the parameter's default
-changed, in a copy under ``build/``. Depths 7 and 8 were also placed, and
-depth 8 was taken to GDS as run r11. The bench ran at each depth in Verilator.
+within 4 to 12 to come nearest 48,000 placed cells. Depth 8 was built, and
+every depth was run through the bench by ``make sim-depths``, which copies the
+RTL with only the parameter's default changed and runs every bench run in
+Verilator.
+
+The depth-7 stall
+-----------------
+
+With the drain scheduling of the RTL frozen at commit 7c970fe, the workload
+run, which drives the traffic of design review case DR-1 with both update
+ports at the edge of their rule (R = 20), saw the update ports' ready fall
+within the rule at depths 6 and 7:
+
+.. code-block:: text
+
+   depth 7: BENCH FAIL cycle 557 (557.500 ns): up0_ready low within the update rule (40 updates since the rule restarted)
+   depth 6: BENCH FAIL cycle 509 (509.500 ns): up0_ready low within the update rule (27 updates since the rule restarted)
+
+``make drain-trace`` (``TRACE_DEPTH=7 TRACE_FROM=400 TRACE_TO=600``) prints
+each level-one memory and each update port cycle by cycle. The stall is on
+memory 0, which lookups 0 and 1 read. In each line, ``reads`` gives the half
+of each read port, ``busy`` the SRAMs that reads hold, ``ins`` the insert
+(half:row), ``cache`` the entries held and waiting, ``head`` the oldest
+waiting entry (``b`` when a drain on its row blocks it), ``cap`` a capture,
+and each slot its entry with ``d``/``p`` for a data or parity write left and
+``D``/``P`` for one issued:
+
+.. code-block:: text
+
+   541 reads -- busy ..... cache 5/5 head 1:12  cap C slot0 idle        slot1 idle
+   542 reads -- busy ..... cache 5/4 head 1:13  cap C slot0 1:12 dDp-   slot1 idle
+   543 reads -- busy ..... cache 5/3 head 0:13b cap - slot0 1:12 --pP   slot1 1:13 dDp-
+   544 reads -- busy ..... cache 6/4 head 0:13b cap - slot0 idle        slot1 1:13 --pP
+   545 reads -- busy ..... cache 5/4 head 0:13  cap C slot0 idle        slot1 idle
+   546 reads -- busy ..... cache 4/3 head 1:14  cap - slot0 0:13 dDp-   slot1 idle
+   547 reads -- busy ..... cache 4/3 head 1:14  cap C slot0 0:13 --pP   slot1 idle
+   548 reads -- busy ..... cache 5/3 head 0:14b cap - slot0 idle        slot1 1:14 dDp-
+   549 reads 11 busy H0H1P cache 4/3 head 0:14b cap - slot0 idle        slot1 1:14 --p-
+   ...
+   556 reads 11 busy H0H1P cache 6/5 head 0:14b cap - slot0 idle        slot1 1:14 --p-
+   557 reads -- busy ..... cache 6/5 head 0:14b cap - slot0 idle        slot1 1:14 --pP
+   558 reads -- busy ..... cache 6/5 head 0:14  cap C slot0 idle        slot1 idle
+
+The lookups hold all three SRAMs in 8 of every 16 cycles (549 to 556 here),
+and the virus's updates come in pairs on the two halves of one row. The
+second entry of a pair (0:13, 0:14) waited for the first's drain to leave
+the row: it captured only in the first's freeing cycle, so a pair took 5
+cycles of free SRAMs, and the queue could not overtake it. In the free window
+from 541 to 548 memory 0 finished three entries and stranded a fourth
+(1:14) across the lookups' burst. Update 0's credit count for memory 0 fell
+by about one every 30 cycles (memory 1 stayed at 4 or 5):
+
+.. code-block:: text
+
+   538 accept 0:15 credits 2 5
+   542 accept 1:15 credits 1 5
+   543 idle        credits 0 4 NOT-READY
+   546 accept 0:16 credits 2 5
+   550 accept 1:16 credits 2 5
+   554 accept 1:17 credits 1 5
+   555 idle        credits 0 4 NOT-READY
+   557 idle        credits 0 5 NOT-READY
+
+At depth 8 the same pattern held memory 0's count at 1 at its lowest in every
+256-cycle stretch of the 4,096-cycle window, so the built depth passed with
+one entry to spare. The stall was a drain rate at the edge of the update
+rate, not a round trip longer than R.
+
+Fix and bound
+-------------
+
+A drain of the opposite half on the head's row now blocks the capture only
+until its data write has issued (commit d23a615). A pair then takes 4 cycles
+of free SRAMs, and the specification derives the bound again with queueing
+(section "Updates"). The change was reviewed by a reader who had only the
+requirements and the specification (design review cases C-1 to C-4). The
+review showed that a stream of one update every four cycles keeps to the rule
+only if the depth is at least R/4 + 1, so R is 20 for depths 6 to 12 and 16
+at depth 5, and that depth 4 cannot carry one update every four cycles under
+lookups within their rate with any R.
+
+Bench at every depth
+--------------------
+
+``make sim-depths`` on the RTL of commit d23a615 (R = 20 at every depth in
+the bench):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Runs passed
+     - Workload update rate
+     - Failing runs
+   * - 12, 11, 10, 9
+     - 12 of 12
+     - 25%
+     -
+   * - 8 (built)
+     - 12 of 12
+     - 25%
+     -
+   * - 7, 6
+     - 12 of 12
+     - 25%
+     -
+   * - 5
+     - 10 of 12
+     - 21%
+     - ``workload`` (update rate under 25%), ``turns`` (its stream of one
+       update every four cycles is beyond the rule with R = 20)
+   * - 4
+     - 10 of 12
+     - 17%
+     - ``workload``, ``turns``, as at depth 5
+
+No run saw ``upN_ready`` low within the rule at any depth. At depths 4 and
+5 the bench's update sources, which keep to the rule with R = 20, carried
+less than one update every four cycles, so the workload's rate check fails,
+and the ``turns`` run's stream of one update every four cycles breaks the
+rule, which the bench reports as its own fault.
+
+Cells
+-----
 
 .. list-table::
    :header-rows: 1
@@ -15,66 +135,21 @@ depth 8 was taken to GDS as run r11. The bench ran at each depth in Verilator.
      - Cells after synthesis
      - Cells after placement
      - Cells at the end of the flow
-     - Bench
-   * - 12
-     - not run
-     - not run
-     - not run
-     - not run
-     - all 12 runs pass
    * - 8
      - 10,707
-     - 42,576
-     - 50,697
-     - 51,680 (r11)
-     - all 12 runs pass
+     - 42,545
+     - 49,548
+     - 51,908 (r12)
    * - 7
      - 10,119
-     - 41,309
-     - 47,704
+     - 41,625
+     - 47,591
      - not run
-     - workload fails
-   * - 6
-     - 9,535
-     - 38,502
-     - not run
-     - not run
-     - workload fails
-   * - 5
-     - 8,951
-     - 36,675
-     - not run
-     - not run
-     - not run
-   * - 4
-     - not run
-     - not run
-     - not run
-     - not run
-     - workload: update rate under 25%
 
-At depths 6 and 7 the workload run, which drives the traffic of design review
-case DR-1 with both update ports at the edge of their rule (R = 20), sees
-``up0_ready`` and ``up1_ready`` low within the rule:
-
-.. code-block:: text
-
-   depth 7: BENCH FAIL cycle 557 (557.500 ns): up0_ready low within the update rule (40 updates since the rule restarted)
-   depth 6: BENCH FAIL cycle 509 (509.500 ns): up0_ready low within the update rule (27 updates since the rule restarted)
-
-At depth 4 no ready falls, but a rule of 4 updates in any 20 cycles carries
-less than one update every four cycles over the workload's bursts, so the
-update rate goal fails there.
-
-The stall comes once the first burst and the lookups' first aligned bursts
-have filled the caches, so depth 8 holds the deficit that smaller depths do
-not. The update rule therefore does not hold at every depth from 4 to 12
-with R = 20, as the plan asked: the worst drain delay under the virus is
-longer than the pipeline model's 18 cycles, which assumed an entry with no
-queue ahead of it. This stays listed as a weakness of the design.
-
-Depth 8 is kept. It is the smallest depth at which the bench passes, and its
-51,680 cells at the end of the flow are 8% over the estimate of 48,000.
-Depth 7 would come nearest (about 48,700 at the end, its placement count
-plus the 983 cells that the clock tree and repair added at depth 8) but
-breaks the update rule under the virus.
+Depth 7 was synthesized and placed from the RTL of commit d6181c5 with only
+the parameter changed, in the outline of the built depth (54.9% utilization
+after placement). Depth 8 is kept for this release with the outline fixed at
+RTL freeze. Depth 7 now passes the whole bench and would come nearer the
+estimate of 48,000 cells (about 49,900 at the end of the flow, its placement
+count plus the 2,360 cells that the clock tree and repair added at depth 8),
+but a smaller depth needs its own outline and is separate work.
