@@ -37,7 +37,8 @@ for path in (arguments.layout, arguments.sdc):
     if not pathlib.Path(path).exists():
         fail(f"{path} is missing")
 spefs = {corner: pathlib.Path(arguments.parasitics) / f"{corner}.spef" for corner in arguments.corners}
-found = [corner for corner, path in spefs.items() if path.exists()]
+# An estimate never takes another layout's extracted parasitics
+found = [] if arguments.estimate else [corner for corner, path in spefs.items() if path.exists()]
 if found and len(found) != len(spefs):
     fail(f"extracted parasitics only for {', '.join(found)} in {arguments.parasitics}")
 if not found and not arguments.estimate:
