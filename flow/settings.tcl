@@ -92,7 +92,11 @@ set clock_max_skew 40
 set clock_max_slew 45
 set sram_clock_buffer BUFx24_ASAP7_75t_L
 set sram_clock_repeater BUFx12_ASAP7_75t_L
-set sram_clock_tap_level 3
+# Join the SRAM clock two levels above the leaf nearest each channel's
+# mouth. With the chains stitched by clock gate, three levels reached the
+# net below the root and the SRAMs came about 55 ps before the registers
+# at SS (96 ps of skew against the 80 ps limit).
+set sram_clock_tap_level 2
 
 # Timing repair
 set setup_margin 0

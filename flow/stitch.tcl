@@ -19,6 +19,60 @@ proc serpentine {flops} {
   return $ordered
 }
 
+# Find the clock gate that drives a flop, or the root for an ungated one
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return [$cell getName]
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return root
+}
+
+# Order flops gate by gate, each gate's flops in a serpentine and the gates
+# from south to north. A link from one clock gate's subtree to another sees
+# the skew and derates of both branches, and such links took most of the
+# hold buffers when chains followed location alone.
+proc gate_ordered {flops} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [clock_gate_of $inst] $inst
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set sum 0
+    foreach inst $members {
+      incr sum [lindex [$inst getLocation] 1]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $gate]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    set group [serpentine [dict get $groups [lindex $item 1]]]
+    if {[llength $ordered]} {
+      lassign [[lindex $ordered end] getLocation] last_x last_y
+      lassign [[lindex $group 0] getLocation] first_x first_y
+      lassign [[lindex $group end] getLocation] end_x end_y
+      if {abs($end_x - $last_x) + abs($end_y - $last_y) < abs($first_x - $last_x) + abs($first_y - $last_y)} {
+        set group [lreverse $group]
+      }
+    }
+    lappend ordered {*}$group
+  }
+  return $ordered
+}
+
 # Split the core clock's flops into balanced strips from west to east
 set clk_flops [clock_domain_flops clk]
 set reg_flops [clock_domain_flops reg_clk]
@@ -36,9 +90,9 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
   foreach item [lrange $by_x $first $last] {
     lappend strip [lindex $item 1]
   }
-  lappend chains [serpentine $strip]
+  lappend chains [gate_ordered $strip]
 }
-lappend chains [serpentine $reg_flops]
+lappend chains [gate_ordered $reg_flops]
 
 # Check that every scan flop is on one of the two clocks
 set scan_count 0
