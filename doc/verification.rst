@@ -18,8 +18,9 @@ update 0 is applied, then update 1. Each accepted lookup is queued with its
 expected data and is due exactly 6 cycles after its transfer. The model also
 keeps the lookup meter of every port (level 0 to 9, set to 9 by a core reset)
 and the update rule of both update ports: at most ``CACHE_DEPTH`` updates in
-any n < 20 cycles and ``CACHE_DEPTH`` + floor((n - 20)/4) in any n >= 20
-cycles.
+any n < R cycles and ``CACHE_DEPTH`` + floor((n - R)/4) in any n >= R
+cycles, with R = 20, or 17 at a depth of 5 as the interface document gives
+it.
 
 The drivers change requests a half period after each ``clk`` edge. A request
 that was not taken stays on its port unchanged until it is. The generators
@@ -42,6 +43,8 @@ any of the following:
   workload any update that waits for ready at all;
 - ``lkN_ready`` of a port above its rate low while every write cache is
   known to be empty, or low for more than one cycle in a row;
+- ``lkN_ready`` of a port above its rate kept high in the three cycles
+  after a directed hold of a memory that it reads (see below);
 - ``lk0_ready`` low above its rate while lookup 1 is also above its rate
   and keeps ready, or the reverse, since both read the same write caches;
 - an update request that waits 300 cycles while the core runs;
@@ -68,6 +71,27 @@ any of the following:
 The acknowledge of a BIST start is held to 6 to 8 ``reg_clk`` edges after
 the edge that takes the request, and up to 11 just after a register reset,
 as the interface document gives it.
+
+Whether a write cache has starved is not visible at the ports, so the bench
+predicts it only where it holds a memory itself. In a directed hold, two
+reads of one half on different rows are accepted in each of 8 cycles, which
+takes all three SRAMs of the memory in the read-issue cycles (cycle 2 of each
+read), while update entries enter its write cache as the hold begins. No
+drain step can issue in those 8 cycles, so the memory has starved when they
+end. A port above its rate on that memory must then lose ready in one of the
+three cycles after the hold, and a port back within its rate must keep it.
+The bench expects the drop only if every read of the hold was taken in its
+planned cycle. In the RTL the drop comes in the second of those cycles, the
+one after the port's lookup above the rate.
+
+Every cycle in which ``upN_ready`` is low while the port keeps to its rule
+and the lookups keep to theirs gives a slack, the number of cycles until the
+rule would let the port send its next update. A slack of 0 is the failure
+above. The ``turns`` run prints the lowest slack of each round, the cache
+headroom (``CACHE_DEPTH`` less the highest CACHE_HWM mark of the port's two
+memories, read after each round) and the longest wait of an update for ready.
+Together they are the bench's margin on the update rule, measured at the
+ports.
 
 No output is judged before the power-up reset has acted. Both resets are low
 from time zero, and the monitors start 8 ``clk`` cycles later. The bench's
@@ -125,8 +149,15 @@ arrived.
        cycle, and pairs in each order of ports at distances 1, 2 and 3, each
        with an update to the same row of the other half, then lookups of
        the address at distances 0 to 8 and on all three ports in one cycle.
-       Then 8,000 cycles of dense traffic on eight addresses.
-     - DR-5, ordering table
+       Then four cache-forwarding cases, for memories 1 and 3 and both
+       halves. One update port fills the memory's write cache with five
+       entries (``CACHE_DEPTH`` if fewer) while lookup 2 and the other
+       update port hold its SRAMs with reads of that half. The other port
+       then updates each waiting entry's address, the newest second, so
+       that its read of the other bank is forwarded from every cache entry
+       in turn, and lookups 0 and 1 read the addresses. Then 8,000 cycles of
+       dense traffic on eight addresses.
+     - DR-5, ordering table, cache forwarding
    * - ``+test=overrate +seed=3``
      - Lookups 0 and 1 at one a cycle on one half for 2,000 cycles, with
        lookup 2 within its rate and both update ports at their rule. Checks
@@ -139,8 +170,14 @@ arrived.
        three above their rate with no update and every write cache empty,
        where no ready may fall. Then updates on both ports in every cycle
        during virus bursts, which must see ``upN_ready`` low, and a read of
-       every entry.
-     - DR-2
+       every entry. Then 12 directed holds, four each of memories 0 and 2
+       (lookups 0 and 1), memory 1 (lookup 2 and update 1) and memory 3
+       (lookup 2 and update 0), on both halves. The first waiting entry has
+       only its parity write left as the hold begins. The holding lookup port
+       goes on above its rate and must lose ready, and lookup 1, idle for
+       two cycles after its burst of 8, takes one more lookup within its rate
+       and must keep ready.
+     - DR-2, starvation and the lookup meters
    * - ``+test=core_reset +seed=4``
      - Fills the table, then ``rst_n`` falls 0.3 ns after an edge with a
        request on every port and is held 12 cycles. Reads INIT_STATUS,
@@ -181,11 +218,24 @@ arrived.
        start, and a start while BIST runs.
      - Register map, DR-6
    * - ``+test=turns +seed=8``
-     - Lookup 0 in every even cycle and lookup 1 in every odd cycle, while
-       update 0 sends one update every four cycles: on the lookups' half,
-       on the other half, and on random halves. ``upN_ready`` must never
-       fall, and 40% of the lookups read the last updated address.
-     - Case (a), R-1
+     - Both update ports at the edge of the update rule with update pairs,
+       the two halves of one row back to back, each round from a core
+       reset. In 16 rounds lookups 0 and 1 read one half on different rows
+       (a burst of 8, then one each in every second cycle) and the pairs
+       start 8 cycles before to 7 cycles after the burst. In 16 more lookup 2
+       reads at the same rate on the half that both update ports read. Two
+       stretches of 2,048 cycles pause the pairs often enough for whole
+       bursts to come back, and 2,048 cycles run at the edge without pauses.
+       Then 32 rounds of the virus with the pairs started at each cycle of
+       its 16-cycle period, on the lookups' half and on the other half.
+       ``upN_ready`` may not fall while the port keeps to the rule, and the
+       run prints the slack, headroom and longest wait. Then, after a read of
+       every entry, lookup 0 in every even cycle and lookup 1 in every odd
+       cycle, while update 0 sends one update every four cycles: on the
+       lookups' half, on the other half, and on random halves.
+       ``upN_ready`` must never fall, and 40% of the lookups read the last
+       updated address.
+     - Case (a), R-1, the update rule
    * - ``+test=reset_bist +seed=9``
      - One BIST run, then a core reset alone in mid-traffic and a register
        reset alone in mid-traffic. No BIST may start after either, which the
@@ -224,11 +274,13 @@ since its exact value depends on drain order.
 Results
 -------
 
-Every run passed in both simulators on the RTL of commit 4f56fa5, with
-``CACHE_DEPTH`` = 8 read from CONFIG. The times are wall-clock seconds of the
-run alone, on one thread in Verilator and two in the simulator. Verilator's
-build takes about a minute, and the twelve Verilator runs take 3.3 s
-together against the 40 s allowed.
+Every run passed in both simulators on the RTL of commit 7941f65 with the
+new capture rule of the level-one memory (a capture may start on a row where
+the other drain slot holds the opposite half, once that slot's data write has
+issued), with ``CACHE_DEPTH`` = 8 read from CONFIG. The times are wall-clock
+seconds of the run alone, on one thread in Verilator and two in the
+simulator. Verilator's build takes under two minutes, and the twelve
+Verilator runs take 4.2 s together against the 40 s allowed.
 
 .. list-table::
    :header-rows: 1
@@ -241,63 +293,63 @@ together against the 40 s allowed.
      - Result
    * - ``+test=workload``
      - 4,853
-     - 0.09
-     - 0.90
+     - 0.10
+     - 0.79
      - pass
    * - ``+test=random +seed=1``
      - 28,967
-     - 0.50
-     - 1.63
+     - 0.64
+     - 1.46
      - pass
    * - ``+test=collisions +seed=2``
-     - 14,801
-     - 0.23
-     - 1.61
+     - 15,289
+     - 0.24
+     - 1.08
      - pass
    * - ``+test=overrate +seed=3``
-     - 13,066
-     - 0.14
-     - 1.33
+     - 14,386
+     - 0.25
+     - 1.27
      - pass
    * - ``+test=core_reset +seed=4``
      - 5,957
-     - 0.09
-     - 0.90
+     - 0.11
+     - 0.52
      - pass
    * - ``+test=reg_reset +seed=5``
      - 9,393
-     - 0.21
-     - 0.84
+     - 0.16
+     - 0.79
      - pass
    * - ``+test=bist +seed=6``
      - 14,832
-     - 0.28
-     - 0.91
+     - 0.27
+     - 1.02
      - pass
    * - ``+test=bist_fault`` (plusargs as above)
      - 65,510
-     - 1.07
-     - 1.97
+     - 0.98
+     - 1.90
      - pass
    * - ``+test=registers +seed=7``
      - 13,353
      - 0.24
-     - 0.97
+     - 1.09
      - pass
    * - ``+test=turns +seed=8``
-     - 6,757
-     - 0.14
-     - 0.97
+     - 46,137
+     - 0.86
+     - 1.87
      - pass
    * - ``+test=reset_bist +seed=9``
      - 11,124
-     - 0.22
-     - 1.03
+     - 0.23
+     - 1.27
      - pass
    * - ``+test=reset_edges +seed=10``
      - 3,133
-     - 0.06
-     - 0.58
+     - 0.07
+     - 0.53
      - pass
 
 The simulator's times include its compilation. The sign-off bench check,
@@ -344,6 +396,73 @@ each. With all three above their rate and no update, no ready fell. Updates
 in every cycle saw ``upN_ready`` low in about 1,020 of 1,500 cycles, and no
 entry was lost.
 
+In all 12 directed holds the holding port lost ready in the expected window
+and lookup 1 kept it. The four cache-forwarding cases each built five
+waiting entries and returned the reader's data for all of them.
+
+Update rule at its edge
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At the built depth of 8 no update waited for ready in any round of the
+``turns`` run. The lowest slack was 6 cycles, first seen with lookups 0 and
+1 on memories 0 and 2 and the pairs starting 6 cycles before the lookup
+burst. The pairs' first entries then enter the cache just as the burst takes
+every SRAM for 8 cycles. The virus gave the same 6 cycles with its pairs
+started 10 or 12 cycles into the period, on either half, and lookup 2 with
+the update ports on memories 1 and 3 gave 10. The write cache of memory 0
+filled to the last entry (headroom 0) in the rounds with the lowest slack, so
+the margin lies in the round trip and not in spare entries.
+
+The other depths were run from a copy of the RTL with the default of
+``CACHE_DEPTH`` changed, outside the repository. The bench read each depth
+from CONFIG.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 18 54
+
+   * - Depth
+     - Lowest slack (cycles)
+     - Sustained rate (per 4 cycles)
+     - Runs
+   * - 4
+     - 6
+     - 0.697
+     - ``workload`` fails (update_rate_pct 17), ``turns`` fails in case (a)
+       where its one-in-four stream breaks the rule, holds of memories 1
+       and 3 not made, the rest pass
+   * - 5 (R = 17)
+     - 1
+     - 1.002
+     - all pass, holds of memories 1 and 3 not made
+   * - 6, 7
+     - 6
+     - 1.002, 1.004
+     - all pass, holds of memories 1 and 3 not made
+   * - 8
+     - 6
+     - 1.006
+     - all pass
+   * - 9 to 12
+     - 6
+     - 1.008 to 1.014
+     - all pass
+
+The sustained rate is what the rule itself lets through at the edge. At
+depth 4 it falls below one update in four cycles, as finding C-2 of the
+design review records. At depth 5 a one-in-four stream keeps to the rule only
+with R = 17 or less. With R = 16 the virus with its pairs started 12 cycles
+into the lookup period made both update ports wait one cycle for ready within
+the rule, at the ninth update of the round, with all four write caches full::
+
+  BENCH FAIL cycle 27675 (27675.500 ns): up0_ready low within the update rule
+  (8 updates since the rule restarted)
+
+With R = 17, which the interface document now gives for depth 5, every run
+passes there with 1 cycle to spare, at the same start. R = 20 holds at every
+depth from 6 to 12 with 6 cycles to spare. These slacks are measured over the
+bench's patterns and do not prove the rule for every pattern.
+
 Line and branch coverage of the RTL, measured with Verilator's coverage on
 the twelve runs before the fault windows, the virus pairs, the mixed-rate
 phases and the update bursts were added to them, is 100% of 471 lines and
@@ -384,43 +503,70 @@ Mutation testing
 
 Sign-off run S3 (the RTL of commit 7c970fe) caught 27 of 30 mutants drawn
 over all modules (bar 26) and 18 of 20 in control logic (bar 14). The draw
-follows each expression's text, so the rewrite of the level-one memory for
-timing changed it from the earlier run on commit 4f56fa5, which also caught
-27 and 18. The survivors of S3 are below, with what the bench lacks to show
-them. Each one stays listed until a better test kills it.
+follows each expression's text. With the new capture rule and before the
+directed cases above, the check caught 26 of 30 and 18 of 20. The five
+survivors of S3 were still there, and the capture rule brought a sixth. With
+the bench as it stands it catches 29 of 30 and 19 of 20. One of the 29 is a
+hang in ``reg_reset``, and one more mutant was proved equivalent and
+replaced. The survivors and what now catches them are below. The survivor
+once described as the constant 2 of ``level_filled - 4'd2`` becoming 10 is,
+in the check's own words, bit 3 of the constant at the multiplexer's A
+input. That is the ``4'd0`` of the other arm, so the mutant meter reads 8
+where it should read 0 after a lookup taken above the rate.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Survivor
-     - Why no run shows it
+     - Caught by, or why no run can show it
    * - ``request_half[0] != request_half[1]`` inverted in the drain-step
        flag ``step_issued`` of ``u_l1_1``
-     - The flag only feeds the starvation count. A count that is wrong
-       while drains go on makes a lookup port above its rate drop in cycles
-       that the interface document allows whenever a cache has starved, and
-       the ports do not show whether one has.
+     - Caught by ``overrate`` in the holds of memory 1. Under two reads of
+       one half the mutant counts the waiting parity write as a drain step,
+       so memory 1 never starves and lookup 2 keeps ready above its rate.
    * - ``u_l1_1.result_entry[12]`` stuck at 0 (one forwarding select of
        read port 1, which serves update 1's read of bank 0)
-     - It needs update 1 to read an address of bank 0 whose update 0 entry
-       sits in entry 4 of memory 1's cache when the read is compared. No run
-       builds five waiting entries in memory 1 and then reads the newest
-       from update 1. A directed case for it is not written yet.
+     - Caught by ``collisions`` in the cache-forwarding case where update 1
+       reads update 0's entries. Its read of the fifth entry returns zero,
+       and the lookups of that address differ from the model.
    * - ``level + 4'd1`` becomes ``level + 4'd0`` in ``u_lookup_1`` (meter
        never refills)
-     - A ready falls only when a cache has starved for 8 cycles, and
-       memories 0 and 2 starve only while lookups 0 and 1 read one half
-       together. Lookup 1 within its rate can do that for at most 8 cycles,
-       so the count reaches 8 only as its burst ends, where its meter rightly
-       reads above the rate.
-   * - The constant 2 of ``level_filled - 4'd2`` becomes 10 in
-       ``u_lookup_2``
-     - Lookup 2 is the only lookup port on memories 1 and 3, and no cache
-       there starved for 8 cycles even with lookup 2 above its rate, so its
-       meter is never asked.
-   * - The choice of the older drain slot inverted in ``older_slot``
-     - It changes which of two drains takes a free SRAM first. Both orders
-       keep the data and the parity right, which the level-one model also
-       shows, so only the drain rate can move, and no run is tight enough
-       for one cycle to show at the ports.
+     - Caught by ``overrate`` in the holds of memories 0 and 2. Lookup 1
+       takes one lookup two cycles after its burst, within its rate, and the
+       mutant's empty meter drops its ready on the starved memory.
+   * - Constant of ``u_lookup_2.level_next`` (see above)
+     - Caught by ``overrate`` in the holds of memory 1. After lookup 2 takes
+       a lookup above its rate the mutant meter reads 8, so lookup 2 keeps
+       ready when the hold ends.
+   * - The choice of the older drain slot inverted in ``u_l1_0.older_slot``
+     - None. The younger of two drains is taken as the older after a
+       capture next to a busy slot. The data and parity stay right, because
+       the older drain's data and parity writes issue no later than the
+       capture of the entry behind it on the same row in either case. What
+       moves is the steering of a lone read in the cycle after two captures
+       on one half, which can delay or advance one drain's last write, and
+       its credit, by a cycle or two. The starvation count does not move,
+       since a drain step issues in every cycle that has one pending. The
+       only contract on credits is that ``upN_ready`` stays high within the
+       update rule, and the lowest slack at the edge of the rule is 6 cycles
+       at the built depth (see above), so no traffic within the rule found
+       here can bring ready low for a cycle or two of delay.
+   * - Bit 0 of ``~(slot_half ^ {2{head_half}})`` stuck at 0 in
+       ``u_l1_2.head_blocked`` (new with the capture rule)
+     - None. It lets the head entry capture on a row where drain slot 0
+       holds the same half once that slot's data write has issued, one
+       cycle before the slot frees. The slot's parity write then issues in
+       the same cycle as the capture, because the parity SRAM is free
+       whenever that SRAM is all the older drain needs and the capture can
+       issue, so two entries of one half and row never drain together and
+       forwarding stays right. The mutant drains a rewritten address one
+       cycle sooner, which can only raise ``upN_ready`` or keep a lookup
+       ready a cycle earlier than the RTL does. The interface document gives
+       no drain timing, and within the rules ready stays high in both.
+
+A comparison outside the repository drove the RTL and each of the last two
+mutants with the same random traffic and compared every output. Both
+differed from the RTL only in ready, within 1,000 cycles for the slot choice
+and 13,000 to 101,000 cycles for the head-blocking bit, so neither is
+equivalent, and no response data differed at the first difference.

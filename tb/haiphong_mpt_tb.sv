@@ -157,6 +157,7 @@ module haiphong_mpt_tb;
   int unsigned update_low_cycles [UPDATE_PORTS];
   int unsigned update_wait [UPDATE_PORTS];
   int unsigned update_wait_longest [UPDATE_PORTS];
+  int unsigned rule_slack_lowest [UPDATE_PORTS];
   int unsigned first_transfer_lookup [LOOKUP_PORTS];
   int unsigned first_transfer_update [UPDATE_PORTS];
   bit rsp_known [LOOKUP_PORTS];
@@ -175,7 +176,8 @@ module haiphong_mpt_tb;
     LOOKUP_OVER,
     LOOKUP_HOLD,
     LOOKUP_VIRUS,
-    LOOKUP_MIXED
+    LOOKUP_MIXED,
+    LOOKUP_EDGE
   } lookup_mode_t;
 
   typedef enum int {
@@ -187,7 +189,8 @@ module haiphong_mpt_tb;
     UPDATE_FLOOD,
     UPDATE_HOLD,
     UPDATE_VIRUS,
-    UPDATE_BURSTS
+    UPDATE_BURSTS,
+    UPDATE_PAIRS
   } update_mode_t;
 
   lookup_mode_t lookup_mode;
@@ -217,9 +220,35 @@ module haiphong_mpt_tb;
   bit turns_random_half;
   bit [8:0] turns_last_update;
 
-  // Directed requests, keyed by cycle * 4 + port
+  // Update pairs at the edge of the rule, and the lookups against them
+  int unsigned update_from;
+  int unsigned pair_period;
+  int unsigned pair_active;
+  bit pair_flip [UPDATE_PORTS];
+  bit virus_flip;
+  int unsigned edge_origin;
+  bit edge_reader [LOOKUP_PORTS];
+  bit edge_half;
+  bit [7:0] edge_row [LOOKUP_PORTS];
+
+  // Directed requests, keyed by cycle * 4 + port. A plan that breaks the
+  // rates on purpose clears plan_checked for its duration.
   bit [8:0] plan_lookup [longint];
   bit [136:0] plan_update [longint];
+  bit plan_checked;
+
+  // Lookup ports that must lose ready above their rate within a window
+  typedef struct {
+    int port;
+    int unsigned first;
+    int unsigned last;
+    bit seen;
+    string what;
+  } drop_expect_t;
+
+  drop_expect_t drop_expects [$];
+  int unsigned drops_expected;
+  int unsigned drops_found;
 
   // Register requester and monitor
   bit reg_busy;
@@ -329,7 +358,7 @@ module haiphong_mpt_tb;
     if (plan_lookup.exists(key)) begin
       addr = plan_lookup[key];
       plan_lookup.delete(key);
-      if (!model.lookup_within_rate(port))
+      if (plan_checked && !model.lookup_within_rate(port))
         fail($sformatf("bench plan puts lk%0d above its rate", port));
       return 1;
     end
@@ -398,6 +427,16 @@ module haiphong_mpt_tb;
         // Rest 16 cycles in every 64 so that each burst starts full
         return (now - burst_origin) % 64 < 48 && model.lookup_within_rate(port);
       end
+      LOOKUP_EDGE: begin
+        // Burst of 8, then one in every second cycle
+        if (!edge_reader[port] || now < edge_origin
+            || (now - edge_origin >= 8 && (now - edge_origin) % 2 == 0))
+          return 0;
+        if (!model.lookup_within_rate(port))
+          fail($sformatf("bench edge pattern puts lk%0d above its rate", port));
+        addr = edge_lookup_addr(port, now);
+        return 1;
+      end
       default: return 0;
     endcase
   endfunction
@@ -420,6 +459,52 @@ module haiphong_mpt_tb;
     return row;
   endfunction
 
+  // Half of a port's next pair update
+  function automatic bit next_pair_half(int port);
+    return pair_open[port] ? !pair_half[port] : pair_flip[port];
+  endfunction
+
+  function automatic bit pairs_send(int port, int unsigned now);
+    return update_mode == UPDATE_PAIRS && now >= update_from
+           && (pair_period == 0 || (now - update_from) % pair_period < pair_active)
+           && model.update_allowed(port, now);
+  endfunction
+
+  // Lookups 0 and 1 read one half on different rows, so that the second
+  // read is rebuilt. Lookup 2 reads the half that the update ports read in
+  // the same cycle, on another row, so that memories 1 and 3 rebuild it.
+  function automatic bit [8:0] edge_lookup_addr(int port, int unsigned now);
+    bit [7:0] row;
+    bit half;
+    half = edge_half;
+    if (port == 2) begin
+      half = next_pair_half(1);
+      if (pairs_send(0, now) && !pairs_send(1, now))
+        half = next_pair_half(0);
+    end
+    do
+      row = 8'(rng.below(256));
+    while ((port == 1 && edge_reader[0] && row == edge_row[0])
+           || (port == 2 && (row == 8'(row_next[0]) || row == 8'(row_next[1]))));
+    edge_row[port] = row;
+    return {half, row};
+  endfunction
+
+  function automatic bit [8:0] pair_addr(int port);
+    bit [8:0] addr;
+    if (pair_open[port]) begin
+      addr = {!pair_half[port], 8'(row_next[port])};
+      row_next[port] = (row_next[port] + 1) % 256;
+      pair_open[port] = 0;
+      pair_flip[port] = !pair_flip[port];
+    end else begin
+      pair_half[port] = pair_flip[port];
+      addr = {pair_half[port], 8'(row_next[port])};
+      pair_open[port] = 1;
+    end
+    return addr;
+  endfunction
+
   function automatic bit make_update(int port, int unsigned now, output bit [8:0] addr,
                                      output bit [127:0] data);
     longint key;
@@ -429,7 +514,7 @@ module haiphong_mpt_tb;
     if (plan_update.exists(key)) begin
       {addr, data} = plan_update[key];
       plan_update.delete(key);
-      if (!model.update_allowed(port, now))
+      if (plan_checked && !model.update_allowed(port, now))
         fail($sformatf("bench plan puts up%0d beyond the update rule", port));
       return 1;
     end
@@ -477,7 +562,7 @@ module haiphong_mpt_tb;
         return 1;
       end
       UPDATE_VIRUS: begin
-        if (!model.update_allowed(port, now))
+        if (now < update_from || !model.update_allowed(port, now))
           return 0;
         addr = virus_update_addr(port, now);
         data = data_flip[port] ? ~PATTERN : PATTERN;
@@ -485,11 +570,17 @@ module haiphong_mpt_tb;
         return 1;
       end
       UPDATE_BURSTS: begin
-        if ((now - burst_origin) % (3 * model.cache_depth + ROUND_TRIP) >= model.cache_depth)
+        if ((now - burst_origin) % (3 * model.cache_depth + model.update_round_trip()) >= model.cache_depth)
           return 0;
         if (!model.update_allowed(port, now))
           fail($sformatf("bench burst puts up%0d beyond the update rule", port));
         addr = 9'(rng.below(ENTRIES));
+        return 1;
+      end
+      UPDATE_PAIRS: begin
+        if (!pairs_send(port, now))
+          return 0;
+        addr = pair_addr(port);
         return 1;
       end
       default: return 0;
@@ -504,7 +595,7 @@ module haiphong_mpt_tb;
     bit in_burst;
     bit half;
     in_burst = (now - burst_origin) % 16 < 8;
-    half = burst_half(now);
+    half = burst_half(now) ^ virus_flip;
     if (pair_open[port] && !(in_burst && pair_half[port] == half)) begin
       pair_open[port] = 0;
       row_next[port] = (row_next[port] + 1) % 256;
@@ -577,6 +668,7 @@ module haiphong_mpt_tb;
   // Ready checks while the core runs
   function automatic void check_run_readies(int unsigned now, bit lk_high [LOOKUP_PORTS],
                                             bit up_high [UPDATE_PORTS]);
+    int unsigned slack;
     for (int port = 0; port < LOOKUP_PORTS; port++) begin
       if (!lk_high[port]) begin
         drop_run[port]++;
@@ -612,11 +704,47 @@ module haiphong_mpt_tb;
         end else if (update_checks_armed && model.update_checks_hold(port)
                      && model.update_allowed(port, now)) begin
           update_stalls++;
+          rule_slack_lowest[port] = 0;
           fail($sformatf("up%0d_ready low within the update rule (%0d updates since the rule restarted)",
                          port, model.update_count(port)));
+        end else if (update_checks_armed && model.update_checks_hold(port)) begin
+          slack = model.rule_slack(port, now);
+          if (slack < rule_slack_lowest[port])
+            rule_slack_lowest[port] = slack;
         end
       end
     end
+  endfunction
+
+  // Expected ready drops of lookup ports above their rate
+  function automatic void check_drop_expects(int unsigned now, bit lk_high [LOOKUP_PORTS]);
+    drop_expect_t kept [$];
+    foreach (drop_expects[i]) begin
+      if (now >= drop_expects[i].first && now <= drop_expects[i].last
+          && !lk_high[drop_expects[i].port] && !model.lookup_within_rate(drop_expects[i].port))
+        drop_expects[i].seen = 1;
+      if (now < drop_expects[i].last) begin
+        kept.push_back(drop_expects[i]);
+      end else if (drop_expects[i].seen) begin
+        drops_found++;
+      end else begin
+        fail($sformatf("lk%0d kept ready above its rate in cycles %0d to %0d on a starved memory (%s)",
+                       drop_expects[i].port, drop_expects[i].first, drop_expects[i].last,
+                       drop_expects[i].what));
+      end
+    end
+    drop_expects = kept;
+  endfunction
+
+  function automatic void expect_drop(int port, int unsigned first, int unsigned last, string what);
+    drop_expect_t expected;
+    expected.port = port;
+    expected.first = first;
+    expected.last = last;
+    expected.seen = 0;
+    expected.what = what;
+    drop_expects.push_back(expected);
+    drops_expected++;
   endfunction
 
   // Core-side monitor: one call per rising edge of clk, with the values of
@@ -659,8 +787,10 @@ module haiphong_mpt_tb;
     check_responses(now);
 
     case (core_state)
-      CORE_RUN:
+      CORE_RUN: begin
         check_run_readies(now, lk_high, up_high);
+        check_drop_expects(now, lk_high);
+      end
       CORE_BIST_WAIT: begin
         if (!any_high) begin
           core_state = CORE_BIST;
@@ -1279,6 +1409,50 @@ module haiphong_mpt_tb;
       {addr ^ 9'h100, rng.word()};
   endtask
 
+  // Cache forwarding to an update's read of the other bank. The reader's
+  // updates of the waiting entries' addresses take each entry's select of
+  // read port 1 in memory 1 (reader 1) or memory 3 (reader 0) in turn.
+  task automatic plan_cache_reads(int reader, bit half);
+    int unsigned base;
+    int count;
+    int writer;
+    bit [7:0] row;
+    bit [8:0] entry_addr [5];
+    writer = 1 - reader;
+    count = model.cache_depth < 5 ? model.cache_depth : 5;
+    wait_quiet();
+    wait_cycles(16);
+    plan_checked = 0;
+    update_checks_armed = 0;
+    base = cycle + 10;
+    row = 8'(rng.below(256));
+    note($sformatf("cache reads: %0d entries from up%0d, read by up%0d on half %0d", count, writer,
+                   reader, half));
+
+    // Fill the cache from cycle base on
+    for (int i = 0; i < count; i++) begin
+      entry_addr[i] = {half, row + 8'(128 + i)};
+      plan_update[longint'(base - 6 + i) * 4 + writer] = {entry_addr[i], rng.word()};
+    end
+
+    // Hold the SRAMs in cycles base to base + 7
+    for (int k = -2; k < 6; k++) begin
+      plan_lookup[longint'(int'(base) + k) * 4 + 2] = {half, row + 8'(8 + k)};
+      plan_update[longint'(int'(base) + k) * 4 + reader] = {half, row + 8'(64 + k), rng.word()};
+    end
+
+    // Read each entry from a cycle after its insert, the newest second
+    for (int j = 0; j < count; j++)
+      plan_update[longint'(base + 1 + j) * 4 + reader] = {entry_addr[(count - 2 + j) % count], rng.word()};
+
+    // Look the entries up
+    for (int i = 0; i < count; i++)
+      plan_lookup[longint'(base + 12 + i) * 4 + i % 2] = entry_addr[i];
+    wait_cycles(base + 24 - cycle);
+    plan_checked = 1;
+    rearm_rules();
+  endtask
+
   task automatic test_collisions();
     int unsigned base;
     int first_port;
@@ -1308,6 +1482,9 @@ module haiphong_mpt_tb;
     end
     wait_quiet();
     note($sformatf("ran %0d directed collision scenarios", scenarios));
+    for (int reader = 0; reader < UPDATE_PORTS; reader++)
+      for (int half = 0; half < 2; half++)
+        plan_cache_reads(reader, half[0]);
     // Dense traffic on a few addresses
     for (int phase = 0; phase < 8; phase++)
       random_traffic(1000, 100, 100, 95);
@@ -1355,6 +1532,70 @@ module haiphong_mpt_tb;
                          port, model.updates_accepted[port] - earlier[port]));
     for (int port = 0; port < LOOKUP_PORTS; port++)
       lookup_over[port] = 0;
+    rearm_rules();
+  endtask
+
+  // Starve a level-one memory by holding its three SRAMs with two reads of
+  // one half for 8 cycles while entries wait. Memory 0 stands for memories
+  // 0 and 2, held by lookups 0 and 1. Memory 1 is held by lookup 2 and
+  // update 1, memory 3 by lookup 2 and update 0. The first entry has only
+  // its parity write left when the hold begins.
+  task automatic plan_starved(int memory, bit read_half, bit entry_half);
+    int unsigned base;
+    int reader;
+    int writer;
+    int holder;
+    int unsigned holder_count;
+    int unsigned reader_count;
+    bit [7:0] row;
+    reader = memory == 1 ? 1 : 0;
+    writer = 1 - reader;
+    holder = memory == 0 ? 0 : 2;
+    wait_quiet();
+    wait_cycles(12);
+    plan_checked = 0;
+    update_checks_armed = 0;
+    base = cycle + 10;
+    row = 8'(rng.below(256));
+
+    // Fill the cache in cycles base to base + 2
+    for (int i = 0; i < 3; i++)
+      for (int port = 0; port < UPDATE_PORTS; port++)
+        if (memory == 0 || port == writer)
+          plan_update[longint'(base - 6 + i) * 4 + port] = {entry_half, row + 8'(128 + i), rng.word()};
+
+    // Hold the memory in cycles base + 2 to base + 9
+    for (int k = 0; k < 8; k++) begin
+      plan_lookup[longint'(base + k) * 4 + holder] = {read_half, row + 8'(k)};
+      if (memory == 0)
+        plan_lookup[longint'(base + k) * 4 + 1] = {read_half, row + 8'(64 + k)};
+      else
+        plan_update[longint'(base + k) * 4 + reader] = {read_half, row + 8'(64 + k), rng.word()};
+    end
+
+    // Keep the holder above its rate, and bring lookup 1 back within its
+    // rate after two idle cycles
+    for (int k = 8; k < 11; k++)
+      plan_lookup[longint'(base + k) * 4 + holder] = {read_half, row + 8'(32 + k)};
+    if (memory == 0)
+      plan_lookup[longint'(base + 10) * 4 + 1] = {read_half, row + 8'(96)};
+
+    // Expect the drop only if every read of the hold was taken on time,
+    // since below a depth of 8 the update port cannot send 8 in a row
+    wait_cycles(base - cycle);
+    holder_count = model.lookups_accepted[holder];
+    reader_count = memory == 0 ? model.lookups_accepted[1] : model.updates_accepted[reader];
+    wait_cycles(base + 8 - cycle);
+    holder_count = model.lookups_accepted[holder] - holder_count;
+    reader_count = (memory == 0 ? model.lookups_accepted[1] : model.updates_accepted[reader]) - reader_count;
+    if (holder_count == 8 && reader_count == 8)
+      expect_drop(holder, base + 10, base + 12,
+                  $sformatf("memory %0d held in cycles %0d to %0d", memory, base + 2, base + 9));
+    else
+      note($sformatf("memory %0d not held: %0d and %0d of the 8 reads taken on time", memory,
+                     holder_count, reader_count));
+    wait_cycles(base + 16 - cycle);
+    plan_checked = 1;
     rearm_rules();
   endtask
 
@@ -1427,6 +1668,13 @@ module haiphong_mpt_tb;
         fail($sformatf("up%0d_ready never fell with updates beyond the rule", port));
     rearm_rules();
     sweep_table("after updates beyond their rule");
+
+    // Starved memories
+    for (int memory = 0; memory < 4; memory++)
+      for (int variant = 0; variant < 4; variant++)
+        if (memory != 2)
+          plan_starved(memory, variant[0], variant[1]);
+    note($sformatf("starved memories: %0d of %0d expected ready drops seen", drops_found, drops_expected));
 
     random_traffic(1000, 100, 100, 20);
     sweep_table("after the rules were restored");
@@ -1708,8 +1956,176 @@ module haiphong_mpt_tb;
     sweep_table("after the register test");
   endtask
 
-  // (a) Lookups 0 and 1 taking turns while update 0 writes the same memories
+  // Cache headroom of each update port since the last core reset, the
+  // depth less the higher high-water mark of its two memories
+  task automatic read_headroom(output int headroom [UPDATE_PORTS], output bit [31:0] marks);
+    int highest;
+    wait_cycles(24);
+    reg_read(ADDR_CACHE_HWM, marks);
+    for (int port = 0; port < UPDATE_PORTS; port++) begin
+      highest = int'(marks[8 * port +: 4]) > int'(marks[8 * port + 4 +: 4])
+                ? int'(marks[8 * port +: 4]) : int'(marks[8 * port + 4 +: 4]);
+      headroom[port] = model.cache_depth - highest;
+    end
+  endtask
+
+  // Lowest margins seen at the edge of the update rule
+  int edge_headroom;
+  string edge_headroom_where;
+  int unsigned edge_slack;
+  string edge_slack_where;
+  int unsigned edge_wait;
+  int unsigned edge_accepted [UPDATE_PORTS];
+  int unsigned edge_low [UPDATE_PORTS];
+
+  task automatic edge_start();
+    for (int port = 0; port < UPDATE_PORTS; port++) begin
+      edge_accepted[port] = model.updates_accepted[port];
+      edge_low[port] = update_low_cycles[port];
+      update_wait_longest[port] = 0;
+      rule_slack_lowest[port] = 64;
+    end
+    update_checks_armed = 1;
+    strict_update_ready = 0;
+  endtask
+
+  function automatic string slack_text(int unsigned slack);
+    return slack >= 64 ? "-" : $sformatf("%0d", slack);
+  endfunction
+
+  // Report a round and keep its lowest margins
+  task automatic edge_finish(string where, int unsigned cycles);
+    int headroom [UPDATE_PORTS];
+    bit [31:0] marks;
+    lookup_mode = LOOKUP_IDLE;
+    update_mode = UPDATE_IDLE;
+    wait_quiet();
+    read_headroom(headroom, marks);
+    note($sformatf("%s: updates %0d %0d in %0d cycles, ready low %0d %0d, slack %s %s, longest wait %0d %0d, CACHE_HWM 0x%04h",
+                   where, model.updates_accepted[0] - edge_accepted[0],
+                   model.updates_accepted[1] - edge_accepted[1], cycles,
+                   update_low_cycles[0] - edge_low[0], update_low_cycles[1] - edge_low[1],
+                   slack_text(rule_slack_lowest[0]), slack_text(rule_slack_lowest[1]),
+                   update_wait_longest[0], update_wait_longest[1], marks[15:0]));
+    for (int port = 0; port < UPDATE_PORTS; port++) begin
+      if (headroom[port] < edge_headroom) begin
+        edge_headroom = headroom[port];
+        edge_headroom_where = $sformatf("up%0d, %s", port, where);
+      end
+      if (rule_slack_lowest[port] < edge_slack) begin
+        edge_slack = rule_slack_lowest[port];
+        edge_slack_where = $sformatf("up%0d, %s", port, where);
+      end
+      if (update_wait_longest[port] > edge_wait)
+        edge_wait = update_wait_longest[port];
+    end
+  endtask
+
+  // Update pairs on both ports at the edge of the rule against lookups at
+  // the edge of their rate, from a core reset. The pairs start offset
+  // cycles after the lookups' burst and pause for period - active cycles in
+  // every period, if period is set, so that whole bursts come back.
+  task automatic edge_round(string name, bit memories_1_3, int offset, bit half,
+                            int unsigned length, int unsigned period, int unsigned active);
+    int unsigned start;
+    wait_quiet();
+    core_reset_pulse(0.3, 4);
+    wait_run(500);
+    wait_cycles(12);
+    for (int port = 0; port < UPDATE_PORTS; port++) begin
+      row_next[port] = port * 128 + int'(rng.below(64));
+      pair_open[port] = 0;
+      pair_flip[port] = half;
+    end
+    for (int port = 0; port < LOOKUP_PORTS; port++)
+      edge_reader[port] = memories_1_3 ? port == 2 : port != 2;
+    edge_half = half;
+    edge_start();
+    edge_origin = cycle + 10;
+    update_from = int'(edge_origin) + offset;
+    pair_period = period;
+    pair_active = active;
+    start = edge_origin < update_from ? edge_origin : update_from;
+    lookup_mode = LOOKUP_EDGE;
+    update_mode = UPDATE_PAIRS;
+    wait_cycles(update_from + length - cycle);
+    edge_finish($sformatf("%s, offset %0d", name, offset), update_from + length - start);
+    edge_reader = '{default: 0};
+  endtask
+
+  // Virus with the update pairs started offset cycles into its period, from
+  // a core reset. With flip set, the pairs take the half that the lookup
+  // bursts leave free.
+  task automatic virus_round(int offset, bit flip);
+    string where;
+    wait_quiet();
+    core_reset_pulse(0.3, 4);
+    wait_run(500);
+    wait_cycles(12);
+    for (int port = 0; port < UPDATE_PORTS; port++) begin
+      row_next[port] = port * 128;
+      pair_open[port] = 0;
+    end
+    edge_start();
+    virus_flip = flip;
+    burst_origin = cycle + 2;
+    update_from = burst_origin + offset;
+    lookup_mode = LOOKUP_VIRUS;
+    update_mode = UPDATE_VIRUS;
+    wait_cycles(burst_origin + 256 - cycle);
+    where = flip ? "virus on the other half" : "virus";
+    edge_finish($sformatf("%s, offset %0d", where, offset), 256);
+    virus_flip = 0;
+  endtask
+
+  // Update rule's edge
+  task automatic update_edge_phases();
+    int depth;
+    int unsigned period;
+    int unsigned active;
+    depth = model.cache_depth;
+    edge_headroom = depth;
+    edge_headroom_where = "none";
+    edge_slack = 64;
+    edge_slack_where = "none";
+    edge_wait = 0;
+
+    // Start the pairs at every offset around the lookup burst
+    for (int offset = -8; offset < 8; offset++)
+      edge_round("memories 0 and 2", 0, offset, offset < 0, 6 * depth + 40, 0, 0);
+    for (int offset = -8; offset < 8; offset++)
+      edge_round("memories 1 and 3", 1, offset, offset < 0, 6 * depth + 40, 0, 0);
+
+    // Pause long enough for a whole burst to come back, at an odd period
+    // that walks the bursts through both lookup phases
+    active = 4 * depth + 21;
+    period = (active + 3 * depth + 24) | 1;
+    for (int kind = 0; kind < 2; kind++)
+      edge_round(kind == 0 ? "stretch on memories 0 and 2" : "stretch on memories 1 and 3",
+                 kind[0], -4, 0, 2048, period, active);
+
+    // Send at the edge without pauses
+    edge_round("sustained on memories 0 and 2", 0, -4, 1, 2048, 0, 0);
+    note($sformatf("sustained at the edge of the rule: %0d and %0d updates in 2048 cycles, %0.3f and %0.3f per 4 cycles at depth %0d",
+                   model.updates_accepted[0] - edge_accepted[0], model.updates_accepted[1] - edge_accepted[1],
+                   4.0 * (model.updates_accepted[0] - edge_accepted[0]) / 2048.0,
+                   4.0 * (model.updates_accepted[1] - edge_accepted[1]) / 2048.0, depth));
+
+    // Start the virus pairs at every cycle of its period
+    for (int flip = 0; flip < 2; flip++)
+      for (int offset = 0; offset < 16; offset++)
+        virus_round(offset, flip[0]);
+
+    note($sformatf("update rule edge: lowest slack %s cycles (%s), lowest cache headroom %0d of %0d entries (%s), longest update wait %0d cycles",
+                   slack_text(edge_slack), edge_slack_where, edge_headroom, depth, edge_headroom_where,
+                   edge_wait));
+  endtask
+
+  // Update pairs at the edge of the rule, then case (a): lookups 0 and 1
+  // taking turns while update 0 writes the same memories
   task automatic test_turns();
+    update_edge_phases();
+    sweep_table("after the update rule's edge");
     update_checks_armed = 1;
     strict_update_ready = 1;
     wait_quiet();
@@ -1840,6 +2256,8 @@ module haiphong_mpt_tb;
       drop_longest[port] = 0;
       lookup_over[port] = 0;
       virus_row[port] = 8'h0;
+      edge_reader[port] = 0;
+      edge_row[port] = 8'h0;
       first_transfer_lookup[port] = 0;
       window_lookups[port] = 0;
       hold_lookup_addr[port] = 9'h0;
@@ -1852,12 +2270,14 @@ module haiphong_mpt_tb;
       update_low_cycles[port] = 0;
       update_wait[port] = 0;
       update_wait_longest[port] = 0;
+      rule_slack_lowest[port] = 64;
       first_transfer_update[port] = 0;
       window_updates[port] = 0;
       fill_next[port] = 0;
       row_next[port] = 0;
       pair_open[port] = 0;
       pair_half[port] = 0;
+      pair_flip[port] = 0;
       data_flip[port] = port[0];
       hold_update_addr[port] = 9'h0;
       hold_update_data[port] = '0;
@@ -1888,6 +2308,15 @@ module haiphong_mpt_tb;
     update_percent = 0;
     hot_percent = 0;
     burst_origin = 0;
+    update_from = 0;
+    pair_period = 0;
+    pair_active = 0;
+    edge_origin = 0;
+    edge_half = 0;
+    virus_flip = 0;
+    plan_checked = 1;
+    drops_expected = 0;
+    drops_found = 0;
     sweep_next = ENTRIES;
     over_half = 0;
     drains_idle = 0;

@@ -9,7 +9,11 @@ package mpt_tb_pkg;
   localparam int UPDATE_PORTS = 2;
   localparam int LATENCY = 6;
   localparam int METER_FULL = 9;
-  localparam int ROUND_TRIP = 20;
+
+  // Round trip R of the update rule, 17 cycles in a build of depth 5
+  function automatic int round_trip_for(int depth);
+    return depth == 5 ? 17 : 20;
+  endfunction
 
   typedef struct {
     int unsigned accept_cycle;
@@ -75,6 +79,7 @@ package mpt_tb_pkg;
   // minimum over the updates that have left the short windows.
   class mpt_update_rule;
     int cache_depth;
+    int round_trip;
     int unsigned count;
     int unsigned recent [$];
     int unsigned window [$];
@@ -83,8 +88,13 @@ package mpt_tb_pkg;
     bit broken;
 
     function new(int depth);
-      cache_depth = depth;
+      set_depth(depth);
       restart();
+    endfunction
+
+    function void set_depth(int depth);
+      cache_depth = depth;
+      round_trip = round_trip_for(depth);
     endfunction
 
     function void restart();
@@ -98,9 +108,9 @@ package mpt_tb_pkg;
 
     function void age(int unsigned cycle);
       longint term;
-      while (recent.size() > 0 && cycle - recent[0] + 1 >= ROUND_TRIP)
+      while (recent.size() > 0 && cycle - recent[0] + 1 >= round_trip)
         void'(recent.pop_front());
-      while (window.size() > 0 && cycle - window[0] + 1 >= ROUND_TRIP) begin
+      while (window.size() > 0 && cycle - window[0] + 1 >= round_trip) begin
         term = 4 * longint'(old_index) - longint'(window[0]);
         if (old_index == 0 || term < old_minimum)
           old_minimum = term;
@@ -117,9 +127,48 @@ package mpt_tb_pkg;
       if (old_index == 0)
         return 1;
       // The window from old update j to the new one holds count - j + 1
-      bound = longint'(ROUND_TRIP) - 4 * longint'(cache_depth) - longint'(cycle) - 1
+      bound = longint'(round_trip) - 4 * longint'(cache_depth) - longint'(cycle) - 1
               + 4 * longint'(count) + 4;
       return old_minimum >= bound;
+    endfunction
+
+    // Check a later cycle against the rule, with no update in between and
+    // without changing the state
+    function bit allowed_later(int unsigned cycle);
+      int unsigned recent_count;
+      int unsigned index;
+      longint minimum;
+      longint term;
+      longint bound;
+      recent_count = 0;
+      foreach (recent[i])
+        if (cycle - recent[i] + 1 < round_trip)
+          recent_count++;
+      if (recent_count + 1 > cache_depth)
+        return 0;
+      index = old_index;
+      minimum = old_minimum;
+      foreach (window[i]) begin
+        if (cycle - window[i] + 1 >= round_trip) begin
+          term = 4 * longint'(index) - longint'(window[i]);
+          if (index == 0 || term < minimum)
+            minimum = term;
+          index++;
+        end
+      end
+      if (index == 0)
+        return 1;
+      bound = longint'(round_trip) - 4 * longint'(cache_depth) - longint'(cycle) - 1
+              + 4 * longint'(count) + 4;
+      return minimum >= bound;
+    endfunction
+
+    // Count the cycles until the rule allows an update
+    function int unsigned cycles_to_allowed(int unsigned cycle, int unsigned limit);
+      for (int unsigned ahead = 0; ahead < limit; ahead++)
+        if (allowed_later(cycle + ahead))
+          return ahead;
+      return limit;
     endfunction
 
     function void accept(int unsigned cycle);
@@ -305,7 +354,7 @@ package mpt_tb_pkg;
     function void set_depth(int depth);
       cache_depth = depth;
       for (int port = 0; port < UPDATE_PORTS; port++)
-        rule[port].cache_depth = depth;
+        rule[port].set_depth(depth);
     endfunction
 
     function void restart_update_rule();
@@ -316,6 +365,14 @@ package mpt_tb_pkg;
 
     function bit update_allowed(int port, int unsigned cycle);
       return rule[port].allowed(cycle);
+    endfunction
+
+    function int update_round_trip();
+      return rule[0].round_trip;
+    endfunction
+
+    function int unsigned rule_slack(int port, int unsigned cycle);
+      return rule[port].cycles_to_allowed(cycle, 64);
     endfunction
 
     function int unsigned update_count(int port);
