@@ -175,11 +175,13 @@ no fault in data or parity with two drains on one row.
        together in cycles 6 to 13 hold the first entry to cycle 18, so the
        update in cycle 16 of a one-in-four stream finds no credit.
      - medium
-     - R depends on the depth: 20 for 6 to 12, 16 at depth 5. At depth 4 no
-       R carries one update every four cycles, so the accepted range of the
-       depth starts at 5.
+     - R depends on the depth: 20 for 6 to 12 and 17 at depth 5, the
+       largest that admits a one-in-four stream there (16 failed on the
+       bench by one cycle). At depth 4 no R carries one update every four
+       cycles, so the accepted range of the depth starts at 5.
      - ``make sim-depths`` (record of the write-cache depth); the bench's
-       ``turns`` run drives one update every four cycles.
+       ``turns`` run drives one update every four cycles and pairs at the
+       edge of the rule.
    * - C-3
      - The derivation counted only two reads of one half as blocking, and
        claimed cycles with every SRAM free. Behind a burst of 12 of update

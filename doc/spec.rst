@@ -225,35 +225,32 @@ The rule allows ``CACHE_DEPTH`` updates in any n < R cycles and
 after a burst no earlier than cycle R + 3, and each further one four cycles
 later, while entries leave at least one every four cycles behind the first.
 A stream of one update every four cycles keeps to the rule only if
-``CACHE_DEPTH`` >= R/4 + 1. The round trip R therefore depends on the depth:
+R <= 4 x ``CACHE_DEPTH`` - 3, and the rule holds only if R covers the worst
+round trip with queueing, which the bench measures at the edge of the rule
+(the record of the write-cache depth).
 
 .. list-table::
    :header-rows: 1
 
    * - ``CACHE_DEPTH``
-     - R
-     - First credit usable, worst
-     - Update after a burst, earliest
+     - Largest R for one update in four cycles
+     - Outcome with lookups within their rate
    * - 6 to 12
-     - 20
-     - cycle 20
-     - cycle 23
+     - 21 and more
+     - R = 20 holds, with 6 cycles to spare at the edge of the rule
    * - 5
-     - 16
-     - cycle 18
-     - cycle 19
+     - 17
+     - R = 17 holds, with 1 cycle to spare; R = 16 fails, since the virus
+       with its update pairs started 12 cycles into the lookup period holds
+       both ports one cycle at the ninth update
    * - 4
-     - none
-     - cycle 18
-     - cycle 15 (R = 12)
+     - 13
+     - no R serves: an entry that meets a lookup burst returns its credit in
+       cycle 18, and a one-in-four stream needs it by cycle 16
 
-At depth 5 the other port's burst is 5 reads, so memories 1 and 3 return
-their first credit by cycle 15 and memory 0 sets the bound. At depth 4 a
-stream of one update every four cycles needs R <= 12, and an entry that meets
-a lookup burst returns its credit in cycle 18, so no rule carries one update
-every four cycles there under lookups within their rate. The accepted range
-of the depth therefore starts at 5. The built depth is 8, with R = 20. The
-record of the write-cache depth gives the bench at every depth from 4 to 12.
+R is therefore 20 from depth 6 to 12 and 17 at depth 5. At depth 4 no rule
+carries one update every four cycles under lookups within their rate, so the
+accepted range of the depth starts at 5. The built depth is 8, with R = 20.
 
 Reset and initialization
 ------------------------

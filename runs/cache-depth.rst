@@ -79,50 +79,54 @@ of free SRAMs, and the specification derives the bound again with queueing
 (section "Updates"). The change was reviewed by a reader who had only the
 requirements and the specification (design review cases C-1 to C-4). The
 review showed that a stream of one update every four cycles keeps to the rule
-only if the depth is at least R/4 + 1, so R is 20 for depths 6 to 12 and 16
-at depth 5, and that depth 4 cannot carry one update every four cycles under
+only if R is at most 4 x depth - 3, so R is 20 for depths 6 to 12 and 17 at
+depth 5, and that depth 4 cannot carry one update every four cycles under
 lookups within their rate with any R.
 
 Bench at every depth
 --------------------
 
-``make sim-depths`` on the RTL of commit d23a615 (R = 20 at every depth in
-the bench):
+``make sim-depths`` on the RTL of commit d23a615 and the bench of commit
+that follows it, which drives both update ports at the edge of the rule with
+pairs on one row against the worst lookup patterns and prints the lowest
+slack (cycles until the rule would allow the next update) whenever ready is
+low:
 
 .. list-table::
    :header-rows: 1
 
    * - Depth
+     - R
      - Runs passed
-     - Workload update rate
+     - Lowest slack at the edge of the rule
      - Failing runs
-   * - 12, 11, 10, 9
-     - 12 of 12
-     - 25%
-     -
-   * - 8 (built)
-     - 12 of 12
-     - 25%
-     -
-   * - 7, 6
-     - 12 of 12
-     - 25%
+   * - 6 to 12
+     - 20
+     - 12 of 12 at each
+     - 6 cycles
      -
    * - 5
-     - 10 of 12
-     - 21%
-     - ``workload`` (update rate under 25%), ``turns`` (its stream of one
-       update every four cycles is beyond the rule with R = 20)
+     - 17
+     - 12 of 12
+     - 1 cycle
+     -
    * - 4
+     - 20
      - 10 of 12
-     - 17%
-     - ``workload``, ``turns``, as at depth 5
+     - 6 cycles
+     - ``workload`` (update rate 17%), ``turns`` (its one-in-four stream
+       breaks the rule, which the bench reports as its own fault)
 
-No run saw ``upN_ready`` low within the rule at any depth. At depths 4 and
-5 the bench's update sources, which keep to the rule with R = 20, carried
-less than one update every four cycles, so the workload's rate check fails,
-and the ``turns`` run's stream of one update every four cycles breaks the
-rule, which the bench reports as its own fault.
+No run saw ``upN_ready`` low within the rule at depths 5 to 12. With R = 16
+at depth 5, the virus with its update pairs started 12 cycles into the lookup
+period held both ports for one cycle at the ninth update:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 27675 (27675.500 ns): up0_ready low within the update rule (8 updates since the rule restarted)
+
+At depth 4 no R serves, as the specification shows, so the accepted range of
+the depth starts at 5. The slacks are measured over the bench's patterns.
 
 Cells
 -----
