@@ -167,9 +167,8 @@ Update traffic rule
 Each write cache has ``CACHE_DEPTH`` entries (8 in this build; the CONFIG
 register gives it). An update port is within its rule when it carries at
 most ``CACHE_DEPTH`` updates in any n < R consecutive cycles, and at most
-``CACHE_DEPTH`` + floor((n - R)/4) in any n >= R cycles, with R = 20 (a
-build with ``CACHE_DEPTH`` 5 has R = 17). This allows a burst of
-``CACHE_DEPTH`` and one update every four cycles sustained.
+``CACHE_DEPTH`` + floor((n - R)/4) in any n >= R cycles, with R = 20. This
+allows a burst of ``CACHE_DEPTH`` and one update every four cycles sustained.
 Within the rule ``upN_ready`` never falls, whatever the lookup ports do
 within their rates. R is the credit round trip, from the transfer to the
 return of the write cache entry that it used, in the worst case under

@@ -2,8 +2,9 @@ Protocol models
 ===============
 
 Two Murphi models check the protocols of the level-one memory and the
-level-two pipeline at the smallest sizes at which requests collide. Both run
-with ``make model``, which is not part of CI. It needs rumur, compiles the
+level-two pipeline at the smallest sizes at which requests collide, and a
+third checks the level-one memory's drain rate against the update traffic
+rule. All three run with ``make model``, which is not part of CI. It needs rumur, compiles the
 generated C with ``-O2 -mcx16``, runs each verifier on two threads from
 ``build/model/`` with a limit of five minutes, and fails if a model finds an
 error, does not finish, or no longer catches its planted fault. You can run it
@@ -178,45 +179,96 @@ here for the RTL:
   in 3,415 of 5,000 cycles of an RTL run. The early release is safe for the
   reason that makes fault 3 pass.
 
-Credit round trip and update rule
----------------------------------
+Drain rate model
+----------------
 
-The minimum round trip R follows from the cycle numbers that the pipeline
-model checks. An update accepted in cycle 0 inserts at the end of cycle 5, its
-entry captures in cycle 6, writes data in cycle 7 and parity in cycle 8, is
-freed at the end of cycle 9, and its credit lets an update in on cycle 10. So
-R is 10 with no lookups.
+``model/l1_rate.m`` checks the update traffic rule on one level-one memory.
+It holds the write cache in age order, the three SRAMs as busy flags, the
+drain slots, the credit count and registered ready of the update port, the
+port's update rule and the two read ports, and no data, which the level-one
+model checks. The drain steps follow ``mpt_l1_mem``: merges into waiting
+entries, captures by the oldest waiting entry only, the row rule, data
+writes from the cycle after the capture, parity writes once the captured row
+is loaded, older drain first, a slot taken again in the freeing cycle of its
+last drain, and the steering of a lone read. An update accepted in cycle 0
+enters the cache at the end of cycle 5, with its half and row chosen then.
+The start state picks memory 0 (lookups 0 and 1, each with its meter) or
+memory 1 (lookup 2 with its meter, and the other update port's reads under
+the same rule). The rule is kept with bounded state: the accepts of the last
+R - 2 cycles and the least slack of the longer windows. The model fails when
+the rule allows an update in a cycle in which ready is low, and checks that
+credits, entries, merges and updates on their way add up to the depth.
 
-Lookups delay a drain only in cycles in which they take all three SRAMs,
-which needs two reads of one half. With one read the steering frees the SRAM
-of the urgent step, which the one-read environment of the level-one model
-confirms. Two lookup ports within their rate read at most 8 + n times in any
-n cycles, so such cycles come at most 8 in a row, and every further one must
-be paid for by a cycle without reads, in which all steps of the drain can
-issue. An entry that meets no queue therefore waits at most 8 cycles more,
-and R is 18 in the worst case. The interface states the rule with R = 20,
-which leaves two cycles of margin. The same bound holds for memories 1 and 3,
-where one read port belongs to an update port.
+Both update sources run at the edge of their rule from a start cycle of the
+model's choice: a burst of ``CACHE_DEPTH``, then an update whenever the rule
+allows. A source that holds back within the rule is not checked, since the
+whole rule grows past 6.8 million states in five minutes at depth 4. Rows are
+relabelled in order of use and halves swapped so that the oldest entry is in
+half 0, which merges only states that the scheduling cannot tell apart.
+``PAIRED_READS`` lets the read ports read only together on one half, as the
+virus does, which reaches larger depths.
 
-The update traffic rule is therefore: at most D updates in any n < R cycles,
-and at most D + floor((n - R)/4) in any n >= R cycles, for every
-``CACHE_DEPTH`` D from 4 to 12, with R = 18 at least.
+.. list-table::
+   :header-rows: 1
+
+   * - Depth, reads
+     - Steering and row rule of the RTL
+     - Earlier row rule (fault 1)
+     - Parity ahead of the capture (fault 2)
+   * - 4, free (``make model``)
+     - pass, 484,421 states, 52 s
+     - fails in 32 s
+     - fails in 31 s
+   * - 5, free
+     - pass, 1,733,297 states, 209 s
+     -
+     - fails in 119 s
+   * - 5, paired
+     - pass, 108,425 states, 8 s
+     - fails in 6 s
+     -
+   * - 6, paired
+     - pass, 333,134 states, 30 s
+     - fails in 16 s
+     -
+   * - 7, paired
+     - pass, 1,279,976 states, 115 s
+     - fails in 65 s
+     -
+   * - 5, paired, R = 17
+     - fails in 5 s
+     -
+     -
+
+Fault 2 is the steering of the RTL before the drain change: a lone read freed
+a pending parity write ahead of the capture. Lookups 0 and 1 then repeat two
+cycles without reads, one lone read on the half that the next capture reads
+and two cycles with both reads on one half, 5 reads in 10 cycles on each
+port, and memory 0 drains one entry every 5 cycles. A copy of the RTL with
+that steering stalled update port 0 within the rule from cycle 83 at depths
+6, 7, 8 and 12, and the bench now drives the pattern. With the capture ahead
+of parity writes the model passes with free reads at depths 4 and 5, and
+with paired reads up to 7. Depth 8 does not finish in five minutes.
+
+With paired reads a queue of D entries needs at most 2D + 1 cycles free of
+reads, and the k-th of them after cycle 6 comes by cycle 2k + 12, so the last
+entry of a burst returns its credit in cycle 4D + 16, a round trip of 3D + 17
+cycles, three cycles before the rule admits the update that needs it. The
+model confirms 3D + 17 at depths 4 to 7 (``TRIP_LIMIT`` 29, 32, 35 and 38
+pass, one less fails). At depth 5, R = 17, the largest R that admits one
+update every four cycles there, fails in a steady state, so no rule serves
+depth 5.
 
 What the models leave out
 -------------------------
 
-* The update traffic rule is derived above, not model-checked. Neither model
-  holds a rate-limited traffic source, and the bench run at the edge of the
-  rule covers it.
-* An entry queued behind earlier entries of the same row waits 3 cycles for
-  each (the row rule makes same-row drains exactly 3 cycles apart). Coalescing limits a row to three entries, and a same-row chain
-  drains at one entry every 3 cycles, faster than the sustained update rate,
-  so its delay is made up. This case lies outside R as derived and is left to
-  the bench.
+* The drain rate model drives the update ports only at the edge of their
+  rule, and reaches depth 5 with free reads and 7 with paired reads; the
+  built depth of 8 rests on the bench.
 * The level-one model has two entries, so the limit of two drains in flight
   never binds, and it checks the greedy drain order, not every legal order.
 * The pipeline model has one lookup port, one replica per bank, at most three
   updates in flight for the data checks, and lookups end at the level-two
   result register (cycles 5 and 6 only delay it).
-* Reset, initialization, BIST, the starvation counter and the rate meters are
-  not modelled.
+* Reset, initialization, BIST and the starvation counter are not modelled,
+  and no lookup port goes above its rate in the drain rate model.

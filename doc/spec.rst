@@ -27,7 +27,10 @@ reads of the same half serve port 0 directly and rebuild port 1 from the
 other half and P, which takes all three SRAMs. A lone read of half h is
 served directly (H_h busy, the other half and P free) or rebuilt (the other
 half and P busy, H_h free). The scheduler picks the way that frees the SRAM
-that the most urgent drain step needs.
+that the most urgent drain step needs: a data write first, oldest drain
+first, then the capture of the oldest waiting entry, then a parity write.
+Parity writes also issue in every cycle without reads, while a capture held
+back by lone reads on its half stops the drains behind it.
 
 Writes go through a write cache of ``CACHE_DEPTH`` entries (half, row and
 data). A write to a half and row that has an entry whose drain has not
@@ -203,22 +206,29 @@ other update port, whose reads keep to its own rule, so two reads come
 together there only while that port's burst meets lookup 2.
 
 The first entry of a burst enters the cache at the end of cycle 5. On memory
-0 it meets at most 8 cycles with two reads, captures in cycle 14, writes in
-cycle 16, leaves at the end of cycle 17, and its credit is usable in cycle
-18. On memories 1 and 3 a long burst of the other port's reads after lookup
-2's burst can turn the following cycles into one-read cycles, and with a
-burst of 12 the credit is usable in cycle 20 at the latest.
+0 it meets at most 8 cycles with two reads, captures in cycle 14, writes its
+data in cycle 15 and, if the lookups then read together in every other
+cycle, its parity in cycle 18, and its credit is usable in cycle 20. On
+memories 1 and 3 a long burst of the other port's reads after lookup 2's
+burst can turn the following cycles into one-read cycles, with the credit
+usable in cycle 20 as well.
 
-Queued entries drain at one entry per two cycles with at most one read at
-worst. The slowest queue holds pairs on the two halves of one row in the
-order (h, r), (1 - h, r), (h, r'), where each capture waits for the data
-write before it on the SRAM that it reads. With lookups that read together
-in every other cycle that is one entry every four cycles, which equals the
-sustained update rate, so the queue behind a burst never grows after the
-first setback. Under the earlier row rule, which held a capture until any
-drain on its row had left, such a pair took 5 cycles of free SRAMs instead
-of 4. In the free halves of the virus that drained less than one entry every
-four cycles, and the update ports stalled within the rule at depths 6 and 7.
+Queued entries need at most two cycles free of reads each, plus one for the
+last parity write, since each capture can wait for the data write before it
+on the SRAM that it reads, as in pairs on the two halves of one row in the
+order (h, r), (1 - h, r), (h, r'). The k-th cycle free of reads after cycle
+6 comes by cycle 2k + 12 under lookups within their rate, so the last entry
+of a burst of D returns its credit by cycle 4D + 16, three cycles before
+the rule admits the update that needs it. Lone reads need the order of the
+steps above. With a parity write ahead of the capture, lookups repeating two
+cycles without reads, one lone read on the half that the next capture reads
+and two cycles of two reads on one half, which is within their rate, drained
+one entry every five cycles and stalled the update ports within the rule at
+every depth. Under the earlier row rule, which held a capture until any drain
+on its row had left, a same-row pair took 5 cycles of free SRAMs instead of
+4, and the virus stalled the update ports within the rule at depths 6 and 7.
+The level-one rate model checks the rule with the update port at its edge
+(models record).
 
 The rule allows ``CACHE_DEPTH`` updates in any n < R cycles and
 ``CACHE_DEPTH`` + floor((n - R)/4) in any n >= R cycles. It admits the update
@@ -237,20 +247,20 @@ round trip with queueing, which the bench measures at the edge of the rule
      - Outcome with lookups within their rate
    * - 6 to 12
      - 21 and more
-     - R = 20 holds, with 6 cycles to spare at the edge of the rule
+     - R = 20 holds, with 3 cycles to spare by the derivation above and
+       6 at the edge of the rule on the bench
    * - 5
      - 17
-     - R = 17 holds, with 1 cycle to spare; R = 16 fails, since the virus
-       with its update pairs started 12 cycles into the lookup period holds
-       both ports one cycle at the ninth update
+     - no R serves: R = 17 fails in the level-one rate model in a steady
+       state with the lookups reading together, and R = 16 fails on the bench
    * - 4
      - 13
      - no R serves: an entry that meets a lookup burst returns its credit in
-       cycle 18, and a one-in-four stream needs it by cycle 16
+       cycle 20, and a one-in-four stream needs it by cycle 16
 
-R is therefore 20 from depth 6 to 12 and 17 at depth 5. At depth 4 no rule
-carries one update every four cycles under lookups within their rate, so the
-accepted range of the depth starts at 5. The built depth is 8, with R = 20.
+At depths 4 and 5 no rule carries one update every four cycles under lookups
+within their rate, so the accepted range of the depth starts at 6, where
+R = 20 serves every depth up to 12. The built depth is 8.
 
 Reset and initialization
 ------------------------

@@ -93,25 +93,39 @@ begin
   return in_flight() < 2 & !row_blocked(cache[i].half, cache[i].row);
 end;
 
--- SRAM wanted by the first step in drain order, 3 for none
-function urgent_ram(): 0..3;
+-- SRAM wanted by the first step in drain order, 3 for none. Data writes
+-- come first, then a capture, then parity writes.
+function data_left(): boolean;
 begin
   for i: index_t do
-    if i < count then
-      if cache[i].phase = DRAINING then
-        if !cache[i].freeing then
-          if !cache[i].data_done & cache[i].capture_age >= 1 then
-            return cache[i].half;
-          end;
-          if !cache[i].parity_done & cache[i].capture_age = 2 then
-            return 2;
-          end;
-        end;
-      else
+    if i < count & cache[i].phase = DRAINING & !cache[i].freeing
+       & !cache[i].data_done & cache[i].capture_age >= 1 then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function urgent_ram(): 0..3;
+begin
+  if !data_left() then
+    for i: index_t do
+      if i < count & cache[i].phase = WAITING then
         if can_capture(i) then
           return 1 - cache[i].half;
         end;
         return 3;
+      end;
+    end;
+    return 3;
+  end;
+  for i: index_t do
+    if i < count & cache[i].phase = DRAINING & !cache[i].freeing then
+      if !cache[i].data_done & cache[i].capture_age >= 1 then
+        return cache[i].half;
+      end;
+      if !cache[i].parity_done & cache[i].capture_age = 2 then
+        return 2;
       end;
     end;
   end;

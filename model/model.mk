@@ -3,7 +3,7 @@
 model_default_goal := $(.DEFAULT_GOAL)
 
 MODEL_BUILD := build/model
-MODEL_NAMES := l1_mem pipeline
+MODEL_NAMES := l1_mem pipeline l1_rate
 MODEL_RUMUR ?= rumur
 MODEL_CC ?= cc
 MODEL_CFLAGS := -O2 -mcx16

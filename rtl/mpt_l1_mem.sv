@@ -144,6 +144,7 @@ module mpt_l1_mem #(
   logic [1:0][2:0]       slot_want;
   logic [1:0]            slot_urgent;
   logic                  slots_quiet;
+  logic                  data_quiet;
   logic [1:0]            urgent;
   logic [1:0]            data_step;
   logic [1:0]            parity_step;
@@ -261,7 +262,12 @@ module mpt_l1_mem #(
 
   assign slot_urgent = (|slot_want[older_slot]) ? slot_want[older_slot][1:0] : slot_want[~older_slot][1:0];
   assign slots_quiet = ~(|data_ready) & ~(|parity_ready);
-  assign urgent = slots_quiet ? {capture_ready & ~head_half, capture_ready & head_half} : slot_urgent;
+
+  // A capture goes ahead of parity writes. Parity writes also issue in every
+  // cycle without reads, but a capture held behind one by lone reads on its
+  // half drained one entry in five cycles under lookups within their rate.
+  assign data_quiet = ~(|data_ready);
+  assign urgent = data_quiet ? {capture_ready & ~head_half, capture_ready & head_half} : slot_urgent;
 
   // Steer the reads; a lone read frees the SRAM that the urgent step needs
   assign single_half = request_valid[0] ? request_half[0] : request_half[1];
@@ -302,18 +308,18 @@ module mpt_l1_mem #(
 
   // Grant the capture from the read pattern rather than from the steering. A
   // lone read of the half that the capture reads is rebuilt only when the
-  // capture itself is urgent, which is when no slot has a write left. A lone
+  // capture itself is urgent, which is when no slot has a data write left. A lone
   // read of the other half is rebuilt when a data write there is urgent.
   assign capture_open = |capture_to_half;
   assign capture_grant = capture_open & (~(|request_valid)
-                                         | ((^request_valid) & ((single_half != head_half) ? slots_quiet : ~slot_urgent[head_half])));
+                                         | ((^request_valid) & ((single_half != head_half) ? data_quiet : ~slot_urgent[head_half])));
   assign capture_slot = slot_busy[0];
 
   // Find the capture again from the copies of the reads for the queue and the
   // head, which halves the load on the capture grant
   assign compare_single_half = compare_valid[0] ? compare_half[0] : compare_half[1];
   assign head_advance = capture_open & (~(|compare_valid)
-                                        | ((^compare_valid) & ((compare_single_half != head_half) ? slots_quiet : ~slot_urgent[head_half])));
+                                        | ((^compare_valid) & ((compare_single_half != head_half) ? data_quiet : ~slot_urgent[head_half])));
 
   // Note a drain step from the read pattern. With no read or one read the
   // urgent step always issues. Two reads leave only P free, and only when

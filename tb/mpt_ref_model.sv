@@ -9,11 +9,7 @@ package mpt_tb_pkg;
   localparam int UPDATE_PORTS = 2;
   localparam int LATENCY = 6;
   localparam int METER_FULL = 9;
-
-  // Round trip R of the update rule, 17 cycles in a build of depth 5
-  function automatic int round_trip_for(int depth);
-    return depth == 5 ? 17 : 20;
-  endfunction
+  localparam int ROUND_TRIP = 20;
 
   typedef struct {
     int unsigned accept_cycle;
@@ -94,7 +90,7 @@ package mpt_tb_pkg;
 
     function void set_depth(int depth);
       cache_depth = depth;
-      round_trip = round_trip_for(depth);
+      round_trip = ROUND_TRIP;
     endfunction
 
     function void restart();
