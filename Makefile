@@ -108,10 +108,13 @@ runs/layout.png: $(B)/10_final.odb flow/picture.tcl
 	  $(VIEWER) -exit flow/picture.tcl
 
 # Build the layout, run the whole sign-off, then the own checks on its
-# outputs, and fail if either failed
+# outputs, and fail if either failed (SIGNOFF_ARGS=--release for a release)
+SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
+
 signoff: final
 	@status=0; \
-	signoff run signoff/haiphong_mpt.toml -j 6 || status=1; \
+	signoff run signoff/haiphong_mpt.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
