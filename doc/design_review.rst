@@ -200,6 +200,57 @@ no fault in data or parity with two drains on one row.
        after L + 1, and the slot takes a capture from L + 1.
      - Bench ``workload`` at depths 6 to 12.
 
+The drain rate model then found case C-5, which changed the steering of a
+lone read, and that change was reviewed the same way (C-6 to C-8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-5
+     - Lookups 0 and 1 within their rate repeat two cycles without reads, a
+       lone read on the half that the next capture reads, and two cycles of
+       two reads on one half. The lone read freed the oldest drain's parity
+       write, the capture waited, memory 0 drained one entry every five
+       cycles, and ``up0_ready`` fell within the rule at every depth.
+     - high
+     - A lone read frees a data write first, then the capture of the oldest
+       waiting entry, then a parity write.
+     - Drain rate model at depths 4 and 5 with free reads (planted fault 2
+       is the old steering); bench ``turns``.
+   * - C-6
+     - With the capture and data write of the next entry ahead of a parity
+       write, lookups 0 and 1 on H0 in cycles 6 to 13, none in 14 and 15,
+       one read in 16 and 17 and two in 18 and 19 hold the first entry's
+       parity write to cycle 20, so its credit is usable in cycle 22, not
+       20, and R = 20 leaves one cycle instead of three.
+     - medium
+     - None in the RTL: the rule still holds. The specification gives the
+       first credit in cycle 22 and the margin of one cycle.
+     - Drain rate model with free reads at depths 4 and 5. The bench does
+       not drive this sequence; its lowest slack at the edge of the rule is
+       6 cycles.
+   * - C-7
+     - The derivation assumed cycles free of reads, but lookup 0 in even
+       cycles and lookup 1 in odd cycles leave none, and the queue then
+       drains through lone reads alone.
+     - low
+     - The specification counts three kinds of cycle, and bounds the cycles
+       with two reads against those without.
+     - Level-one model, one-read environment (every entry leaves within 8
+       cycles); drain rate model.
+   * - C-8
+     - "One entry a cycle when successive entries share a half" cannot hold
+       with two drains in flight, each holding its slot for three cycles.
+     - low
+     - The specification gives two entries every three cycles.
+     - None needed beyond the text.
+
 The reviewers also noted that the kit's SRAM model ORs each write into the
 old word, so every simulation of the project uses its own behavioural model
 of ``fakeram_256x128``.

@@ -71,9 +71,10 @@ rebuilt read of the opposite half would return garbage from them. Capture
 comes first so that a lone read in every cycle can never block a drain: a
 read of either half can be served so as to free the opposite half for the
 capture, then its own half for the data write, then P. With one read in
-every cycle a drain therefore finishes in at most three cycles, and with
-none it overlaps the next (one entry a cycle when successive entries share a
-half).
+every cycle each step still issues in its turn, a parity write waits at most
+two cycles behind the next drain's capture and data write, and entries leave
+at one every three cycles. With no reads the two drain slots give two entries
+every three cycles.
 
 A memory that holds an entry and has issued no drain step for 8 cycles is
 starved. It tells the lookup ports that read it, and a lookup port above its
@@ -196,39 +197,43 @@ no lookups it is 10 cycles: the entry enters the cache at the end of cycle 5,
 is captured in cycle 6, written in cycles 7 and 8, leaves the cache at the end
 of cycle 9, and ready is high again in cycle 10.
 
-Reads hold up drains in two ways: two reads of one half take all three
-SRAMs, and two reads of different halves leave only P. A cycle with at most
-one read always leaves the SRAMs for the most urgent drain step, because a
-lone read is steered to free them, so a drain needs at most three such
-cycles. Two lookup ports within their rate read together in at most 8
-cycles in a row. On memories 1 and 3 the second read port belongs to the
-other update port, whose reads keep to its own rule, so two reads come
-together there only while that port's burst meets lookup 2.
+Reads hold up drains in three kinds of cycle. Two reads of one half take
+all three SRAMs and block every step, and two reads of different halves
+leave only P. A cycle with one read gives at least one step, because the
+lone read is steered to free the most urgent one, and a cycle without reads
+lets both drains step. Two lookup ports within their rate read together in
+at most 8 cycles in a row, and in any stretch the cycles in which both read
+outnumber the cycles without reads by at most 8. On memories 1 and 3 the
+second read port belongs to the other update port, whose reads keep to its
+own rule, so two reads come together there only while that port's burst
+meets lookup 2.
 
-The first entry of a burst enters the cache at the end of cycle 5. On memory
-0 it meets at most 8 cycles with two reads, captures in cycle 14, writes its
-data in cycle 15 and, if the lookups then read together in every other
-cycle, its parity in cycle 18, and its credit is usable in cycle 20. On
-memories 1 and 3 a long burst of the other port's reads after lookup 2's
-burst can turn the following cycles into one-read cycles, with the credit
-usable in cycle 20 as well.
+The first entry of a burst enters the cache at the end of cycle 5 and meets
+at most 8 cycles with two reads. It captures in cycle 14 and writes its data
+in cycle 15. Its parity write can then wait behind the next entry's capture
+and data write, which go first, and behind two more cycles with two reads,
+until cycle 20 (design review case C-6). It leaves at the end of cycle 21,
+and its credit is usable in cycle 22. The rule admits the update after a
+burst in cycle R + 3 = 23, so the first credit returns with one cycle to
+spare.
 
 Queued entries need at most two cycles free of reads each, plus one for the
 last parity write, since each capture can wait for the data write before it
 on the SRAM that it reads, as in pairs on the two halves of one row in the
-order (h, r), (1 - h, r), (h, r'). The k-th cycle free of reads after cycle
-6 comes by cycle 2k + 12 under lookups within their rate, so the last entry
-of a burst of D returns its credit by cycle 4D + 16, three cycles before
-the rule admits the update that needs it. Lone reads need the order of the
-steps above. With a parity write ahead of the capture, lookups repeating two
-cycles without reads, one lone read on the half that the next capture reads
-and two cycles of two reads on one half, which is within their rate, drained
-one entry every five cycles and stalled the update ports within the rule at
-every depth. Under the earlier row rule, which held a capture until any drain
-on its row had left, a same-row pair took 5 cycles of free SRAMs instead of
-4, and the virus stalled the update ports within the rule at depths 6 and 7.
-The level-one rate model checks the rule with the update port at its edge
-(models record).
+order (h, r), (1 - h, r), (h, r'). With the lookups reading together, the
+k-th cycle free of reads after cycle 6 comes by cycle 2k + 12, so the last
+entry of a burst of D returns its credit by cycle 4D + 16, three cycles
+before the rule admits the update that needs it. With lone reads the order
+of the steps above matters. With a parity write ahead of the capture,
+lookups repeating two cycles without reads, one lone read on the half that
+the next capture reads and two cycles of two reads on one half, which is
+within their rate, drained one entry every five cycles and stalled the
+update ports within the rule at every depth. Under the earlier row rule,
+which held a capture until any drain on its row had left, a same-row pair
+took 5 cycles of free SRAMs instead of 4, and the virus stalled the update
+ports within the rule at depths 6 and 7. The level-one rate model checks the
+rule for every lookup pattern within the rate at depths 4 and 5, with the
+update port at its edge (models record).
 
 The rule allows ``CACHE_DEPTH`` updates in any n < R cycles and
 ``CACHE_DEPTH`` + floor((n - R)/4) in any n >= R cycles. It admits the update
@@ -247,16 +252,16 @@ round trip with queueing, which the bench measures at the edge of the rule
      - Outcome with lookups within their rate
    * - 6 to 12
      - 21 and more
-     - R = 20 holds, with 3 cycles to spare by the derivation above and
-       6 at the edge of the rule on the bench
+     - R = 20 holds, with 1 cycle to spare for the first credit and 3 for a
+       queue behind lookups that read together
    * - 5
      - 17
      - no R serves: R = 17 fails in the level-one rate model in a steady
-       state with the lookups reading together, and R = 16 fails on the bench
+       state with the lookups reading together
    * - 4
      - 13
      - no R serves: an entry that meets a lookup burst returns its credit in
-       cycle 20, and a one-in-four stream needs it by cycle 16
+       cycle 22, and a one-in-four stream needs it by cycle 16
 
 At depths 4 and 5 no rule carries one update every four cycles under lookups
 within their rate, so the accepted range of the depth starts at 6, where

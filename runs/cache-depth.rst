@@ -79,9 +79,11 @@ of free SRAMs, and the specification derives the bound again with queueing
 (section "Updates"). The change was reviewed by a reader who had only the
 requirements and the specification (design review cases C-1 to C-4). The
 review showed that a stream of one update every four cycles keeps to the rule
-only if R is at most 4 x depth - 3, so R is 20 for depths 6 to 12 and 17 at
-depth 5, and that depth 4 cannot carry one update every four cycles under
-lookups within their rate with any R.
+only if R is at most 4 x depth - 3. The drain rate model then found a lookup
+pattern within the rate that stalled the update ports at every depth through
+the steering of lone reads (C-5), fixed in commit f53fdb1 and reviewed again
+(C-6 to C-8), and found R = 17 failing at depth 5. R is therefore 20 for
+depths 6 to 12, and no R serves depths 4 and 5.
 
 Bench at every depth
 --------------------
@@ -109,7 +111,7 @@ low:
      - 17
      - 12 of 12
      - 1 cycle
-     -
+     - none, but the drain rate model finds R = 17 failing in a steady state
    * - 4
      - 20
      - 10 of 12
@@ -125,8 +127,10 @@ period held both ports for one cycle at the ninth update:
 
    BENCH FAIL cycle 27675 (27675.500 ns): up0_ready low within the update rule (8 updates since the rule restarted)
 
-At depth 4 no R serves, as the specification shows, so the accepted range of
-the depth starts at 5. The slacks are measured over the bench's patterns.
+At depths 4 and 5 no R serves, as the specification shows, so the accepted
+range of the depth starts at 6. The slacks are measured over the bench's
+patterns, on the RTL of commit b1081ef; the steering change of commit f53fdb1
+came after this table.
 
 Cells
 -----

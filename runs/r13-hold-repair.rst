@@ -1,5 +1,5 @@
-Runs r12 and r13: hold repair by endpoint class
-===============================================
+Runs r12 to r14: hold repair by endpoint class
+==============================================
 
 Hold repair added 2,266 cells to layout r11 (4.4% of its 51,680) for a worst
 hold slack of +14.3 ps at the end of the flow, and every one of them toggles
@@ -129,5 +129,9 @@ hold slack, +11.5 ps at FF, sits on the same kind of path in both and did not
 move. The skew rose from 40.0 ps on r12 to 57.4 ps on r13, within the
 80 ps target: with the stitch by clock gate the SRAM clock pins come 10 to
 12 ps after the latest register at SS. The router's padding at global route
-would need an option of its own to stop, and was left as it is. Layout r13
-is the release layout.
+would need an option of its own to stop, and was left as it is.
+
+Layout r14 takes the same flow to the RTL of commit f53fdb1, whose lone-read
+steering changed, and ended with 1,013 hold cells, 50,464 cells in all, a
+flow estimate of +65.0 ps setup and +12.9 ps hold, and no router violation.
+It is the release layout.

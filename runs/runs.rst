@@ -26,6 +26,9 @@ r09 (r09-ports-sram-clock.rst)         41fd6ef  GDS                   +99.9 ps  
 r10 (r09-ports-sram-clock.rst)         021ec22  GDS                   +115.3 ps   0          +13.3 ps   7         0    8,317.2 um2
 r11 (r11-m9-width.rst)                 39a96e2  GDS                   +114.2 ps   0          +14.3 ps   0         0    8,288.6 um2
 d7 (cache-depth.rst)                   36945f5  placement             -41.7 ps    -117.8 ps  +11.3 ps   n/a       n/a  7,541.5 um2
+r12 (r13-hold-repair.rst)              d23a615  GDS                   +81.2 ps    0          +11.9 ps   not read  0    8,252.4 um2
+r13 (r13-hold-repair.rst)              43cc585  GDS                   +88.4 ps    0          +15.0 ps   not read  0    8,168.4 um2
+r14 (r13-hold-repair.rst)              f53fdb1  GDS                   +65.0 ps    0          +12.9 ps   not read  0    8,163.8 um2
 S1 (s1-first-signoff.rst)              ba7f2bd  sign-off of r06       +64.5 ps    0          +13.5 ps   n/a       22   8,280.1 um2
 S2 (s2-signoff.rst)                    e7a8927  sign-off of r11       +101.5 ps   0          +11.5 ps   n/a       0    8,288.6 um2
 S3 (s3-signoff.rst)                    e7a8927  sign-off of r11       +101.5 ps   0          +11.5 ps   n/a       0    8,288.6 um2
