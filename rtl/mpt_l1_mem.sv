@@ -431,8 +431,11 @@ module mpt_l1_mem #(
 
     assign entry_select[p] = (|waiting_hit[p]) ? waiting_hit[p] : draining_hit[p];
 
+    // Take a captured row only where no entry of the half and row forwards.
+    // With two drains on one row, the older one's captured row is the other
+    // half's old word.
     for (genvar s = 0; s < 2; s++) begin : g_captured_hit
-      assign captured_select[p][s] = slot_taken[s] & (slot_data_half[s] != compare_half[p]) & (slot_row[s] == compare_row[p]) & ~|waiting_hit[p];
+      assign captured_select[p][s] = slot_taken[s] & (slot_data_half[s] != compare_half[p]) & (slot_row[s] == compare_row[p]) & ~|entry_select[p];
     end
 
     assign forward_any[p] = (|(entry_hit[p] & ~entry_freeing)) | (|captured_select[p]);
