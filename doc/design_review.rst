@@ -201,7 +201,8 @@ no fault in data or parity with two drains on one row.
      - Bench ``workload`` at depths 6 to 12.
 
 The drain rate model then found case C-5, which changed the steering of a
-lone read, and that change was reviewed the same way (C-6 to C-8).
+lone read, and that change was reviewed the same way (C-6 to C-8). The
+bench found C-9 after it.
 
 .. list-table::
    :header-rows: 1
@@ -250,6 +251,16 @@ lone read, and that change was reviewed the same way (C-6 to C-8).
      - low
      - The specification gives two entries every three cycles.
      - None needed beyond the text.
+   * - C-9
+     - Found by the bench, not the review: with two drains on one row, a read
+       of the younger entry's half matched that draining entry and the older
+       drain's captured row, the old word of that half, and the forwarding
+       sources are ORed, so the lookup returned a mix of both.
+     - high
+     - A captured row forwards only where no entry of the read's half and
+       row forwards (commit 8fc3bc6).
+     - Bench ``random`` (seed 1) in the simulator at depth 8 and in
+       Verilator at depth 12.
 
 The reviewers also noted that the kit's SRAM model ORs each write into the
 old word, so every simulation of the project uses its own behavioural model

@@ -19,8 +19,7 @@ expected data and is due exactly 6 cycles after its transfer. The model also
 keeps the lookup meter of every port (level 0 to 9, set to 9 by a core reset)
 and the update rule of both update ports: at most ``CACHE_DEPTH`` updates in
 any n < R cycles and ``CACHE_DEPTH`` + floor((n - R)/4) in any n >= R
-cycles, with R = 20, or 17 at a depth of 5 as the interface document gives
-it.
+cycles, with R = 20 as the interface document gives it.
 
 The drivers change requests a half period after each ``clk`` edge. A request
 that was not taken stays on its port unchanged until it is. The generators
@@ -228,6 +227,8 @@ arrived.
        bursts to come back, and 2,048 cycles run at the edge without pauses.
        Then 32 rounds of the virus with the pairs started at each cycle of
        its 16-cycle period, on the lookups' half and on the other half.
+       Then 20 rounds of 400 cycles of lone reads (see below), on memory 0
+       with update 0 and on memory 2 with update 1.
        ``upN_ready`` may not fall while the port keeps to the rule, and the
        run prints the slack, headroom and longest wait. Then, after a read of
        every entry, lookup 0 in every even cycle and lookup 1 in every odd
@@ -274,13 +275,14 @@ since its exact value depends on drain order.
 Results
 -------
 
-Every run passed in both simulators on the RTL of commit 7941f65 with the
-new capture rule of the level-one memory (a capture may start on a row where
-the other drain slot holds the opposite half, once that slot's data write has
-issued), with ``CACHE_DEPTH`` = 8 read from CONFIG. The times are wall-clock
-seconds of the run alone, on one thread in Verilator and two in the
-simulator. Verilator's build takes under two minutes, and the twelve
-Verilator runs take 4.2 s together against the 40 s allowed.
+The results are for the RTL of commit f53fdb1, in which a lone read frees
+the capture of the oldest waiting entry ahead of a parity write
+(specification, section "Level one: a two-read memory"), with
+``CACHE_DEPTH`` = 8 read from CONFIG, and the forwarding fix that follows
+it. Every run passes in Verilator and in the simulator. The times are
+wall-clock seconds of the run alone, on one thread in Verilator and with the
+simulator's default options. Verilator's build takes under two minutes, and
+the twelve Verilator runs take 3.9 s together against the 40 s allowed.
 
 .. list-table::
    :header-rows: 1
@@ -293,68 +295,71 @@ Verilator runs take 4.2 s together against the 40 s allowed.
      - Result
    * - ``+test=workload``
      - 4,853
-     - 0.10
-     - 0.79
+     - 0.07
+     - 1.31
      - pass
    * - ``+test=random +seed=1``
      - 28,967
-     - 0.64
-     - 1.46
+     - 0.57
+     - 3.38
      - pass
    * - ``+test=collisions +seed=2``
      - 15,289
-     - 0.24
-     - 1.08
+     - 0.29
+     - 3.22
      - pass
    * - ``+test=overrate +seed=3``
      - 14,386
-     - 0.25
-     - 1.27
+     - 0.19
+     - 3.85
      - pass
    * - ``+test=core_reset +seed=4``
      - 5,957
-     - 0.11
-     - 0.52
+     - 0.08
+     - 1.89
      - pass
    * - ``+test=reg_reset +seed=5``
      - 9,393
-     - 0.16
-     - 0.79
+     - 0.17
+     - 2.22
      - pass
    * - ``+test=bist +seed=6``
      - 14,832
-     - 0.27
-     - 1.02
+     - 0.26
+     - 2.29
      - pass
    * - ``+test=bist_fault`` (plusargs as above)
      - 65,510
-     - 0.98
-     - 1.90
+     - 0.70
+     - 3.54
      - pass
    * - ``+test=registers +seed=7``
      - 13,353
-     - 0.24
-     - 1.09
+     - 0.14
+     - 2.40
      - pass
    * - ``+test=turns +seed=8``
-     - 46,137
-     - 0.86
-     - 1.87
+     - 60,814
+     - 1.16
+     - 3.76
      - pass
    * - ``+test=reset_bist +seed=9``
      - 11,124
-     - 0.23
-     - 1.27
+     - 0.21
+     - 2.91
      - pass
    * - ``+test=reset_edges +seed=10``
      - 3,133
      - 0.07
-     - 0.53
+     - 1.28
      - pass
 
-The simulator's times include its compilation. The sign-off bench check,
-run with these twelve entries as its plusargs, passed every run and found the applied periods of ``clk`` and ``reg_clk`` (1.0 ns
-and 4.01 ns) and the reset level as stated.
+The simulator's times include its compilation. The lone-read rounds added
+14,677 cycles and about 0.3 s to ``turns``. The sign-off bench check, run
+before them with these twelve entries as its plusargs, passed every run and
+found the applied periods of ``clk`` and ``reg_clk`` (1.0 ns and 4.01 ns)
+and the reset level as stated. It has not been run on the RTL of commit
+f53fdb1.
 
 The workload run printed these figures against the specification's goals.
 
@@ -413,9 +418,62 @@ the update ports on memories 1 and 3 gave 10. The write cache of memory 0
 filled to the last entry (headroom 0) in the rounds with the lowest slack, so
 the margin lies in the round trip and not in spare entries.
 
+The lone-read rounds aim at the drains of one memory with lookups that keep
+to their rate. Lookups 0 and 1 repeat a period of 5 cycles: two cycles
+without a lookup, one cycle with a single lookup, taken by the two ports in
+turn, and two cycles in which both read one half on different rows, which
+takes every SRAM of memories 0 and 2. Each port carries 5 lookups in 10
+cycles. The update port of the memory sends at the edge of the rule on fresh
+rows, with halves that alternate, so that each capture reads the half that
+the entry before it writes. The single lookup reads the half that the next
+capture needs, the opposite of the oldest entry still waiting. The drains
+are not visible at the ports, so the bench counts them from its own record
+of accepted updates: one capture in the idle cycles of each period, of the
+oldest entry accepted at least 5 cycles before the single lookup. Half of
+the rounds read the half for one entry further on, in case the count is one
+short, and the updates start at each of the 5 cycles of the period.
+
+Before a lone read could free the capture ahead of a parity write, this
+pattern drained one entry in 5 cycles and brought ``upN_ready`` low within
+the rule in all 20 rounds, 75 to 110 cycles after the round began, at
+depths 6, 8 and 12. That RTL (commit 9ac625a) was built outside the
+repository, with a copy of the bench that runs only these rounds and does
+not stop at 20 errors. With the bench itself the ``turns`` run fails in its
+first lone-read round at the built depth::
+
+  [39704] lone reads on memory 0 from cycle 39714, up0 from cycle 39714
+  BENCH FAIL cycle 39789 (39789.500 ns): up0_ready low within the update rule
+  (21 updates since the rule restarted)
+
+With the steering of commit f53fdb1 every round passes. The lowest slack of
+the lone reads is 9 cycles at depths 6, 7, 8 and 12, with the updates
+starting 4 cycles into the period and the count as the bench makes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Depth
+     - RTL of commit 9ac625a
+     - RTL of commit f53fdb1 (lowest slack)
+   * - 6
+     - fails in all 20 rounds
+     - passes (9 cycles)
+   * - 7
+     - not run
+     - passes (9 cycles)
+   * - 8
+     - fails in all 20 rounds
+     - passes (9 cycles)
+   * - 12
+     - fails in all 20 rounds
+     - passes (9 cycles)
+
 The other depths were run from a copy of the RTL with the default of
-``CACHE_DEPTH`` changed, outside the repository. The bench read each depth
-from CONFIG.
+``CACHE_DEPTH`` changed, outside the repository, with
+``scripts/depth_bench.sh``. The bench read each depth from CONFIG. On the
+RTL of commit f53fdb1 depths 6, 7, 8 and 12 were run again and gave the
+same lowest slack. The other depths were not run again.
 
 .. list-table::
    :header-rows: 1
@@ -458,10 +516,11 @@ the rule, at the ninth update of the round, with all four write caches full::
   BENCH FAIL cycle 27675 (27675.500 ns): up0_ready low within the update rule
   (8 updates since the rule restarted)
 
-With R = 17, which the interface document now gives for depth 5, every run
-passes there with 1 cycle to spare, at the same start. R = 20 holds at every
-depth from 6 to 12 with 6 cycles to spare. These slacks are measured over the
-bench's patterns and do not prove the rule for every pattern.
+With R = 17, which the interface document then gave for depth 5, every run
+passed there with 1 cycle to spare, at the same start. The interface document
+now gives R = 20 at every depth. R = 20 holds at every depth from 6 to 12
+with 6 cycles to spare. These slacks are measured over the bench's patterns
+and do not prove the rule for every pattern.
 
 Line and branch coverage of the RTL, measured with Verilator's coverage on
 the twelve runs before the fault windows, the virus pairs, the mixed-rate
@@ -497,6 +556,30 @@ was kept out of the repository.
 Four runs were also repeated in the simulator with every register starting
 at 1 and from two random states; all passed. Gate-level runs were not done
 here.
+
+A forwarding fault found by the bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the RTL of commit f53fdb1 ``random +seed=1`` returned wrong data for one
+lookup in the simulator at depth 8, in Verilator at depth 8 with every
+register starting from random values (``--x-initial unique``,
+``+verilator+rand+reset+2 +verilator+seed+5``), and in Verilator at depth 12:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 10658 (10658.500 ns): lk1 response for addr 0x011 accepted in cycle 10652: expected b1a4055584f6f401f37fdd94dd268e5d got be85077105737e3ff27ed504fee74e5e
+
+``make drain-trace TRACE_DEPTH=12 TRACE_TEST="+test=random +seed=1"
+TRACE_FROM=10560 TRACE_TO=10660`` shows entry 1:11 (half 1, row 0x11) with
+its data write in cycle 10653 and its parity write in 10655, and entry 0:11 on
+the same row captured in 10654, between the two. A read of 0:11 in 10655
+matched both the draining entry 0:11 and the older drain's captured row,
+which holds the old word of half 0, and the level-one memory ORs its
+forwarding sources. The captured row was masked only by waiting entries.
+From commit 8fc3bc6 it is masked by any entry that forwards, and every run
+passes in both simulators at depths 6, 8 and 12. The level-one model did not
+show the fault, because it takes the youngest source instead of combining
+them.
 
 Mutation testing
 ----------------

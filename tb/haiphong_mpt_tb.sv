@@ -177,7 +177,8 @@ module haiphong_mpt_tb;
     LOOKUP_HOLD,
     LOOKUP_VIRUS,
     LOOKUP_MIXED,
-    LOOKUP_EDGE
+    LOOKUP_EDGE,
+    LOOKUP_LONE
   } lookup_mode_t;
 
   typedef enum int {
@@ -190,7 +191,8 @@ module haiphong_mpt_tb;
     UPDATE_HOLD,
     UPDATE_VIRUS,
     UPDATE_BURSTS,
-    UPDATE_PAIRS
+    UPDATE_PAIRS,
+    UPDATE_ALTERNATE
   } update_mode_t;
 
   lookup_mode_t lookup_mode;
@@ -230,6 +232,17 @@ module haiphong_mpt_tb;
   bit edge_reader [LOOKUP_PORTS];
   bit edge_half;
   bit [7:0] edge_row [LOOKUP_PORTS];
+
+  // Lone reads against the drains of one memory
+  int unsigned lone_origin;
+  int lone_port;
+  int unsigned lone_shift;
+  bit lone_first_half;
+  int unsigned lone_sent;
+  int unsigned lone_captured;
+  int unsigned lone_accepts [$];
+  bit lone_half;
+  bit [7:0] lone_row;
 
   // Directed requests, keyed by cycle * 4 + port. A plan that breaks the
   // rates on purpose clears plan_checked for its duration.
@@ -437,8 +450,42 @@ module haiphong_mpt_tb;
         addr = edge_lookup_addr(port, now);
         return 1;
       end
+      LOOKUP_LONE: begin
+        // Two idle cycles, one lone read, two reads of one half on both ports
+        if (port == 2 || now < lone_origin || (now - lone_origin) % 5 < 2)
+          return 0;
+        if ((now - lone_origin) % 5 == 2 && port != ((now - lone_origin) / 5) % 2)
+          return 0;
+        if (!model.lookup_within_rate(port))
+          fail($sformatf("bench lone reads put lk%0d above its rate", port));
+        addr = lone_lookup_addr(port, now);
+        return 1;
+      end
       default: return 0;
     endcase
+  endfunction
+
+  // The lone read takes the half that the next capture reads, the opposite
+  // of the oldest entry still waiting. The bench counts one capture in the
+  // idle cycles of each period, of an entry accepted at least 5 cycles
+  // before the lone read. Its count can be one short, which lone_shift
+  // covers.
+  function automatic bit [8:0] lone_lookup_addr(int port, int unsigned now);
+    int unsigned index;
+    if ((now - lone_origin) % 5 == 2) begin
+      if (lone_captured < lone_accepts.size() && lone_accepts[lone_captured] + 5 <= now)
+        lone_captured++;
+      index = lone_captured + lone_shift;
+      lone_row = 8'(rng.below(256));
+      return {!(lone_first_half ^ index[0]), lone_row};
+    end
+    if ((now - lone_origin) % 5 == 3 && port == 0)
+      lone_half = rng.next() % 2 == 1;
+    if (port == 0)
+      lone_row = 8'(rng.below(256));
+    else
+      lone_row = lone_row + 8'(1 + rng.below(255));
+    return {lone_half, lone_row};
   endfunction
 
   // Rows of the virus: lookup 1 never shares lookup 0's row, so the second
@@ -581,6 +628,14 @@ module haiphong_mpt_tb;
         if (!pairs_send(port, now))
           return 0;
         addr = pair_addr(port);
+        return 1;
+      end
+      UPDATE_ALTERNATE: begin
+        if (port != lone_port || now < update_from || !model.update_allowed(port, now))
+          return 0;
+        addr = {lone_first_half ^ lone_sent[0], 8'(row_next[port])};
+        row_next[port] = (row_next[port] + 1) % 256;
+        lone_sent++;
         return 1;
       end
       default: return 0;
@@ -901,6 +956,8 @@ module haiphong_mpt_tb;
           fail($sformatf("up%0d transfer taken while the core is held", port));
         model.accept_update(port, now, up_addr[port], up_data[port]);
         up_consumed[port] = 1;
+        if (update_mode == UPDATE_ALTERNATE && port == lone_port)
+          lone_accepts.push_back(now);
         drains_idle = 0;
         if (first_transfer_update[port] == 0)
           first_transfer_update[port] = now;
@@ -2078,11 +2135,41 @@ module haiphong_mpt_tb;
     virus_flip = 0;
   endtask
 
+  // Lone reads on memory 0 or 2 from a core reset, with the update port of
+  // that memory at the edge of the rule from offset cycles into the lookup
+  // period. Its halves alternate on fresh rows, so that each capture reads
+  // the half that the entry before it writes.
+  task automatic lone_round(int memory, int unsigned shift, int offset, int unsigned length);
+    wait_quiet();
+    core_reset_pulse(0.3, 4);
+    wait_run(500);
+    wait_cycles(12);
+    lone_port = memory / 2;
+    lone_shift = shift;
+    lone_first_half = rng.next() % 2 == 1;
+    lone_sent = 0;
+    lone_captured = 0;
+    lone_accepts.delete();
+    row_next[lone_port] = int'(rng.below(256));
+    edge_start();
+    lone_origin = cycle + 10;
+    update_from = lone_origin + offset;
+    note($sformatf("lone reads on memory %0d from cycle %0d, up%0d from cycle %0d", memory,
+                   lone_origin, lone_port, update_from));
+    lookup_mode = LOOKUP_LONE;
+    update_mode = UPDATE_ALTERNATE;
+    wait_cycles(lone_origin + length - cycle);
+    edge_finish($sformatf("lone reads on memory %0d, shift %0d, offset %0d", memory, shift, offset),
+                length);
+  endtask
+
   // Update rule's edge
   task automatic update_edge_phases();
     int depth;
     int unsigned period;
     int unsigned active;
+    int unsigned lone_slack;
+    string lone_slack_where;
     depth = model.cache_depth;
     edge_headroom = depth;
     edge_headroom_where = "none";
@@ -2115,6 +2202,23 @@ module haiphong_mpt_tb;
     for (int flip = 0; flip < 2; flip++)
       for (int offset = 0; offset < 16; offset++)
         virus_round(offset, flip[0]);
+
+    // Lone reads at every offset of their period and both counts of the
+    // captured entries, on memory 0 with update 0 and memory 2 with update 1
+    lone_slack = 64;
+    lone_slack_where = "none";
+    for (int memory = 0; memory < 4; memory += 2)
+      for (int shift = 0; shift < 2; shift++)
+        for (int offset = 0; offset < 5; offset++) begin
+          lone_round(memory, shift, offset, 400);
+          for (int port = 0; port < UPDATE_PORTS; port++)
+            if (rule_slack_lowest[port] < lone_slack) begin
+              lone_slack = rule_slack_lowest[port];
+              lone_slack_where = $sformatf("up%0d, memory %0d, shift %0d, offset %0d",
+                                           port, memory, shift, offset);
+            end
+        end
+    note($sformatf("lone reads: lowest slack %s cycles (%s)", slack_text(lone_slack), lone_slack_where));
 
     note($sformatf("update rule edge: lowest slack %s cycles (%s), lowest cache headroom %0d of %0d entries (%s), longest update wait %0d cycles",
                    slack_text(edge_slack), edge_slack_where, edge_headroom, depth, edge_headroom_where,
@@ -2314,6 +2418,14 @@ module haiphong_mpt_tb;
     edge_origin = 0;
     edge_half = 0;
     virus_flip = 0;
+    lone_origin = 0;
+    lone_port = 0;
+    lone_shift = 0;
+    lone_first_half = 0;
+    lone_sent = 0;
+    lone_captured = 0;
+    lone_half = 0;
+    lone_row = 8'h0;
     plan_checked = 1;
     drops_expected = 0;
     drops_found = 0;
