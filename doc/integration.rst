@@ -1,15 +1,43 @@
 Integration notes
 =================
 
-Haiphong-MPT is one flat hard block with twelve SRAMs inside. The die carries
-eight copies. This document gives what you need to place, connect, time and
-power a copy. The port behaviour is in the interface document.
+Haiphong-MPT is one flat hard block with twelve SRAMs inside, and the die
+carries eight copies. This guide tells you how to place, connect, time, power
+and test a copy. What the ports and registers do is in the interface
+document. Every figure names the run that made it; the runs are listed in
+``runs/runs.rst``.
+
+Placing a copy
+--------------
+
+The block is 304.56 x 153.36 um. Its core is 2.16 um inside the boundary on
+every side, and the SRAM row runs along the north edge.
+
+* Abut the three ingress pipelines on the south edge. All 698 lookup and
+  update pins sit there, on M5 and M3, in the pipelines' order from west to
+  east, about 0.43 um apart, so the pipelines' pins can meet them without a
+  channel.
+* The register port is on the west edge (85 pins, M4). The core clock, core
+  reset and test pins are on the east edge.
+* The block needs no keep-out of its own, since none of its cells lies
+  within 2.16 um of the boundary. Place no top-level cell over it.
+* Nothing of the top routes over the block. The abstract obstructs M1 to M7
+  over the whole block, and M8 and M9 carry the block's power straps, which
+  the bumps land on. Route the top's signals around the block or on M1 to
+  M7 outside it.
+* Place each copy so that its lower-left corner lies 25 um from a bump of
+  the chip's array in both directions, with a VDD bump there. The block's
+  straps are drawn for bumps at (25 + 50i, 25 + 50j) um from that corner,
+  VDD where i + j is even.
+* A mirrored copy keeps its pin order reversed on the south edge. Use
+  unmirrored copies where the pipelines' order must hold west to east.
 
 Views
 -----
 
 ``make views`` builds the hand-off views of the final layout into
-``build/views``. None of them is committed.
+``build/views``, and ``make virus`` adds the power virus stimulus. None of
+them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -29,27 +57,44 @@ Views
    * - Constraints, by mode
      - ``haiphong_mpt_func.sdc``, ``haiphong_mpt_bist.sdc``,
        ``haiphong_mpt_shift.sdc``
+   * - Power virus at the ports
+     - ``haiphong_mpt_virus.vcd``, ``haiphong_mpt_virus.saif``,
+       ``haiphong_mpt_virus.window``
 
 Each timing view is written in a session with only its own corner loaded,
 from constraints without the port driving cells, so that the fast view
 carries fast clock-to-output delays.
 
-Outline and pins
-----------------
+``make check-views`` checks the views as you would, against the layout in
+``build/flow``, and fails when a view, a section of one or a tool is missing:
 
-The die is 304.56 x 153.36 um, with the core 2.16 um inside it on every side
-(300.24 x 149.04 um), and the SRAM row runs along its north edge.
-All 698 lookup and update pins are on the south edge in the ingress
-pipelines' order, so that the pipelines can abut there. The register port is
-on the west edge, and the core clock, core reset and test pins are on the
-east edge. Signal pins and wires use M1 to M7. M8 and M9 are the block's
-power straps and must be left to the bumps.
+* The abstract must have the die's size and every pin where the layout has
+  it: the 698 lookup and update pins on the south edge in the floorplan's
+  order, the register port on the west edge, and M1 to M7 obstructed over
+  the whole block. The abstract obstructs M8 and M9 too and gives VDD and
+  VSS only as strap ends at the boundary, so take the bump landing from the
+  DEF or the GDS.
+* The netlist must link with the kit's cells and the SRAM's LEF and
+  Liberty, with no missing module or cell.
+* Each corner's timing view is timed in a small wrapper against the port
+  budgets, and every port must meet its budget. Each port's slack is then
+  compared with the flat layout's at the same corner. The view holds the
+  block's clock tree only as its earliest and latest insertion delay, with
+  no derate, so every port of one clock, side and direction differs from the
+  flat timing by one offset. The offset must stay within the early-to-late
+  spread of that clock's sinks plus 5 ps, and each port within 5 ps (or 2%
+  of its flat path) of the offset, widened by the derate spread of the mean
+  insertion delay.
+
+A top timed with the views sees up to 48 ps more slack at the lookup and
+update inputs at SS than the block's own sign-off (layout r11). The budgets
+below, not the views' slack, bind you.
 
 Clocks and timing
 -----------------
 
 ``clk`` runs at 1.0 GHz and ``reg_clk`` at 250 MHz, asynchronous to each
-other. Give both the same clock in scan shift, at up to 100 MHz. The block
+other. In scan shift, give both the same clock at up to 100 MHz. The block
 meets these budgets at its ports, counted from the mean clock arrival at its
 registers:
 
@@ -67,35 +112,150 @@ registers:
    * - ``rst_n``, ``reg_rst_n``
      - asynchronous, taken in by synchronizers
 
-Every output comes straight from a flip-flop. The block's clock insertion
-delay is given by its timing view, and the top's tree must be balanced to
-it.
+Every output comes straight from a flip-flop. Balance the top's tree so that
+the edge reaches the block's clock pin earlier than the top's registers by
+the block's mean insertion delay. ``make insertion`` gives it from the final
+database with its parasitics, one corner at a time, with an ideal edge at the
+clock ports and no derates (layout r14):
 
-Resets
-------
+.. list-table::
+   :header-rows: 1
 
-Each reset must be held low for at least 4 cycles of its running clock. The
-two resets are independent: a core reset alone leaves the register port
-working, and a register reset alone leaves lookups and updates working. After
-a core reset the block clears its table in 256 cycles before it raises ready.
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``, mean over the registers
+     - 281.8 ps
+     - 208.6 ps
+     - 166.4 ps
+   * - ``clk``, earliest register to latest SRAM pin
+     - 264.2 to 320.0 ps
+     - 192.9 to 238.9 ps
+     - 151.8 to 193.1 ps
+   * - ``reg_clk``, mean over the registers
+     - 54.6 ps
+     - 41.3 ps
+     - 33.8 ps
+
+The twelve SRAM clock pins come 10 to 12 ps after the latest register at
+every corner. The timing views give the earliest and latest sink as their
+clock-tree paths.
 
 Power
 -----
 
-The block is fed from the bump array over it: a 50 um pitch, bumps at
-(25 + 50i, 25 + 50j) um from the block's lower-left corner, VDD where i + j
-is even. Each bump lands on its own rail's strap on M9 and M8. Static IR drop
-inside the block is held to 2.4% of the supply at the virus power (3% at 1.25
-times). The bump array and package drops of the chip add to it, so the chip
-budget above the bumps has to be set with the block's own figure, which sign-off
-reports, taken off the whole allowance.
+The block is fed only from the bump array over it, and each bump lands on
+its own rail's strap on M9 and M8. At the virus power each rail carries
+79.0 mA (55.3 mW at 0.70 V, sign-off run S3). The most loaded VDD bump, at
+(275, 75) um, carries 11.5 mA, and the most loaded VSS bump, at (75, 125) um,
+10.7 mA, against a mean of 8.9 mA.
+
+The block's own static drop is 4.5 mV (0.65%) on VDD and 5.4 mV (0.78%) on
+VSS at the virus power, and 5.7 mV (0.81%) and 6.8 mV (0.97%) at 1.25 times,
+against the 3% limit at 1.25 times. Both worst nodes lie in the south band
+near the south edge, between bump rows, under clock leaf buffers: VDD's at
+(165.6, 4.1) um and VSS's at (138.9, 10.8) um. The south band is farthest
+from the bump rows at y = 25 and 75 um and carries the port logic and the
+densest clock leaves. The drops of the bump array and package above the block
+add to the block's own, so set the chip's budget above the bumps with the
+block's figure taken off the whole allowance. ``make ir-figures`` gives
+these figures from a sign-off run, and ``runs/ir_map_VDD.png`` and
+``runs/ir_map_VSS.png`` show the maps at 1.25 times.
+
+Estimates
+---------
+
+The SRAM has only a typical Liberty view. The slack of every path that
+starts or ends at an SRAM pin at SS and FF (timed from the typical view with
+a 10% derate), the SRAM clock pins' share of the clock skew, and the power
+and IR figures rest on it and are estimates. Sign-off counts each SRAM at no
+less than the 3 mW that the specification sets.
+
+Power virus
+-----------
+
+``make virus`` writes the block's ports over the power virus: a VCD of every
+top-level port, the switching activity of the same window as SAIF, and the
+window's start and end. The window is the one that sign-off's power uses,
+4,096 cycles of ``clk`` from 402 ns to 4,498 ns of the bench's workload run.
+Both files place the ports under the scope ``haiphong_mpt_tb/dut``, which
+you give to your power tool.
+
+Each lookup port carries eight lookups in a burst of eight cycles out of every
+sixteen, starting with a full meter, which is exactly its rate of
+4 + floor(n/2) lookups in any n cycles, or 50% of the cycles. Each update
+port takes every update that the update rule allows, 25% of the cycles. In
+every burst lookups 0 and 1 read one half at different rows, so memories 0
+and 2 serve lookup 0 directly and rebuild lookup 1 from the other half and
+parity, in 2,048 of the 4,096 cycles. Lookup 2 reads the burst's half too,
+and an update that reads the other bank in that half at another row makes
+memories 1 and 3 rebuild its read, in 517 cycles each. The data alternates
+between complementary patterns.
+
+Resets
+------
+
+The clock of a domain must run during its reset, and each reset must be held
+low for at least 4 cycles of its clock. The two resets are independent: a
+core reset alone leaves the register port working, and a register reset
+alone leaves lookups, updates and a BIST run working.
+
+#. Core reset: the ready outputs fall at the third or fourth ``clk`` edge
+   after ``rst_n`` falls, and requests in flight are dropped. Two to three
+   edges after ``rst_n`` rises the logic leaves reset, and the table is
+   cleared to zero in 256 cycles. The ready outputs rise in the cycle after
+   the clear, and INIT_STATUS.done then reads 1.
+#. Register reset: ``reg_ack`` is held low from the third or fourth
+   ``reg_clk`` edge after ``reg_rst_n`` falls. The register block takes a new
+   request from the first ``reg_clk`` edge after its logic leaves reset.
 
 Test
 ----
 
-Scan uses 16 chains, ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 14 on
-``clk`` and chain 15 on ``reg_clk``. Hold ``test_mode`` at 1 while scan
-testing, which bypasses the reset synchronizers, and at 0 in operation.
-``scan_en`` also enables every clock gate during shift. Memory BIST is run
-from the register port (BIST_CTRL, BIST_STATUS) and takes about 5,400 core
-cycles.
+Scan uses 16 chains from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 14
+on ``clk`` with 708 or 709 flops each, and chain 15 on ``reg_clk`` with 81
+(layout r14). Chains 2, 4, 7, 9, 12, 14 and 15 invert, since the kit's scan
+flop has only an inverted output. To shift:
+
+#. Hold ``test_mode`` at 1, which bypasses the reset synchronizers, and drive
+   ``clk`` and ``reg_clk`` from the same tester clock at up to 100 MHz.
+#. Raise ``scan_en``, which also enables every clock gate, and shift 709
+   cycles to load or unload every chain.
+#. Lower ``scan_en`` for the capture cycle.
+
+Hold ``test_mode`` and ``scan_en`` at 0 in operation.
+
+Memory BIST runs from the register port:
+
+#. Write 1 to BIST_CTRL (0x0008). Every ready output falls while the
+   pipelines empty and the caches drain, and the write is acknowledged 6 to 8
+   ``reg_clk`` edges after it was taken.
+#. Poll BIST_STATUS (0x000C) until bit 1 (done) reads 1, about 5,500 ``clk``
+   cycles (5.5 us) after the start, including the clear of the table that
+   follows the test.
+#. Bit 2 (pass) reads 1 when no macro failed. Otherwise bits 27:16 name each
+   failing macro, bit 16 + 3m + k for memory m and macro k (half 0, half 1,
+   parity).
+
+The table reads zero after BIST, and the ready outputs rise again.
+``make own-bist`` runs BIST on the final netlist, once passing and once with
+a stuck bit planted in one macro.
+
+What is open
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Status
+   * - Write-cache depth 4
+     - No update rule carries one update every four cycles under lookups
+       within their rate, so the accepted range starts at 5. The block is
+       built at 8.
+   * - SRAM timing, skew share, power and IR
+     - Estimates on the SRAM's typical-only Liberty view (see Estimates).
+   * - Timing views against flat timing
+     - The views read up to 48 ps more slack at the lookup and update
+       inputs at SS; time the ports to the budgets.
