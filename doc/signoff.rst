@@ -72,9 +72,9 @@ cell. You can point the checks at other inputs with these make variables:
      - ``$(OWN_FLOW)/scan_chains.rpt``
 
 Outputs go to ``build/own/``, and the IR maps to ``runs/``. The IR check
-draws with matplotlib, which the machine's Python lacks. Install it once
-with ``python3 -m pip install matplotlib``. The check fails and says so when
-it is missing.
+draws with matplotlib. ``own-deps``, which the IR targets run first,
+installs it with the checks' Python where it is missing (pip, else Debian's
+``python3-matplotlib``), and fails if it still cannot be imported.
 
 Each check has a second target, ending in ``-bad``, that runs it on a bad
 input and passes only when the check fails with the expected reason.
