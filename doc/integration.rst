@@ -86,8 +86,9 @@ carries fast clock-to-output delays.
   of its flat path) of the offset, widened by the derate spread of the mean
   insertion delay.
 
-A top timed with the views sees up to 48 ps more slack at the lookup and
-update inputs at SS than the block's own sign-off (layout r11). The budgets
+A top timed with the views sees up to 67 ps more slack at the lookup and
+update inputs at SS than the block's own flat timing (hold; 35.5 ps for
+setup), and up to 58.5 ps at the lookup responses (layout r15). The budgets
 below, not the views' slack, bind you.
 
 Clocks and timing
@@ -116,7 +117,7 @@ Every output comes straight from a flip-flop. Balance the top's tree so that
 the edge reaches the block's clock pin earlier than the top's registers by
 the block's mean insertion delay. ``make insertion`` gives it from the final
 database with its parasitics, one corner at a time, with an ideal edge at the
-clock ports and no derates (layout r14):
+clock ports and no derates (layout r15):
 
 .. list-table::
    :header-rows: 1
@@ -126,42 +127,44 @@ clock ports and no derates (layout r14):
      - TT
      - FF
    * - ``clk``, mean over the registers
-     - 281.8 ps
-     - 208.6 ps
-     - 166.4 ps
+     - 281.0 ps
+     - 207.6 ps
+     - 165.4 ps
    * - ``clk``, earliest register to latest SRAM pin
-     - 264.2 to 320.0 ps
-     - 192.9 to 238.9 ps
-     - 151.8 to 193.1 ps
+     - 264.6 to 326.4 ps
+     - 194.4 to 242.5 ps
+     - 153.4 to 196.6 ps
    * - ``reg_clk``, mean over the registers
-     - 54.6 ps
-     - 41.3 ps
-     - 33.8 ps
+     - 54.5 ps
+     - 41.2 ps
+     - 33.7 ps
 
-The twelve SRAM clock pins come 10 to 12 ps after the latest register at
-every corner. The timing views give the earliest and latest sink as their
-clock-tree paths.
+The twelve SRAM clock pins come 15 to 17 ps after the latest register at
+every corner, an estimate on the SRAM's typical view. The timing views give
+the earliest and latest sink as their clock-tree paths.
 
 Power
 -----
 
 The block is fed only from the bump array over it, and each bump lands on
 its own rail's strap on M9 and M8. At the virus power each rail carries
-79.0 mA (55.3 mW at 0.70 V, sign-off run S3). The most loaded VDD bump, at
-(275, 75) um, carries 11.5 mA, and the most loaded VSS bump, at (75, 125) um,
-10.7 mA, against a mean of 8.9 mA.
+78.6 mA (55.0 mW at 0.70 V, sign-off run S5). The most loaded VDD bump, at
+(275, 75) um, carries 11.4 mA, and the most loaded VSS bump, at (75, 125) um,
+10.6 mA, against a mean of 8.8 mA on both rails.
 
-The block's own static drop is 4.5 mV (0.65%) on VDD and 5.4 mV (0.78%) on
-VSS at the virus power, and 5.7 mV (0.81%) and 6.8 mV (0.97%) at 1.25 times,
-against the 3% limit at 1.25 times. Both worst nodes lie in the south band
-near the south edge, between bump rows, under clock leaf buffers: VDD's at
-(165.6, 4.1) um and VSS's at (138.9, 10.8) um. The south band is farthest
-from the bump rows at y = 25 and 75 um and carries the port logic and the
-densest clock leaves. The drops of the bump array and package above the block
-add to the block's own, so set the chip's budget above the bumps with the
-block's figure taken off the whole allowance. ``make ir-figures`` gives
-these figures from a sign-off run, and ``runs/ir_map_VDD.png`` and
-``runs/ir_map_VSS.png`` show the maps at 1.25 times.
+The block's own static drop is 4.6 mV (0.66%) on VDD and 5.1 mV (0.73%) on
+VSS at the virus power, and 5.8 mV (0.82%) and 6.4 mV (0.92%) at 1.25 times,
+against the 3% limit at 1.25 times. Both worst nodes lie in the south band,
+10 um above the south edge, where the port registers, the level-two XOR and
+the update paths sit: VDD's at (165.7, 10.0) um under a clock leaf buffer,
+43 um from the nearest VDD bump, and VSS's at (149.4, 10.8) um, 29 um from
+the nearest VSS bump. The south band lies below the lowest bump row at
+y = 25 um and draws the densest logic current. The drops of the bump array
+and package above the block add to the block's own, so set the chip's budget
+above the bumps with the block's figure taken off the whole allowance.
+``make ir-figures`` gives these figures from a sign-off run, and
+``runs/ir_map_VDD.png`` and ``runs/ir_map_VSS.png`` show the maps at 1.25
+times.
 
 Estimates
 ---------
@@ -215,7 +218,7 @@ Test
 
 Scan uses 16 chains from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 14
 on ``clk`` with 708 or 709 flops each, and chain 15 on ``reg_clk`` with 81
-(layout r14). Chains 2, 4, 7, 9, 12, 14 and 15 invert, since the kit's scan
+(layout r15). Chains 2, 4, 7, 9, 12, 14 and 15 invert, since the kit's scan
 flop has only an inverted output. To shift:
 
 #. Hold ``test_mode`` at 1, which bypasses the reset synchronizers, and drive
@@ -257,5 +260,5 @@ What is open
    * - SRAM timing, skew share, power and IR
      - Estimates on the SRAM's typical-only Liberty view (see Estimates).
    * - Timing views against flat timing
-     - The views read up to 48 ps more slack at the lookup and update
+     - The views read up to 67 ps more slack at the lookup and update
        inputs at SS; time the ports to the budgets.

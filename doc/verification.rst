@@ -588,14 +588,14 @@ Sign-off run S3 (the RTL of commit 7c970fe) caught 27 of 30 mutants drawn
 over all modules (bar 26) and 18 of 20 in control logic (bar 14). The draw
 follows each expression's text. With the new capture rule and before the
 directed cases above, the check caught 26 of 30 and 18 of 20. The five
-survivors of S3 were still there, and the capture rule brought a sixth. With
-the bench as it stands it catches 29 of 30 and 19 of 20. One of the 29 is a
-hang in ``reg_reset``, and one more mutant was proved equivalent and
-replaced. The survivors and what now catches them are below. The survivor
-once described as the constant 2 of ``level_filled - 4'd2`` becoming 10 is,
-in the check's own words, bit 3 of the constant at the multiplexer's A
-input. That is the ``4'd0`` of the other arm, so the mutant meter reads 8
-where it should read 0 after a lookup taken above the rate.
+survivors of S3 were still there, and the capture rule brought a sixth.
+Release run S5 (the RTL of commit 8fc3bc6 and the bench of commit 1a4d276)
+caught 29 of 30 and 20 of 20, with one mutant of each draw proved
+equivalent and replaced. The survivors and what catches them are below. The
+survivor once described as the constant 2 of ``level_filled - 4'd2``
+becoming 10 is, in the check's own words, bit 3 of the constant at the
+multiplexer's A input. That is the ``4'd0`` of the other arm, so the mutant
+meter reads 8 where it should read 0 after a lookup taken above the rate.
 
 .. list-table::
    :header-rows: 1
@@ -623,33 +623,24 @@ where it should read 0 after a lookup taken above the rate.
        a lookup above its rate the mutant meter reads 8, so lookup 2 keeps
        ready when the hold ends.
    * - The choice of the older drain slot inverted in ``u_l1_0.older_slot``
-     - None. The younger of two drains is taken as the older after a
-       capture next to a busy slot. The data and parity stay right, because
-       the older drain's data and parity writes issue no later than the
-       capture of the entry behind it on the same row in either case. What
-       moves is the steering of a lone read in the cycle after two captures
-       on one half, which can delay or advance one drain's last write, and
-       its credit, by a cycle or two. The starvation count does not move,
-       since a drain step issues in every cycle that has one pending. The
-       only contract on credits is that ``upN_ready`` stays high within the
-       update rule, and the lowest slack at the edge of the rule is 6 cycles
-       at the built depth (see above), so no traffic within the rule found
-       here can bring ready low for a cycle or two of delay.
+     - Caught in S5 by ``random``, as wrong lookup data from cycle 20,798.
+       With the capture ahead of parity writes, two drains share a row more
+       often, and the mutant's wrong choice of the older drain lets the
+       younger one's parity write go first, which leaves P wrong for later
+       rebuilt reads.
    * - Bit 0 of ``~(slot_half ^ {2{head_half}})`` stuck at 0 in
        ``u_l1_2.head_blocked`` (new with the capture rule)
-     - None. It lets the head entry capture on a row where drain slot 0
-       holds the same half once that slot's data write has issued, one
-       cycle before the slot frees. The slot's parity write then issues in
-       the same cycle as the capture, because the parity SRAM is free
-       whenever that SRAM is all the older drain needs and the capture can
-       issue, so two entries of one half and row never drain together and
-       forwarding stays right. The mutant drains a rewritten address one
-       cycle sooner, which can only raise ``upN_ready`` or keep a lookup
-       ready a cycle earlier than the RTL does. The interface document gives
-       no drain timing, and within the rules ready stays high in both.
+     - Survives S5. It lets the head capture on a row where drain slot 0
+       holds the same half once that slot's data write has issued. Since a
+       lone read on the capture's half now frees the capture ahead of the
+       slot's parity write, two drains of one half and row can then overlap
+       for a cycle, and a read of that half and row ORs both entries' data.
+       A directed case would show it: two updates of one address, the
+       second after the first's capture, a lone lookup on the other half in
+       the cycle after the first's data write, and a lookup of the address
+       in the overlap. That case is not written yet.
 
-A comparison outside the repository drove the RTL and each of the last two
-mutants with the same random traffic and compared every output. Both
-differed from the RTL only in ready, within 1,000 cycles for the slot choice
-and 13,000 to 101,000 cycles for the head-blocking bit, so neither is
-equivalent, and no response data differed at the first difference.
+Before the steering change, a comparison outside the repository drove the
+RTL and each of the last two mutants with the same random traffic and
+compared every output. Both differed from the RTL only in ready, so neither
+is equivalent.

@@ -32,13 +32,20 @@ r14 (r13-hold-repair.rst)              f53fdb1  GDS                   +65.0 ps  
 S1 (s1-first-signoff.rst)              ba7f2bd  sign-off of r06       +64.5 ps    0          +13.5 ps   n/a       22   8,280.1 um2
 S2 (s2-signoff.rst)                    e7a8927  sign-off of r11       +101.5 ps   0          +11.5 ps   n/a       0    8,288.6 um2
 S3 (s3-signoff.rst)                    e7a8927  sign-off of r11       +101.5 ps   0          +11.5 ps   n/a       0    8,288.6 um2
+r15 (s5-release.rst)                   8fc3bc6  GDS                   +86.0 ps    0          +14.6 ps   not read  0    8,174.2 um2
+S4 (s5-release.rst)                    c5d44cd  record run of r15     +99.1 ps    0          +14.2 ps   n/a       n/a  8,174.2 um2
+S5 (s5-release.rst)                    a34fd63  release, r15 rebuilt  +99.1 ps    0          +14.2 ps   n/a       0    8,174.2 um2
 =====================================  =======  ====================  ==========  =========  =========  ========  ===  ===========
 
 Run d7 placed the RTL of commit 7c970fe with ``CACHE_DEPTH`` 7 on its own
 floorplan. S1, S2
-and S3 are whole sign-off runs of r06 and r11 (twice): their slacks are sign-off's worst
+and S3 are whole sign-off runs of r06 and r11 (twice), and S5 the release
+run of r15 rebuilt from a clean checkout: their slacks are sign-off's worst
 over every mode and corner with extracted parasitics, and their DRC column is
-the markers of the kit's deck beyond a stock block.
+the markers of the kit's deck beyond a stock block. S4 ran only the checks
+whose figures are recorded. From r12 on the outline is fixed at RTL freeze,
+and the overflow column was not read for r12 to r15; their detailed routes
+ended with no violation.
 
 Runs r02 to r05 used a run-time copy of the functional constraints with
 input delays on the two raw resets (r01); r06 to r08 used the repository's.
@@ -48,4 +55,4 @@ others that of c825072 or its re-synthesis. Sign-off's slack and electrical
 checks passed on r09 (setup +44.6 ps, hold +3.0 ps), r10 and r11, and its drc
 check on r11 (setup +101.5 ps, hold +11.5 ps); its clocks check on r10 did
 not end within 40 minutes beside other runs. The picture
-``layout.png`` is r11, drawn from M5 up without the supply grid.
+``layout.png`` is r15, drawn from M5 up without the supply grid.
