@@ -196,6 +196,26 @@ and an update that reads the other bank in that half at another row makes
 memories 1 and 3 rebuild its read, in 517 cycles each. The data alternates
 between complementary patterns.
 
+Sign-off's power over the window, at TT from the final netlist with its
+parasitics (run S5, an estimate on the SRAM's typical view, with each SRAM
+taken to at least 3 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - SRAMs
+     - 36.98 mW
+   * - Registers
+     - 7.07 mW
+   * - Combinational cells
+     - 8.33 mW
+   * - Clock tree
+     - 2.59 mW
+   * - Total
+     - 54.97 mW
+
 Resets
 ------
 
