@@ -88,49 +88,48 @@ depths 6 to 12, and no R serves depths 4 and 5.
 Bench at every depth
 --------------------
 
-``make sim-depths`` on the RTL of commit d23a615 and the bench of commit
-that follows it, which drives both update ports at the edge of the rule with
-pairs on one row against the worst lookup patterns and prints the lowest
-slack (cycles until the rule would allow the next update) whenever ready is
-low:
+``make sim-depths`` on the RTL of commit 8fc3bc6 and the bench of commit
+1a4d276, which drives both update ports at the edge of the rule with pairs
+on one row against the worst lookup patterns found, and the lone-read
+pattern of the drain rate model, and prints the lowest slack (cycles until
+the rule would allow the next update) whenever ready is low. R is 20 at
+every depth:
 
 .. list-table::
    :header-rows: 1
 
    * - Depth
-     - R
      - Runs passed
-     - Lowest slack at the edge of the rule
+     - Lowest slack, edge phases and lone reads
      - Failing runs
    * - 6 to 12
-     - 20
      - 12 of 12 at each
-     - 6 cycles
+     - 6 and 9 cycles
      -
    * - 5
-     - 17
-     - 12 of 12
-     - 1 cycle
-     - none, but the drain rate model finds R = 17 failing in a steady state
-   * - 4
-     - 20
      - 10 of 12
-     - 6 cycles
-     - ``workload`` (update rate 17%), ``turns`` (its one-in-four stream
+     - 6 and 9 cycles
+     - ``workload`` (update rate 21%), ``turns`` (its one-in-four stream
        breaks the rule, which the bench reports as its own fault)
+   * - 4
+     - 10 of 12
+     - 6 and 9 cycles
+     - ``workload`` (update rate 17%), ``turns``, as at depth 5
 
-No run saw ``upN_ready`` low within the rule at depths 5 to 12. With R = 16
-at depth 5, the virus with its update pairs started 12 cycles into the lookup
-period held both ports for one cycle at the ninth update:
+No run saw ``upN_ready`` low within the rule at any depth. At depths 4 and
+5 the rule with R = 20 carries less than one update every four cycles, and
+no R serves there, as the specification shows: at depth 5 the drain rate
+model finds R = 17 failing, and the bench found R = 16 failing at the ninth
+update of a virus round:
 
 .. code-block:: text
 
    BENCH FAIL cycle 27675 (27675.500 ns): up0_ready low within the update rule (8 updates since the rule restarted)
 
-At depths 4 and 5 no R serves, as the specification shows, so the accepted
-range of the depth starts at 6. The slacks are measured over the bench's
-patterns, on the RTL of commit b1081ef; the steering change of commit f53fdb1
-came after this table.
+The accepted range of the depth therefore starts at 6. The slacks are
+measured over the bench's patterns. The review's worst first credit leaves
+one cycle at R = 20 (design review C-6), a sequence that the bench does not
+drive.
 
 Cells
 -----
