@@ -517,10 +517,16 @@ the rule, at the ninth update of the round, with all four write caches full::
   (8 updates since the rule restarted)
 
 With R = 17, which the interface document then gave for depth 5, every run
-passed there with 1 cycle to spare, at the same start. The interface document
-now gives R = 20 at every depth. R = 20 holds at every depth from 6 to 12
-with 6 cycles to spare. These slacks are measured over the bench's patterns
-and do not prove the rule for every pattern.
+passed there with 1 cycle to spare, at the same start, but the drain rate
+model later found R = 17 failing at depth 5, so no R serves depths 4 and 5
+and the interface document gives R = 20 for depths 6 to 12. The table above
+is from the RTL before the steering change; on the released RTL and bench
+(the record of the write-cache depth) R = 20 holds at every depth from 6 to
+12 with 6 cycles to spare at the edge of the rule and 9 in the lone-read
+pattern. These slacks are measured over the bench's patterns and do not
+prove the rule for every pattern.
+
+Coverage in release run S5 is 100% of 470 lines and 202 of 204 branches.
 
 Line and branch coverage of the RTL, measured with Verilator's coverage on
 the twelve runs before the fault windows, the virus pairs, the mixed-rate
