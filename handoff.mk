@@ -52,7 +52,8 @@ check-views:
 	  --out $(HANDOFF_VIEWS)/check
 
 # Show that the check fails on an abstract with one south pin on the north
-# edge, and on a timing view with one input's setup 500 ps later
+# edge, on a timing view with one input's setup 500 ps later, and on one
+# with one input's hold 10 ps easier than the flat timing
 check-views-bad:
 	$(if $(PNR_BATCH),,$(error PNR_BATCH names the router's batch command: set it in tools/tools.mk))
 	@mkdir -p $(HANDOFF_VIEWS)/check_bad
@@ -65,6 +66,11 @@ check-views-bad:
 	  --db $(HANDOFF_DB) --spef $(HANDOFF_SPEF) --corners TT --liberty TT=$(HANDOFF_VIEWS)/check_bad/late_TT.lib \
 	  --only timing --timer "$(PNR_BATCH)" --jobs $(HANDOFF_THREADS) --out $(HANDOFF_VIEWS)/check_bad/timing,\
 	  FAIL TT: view meets every port budget,$(HANDOFF_VIEWS)/check_bad/timing.log)
+	$(HANDOFF_PYTHON) tests/cases/views/early_hold.py $(HANDOFF_VIEWS)/haiphong_mpt_SS.lib $(HANDOFF_VIEWS)/check_bad/easy_SS.lib
+	$(call handoff_expect_failure,$(HANDOFF_PYTHON) scripts/check_views.py --views $(HANDOFF_VIEWS) --def $(HANDOFF_DEF) \
+	  --db $(HANDOFF_DB) --spef $(HANDOFF_SPEF) --corners SS --liberty SS=$(HANDOFF_VIEWS)/check_bad/easy_SS.lib \
+	  --only timing --timer "$(PNR_BATCH)" --jobs $(HANDOFF_THREADS) --out $(HANDOFF_VIEWS)/check_bad/hold,\
+	  FAIL SS: no port gains more than 5 ps in the view,$(HANDOFF_VIEWS)/check_bad/hold.log)
 
 # Clock insertion delay, one session for each corner, side by side
 insertion:

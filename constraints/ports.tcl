@@ -3,7 +3,7 @@
 # Set drivers and loads. The block's timing views are written without the
 # drivers, since a driver would be counted into every arc of the view.
 if {![info exists ::views_without_drivers] || !$::views_without_drivers} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+    source [file join $constraints_dir drivers.tcl]
 }
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]

@@ -44,8 +44,7 @@ parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
 parser.add_argument("--only", default="lef,timing,netlist", help="comma-separated parts to run")
 parser.add_argument("--timer", required=True, help="command that runs a Tcl script with OpenROAD's commands")
 parser.add_argument("--jobs", type=int, default=3)
-parser.add_argument("--tolerance-ps", type=float, default=5.0)
-parser.add_argument("--tolerance-pct", type=float, default=2.0)
+parser.add_argument("--tolerance-ps", type=float, default=5.0, help="largest slack that a view may give beyond the flat timing")
 parser.add_argument("--out", default="build/views/check")
 arguments = parser.parse_args()
 
@@ -296,13 +295,6 @@ if "timing" in parts:
         if not match:
             fail(f"{arguments.sdc} does not set {key}")
         budgets[key] = float(match.group(1))
-    clocks = (pathlib.Path(arguments.sdc).parent / "clocks.tcl").read_text()
-    derates = {}
-    for side in ("early", "late"):
-        match = re.search(rf"^set_timing_derate -{side} -cell_delay (\S+)$", clocks, re.M)
-        if not match:
-            fail(f"clocks.tcl sets no {side} cell derate")
-        derates[side] = float(match.group(1))
     print(f"Budgets from {arguments.sdc}: requests {budgets['request_input']:g} ps in, responses "
           f"{budgets['response_output']:g} ps out, register port {budgets['register_input']:g} ps each way")
 
@@ -353,19 +345,18 @@ def say(text):
 
 def timing_chain(corner):
     flat = out / f"flat_{corner}.txt"
-    arrivals = out / f"arrivals_{corner}.txt"
     model = out / f"model_{corner}.txt"
-    for path in (flat, arrivals, model):
+    for path in (flat, model):
         path.unlink(missing_ok=True)
     say(f"Corner {corner}: timing the flat layout")
     error = session(f"flat_{corner}", {"VIEWS_SESSION": "flat", "VIEWS_CORNER": corner, "VIEWS_DB": arguments.db,
-                                       "VIEWS_SPEF": arguments.spef, "VIEWS_OUT": str(flat), "VIEWS_ARRIVALS": str(arrivals)})
+                                       "VIEWS_SPEF": arguments.spef, "VIEWS_OUT": str(flat)})
     if error:
         return error
     say(f"Corner {corner}: timing {liberty_paths[corner]} in the wrapper")
     return session(f"model_{corner}", {
         "VIEWS_SESSION": "model", "VIEWS_CORNER": corner, "VIEWS_LIBERTY": str(liberty_paths[corner]),
-        "VIEWS_WRAPPER": str(out / "wrapper.v"), "VIEWS_ARRIVALS": str(arrivals), "VIEWS_OUT": str(model),
+        "VIEWS_WRAPPER": str(out / "wrapper.v"), "VIEWS_OUT": str(model),
         **{f"VIEWS_{key.upper()}": str(value) for key, value in budgets.items()}})
 
 
@@ -401,30 +392,20 @@ def port_group(name):
     return "lookup requests" if name.startswith("lk") else "update requests"
 
 
-# Compare each port's slack in the view with the flat layout's. The view
-# lumps the block's clock tree into one early and one late insertion delay,
-# while the flat timing has each register's own arrival and the derates on
-# the tree, so all ports of one clock, side and direction share one offset.
-# That offset must stay within the early-to-late spread of the clock's sinks.
-# Each port must stay within the tolerance around it, widened by the derate
-# spread of the mean insertion delay, because the flat timing gives each
-# port its own credit for the tree it shares with the budgets' reference
-# register, and the view gives none.
+# Compare each port's slack in the view with the flat layout's. A top timed
+# with the view must never see more slack at a port than the block's own
+# flat timing gives, beyond the tolerance. Less slack is the view's
+# pessimism, which is reported and allowed.
 if "timing" in parts:
-    print(f"\nPort timing, views against the flat layout: each port within {arguments.tolerance_ps:g} ps or "
-          f"{arguments.tolerance_pct:g}% of its flat path, plus the derate spread of the mean insertion delay, "
-          f"around its group's offset")
-    print(f"{'Corner':<6} {'Ports':<18} {'Side':<5} {'Flat':>8} {'View':>8} {'Offset':>7} {'Bound':>6} {'Widest':>7} {'Allowed':>8}")
+    print(f"\nPort timing, view minus flat layout: no port may gain more than {arguments.tolerance_ps:g} ps in the view")
+    print(f"{'Corner':<6} {'Clock':<8} {'Ports':<18} {'Side':<5} {'Count':>5} {'Flat':>8} {'View':>8} "
+          f"{'Kindest':>8} {'Harshest':>8}")
     for corner in arguments.corners:
         if errors[corner]:
             judge(False, f"{corner}: {errors[corner]}")
             continue
         flat = read_slacks(out / f"flat_{corner}.txt")
         model = read_slacks(out / f"model_{corner}.txt")
-        arrivals = {}
-        for line in (out / f"arrivals_{corner}.txt").read_text().splitlines():
-            clock, mean, earliest, latest = line.split()
-            arrivals[clock] = (float(mean), float(earliest), float(latest))
         groups = {}
         mismatched = []
         for name in sorted(flat):
@@ -440,38 +421,26 @@ if "timing" in parts:
                     continue
                 groups.setdefault((port_group(name), side), []).append((name, reference, view))
         budget_misses = []
-        beyond = []
+        kinder = []
         for (group, side), entries in sorted(groups.items()):
             clock = "reg_clk" if group.startswith("register") else "clk"
-            period = budgets["register_period" if clock == "reg_clk" else "core_period"]
-            differences = sorted(view - reference for _, reference, view in entries)
-            offset = differences[len(differences) // 2]
-            mean, earliest, latest = arrivals[clock]
-            bound = latest - earliest + arguments.tolerance_ps
-            shared = (derates["late"] - derates["early"]) * mean
-            widest = 0.0
-            narrowest = None
-            for name, reference, view in entries:
-                path = period - reference if side == "setup" else reference
-                allowed = max(arguments.tolerance_ps, arguments.tolerance_pct / 100 * abs(path)) + shared
-                residual = view - reference - offset
-                narrowest = allowed if narrowest is None else min(narrowest, allowed)
-                widest = max(widest, abs(residual))
-                if abs(residual) > allowed:
-                    beyond.append(f"{name} {side} view {view:.1f} ps, flat {reference:.1f} ps, {residual:+.1f} ps off the offset")
-                if view < 0:
-                    budget_misses.append(f"{name} {side} {view:.1f} ps")
-            if abs(offset) > bound:
-                beyond.append(f"{group} {side} offset {offset:+.1f} ps beyond the {clock} spread bound {bound:.1f} ps")
-            print(f"{corner:<6} {group:<18} {side:<5} {min(entry[1] for entry in entries):8.1f} "
-                  f"{min(entry[2] for entry in entries):8.1f} "
-                  f"{offset:+7.1f} {bound:6.1f} {widest:7.1f} {narrowest:8.1f}")
-        for clock, (mean, earliest, latest) in arrivals.items():
-            print(f"{corner:<6} {clock} arrival: mean of registers {mean:.1f} ps, sinks {earliest:.1f} to {latest:.1f} ps")
+            differences = [(view - reference, name) for name, reference, view in entries]
+            kindest = max(differences)
+            harshest = min(differences)
+            for difference, name in differences:
+                if difference > arguments.tolerance_ps:
+                    kinder.append(f"{name} {side} {difference:+.1f} ps")
+            budget_misses += [f"{name} {side} {view:.1f} ps" for name, _, view in entries if view < 0]
+            print(f"{corner:<6} {clock:<8} {group:<18} {side:<5} {len(entries):5d} "
+                  f"{min(entry[1] for entry in entries):8.1f} {min(entry[2] for entry in entries):8.1f} "
+                  f"{kindest[0]:+8.1f} {harshest[0]:+8.1f}")
         judge(not budget_misses, f"{corner}: view meets every port budget"
               + (f": {len(budget_misses)} misses, {'; '.join(budget_misses[:3])}" if budget_misses else ""))
-        judge(not mismatched and not beyond, f"{corner}: view agrees with the flat layout on {len(flat)} ports"
-              + (f": {len(mismatched + beyond)} beyond, {'; '.join((mismatched + beyond)[:3])}" if mismatched or beyond else ""))
+        judge(not mismatched, f"{corner}: view times the same {len(flat)} ports as the flat layout"
+              + (f": {len(mismatched)} differ, {'; '.join(mismatched[:3])}" if mismatched else ""))
+        judge(not kinder, f"{corner}: no port gains more than {arguments.tolerance_ps:g} ps in the view"
+              + (f": {len(kinder)} do, {'; '.join(sorted(kinder, key=lambda text: -float(text.split()[-2]))[:3])}"
+                 if kinder else ""))
 
 if "netlist" in parts:
     print(f"\nNetlist {netlist_path}")

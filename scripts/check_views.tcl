@@ -43,65 +43,35 @@ proc write_port_slacks {path} {
   puts "PORTS written to $path"
 }
 
-# Write each clock's arrivals: the mean over its registers, midway between
-# early and late as the budgets count it, and the earliest and latest over
-# every sink, SRAMs included
-proc write_clock_arrivals {path} {
-  set out [open $path w]
-  foreach clock {clk reg_clk} {
-    set total 0.0
-    set count 0
-    set earliest {}
-    set latest {}
-    foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
-      set cell [get_property [get_cells -of_objects $pin] ref_name]
-      if {[string match ICG* $cell]} {
-        continue
-      }
-      set early [get_property $pin arrival_min_rise]
-      set late [get_property $pin arrival_max_rise]
-      lappend earliest $early
-      lappend latest $late
-      if {$cell ne $::sram_master} {
-        set total [expr {$total + ($early + $late) / 2.0}]
-        incr count
-      }
-    }
-    if {!$count} {
-      error "$clock reaches no register"
-    }
-    puts $out "$clock [expr {$total / $count}] [tcl::mathfunc::min {*}$earliest] [tcl::mathfunc::max {*}$latest]"
-  }
-  close $out
-}
-
 switch $session {
   flat {
-    # Time the routed layout as sign-off does, without the port drivers,
-    # which the timing views leave out too
+    # Time the routed layout as sign-off does, with the port drivers, and
+    # choose the budgets' reference register on the extracted tree
     read_abstracts
     read_cell_libraries
     read_db $::env(VIEWS_DB)
     set ::clock_tree_built 1
-    set ::views_without_drivers 1
+    read_spef $::env(VIEWS_SPEF)
     read_sdc constraints/func.sdc
     set_propagated_clock [all_clocks]
     read_spef $::env(VIEWS_SPEF)
     write_port_slacks $::env(VIEWS_OUT)
-    write_clock_arrivals $::env(VIEWS_ARRIVALS)
   }
   model {
     # Time the block's Liberty in a wrapper with the project's clocks,
-    # margins and derates. Clocks stay ideal, which in the view stands for a
-    # top whose tree is balanced to the block's insertion delay, so each
-    # budget is counted from the top's clock edge.
+    # margins, derates, drivers and loads. Clocks stay ideal, as at a top
+    # whose tree is balanced to the view's insertion delay, so each budget is
+    # counted from the top's clock edge.
     read_liberty $::env(VIEWS_LIBERTY)
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
     read_verilog $::env(VIEWS_WRAPPER)
     link_design haiphong_mpt_top
     set core_period $::env(VIEWS_CORE_PERIOD)
     set register_period $::env(VIEWS_REGISTER_PERIOD)
     source constraints/clocks.tcl
     set_clock_groups -asynchronous -group clk -group reg_clk
+    source constraints/drivers.tcl
+    set_load 5 [all_inputs]
     set_load 5 [all_outputs]
     set_load 10 [get_ports reg_*]
 
