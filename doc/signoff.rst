@@ -178,8 +178,10 @@ Sign-off solves the static drop at the virus power and writes the voltage of
 every cell's supply pin. Static drop is linear in the load current, so
 ``scripts/ir_map.py`` multiplies each drop by 1.25. Drops are taken from the
 0.70 V supply of the typical corner, at which sign-off computes power, and
-from 0 V on ``VSS``. The worst drop of each rail is held to 3% of the
-supply, and each rail's map is drawn to ``runs/ir_map_VDD.png`` and
+from 0 V on ``VSS``. The worst drop of each rail is held to 3% of the slow
+corner's 0.63 V (18.9 mV), the supply at which the specification sets the
+targets, and is also given as a share of 0.70 V. Each rail's map is drawn to
+``runs/ir_map_VDD.png`` and
 ``runs/ir_map_VSS.png``, with the largest drop in every 2 um square and the
 worst node marked. The bad input is ``tests/cases/own/ir_deep``, with one
 node 25 mV below the supply.

@@ -17,7 +17,8 @@ def fail(reason):
 parser = argparse.ArgumentParser(description="Scale sign-off's static drop to 1.25 times the virus power and draw a map per rail.")
 parser.add_argument("--ir", default="build/signoff/haiphong_mpt/ir", help="folder of NET.voltage.csv")
 parser.add_argument("--rails", nargs="+", default=["VDD", "VSS"])
-parser.add_argument("--supply", type=float, default=0.70, help="supply of the typical corner in V")
+parser.add_argument("--supply", type=float, default=0.63, help="supply of the slow corner in V, against which the limit stands")
+parser.add_argument("--solved", type=float, default=0.70, help="supply of the corner that sign-off solved, typical, in V")
 parser.add_argument("--scale", type=float, default=1.25, help="power over the virus power")
 parser.add_argument("--limit", type=float, default=3.0, help="largest drop in percent of the supply")
 parser.add_argument("--bin", type=float, default=2.0, help="map cell size in um")
@@ -50,15 +51,16 @@ for rail in arguments.rails:
     except ValueError:
         fail(f"{path} holds a value that is not a number")
     ground = rail.upper().startswith("VSS") or rail.upper().startswith("GND")
-    drop = (volts if ground else arguments.supply - volts) * arguments.scale
-    if drop.min() < -1e-3 * arguments.supply:
-        fail(f"{rail}: a node lies {-drop.min() / arguments.scale * 1e3:.2f} mV beyond the {'ground' if ground else 'supply'}; is the supply {arguments.supply} V?")
+    drop = (volts if ground else arguments.solved - volts) * arguments.scale
+    if drop.min() < -1e-3 * arguments.solved:
+        fail(f"{rail}: a node lies {-drop.min() / arguments.scale * 1e3:.2f} mV beyond the {'ground' if ground else 'supply'}; was the solve at {arguments.solved} V?")
     worst = int(drop.argmax())
     share = 100.0 * drop[worst] / arguments.supply
     results[rail] = share
     print(f"{rail}: {len(rows)} nodes from {path}")
     print(f"  worst drop {drop[worst] / arguments.scale * 1e3:.2f} mV at the virus power, "
-          f"{drop[worst] * 1e3:.2f} mV ({share:.2f}%) at {arguments.scale:g} times, "
+          f"{drop[worst] * 1e3:.2f} mV at {arguments.scale:g} times: {share:.2f}% of {arguments.supply:g} V "
+          f"({100.0 * drop[worst] / arguments.solved:.2f}% of the solve's {arguments.solved:g} V), "
           f"at {rows[worst]['Instance']} ({x[worst]:.1f}, {y[worst]:.1f}) um")
 
     # Map the largest drop in each bin
@@ -77,7 +79,8 @@ for rail in arguments.rails:
     axes.set_xlabel("x (um)")
     axes.set_ylabel("y (um)")
     axes.set_title(f"{rail} static drop at {arguments.scale:g} times the virus power: worst {drop[worst] * 1e3:.1f} mV "
-                   f"({share:.2f}% of {arguments.supply:g} V, limit {arguments.limit:g}%)")
+                   f"({share:.2f}% of {arguments.supply:g} V), limit {arguments.limit:g}% "
+                   f"({arguments.limit * arguments.supply * 10:.1f} mV)")
     bar = figure.colorbar(image, ax=axes, fraction=0.03)
     bar.set_label("drop (mV)")
     figure.tight_layout()
@@ -91,5 +94,6 @@ for rail in arguments.rails:
 worst_rail = max(results, key=results.get)
 verdict = "PASS" if results[worst_rail] <= arguments.limit else "FAIL"
 rails = ", ".join(f"{rail} {share:.2f}%" for rail, share in results.items())
-print(f"{verdict} {CHECK}: {results[worst_rail]:.2f}% on {worst_rail} at {arguments.scale:g} times the virus power (limit {arguments.limit:g}%; {rails})")
+print(f"{verdict} {CHECK}: {results[worst_rail]:.2f}% of {arguments.supply:g} V on {worst_rail} at {arguments.scale:g} times "
+      f"the virus power (limit {arguments.limit:g}%, {arguments.limit * arguments.supply * 10:.1f} mV; {rails})")
 sys.exit(0 if verdict == "PASS" else 1)
