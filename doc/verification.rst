@@ -154,9 +154,10 @@ arrived.
        update port hold its SRAMs with reads of that half. The other port
        then updates each waiting entry's address, the newest second, so
        that its read of the other bank is forwarded from every cache entry
-       in turn, and lookups 0 and 1 read the addresses. Then 8,000 cycles of
-       dense traffic on eight addresses.
-     - DR-5, ordering table, cache forwarding
+       in turn, and lookups 0 and 1 read the addresses. Then eight same-row
+       drain cases (see below), one for each memory and half. Then 8,000
+       cycles of dense traffic on eight addresses.
+     - DR-5, ordering table, cache forwarding, two drains on one row
    * - ``+test=overrate +seed=3``
      - Lookups 0 and 1 at one a cycle on one half for 2,000 cycles, with
        lookup 2 within its rate and both update ports at their rule. Checks
@@ -228,7 +229,9 @@ arrived.
        Then 32 rounds of the virus with the pairs started at each cycle of
        its 16-cycle period, on the lookups' half and on the other half.
        Then 20 rounds of 400 cycles of lone reads (see below), on memory 0
-       with update 0 and on memory 2 with update 1.
+       with update 0 and on memory 2 with update 1. Then 18 first-credit
+       rounds (design review case C-6, see below) on memories 0 and 2, and
+       at depths 11 and 12 another 18 each on memories 1 and 3.
        ``upN_ready`` may not fall while the port keeps to the rule, and the
        run prints the slack, headroom and longest wait. Then, after a read of
        every entry, lookup 0 in every even cycle and lookup 1 in every odd
@@ -236,7 +239,7 @@ arrived.
        lookups' half, on the other half, and on random halves.
        ``upN_ready`` must never fall, and 40% of the lookups read the last
        updated address.
-     - Case (a), R-1, the update rule
+     - Case (a), R-1, C-6, the update rule
    * - ``+test=reset_bist +seed=9``
      - One BIST run, then a core reset alone in mid-traffic and a register
        reset alone in mid-traffic. No BIST may start after either, which the
@@ -409,7 +412,8 @@ Update rule at its edge
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 At the built depth of 8 no update waited for ready in any round of the
-``turns`` run. The lowest slack was 6 cycles, first seen with lookups 0 and
+``turns`` run. Outside the first-credit rounds (below), which give 5, the
+lowest slack was 6 cycles, first seen with lookups 0 and
 1 on memories 0 and 2 and the pairs starting 6 cycles before the lookup
 burst. The pairs' first entries then enter the cache just as the burst takes
 every SRAM for 8 cycles. The virus gave the same 6 cycles with its pairs
@@ -469,6 +473,195 @@ starting 4 cycles into the period and the count as the bench makes it.
      - fails in all 20 rounds
      - passes (9 cycles)
 
+First credit behind a lookup burst
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The first-credit rounds drive design review case C-6, the worst first
+credit that the specification derives. In cycle 0 the update port starts a
+burst of ``CACHE_DEPTH`` updates on fresh rows, with halves that alternate
+from the first entry's half. It then sends each further update in the first
+cycle that the rule allows, which is cycle R + 3 = 23 and then one every
+four cycles, 16 in all after the burst. The reads of the memory are planned
+in its read-issue cycles, two cycles after their transfer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Cycles
+     - Reads
+     - Intent
+   * - 6 to 13
+     - two, of half 0 on different rows
+     - Every SRAM is taken, so the first entry, in the cache from cycle 6,
+       waits.
+   * - 14, 15
+     - none
+     - The first entry captures in 14 and writes its data in 15.
+   * - 16
+     - one, of the first entry's half
+     - The second entry's capture reads that half, so the read is rebuilt
+       and takes P.
+   * - 17
+     - one, of the second entry's half
+     - The second entry's data write is the urgent step, so the read is
+       rebuilt and takes P again.
+   * - 18, 19
+     - two, of half 0
+     - Every SRAM is taken. The first entry's parity write is left for
+       cycle 20.
+
+On memories 0 and 2 the reads are lookups 0 and 1, which read both memories,
+so update 0 and update 1 send the same burst in the same cycles and one round
+drives both memories. Lookup 0 takes the single read of cycle 16 and lookup
+1 that of cycle 17, which leaves both meters at 0 after cycle 19, exactly
+within the rate. On memory 1 the reads are lookup 2 and the reads of bank 0
+that update 1 makes, while update 0 sends the burst. Memory 3 is the mirror
+image, read by lookup 2 and update 0. The reading update port then sends 11
+updates in 14 cycles, which its rule allows only from a depth of 11, so at
+lower depths the run skips memories 1 and 3 with a note. Each memory runs 18 rounds from a core reset:
+the first entry on either half, and the reads moved from 4 cycles early to 4
+cycles late (shift), since the worst alignment can differ by depth.
+
+``upN_ready`` may not fall in a cycle in which the rule allows an update,
+and a round fails if any update waited for ready at all. The planned lookups
+and updates are checked against the meters and the rule, and the bench
+fails if it did not offer the update after the burst in cycle R + 3. The run
+prints one line for each round and then the lowest slack of these rounds,
+with the slack of the rounds at the C-6 alignment (shift 0)::
+
+  [61606] first credit: lowest slack 5 cycles (up0, memory 0, shift 0, half 0), 5 at the C-6 alignment
+
+A slack of s means that the credit came back s - 1 cycles before the rule
+needed it. The specification's schedule, with the first credit usable in
+cycle 22 and the next update admitted in 23, would give a slack of 2. To see
+that the rounds fail on a slow return, a copy of the RTL that delays every
+freed entry's credit was built outside the repository at depth 8, with a
+copy of the bench that runs only these rounds. With a delay of 4 cycles the
+rounds passed with a slack of 1, and with 5 the round at the C-6 alignment
+failed at the update after the burst::
+
+  BENCH FAIL cycle 2372 (2372.500 ns): up0_ready low within the update rule
+  (8 updates since the rule restarted)
+
+With the whole ``turns`` run, a delay of 5 already fails in the edge rounds
+before it.
+
+On the RTL of commit 8fc3bc6 the first credit is usable in cycle 19, not 22.
+The reads meet the memory as planned, but in cycle 17 the level-one memory
+serves the single read directly and issues the first entry's parity write,
+and the second entry's data write waits until cycle 20. The memory takes
+the oldest drain's next step first, which is that parity write, where the
+specification's order (a data write first, then the capture, then a parity
+write) would rebuild the read and hold the parity write to cycle 20. The
+bench therefore cannot bring the first credit to the one cycle to spare of
+C-6 on this RTL. You see the cycles with ``make drain-trace TRACE_DEPTH=8
+TRACE_TEST="+test=turns +seed=8" TRACE_FROM=56074 TRACE_TO=56080``, which
+covers cycles 14 to 20 of the first round at the C-6 alignment. The trace
+prints the time of the edge that ends each cycle, rounded up, which is one
+more than the bench's cycle number. The path of the bound trace module is
+cut back to the memory's instance below:
+
+.. code-block:: text
+
+   TRACE 56074 haiphong_mpt_tb.dut.u_l1_0 reads -- busy ..... ins ---- cache 8/8 head 0:30  cap C slot0 idle           slot1 idle           credit 0 STARVED
+   TRACE 56075 haiphong_mpt_tb.dut.u_l1_0 reads -- busy ..... ins ---- cache 8/7 head 1:31  cap - slot0 0:30 dDp- slot1 idle           credit 0
+   TRACE 56076 haiphong_mpt_tb.dut.u_l1_0 reads 0- busy ..H1P ins ---- cache 8/7 head 1:31  cap C slot0 0:30 --p- slot1 idle           credit 0
+   TRACE 56077 haiphong_mpt_tb.dut.u_l1_0 reads -1 busy ..H1. ins ---- cache 8/6 head 0:32  cap - slot0 0:30 --pP slot1 1:31 d-p- credit 0
+   TRACE 56078 haiphong_mpt_tb.dut.u_l1_0 reads 00 busy H0H1P ins ---- cache 8/6 head 0:32  cap - slot0 idle           slot1 1:31 d-p- credit 1
+   TRACE 56079 haiphong_mpt_tb.dut.u_l1_0 reads 00 busy H0H1P ins ---- cache 7/6 head 0:32  cap - slot0 idle           slot1 1:31 d-p- credit 0
+   TRACE 56080 haiphong_mpt_tb.dut.u_l1_0 reads -- busy ..... ins ---- cache 7/6 head 0:32  cap - slot0 idle           slot1 1:31 dDpP credit 0
+
+The slack was the same at every depth from 6 to 12, on memories 0 and 2
+and, at depths 11 and 12, on memories 1 and 3. It is lowest at the C-6
+alignment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift
+     - -4
+     - -3
+     - -2
+     - -1
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Lowest slack, depths 6 to 10
+     - 9
+     - 8
+     - 7
+     - 6
+     - 5
+     - 7
+     - 6
+     - 13 or 14
+     - 13 or 14
+   * - Lowest slack, depths 11 and 12
+     - 9
+     - 8
+     - 7
+     - 6
+     - 5
+     - 7
+     - 6
+     - no ready low
+     - no ready low
+
+The first-credit rounds add 7,506 cycles and about 0.1 s to ``turns`` at
+depth 8, where the run now takes 68,320 cycles and 1.2 s in Verilator.
+At depths 11 and 12 the rounds of memories 1 and 3 add about 15,000
+cycles more.
+
+Bench at each depth
+^^^^^^^^^^^^^^^^^^^
+
+``make sim-depths`` runs every line of the run list at depths 6 to 12, the
+accepted range. Each depth gets its own copy of the RTL with ``CACHE_DEPTH``
+changed and its own Verilator build, in ``build/depths/depthN``, and
+``build/depths/depthN/result.txt`` lists the verdict of each run with the
+update rate and the lowest slacks that it printed. You run the depths below
+the range with ``make sim-depths DEPTHS="4 5"``, where ``workload`` and
+``turns`` fail as the rule's capacity requires (see the table further
+down). ``BENCH_JOBS`` sets how many depths build and run at once, three by
+default, and each build takes two threads.
+
+On the RTL of commit 8fc3bc6 every run passed at every depth from 6 to 12,
+and no update waited for ready. The whole bench's lowest slack is the
+``update rule edge`` line of ``turns``, which includes the first-credit
+rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Runs passed
+     - First credit (C-6 rounds)
+     - Other edge rounds
+     - Lone reads
+     - Whole bench
+   * - 6 to 10
+     - 12 of 12
+     - 5
+     - 6
+     - 9
+     - 5
+   * - 11, 12
+     - 12 of 12
+     - 5 (memories 0 and 2, 1 and 3)
+     - 6
+     - 9
+     - 5
+
+The seven depths took 8.5 minutes with two at a time. The ``turns`` run
+took 1.1 to 1.6 s at depths 6 to 10 and 12, and 2.3 s at depth 11, on a
+shared machine.
+
+Earlier depth results
+^^^^^^^^^^^^^^^^^^^^^
+
 The other depths were run from a copy of the RTL with the default of
 ``CACHE_DEPTH`` changed, outside the repository, with
 ``scripts/depth_bench.sh``. The bench read each depth from CONFIG. On the
@@ -523,8 +716,10 @@ and the interface document gives R = 20 for depths 6 to 12. The table above
 is from the RTL before the steering change; on the released RTL and bench
 (the record of the write-cache depth) R = 20 holds at every depth from 6 to
 12 with 6 cycles to spare at the edge of the rule and 9 in the lone-read
-pattern. These slacks are measured over the bench's patterns and do not
-prove the rule for every pattern.
+pattern. The first-credit rounds, added after the release, lower the edge
+to a slack of 5 at every depth from 6 to 12 (see above). These slacks are
+measured over the bench's patterns and do not prove the rule for every
+pattern.
 
 Coverage in release run S5 is 100% of 470 lines and 202 of 204 branches.
 
@@ -636,15 +831,62 @@ meter reads 8 where it should read 0 after a lookup taken above the rate.
        rebuilt reads.
    * - Bit 0 of ``~(slot_half ^ {2{head_half}})`` stuck at 0 in
        ``u_l1_2.head_blocked`` (new with the capture rule)
-     - Survives S5. It lets the head capture on a row where drain slot 0
+     - Survived S5. It lets the head capture on a row where drain slot 0
        holds the same half once that slot's data write has issued. Since a
        lone read on the capture's half now frees the capture ahead of the
        slot's parity write, two drains of one half and row can then overlap
        for a cycle, and a read of that half and row ORs both entries' data.
-       A directed case would show it: two updates of one address, the
-       second after the first's capture, a lone lookup on the other half in
-       the cycle after the first's data write, and a lookup of the address
-       in the overlap. That case is not written yet.
+       Caught by the same-row drain cases of ``collisions`` (below), in
+       a copy of the RTL outside the repository.
+
+The same-row drain cases of ``collisions`` run once for each memory and
+half, from empty write caches. The updates come from update 0 for memories 0
+and 1 and from update 1 for memories 2 and 3. The lookups come from lookup 0
+for memories 0 and 2 and from lookup 2 for memories 1 and 3. Counted from
+the first update's transfer, the cycles are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Request and what it does in the memory
+   * - 0
+     - Update of address A. Its entry enters the cache at the end of cycle
+       5, captures in 6 and writes its data in 7.
+   * - 2
+     - Update of A again. It enters the cache in cycle 7, after the first
+       capture, so it takes an entry of its own and waits at the head of
+       the queue from cycle 8.
+   * - 6
+     - Lookup of the other half, on another row. In cycle 8 it is the lone
+       read. A capture allowed there is the urgent step, the read
+       is rebuilt and the first entry's parity write has to wait.
+   * - 7
+     - Lookup of A, compared in cycle 9. It must return the second
+       update's data.
+   * - 24
+     - Lookup of A once both drains have left.
+
+The RTL holds the second capture while the first drain is on its row, so in
+cycle 8 the read is served directly and the parity write issues. The cases
+add 496 cycles to ``collisions``, which now takes 15,785. The mutant was
+planted by hand in a copy of the RTL outside the repository, at depth 8.
+Because the assertions of the level-one memory catch the overlap
+themselves (``one_drain_a_row`` stopped ``collisions`` at 474 ns), they were
+taken out of the copy, as the mutation check reads the RTL without them.
+``mpt_l1_mem`` cannot select its instance, so the mutant was planted once in
+the module, in all four memories, and once in a renamed copy instantiated
+as ``u_l1_2`` alone. Both fail ``collisions`` and pass the other eleven
+runs. With the mutant in all four memories each of the eight cases fails.
+With ``u_l1_2`` alone the two cases of memory 2 fail, the first with::
+
+  BENCH FAIL cycle 7216 (7216.500 ns): lk0 response for addr 0x0ac accepted in
+  cycle 7210: expected 158e7f43a59e9e7d4e4e0e525a961611 got
+  5faeff73f5fedefd6eceee7b5fffbeb5
+
+The unmodified RTL passes every run. The sign-off mutation check has not
+been run on this bench.
 
 Before the steering change, a comparison outside the repository drove the
 RTL and each of the last two mutants with the same random traffic and

@@ -4,8 +4,9 @@
 # Usage: scripts/depth_bench.sh OUT_DIR DEPTH... [-- EXTRA_SOURCE...]
 # Each depth gets a copy of the RTL with CACHE_DEPTH changed, a Verilator
 # build of the bench, and every run of the run list. A depth passes when
-# every run ends with BENCH PASS. BENCH_RUNS names another run list, and
-# BENCH_PLUSARGS adds plusargs to every run (a trace window, for example).
+# every run ends with BENCH PASS. BENCH_RUNS names another run list,
+# BENCH_PLUSARGS adds plusargs to every run (a trace window, for example),
+# and BENCH_JOBS sets how many depths build and run at once.
 
 set -u -o pipefail
 
@@ -21,6 +22,7 @@ extra=("$@")
 
 runs=${BENCH_RUNS:-tests/cases/bench_runs.txt}
 plusargs=${BENCH_PLUSARGS:-}
+jobs=${BENCH_JOBS:-3}
 rtl=$(sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$/\1/p' design.json)
 [ -n "$rtl" ] || { echo "FAIL depth_bench: no RTL files in design.json"; exit 1; }
 mkdir -p "$out"
@@ -61,15 +63,17 @@ run_depth() {
       echo "depth $depth: FAIL  $args: $(grep -m 1 'BENCH FAIL' "$dir/logs/run$index.log")" >> "$dir/result.txt"
     fi
     grep -h '^FIGURE update_rate_pct' "$dir/logs/run$index.log" | sed "s/^/depth $depth:       /" >> "$dir/result.txt"
+    grep -h '^\[[0-9]*\] [a-z ]*: lowest slack' "$dir/logs/run$index.log" \
+      | sed "s/^\[[0-9]*\] /depth $depth:       /" >> "$dir/result.txt"
   done < "$runs"
   echo "depth $depth: $failed of $index runs failed" >> "$dir/result.txt"
 }
 
-# Run three depths at a time
-echo "Bench at depths ${depths[*]} in $out"
+# Run a few depths at a time
+echo "Bench at depths ${depths[*]} in $out, $jobs at a time"
 for depth in "${depths[@]}"; do
   run_depth "$depth" &
-  while [ "$(jobs -r | wc -l)" -ge 3 ]; do
+  while [ "$(jobs -r | wc -l)" -ge "$jobs" ]; do
     sleep 2
   done
 done

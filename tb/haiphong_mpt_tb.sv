@@ -192,7 +192,8 @@ module haiphong_mpt_tb;
     UPDATE_VIRUS,
     UPDATE_BURSTS,
     UPDATE_PAIRS,
-    UPDATE_ALTERNATE
+    UPDATE_ALTERNATE,
+    UPDATE_CREDIT
   } update_mode_t;
 
   lookup_mode_t lookup_mode;
@@ -243,6 +244,14 @@ module haiphong_mpt_tb;
   int unsigned lone_accepts [$];
   bit lone_half;
   bit [7:0] lone_row;
+
+  // First credit behind a lookup burst
+  int unsigned credit_origin;
+  bit credit_sender [UPDATE_PORTS];
+  bit credit_half;
+  int unsigned credit_count;
+  int unsigned credit_sent [UPDATE_PORTS];
+  int unsigned credit_next [UPDATE_PORTS];
 
   // Directed requests, keyed by cycle * 4 + port. A plan that breaks the
   // rates on purpose clears plan_checked for its duration.
@@ -636,6 +645,17 @@ module haiphong_mpt_tb;
         addr = {lone_first_half ^ lone_sent[0], 8'(row_next[port])};
         row_next[port] = (row_next[port] + 1) % 256;
         lone_sent++;
+        return 1;
+      end
+      UPDATE_CREDIT: begin
+        if (!credit_sender[port] || now < credit_origin || credit_sent[port] >= credit_count
+            || !model.update_allowed(port, now))
+          return 0;
+        if (credit_sent[port] == model.cache_depth)
+          credit_next[port] = now - credit_origin;
+        addr = {credit_half ^ credit_sent[port][0], 8'(row_next[port])};
+        row_next[port] = (row_next[port] + 1) % 256;
+        credit_sent[port]++;
         return 1;
       end
       default: return 0;
@@ -1510,6 +1530,34 @@ module haiphong_mpt_tb;
     rearm_rules();
   endtask
 
+  // Two updates of one address, the second entering the cache just after
+  // the first entry's capture. A lone read of the other half then offers
+  // the second capture an SRAM ahead of the first entry's parity write. A
+  // capture that does not wait for that write leaves two drains of one half
+  // and row, and the lookup compared next would get both entries' data.
+  task automatic plan_same_row(int memory, bit half);
+    int unsigned base;
+    int writer;
+    int reader;
+    bit [8:0] addr;
+    writer = memory / 2;
+    reader = memory % 2 == 0 ? 0 : 2;
+    wait_quiet();
+    wait_cycles(16);
+    base = cycle + 10;
+    addr = {half, 8'(rng.below(256))};
+
+    // Send the second update after the first capture in cycle 6
+    plan_update[longint'(base) * 4 + writer] = {addr, rng.word()};
+    plan_update[longint'(base + 2) * 4 + writer] = {addr, rng.word()};
+
+    // Read the other half in cycle 8, then the address in 9 and later
+    plan_lookup[longint'(base + 6) * 4 + reader] = {!half, addr[7:0] + 8'(1 + rng.below(255))};
+    plan_lookup[longint'(base + 7) * 4 + reader] = addr;
+    plan_lookup[longint'(base + 24) * 4 + reader] = addr;
+    wait_cycles(base + 32 - cycle);
+  endtask
+
   task automatic test_collisions();
     int unsigned base;
     int first_port;
@@ -1542,6 +1590,10 @@ module haiphong_mpt_tb;
     for (int reader = 0; reader < UPDATE_PORTS; reader++)
       for (int half = 0; half < 2; half++)
         plan_cache_reads(reader, half[0]);
+    for (int memory = 0; memory < 4; memory++)
+      for (int half = 0; half < 2; half++)
+        plan_same_row(memory, half[0]);
+    note("ran the same-row drain cases on all four memories");
     // Dense traffic on a few addresses
     for (int phase = 0; phase < 8; phase++)
       random_traffic(1000, 100, 100, 95);
@@ -2163,6 +2215,86 @@ module haiphong_mpt_tb;
                 length);
   endtask
 
+  // Plan one read of a level-one memory in its read-issue cycle, two cycles
+  // after the transfer. Lookups 0 and 1 read memories 0 and 2 on read ports
+  // 0 and 1. Memory 1 is read by lookup 2 and update 1, memory 3 by lookup 2
+  // and update 0.
+  function automatic void plan_memory_read(int memory, int read_port, int unsigned issue,
+                                           bit [8:0] addr);
+    longint accept;
+    accept = longint'(issue) - 2;
+    if (memory == 0 || memory == 2)
+      plan_lookup[accept * 4 + read_port] = addr;
+    else if (read_port == 0)
+      plan_lookup[accept * 4 + 2] = addr;
+    else
+      plan_update[accept * 4 + (memory == 1 ? 1 : 0)] = {addr, rng.word()};
+  endfunction
+
+  // First credit of design review case C-6, from a core reset. The update
+  // port sends CACHE_DEPTH updates from cycle 0 on alternating halves, then
+  // each update in the first cycle that the rule allows. The memory's read
+  // ports take half 0 together in read-issue cycles 6 to 13, nothing in 14
+  // and 15, one read in 16 on the half that the second capture reads, one in
+  // 17 on the half of its data write, and two of half 0 in 18 and 19, moved
+  // by shift cycles. Memory 0 stands for memories 0 and 2, which lookups 0
+  // and 1 read together, with update 1 sending the same burst to memory 2.
+  task automatic credit_round(int memory, int shift, bit half);
+    int unsigned first;
+    int single_port;
+    bit [7:0] row;
+    string where;
+    wait_quiet();
+    core_reset_pulse(0.3, 4);
+    wait_run(500);
+    wait_cycles(12);
+    edge_start();
+    credit_origin = cycle + 10;
+    credit_half = half;
+    credit_count = model.cache_depth + 16;
+    for (int port = 0; port < UPDATE_PORTS; port++) begin
+      credit_sent[port] = 0;
+      credit_next[port] = 0;
+      credit_sender[port] = memory == 0 || port == (memory == 1 ? 0 : 1);
+      row_next[port] = port * 128 + int'(rng.below(64));
+    end
+
+    // Plan the reads
+    first = credit_origin + 6 + shift;
+    row = 8'(rng.below(256));
+    for (int k = 0; k < 8; k++) begin
+      plan_memory_read(memory, 0, first + k, {1'b0, row + 8'(k)});
+      plan_memory_read(memory, 1, first + k, {1'b0, row + 8'(64 + k)});
+    end
+    single_port = memory == 0 ? 0 : 1;
+    plan_memory_read(memory, single_port, first + 10, {half, row + 8'(16)});
+    plan_memory_read(memory, 1 - single_port, first + 11, {!half, row + 8'(17)});
+    for (int k = 12; k < 14; k++) begin
+      plan_memory_read(memory, 0, first + k, {1'b0, row + 8'(k + 16)});
+      plan_memory_read(memory, 1, first + k, {1'b0, row + 8'(k + 80)});
+    end
+
+    where = memory == 0 ? "memories 0 and 2" : $sformatf("memory %0d", memory);
+    note($sformatf("first credit on %s from cycle %0d, reads from cycle %0d, first entry on half %0d",
+                   where, credit_origin, first, half));
+    lookup_mode = LOOKUP_IDLE;
+    update_mode = UPDATE_CREDIT;
+    wait_cycles(credit_origin + model.update_round_trip() + 4 * (credit_count - model.cache_depth) + 4 - cycle);
+    edge_finish($sformatf("first credit on %s, shift %0d, half %0d", where, shift, half),
+                cycle - credit_origin);
+
+    // Check that no update waited for ready
+    for (int port = 0; port < UPDATE_PORTS; port++) begin
+      if (update_wait_longest[port] != 0)
+        fail($sformatf("up%0d waited %0d cycles for ready in the first-credit case",
+                       port, update_wait_longest[port]));
+      if (credit_sender[port] && credit_next[port] != model.update_round_trip() + 3)
+        fail($sformatf("bench offered up%0d's update after the burst in cycle %0d, not %0d",
+                       port, credit_next[port], model.update_round_trip() + 3));
+    end
+    credit_sender = '{default: 0};
+  endtask
+
   // Update rule's edge
   task automatic update_edge_phases();
     int depth;
@@ -2170,6 +2302,9 @@ module haiphong_mpt_tb;
     int unsigned active;
     int unsigned lone_slack;
     string lone_slack_where;
+    int unsigned credit_slack;
+    string credit_slack_where;
+    int unsigned credit_aligned;
     depth = model.cache_depth;
     edge_headroom = depth;
     edge_headroom_where = "none";
@@ -2219,6 +2354,37 @@ module haiphong_mpt_tb;
             end
         end
     note($sformatf("lone reads: lowest slack %s cycles (%s)", slack_text(lone_slack), lone_slack_where));
+
+    // Move the reads of C-6 up to 4 cycles either way. On memories 1 and 3
+    // the other update port has to send 11 updates in 14 cycles for the
+    // second read port, which its rule allows from a depth of 11.
+    credit_slack = 64;
+    credit_slack_where = "none";
+    credit_aligned = 64;
+    for (int memory = 0; memory < 4; memory++) begin
+      if (memory == 2)
+        continue;
+      if (memory != 0 && depth < 11) begin
+        note($sformatf("first credit on memory %0d not run: it needs 11 updates of the other port in 14 cycles",
+                       memory));
+        continue;
+      end
+      for (int half = 0; half < 2; half++)
+        for (int shift = -4; shift <= 4; shift++) begin
+          credit_round(memory, shift, half[0]);
+          for (int port = 0; port < UPDATE_PORTS; port++) begin
+            if (rule_slack_lowest[port] < credit_slack) begin
+              credit_slack = rule_slack_lowest[port];
+              credit_slack_where = $sformatf("up%0d, memory %0d, shift %0d, half %0d",
+                                             port, memory, shift, half);
+            end
+            if (shift == 0 && rule_slack_lowest[port] < credit_aligned)
+              credit_aligned = rule_slack_lowest[port];
+          end
+        end
+    end
+    note($sformatf("first credit: lowest slack %s cycles (%s), %s at the C-6 alignment",
+                   slack_text(credit_slack), credit_slack_where, slack_text(credit_aligned)));
 
     note($sformatf("update rule edge: lowest slack %s cycles (%s), lowest cache headroom %0d of %0d entries (%s), longest update wait %0d cycles",
                    slack_text(edge_slack), edge_slack_where, edge_headroom, depth, edge_headroom_where,

@@ -64,9 +64,12 @@ sim-simulator: $(TB_BUILD)/files.f
 	done < $(TB_RUNS); \
 	echo "simulator: $$failed of $$index runs failed"; [ $$failed -eq 0 ]
 
-# Whole bench at every write-cache depth from 4 to 12, outside CI
+# Whole bench at each write-cache depth of the accepted range, outside CI
+# (DEPTHS="4 5" for the depths below it)
+DEPTHS ?= 6 7 8 9 10 11 12
+
 sim-depths:
-	bash scripts/depth_bench.sh build/depths 4 5 6 7 8 9 10 11 12
+	bash scripts/depth_bench.sh build/depths $(DEPTHS)
 
 # Drain and credit trace of one run at one depth
 TRACE_DEPTH ?= 7
