@@ -15,7 +15,7 @@ VIRUS_DIR := build/virus
 VIRUS_BIN := $(VIRUS_DIR)/obj/V$(TB_TOP)
 VIRUS_SOURCES := scripts/virus_stimulus.vlt $(TB_SOURCES) scripts/virus_stimulus.sv
 
-.PHONY: virus check-views check-views-bad insertion ir-figures
+.PHONY: virus check-views check-views-bad insertion ir-figures decap-figures decap-figures-bad
 
 # Run a command on a bad input; it must fail and print the given reason
 # (1: command, 2: text of the failure, 3: log)
@@ -99,5 +99,18 @@ ir-figures:
 	$(HANDOFF_PYTHON) scripts/ir_figures.py --signoff $(HANDOFF_SIGNOFF) --sources signoff/haiphong_mpt.power.toml \
 	  --bump-pitch $(shell sed -n 's/^set bump_pitch //p' flow/settings.tcl) \
 	  --bump-offset $(shell sed -n 's/^set bump_offset //p' flow/settings.tcl) --out $(HANDOFF_VIEWS)/ir_figures.txt
+
+# Capacitance and leakage of the decap cells in the fill, from the kit's
+# transistor netlists, since Liberty has no decap cell
+decap-figures:
+	$(HANDOFF_PYTHON) scripts/decap_figures.py $(HANDOFF_DEF) --csv $(HANDOFF_VIEWS)/decap/decap_figures.csv \
+	  --threads $(HANDOFF_THREADS)
+
+# Show that it fails on a layout with a decap that the kit does not have
+decap-figures-bad:
+	@mkdir -p $(HANDOFF_VIEWS)/decap_bad
+	sed '0,/DECAPx2_ASAP7_75t_R/s//DECAPx3_ASAP7_75t_R/' $(HANDOFF_DEF) > $(HANDOFF_VIEWS)/decap_bad/haiphong_mpt.def
+	$(call handoff_expect_failure,$(HANDOFF_PYTHON) scripts/decap_figures.py $(HANDOFF_VIEWS)/decap_bad/haiphong_mpt.def \
+	  --csv $(HANDOFF_VIEWS)/decap_bad/decap_figures.csv,is not in,$(HANDOFF_VIEWS)/decap_bad/check.log)
 
 .DEFAULT_GOAL := $(handoff_default_goal)

@@ -3,10 +3,14 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 
-# Fill the rows with plain fillers of every flavor, since decaps added after
-# routing can break spacing to the wires
+# Fill the rows with decaps of every flavor, and plain fillers in the gaps
+# too narrow for one. The kit's decaps carry metal only on M1, under the
+# routing, and the deck found no marker beyond a stock block's with them.
 set fillers {}
 foreach vt $vt_flavors {
+  foreach size {10 6 4 2 1} {
+    lappend fillers DECAPx${size}_ASAP7_75t_$vt
+  }
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 filler_placement $fillers
@@ -22,4 +26,4 @@ report_clock_skew
 report_stage final
 save_stage
 write_def $build_dir/haiphong_mpt.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/haiphong_mpt.v
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build_dir/haiphong_mpt.v
