@@ -42,7 +42,7 @@ if {$corner eq "SS"} {
 
 # Write the timing model in the functional mode only
 if {$mode ne "func"} {
-  return
+  exit
 }
 set raw_model $view_dir/haiphong_mpt_$corner.raw.lib
 write_timing_model -library_name haiphong_mpt_$corner -cell_name haiphong_mpt $raw_model
