@@ -202,7 +202,7 @@ no fault in data or parity with two drains on one row.
 
 The drain rate model then found case C-5, which changed the steering of a
 lone read, and that change was reviewed the same way (C-6 to C-8). The
-bench found C-9 after it.
+bench found C-9 and C-10 after it.
 
 .. list-table::
    :header-rows: 1
@@ -232,10 +232,13 @@ bench found C-9 after it.
        20, and R = 20 leaves one cycle instead of three.
      - medium
      - None in the RTL: the rule still holds. The specification gives the
-       first credit in cycle 22 and the margin of one cycle.
-     - Drain rate model with free reads at depths 4 and 5. The bench does
-       not drive this sequence; its lowest slack at the edge of the rule is
-       6 cycles.
+       first credit in cycle 22 for that order and the margin of one cycle.
+       The RTL issues the parity write first (C-10), so the credit returns
+       in cycle 19.
+     - Drain rate model with free reads at depths 4 and 5. Bench ``turns``,
+       first-credit rounds at the C-6 reads and 4 cycles either side, at
+       depths 6 to 12: no update waited, lowest slack 5 cycles (4 to
+       spare), at the C-6 alignment.
    * - C-7
      - The derivation assumed cycles free of reads, but lookup 0 in even
        cycles and lookup 1 in odd cycles leave none, and the queue then
@@ -261,6 +264,19 @@ bench found C-9 after it.
        row forwards (commit 8fc3bc6).
      - Bench ``random`` (seed 1) in the simulator at depth 8 and in
        Verilator at depth 12.
+   * - C-10
+     - Found by the bench, not the review: the specification gave the
+       steering order as a data write first, oldest drain first. The RTL and
+       the drain rate model take the oldest drain's next step first, so in
+       the reads of C-6 the older entry's parity write issues in cycle 17,
+       ahead of the younger entry's data write, and the schedule of C-6 does
+       not occur.
+     - low
+     - The specification now states the order that the RTL has. The rule
+       keeps R = 20, which covers the slower order of C-6 too.
+     - Bench ``turns``, first-credit rounds, and the drain trace of the
+       first round (test plan, section "First credit behind a lookup
+       burst").
 
 The reviewers also noted that the kit's SRAM model ORs each write into the
 old word, so every simulation of the project uses its own behavioural model

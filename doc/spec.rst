@@ -27,10 +27,13 @@ reads of the same half serve port 0 directly and rebuild port 1 from the
 other half and P, which takes all three SRAMs. A lone read of half h is
 served directly (H_h busy, the other half and P free) or rebuilt (the other
 half and P busy, H_h free). The scheduler picks the way that frees the SRAM
-that the most urgent drain step needs: a data write first, oldest drain
-first, then the capture of the oldest waiting entry, then a parity write.
-Parity writes also issue in every cycle without reads, while a capture held
-back by lone reads on its half stops the drains behind it.
+that the most urgent drain step needs. While a drain has a data write left,
+the urgent step is the next step of the oldest drain: its data write frees
+its half, and its parity write needs only P, which a direct read leaves
+free. Only when no drain has a data write left is the capture of the oldest
+waiting entry urgent, and it then goes ahead of any parity write. Parity
+writes also issue in every cycle without reads, while a capture held back
+by lone reads on its half stops the drains behind it.
 
 Writes go through a write cache of ``CACHE_DEPTH`` entries (half, row and
 data). A write to a half and row that has an entry whose drain has not
@@ -211,11 +214,15 @@ meets lookup 2.
 The first entry of a burst enters the cache at the end of cycle 5 and meets
 at most 8 cycles with two reads. It captures in cycle 14 and writes its data
 in cycle 15. Its parity write can then wait behind the next entry's capture
-and data write, which go first, and behind two more cycles with two reads,
-until cycle 20 (design review case C-6). It leaves at the end of cycle 21,
-and its credit is usable in cycle 22. The rule admits the update after a
-burst in cycle R + 3 = 23, so the first credit returns with one cycle to
-spare.
+and behind cycles with two reads of one half. If the next entry's data write
+also went first, as design review case C-6 assumed, the parity write would
+wait until cycle 20, the entry would leave at the end of cycle 21 and its
+credit would be usable in cycle 22. The rule admits the update after a
+burst in cycle R + 3 = 23, so R = 20 covers that order with one cycle to
+spare. The memory issues the older entry's parity write ahead of the next
+entry's data write, so the reads of C-6 return the credit in cycle 19, and
+the bench measures four cycles to spare at every depth from 6 to 12 (test
+plan, section "First credit behind a lookup burst").
 
 Queued entries need at most two cycles free of reads each, plus one for the
 last parity write, since each capture can wait for the data write before it

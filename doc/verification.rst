@@ -358,7 +358,10 @@ the twelve Verilator runs take 3.9 s together against the 40 s allowed.
      - pass
 
 The simulator's times include its compilation. The lone-read rounds added
-14,677 cycles and about 0.3 s to ``turns``. The sign-off bench check, run
+14,677 cycles and about 0.3 s to ``turns``. The bench of commit 72771fa adds
+the same-row drain cases to ``collisions`` (15,785 cycles, 0.28 s in
+Verilator) and the first-credit rounds to ``turns`` (68,320 cycles, 1.18 s);
+the table's other figures are from before them. The sign-off bench check, run
 before them with these twelve entries as its plusargs, passed every run and
 found the applied periods of ``clk`` and ``reg_clk`` (1.0 ns and 4.01 ns)
 and the reset level as stated. It has not been run on the RTL of commit

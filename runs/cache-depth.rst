@@ -127,9 +127,16 @@ update of a virus round:
    BENCH FAIL cycle 27675 (27675.500 ns): up0_ready low within the update rule (8 updates since the rule restarted)
 
 The accepted range of the depth therefore starts at 6. The slacks are
-measured over the bench's patterns. The review's worst first credit leaves
-one cycle at R = 20 (design review C-6), a sequence that the bench does not
-drive.
+measured over the bench's patterns.
+
+The bench of commit 72771fa adds the reads of the review's worst first
+credit (design review C-6), swept 4 cycles either side. ``make sim-depths``
+on it passed all 12 runs at every depth from 6 to 12 (8 min 33 s, two depths
+at a time). Those rounds gave a lowest slack of 5 cycles at every depth, at
+the C-6 alignment, the other edge rounds 6 and the lone reads 9. The memory
+issues the older entry's parity write before the younger entry's data
+write, so the credit returns in cycle 19 rather than the 22 that C-6
+derives (C-10).
 
 Cells
 -----
