@@ -63,7 +63,19 @@ them is committed.
 
 Each timing view is written in a session with only its own corner loaded,
 from constraints without the port driving cells, so that the fast view
-carries fast clock-to-output delays.
+carries fast clock-to-output delays and no driver is counted into an arc.
+
+The views place the block's clock edge at the budgets' reference register,
+the register nearest the mean clock arrival, from which sign-off counts the
+port budgets. Both the earliest and the latest clock-tree path of each clock
+pin give that register's arrival, midway between early and late, so a top
+balanced to the view clocks the block's registers where the budgets assume.
+Each clocked arc then carries, on its pessimistic side, the reference
+register's own derate spread (half of it each side) and the spread that the
+clock port's driver adds. Sign-off's flat timing counts both, and a top
+with ideal clocks does not. ``build/views/haiphong_mpt_CORNER.frame`` gives
+each corner's reference register, its arrivals and the margin that was
+added.
 
 ``make check-views`` checks the views as you would, against the layout in
 ``build/flow``, and fails when a view, a section of one or a tool is missing:
@@ -76,20 +88,122 @@ carries fast clock-to-output delays.
   DEF or the GDS.
 * The netlist must link with the kit's cells and the SRAM's LEF and
   Liberty, with no missing module or cell.
-* Each corner's timing view is timed in a small wrapper against the port
-  budgets, and every port must meet its budget. Each port's slack is then
-  compared with the flat layout's at the same corner. The view holds the
-  block's clock tree only as its earliest and latest insertion delay, with
-  no derate, so every port of one clock, side and direction differs from the
-  flat timing by one offset. The offset must stay within the early-to-late
-  spread of that clock's sinks plus 5 ps, and each port within 5 ps (or 2%
-  of its flat path) of the offset, widened by the derate spread of the mean
-  insertion delay.
+* Each corner's timing view is timed in a small wrapper with ideal clocks
+  and sign-off's budgets, drivers and loads, and every port must meet its
+  budget. The flat layout is timed at the same corner as sign-off times it,
+  with the port drivers and the reference register chosen on the extracted
+  tree. No port may have more slack in the view than in the flat timing,
+  in setup or in hold, by more than 5 ps.
 
-A top timed with the views sees up to 67 ps more slack at the lookup and
-update inputs at SS than the block's own flat timing (hold; 35.5 ps for
-setup), and up to 58.5 ps at the lookup responses (layout r15). The budgets
-below, not the views' slack, bind you.
+The table gives the largest gain of the view over the flat timing in each
+group of ports, in ps (a negative figure is the view's pessimism): before the
+change, on release 1.0's views of layout r15, and after it, on the views of
+layout r16 (``runs/views-frame.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Ports
+     - Setup, r15 views
+     - Hold, r15 views
+     - Setup, r16 views
+     - Hold, r16 views
+   * - SS
+     - ``clk``
+     - lookup and update requests
+     - +39.7
+     - +68.2
+     - -0.1
+     - +0.1
+   * - SS
+     - ``clk``
+     - lookup responses, ready outputs
+     - +56.6
+     - +28.2
+     - -12.7
+     - -10.4
+   * - SS
+     - ``reg_clk``
+     - register inputs
+     - +11.7
+     - +11.0
+     - +0.4
+     - -0.2
+   * - SS
+     - ``reg_clk``
+     - register outputs
+     - +3.2
+     - +3.2
+     - -8.5
+     - -7.6
+   * - TT
+     - ``clk``
+     - lookup and update requests
+     - +29.6
+     - +51.1
+     - -0.0
+     - +0.1
+   * - TT
+     - ``clk``
+     - lookup responses, ready outputs
+     - +42.7
+     - +21.4
+     - -9.2
+     - -7.5
+   * - TT
+     - ``reg_clk``
+     - register inputs
+     - +8.2
+     - +7.7
+     - +0.3
+     - -0.2
+   * - TT
+     - ``reg_clk``
+     - register outputs
+     - +2.4
+     - +2.5
+     - -5.7
+     - -5.1
+   * - FF
+     - ``clk``
+     - lookup and update requests
+     - +24.6
+     - +43.5
+     - -0.0
+     - +0.1
+   * - FF
+     - ``clk``
+     - lookup responses, ready outputs
+     - +36.9
+     - +18.1
+     - -7.1
+     - -6.0
+   * - FF
+     - ``reg_clk``
+     - register inputs
+     - +6.1
+     - +5.8
+     - +0.2
+     - -0.0
+   * - FF
+     - ``reg_clk``
+     - register outputs
+     - +1.9
+     - +2.0
+     - -4.2
+     - -3.7
+
+The inputs agree within 0.5 ps. The outputs stay 4 to 18 ps pessimistic
+(r16), by the credit that the flat timing takes for the clock path that a
+launching register shares with the reference register, which the view cannot
+hold for each register. Two further margins remain that the check does not
+show. Sign-off chooses its reference register with every corner loaded and
+the views with one, so the two registers can differ (SIGNOFF_REF). A top
+that times the views with propagated clocks counts the derate spread of its
+own tree to the clock pin as well, so it sees the added margin twice, 24 ps
+at SS on ``clk`` (r16).
 
 Clocks and timing
 -----------------
@@ -117,7 +231,7 @@ Every output comes straight from a flip-flop. Balance the top's tree so that
 the edge reaches the block's clock pin earlier than the top's registers by
 the block's mean insertion delay. ``make insertion`` gives it from the final
 database with its parasitics, one corner at a time, with an ideal edge at the
-clock ports and no derates (layout r15):
+clock ports and no derates (layout r16, the same as r15):
 
 .. list-table::
    :header-rows: 1
@@ -141,30 +255,73 @@ clock ports and no derates (layout r15):
 
 The twelve SRAM clock pins come 15 to 17 ps after the latest register at
 every corner, an estimate on the SRAM's typical view. The timing views give
-the earliest and latest sink as their clock-tree paths.
+the reference register's arrival as both clock-tree paths (see Views).
 
 Power
 -----
 
 The block is fed only from the bump array over it, and each bump lands on
 its own rail's strap on M9 and M8. At the virus power each rail carries
-78.6 mA (55.0 mW at 0.70 V, sign-off run S5). The most loaded VDD bump, at
-(275, 75) um, carries 11.4 mA, and the most loaded VSS bump, at (75, 125) um,
-10.6 mA, against a mean of 8.8 mA on both rails.
+78.6 mA (55.0 mW at 0.70 V, sign-off run S6). The most loaded VDD bump, at
+(275, 75) um, carries 11.4 mA, and the most loaded VSS bump, at
+(75, 125) um, 10.6 mA, against a mean of 8.8 mA on both rails.
 
-The block's own static drop is 4.6 mV (0.66%) on VDD and 5.1 mV (0.73%) on
-VSS at the virus power, and 5.8 mV (0.82%) and 6.4 mV (0.92%) at 1.25 times,
-against the 3% limit at 1.25 times. Both worst nodes lie in the south band,
-10 um above the south edge, where the port registers, the level-two XOR and
-the update paths sit: VDD's at (165.7, 10.0) um under a clock leaf buffer,
-43 um from the nearest VDD bump, and VSS's at (149.4, 10.8) um, 29 um from
-the nearest VSS bump. The south band lies below the lowest bump row at
-y = 25 um and draws the densest logic current. The drops of the bump array
-and package above the block add to the block's own, so set the chip's budget
-above the bumps with the block's figure taken off the whole allowance.
+The block's own static drop is 4.55 mV on VDD and 5.12 mV on VSS at the
+virus power, and 5.69 mV and 6.40 mV at 1.25 times (0.90% and 1.02% of the
+slow corner's 0.63 V), against the specification's 3% at 1.25 times, which
+is 18.9 mV (sign-off run S6 on layout r16; sign-off solves at TT's 0.70 V,
+where the same drops are 0.81% and 0.91%). Both worst nodes lie in the
+south band, 10 um above the south edge, where the port registers, the
+level-two XOR and the update paths sit: VDD's at (165.7, 10.0) um under a
+clock leaf buffer, 43 um from the nearest VDD bump, and VSS's at
+(149.4, 10.8) um, 29 um from the nearest VSS bump. The south band lies
+below the lowest bump row at y = 25 um and draws the densest logic current.
+The drops of the bump array and package above the block add to the block's
+own, so set the chip's budget above the bumps with the block's figure taken
+off the whole allowance.
 ``make ir-figures`` gives these figures from a sign-off run, and
 ``runs/ir_map_VDD.png`` and ``runs/ir_map_VSS.png`` show the maps at 1.25
 times.
+
+Decoupling
+~~~~~~~~~~
+
+Every row gap that the placement left free holds one of the kit's decap
+cells, and only gaps narrower than the smallest decap hold plain fillers.
+A decap sits between VDD and VSS, so the same capacitance serves both
+rails. ``make decap-figures`` simulates each decap master from the kit's
+transistor netlists, since Liberty has none, and counts them in the layout
+(layout r16):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Supply, temperature
+     - Decaps
+     - Capacitance between VDD and VSS
+     - Decap leakage
+   * - SS
+     - 0.63 V, 100 C
+     - 77,099
+     - 253.5 pF
+     - 1.07 uW
+   * - TT
+     - 0.70 V, 25 C
+     - 77,099
+     - 292.0 pF
+     - 0.90 uW
+   * - FF
+     - 0.77 V, 0 C
+     - 77,099
+     - 347.4 pF
+     - 1.06 uW
+
+The south third of the die, where the worst drop lies, holds 125.4 pF of
+it at TT. The figures leave out the capacitance of the cells' own devices,
+the wells, the grid and the SRAMs, so plan the chip's decoupling with the
+block's figure as a lower bound. The decaps' leakage is not in sign-off's
+power, since Liberty has no decap cell, and adds 0.90 uW at TT.
 
 Estimates
 ---------
@@ -197,7 +354,7 @@ memories 1 and 3 rebuild its read, in 517 cycles each. The data alternates
 between complementary patterns.
 
 Sign-off's power over the window, at TT from the final netlist with its
-parasitics (run S5, an estimate on the SRAM's typical view, with each SRAM
+parasitics (run S6, an estimate on the SRAM's typical view, with each SRAM
 taken to at least 3 mW):
 
 .. list-table::
@@ -215,6 +372,9 @@ taken to at least 3 mW):
      - 2.59 mW
    * - Total
      - 54.97 mW
+
+The decaps' leakage, 0.90 uW at TT (see Decoupling), is not in sign-off's
+figure and does not change it at the digits given.
 
 Resets
 ------
@@ -238,7 +398,7 @@ Test
 
 Scan uses 16 chains from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 14
 on ``clk`` with 708 or 709 flops each, and chain 15 on ``reg_clk`` with 81
-(layout r15). Chains 2, 4, 7, 9, 12, 14 and 15 invert, since the kit's scan
+(layout r16). Chains 2, 4, 7, 9, 12, 14 and 15 invert, since the kit's scan
 flop has only an inverted output. To shift:
 
 #. Hold ``test_mode`` at 1, which bypasses the reset synchronizers, and drive
@@ -273,12 +433,16 @@ What is open
 
    * - Item
      - Status
-   * - Write-cache depth 4
+   * - Write-cache depths 4 and 5
      - No update rule carries one update every four cycles under lookups
-       within their rate, so the accepted range starts at 5. The block is
+       within their rate, so the accepted range starts at 6. The block is
        built at 8.
    * - SRAM timing, skew share, power and IR
      - Estimates on the SRAM's typical-only Liberty view (see Estimates).
    * - Timing views against flat timing
-     - The views read up to 67 ps more slack at the lookup and update
-       inputs at SS; time the ports to the budgets.
+     - No port gains more than 0.5 ps over the flat timing. The outputs
+       are up to 18 ps harsher, and a top with propagated clocks counts the
+       derate margin of up to 24 ps twice (see Views).
+   * - DRC of the decap fill
+     - Sign-off's deck runs on 100 of the die's 496 windows; the others
+       are not checked.
