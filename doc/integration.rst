@@ -200,7 +200,10 @@ The inputs agree within 0.5 ps. The outputs stay 4 to 18 ps pessimistic
 launching register shares with the reference register, which the view cannot
 hold for each register. Two further margins remain that the check does not
 show. Sign-off chooses its reference register with every corner loaded and
-the views with one, so the two registers can differ (SIGNOFF_REF). A top
+the views with one, so the two registers can differ. In run S6 sign-off's
+registers arrived 0.3 to 1.8 ps earlier (early) and 1.6 to 2.6 ps earlier
+(late) than the views', so against sign-off's own flat timing of r16 the
+inputs gain up to 1.9 ps in hold, at TT, and lose up to 2.6 ps in setup. A top
 that times the views with propagated clocks counts the derate spread of its
 own tree to the clock pin as well, so it sees the added margin twice, 24 ps
 at SS on ``clk`` (r16).

@@ -35,12 +35,16 @@ S3 (s3-signoff.rst)                    e7a8927  sign-off of r11       +101.5 ps 
 r15 (s5-release.rst)                   8fc3bc6  GDS                   +86.0 ps    0          +14.6 ps   not read  0    8,174.2 um2
 S4 (s5-release.rst)                    c5d44cd  record run of r15     +99.1 ps    0          +14.2 ps   n/a       n/a  8,174.2 um2
 S5 (s5-release.rst)                    a34fd63  release, r15 rebuilt  +99.1 ps    0          +14.2 ps   n/a       0    8,174.2 um2
+r16 (r16-decap-fill.rst)               b5a2dc8  GDS                   +85.8 ps    0          +14.6 ps   not read  0    8,174.2 um2
+S6 (s7-release.rst)                    b5a2dc8  sign-off of r16       +99.1 ps    0          +14.2 ps   n/a       0    8,174.2 um2
+S7 (s7-release.rst)                    aa9f12c  release, r16 rebuilt  +99.1 ps    0          +14.2 ps   n/a       0    8,174.2 um2
 =====================================  =======  ====================  ==========  =========  =========  ========  ===  ===========
 
 Run d7 placed the RTL of commit 7c970fe with ``CACHE_DEPTH`` 7 on its own
 floorplan. S1, S2
 and S3 are whole sign-off runs of r06 and r11 (twice), and S5 the release
-run of r15 rebuilt from a clean checkout: their slacks are sign-off's worst
+run of r15 rebuilt from a clean checkout; S6 is a whole sign-off of r16 and
+S7 the release run of r16 from a clean checkout: their slacks are sign-off's worst
 over every mode and corner with extracted parasitics, and their DRC column is
 the markers of the kit's deck beyond a stock block. S4 ran only the checks
 whose figures are recorded. From r12 on the outline is fixed at RTL freeze,
@@ -54,5 +58,6 @@ flow was not committed. r08 to r11 ran the RTL of commit 7c970fe, the
 others that of c825072 or its re-synthesis. Sign-off's slack and electrical
 checks passed on r09 (setup +44.6 ps, hold +3.0 ps), r10 and r11, and its drc
 check on r11 (setup +101.5 ps, hold +11.5 ps); its clocks check on r10 did
-not end within 40 minutes beside other runs. The picture
-``layout.png`` is r15, drawn from M5 up without the supply grid.
+not end within 40 minutes beside other runs. Run r16 is r15 with decaps in
+the fill, its database before the fill r15's byte for byte. The picture
+``layout.png`` is r16, drawn from M5 up without the supply grid.
