@@ -447,5 +447,5 @@ What is open
        are up to 18 ps harsher, and a top with propagated clocks counts the
        derate margin of up to 24 ps twice (see Views).
    * - DRC of the decap fill
-     - Sign-off's deck runs on 100 of the die's 496 windows; the others
-       are not checked.
+     - Sign-off's deck runs on 100 of the die's 496 windows. Two further
+       draws of 100 passed on r16, and no run has covered every window.

@@ -51,7 +51,11 @@ its database before the fill is r15's byte for byte, and its fill differs a
 little from the trial's (table above), so sign-off's drc on r16 is that of
 the release run.
 The deck ran on 100 of the die's 496 windows, as every sign-off run of the
-project does, and the other 396 were not checked.
+project does. On r16 itself, after release run S7, two further draws of the
+drc check alone (``--seed 2`` and ``--seed 3``, 100 windows each) passed as
+well, with 120,259 and 118,651 markers in the stock rules and none beyond
+them. The draws can overlap, and how many of the 496 windows the three
+covered together was not counted.
 
 Capacitance and leakage
 -----------------------
