@@ -4,6 +4,7 @@ SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+include config/config.mk
 -include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
@@ -17,16 +18,16 @@ PNR ?=
 PNR_BATCH ?= $(PNR) -exit
 VIEWER ?= openroad
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
-NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/haiphong_mpt.v)
+NETLIST ?= $(or $(SYNTH_NETLIST),$(BUILD)/synth/haiphong_mpt.v)
 SDC ?= $(or $(SYNTH_SDC),constraints/func.sdc)
-B ?= build/flow
+B ?= $(BUILD)/flow
 
 SDC_FILES := $(SDC) $(wildcard constraints/*.tcl)
-COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FILES)
+COMMON := flow/settings.tcl flow/config/$(CONFIG).tcl flow/setup.tcl $(SDC_FILES)
 STAMPS := $(B)/stamps
 
 .PHONY: floorplan scan grid place cts global-route route eco final picture ci-flow \
-	check-layout check-layout-bad power-sources signoff FORCE
+	check-layout check-layout-bad check-outline-bad power-sources signoff FORCE
 
 floorplan: $(B)/1_floorplan.odb
 scan: $(B)/2_scan.odb
@@ -81,7 +82,7 @@ $(B)/%.def: $(B)/%.odb flow/write_def.tcl
 
 # Write the bumps' feed points for sign-off from the power grid
 power-sources: $(B)/3_grid.odb
-	FLOW_BUILD=$(B) NETLIST=$(NETLIST) SDC=$(SDC) FLOW_INPUT_DB=$(B)/3_grid.odb \
+	POWER_TOML=$(POWER_SOURCES) FLOW_BUILD=$(B) NETLIST=$(NETLIST) SDC=$(SDC) FLOW_INPUT_DB=$(B)/3_grid.odb \
 	  $(PNR_BATCH) flow/power_sources.tcl
 
 # Check the placed design against the floorplan and scan targets
@@ -98,12 +99,32 @@ check-layout-bad: $(B)/5_place.odb
 	  echo "PASS: the layout check rejected the broken placement"; \
 	fi
 
-ci-flow: check-layout check-layout-bad
+# Show that the outline check fails on this configuration's netlist in the
+# other configuration's outline
+OUTLINE_BAD := $(BUILD)/outline_bad
+
+check-outline-bad: $(NETLIST)
+	@mkdir -p $(OUTLINE_BAD)
+	FLOW_SETTINGS_EDIT=flow/config/$(OTHER_CONFIG).tcl FLOW_BUILD=$(OUTLINE_BAD) NETLIST=$(NETLIST) SDC=$(SDC) \
+	  FLOW_OUTPUT_DB=$(OUTLINE_BAD)/1_floorplan.odb $(PNR_BATCH) flow/floorplan.tcl > $(OUTLINE_BAD)/floorplan.log 2>&1 \
+	  || { tail -20 $(OUTLINE_BAD)/floorplan.log; exit 1; }
+	@if FLOW_SETTINGS_EDIT=flow/config/$(OTHER_CONFIG).tcl CHECK_OUTLINE_ONLY=1 FLOW_BUILD=$(OUTLINE_BAD) NETLIST=$(NETLIST) \
+	    SDC=$(SDC) FLOW_INPUT_DB=$(OUTLINE_BAD)/1_floorplan.odb $(PNR_BATCH) flow/check_layout.tcl 2>&1 \
+	    | tee $(OUTLINE_BAD)/check.log | grep '^pass\|^FAIL'; [ $${PIPESTATUS[0]} -eq 0 ]; then \
+	  echo "FAIL: the outline check passed $(CONFIG)'s netlist in the $(OTHER_CONFIG) outline"; exit 1; \
+	elif ! grep -q '^FAIL: starting utilization' $(OUTLINE_BAD)/check.log; then \
+	  echo "FAIL: the outline check failed, but not on the starting utilization"; exit 1; \
+	else \
+	  echo "PASS: the outline check rejected $(CONFIG)'s netlist in the $(OTHER_CONFIG) outline"; \
+	fi
+
+ci-flow: check-layout check-layout-bad check-outline-bad
 
 # Draw the final layout
-picture: runs/layout.png
+picture: $(RUNS_DIR)/layout.png
 
-runs/layout.png: $(B)/10_final.odb flow/picture.tcl
+$(RUNS_DIR)/layout.png: $(B)/10_final.odb flow/picture.tcl
+	@mkdir -p $(@D)
 	PICTURE_DEF=$(B)/haiphong_mpt.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER) -exit flow/picture.tcl
 
@@ -114,7 +135,7 @@ SIGNOFF_ARGS ?=
 
 signoff: final
 	@status=0; \
-	signoff run signoff/haiphong_mpt.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 

@@ -2,14 +2,33 @@
 
 ci_default_goal := $(.DEFAULT_GOAL)
 
-CI_BUILD := build/ci
-CI_PLACED := build/flow/5_place
+CI_CONFIGS := haiphong_mpt haiphong_mpt_compact
+CI_BUILD := $(BUILD)/ci
+CI_PLACED := $(BUILD)/flow/5_place
 CI_STEPS := ci-function ci-synth ci-flow-check ci-equiv ci-early ci-own
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci ci-config $(CI_STEPS)
 
-# Run every step, count the passes and failures, and fail if any failed
+# Run both configurations side by side, each in its own build folder, print
+# their logs, and fail if either failed
 ci:
+	@mkdir -p build/ci
+	@pids=""; for config in $(CI_CONFIGS); do \
+	  echo "Starting CI of $$config, log build/ci/$$config.log"; \
+	  $(MAKE) --no-print-directory ci-config CONFIG=$$config > build/ci/$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(CI_CONFIGS); do \
+	  echo "==== $$config"; cat build/ci/$$config.log; \
+	done; \
+	for config in $(CI_CONFIGS); do \
+	  echo "$$config: $$(tail -n 1 build/ci/$$config.log)"; \
+	done; \
+	exit $$status
+
+# Run every step of one configuration, count the passes and failures, and
+# fail if any failed
+ci-config:
 	@mkdir -p $(CI_BUILD)
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -22,7 +41,7 @@ ci:
 
 # Check the design, the bench, coverage and mutants
 ci-function:
-	signoff run signoff/haiphong_mpt.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function
 
 ci-synth:
 	$(MAKE) --no-print-directory synth
@@ -37,14 +56,16 @@ ci-equiv:
 
 # Hold the constraints and taps of the placed layout to the limits
 ci-early: $(CI_PLACED).def
-	signoff run signoff/haiphong_mpt.toml --early $(CI_PLACED).def --out $(CI_BUILD)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED).def --out $(CI_BUILD)/early
 
-# Run the own checks that need no routed layout
+# Run the own checks that need no routed layout, and read CONFIG from the
+# placed netlist
 ci-own:
-	$(MAKE) --no-print-directory own-reset-x-rtl own-reset-x-bad own-slvt own-slvt-bad OWN_NETLIST=$(CI_PLACED).v
+	$(MAKE) --no-print-directory own-reset-x-rtl own-reset-x-bad own-slvt own-slvt-bad own-config \
+	  OWN_NETLIST=$(CI_PLACED).v
 
 # Write any stage's database as a netlist, for equivalence and the own checks
-build/flow/%.v: build/flow/%.odb flow/write_netlist.tcl
+$(BUILD)/flow/%.v: $(BUILD)/flow/%.odb flow/write_netlist.tcl
 	FLOW_INPUT_DB=$< FLOW_NETLIST=$@ $(PNR_BATCH) flow/write_netlist.tcl
 
 .DEFAULT_GOAL := $(ci_default_goal)

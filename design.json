@@ -16,6 +16,9 @@
     "rtl/haiphong_mpt.sv"
   ],
   "inc": [],
+  "defines": {
+    "MPT_CACHE_DEPTH": 8
+  },
   "clocks": [
     {
       "port": "clk",

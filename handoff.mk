@@ -4,14 +4,14 @@ handoff_default_goal := $(.DEFAULT_GOAL)
 
 HANDOFF_PYTHON ?= python3
 HANDOFF_THREADS := 3
-HANDOFF_VIEWS := build/views
-HANDOFF_FLOW := build/flow
+HANDOFF_VIEWS := $(BUILD)/views
+HANDOFF_FLOW := $(BUILD)/flow
 HANDOFF_DEF := $(HANDOFF_FLOW)/haiphong_mpt.def
 HANDOFF_DB := $(HANDOFF_FLOW)/10_final.odb
 HANDOFF_SPEF := $(HANDOFF_FLOW)/10_final.spef
-HANDOFF_SIGNOFF ?= build/signoff/haiphong_mpt
+HANDOFF_SIGNOFF ?= build/signoff/$(CONFIG)
 HANDOFF_CORNERS := SS TT FF
-VIRUS_DIR := build/virus
+VIRUS_DIR := $(BUILD)/virus
 VIRUS_BIN := $(VIRUS_DIR)/obj/V$(TB_TOP)
 VIRUS_SOURCES := scripts/virus_stimulus.vlt $(TB_SOURCES) scripts/virus_stimulus.sv
 
@@ -28,20 +28,20 @@ define handoff_expect_failure
 endef
 
 # Build the testbench with the port dump bound to the design
-$(VIRUS_DIR)/files.f: $(VIRUS_SOURCES) handoff.mk
+$(VIRUS_DIR)/files.f: $(VIRUS_SOURCES) handoff.mk $(DESIGN)
 	@mkdir -p $(VIRUS_DIR)
 	printf '%s\n' $(VIRUS_SOURCES) > $@
 
 $(VIRUS_BIN): $(VIRUS_DIR)/files.f
 	@echo "Building the testbench with the port dump"
-	$(VERILATOR) --binary --timing --trace-vcd -j $(HANDOFF_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	$(VERILATOR) --binary --timing --trace-vcd -j $(HANDOFF_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style $(TB_DEFINES) \
 	  --top-module $(TB_TOP) -Mdir $(VIRUS_DIR)/obj -f $< \
 	  > $(VIRUS_DIR)/build.log 2>&1 || { tail -40 $(VIRUS_DIR)/build.log; exit 1; }
 	@touch $@
 
 # Port VCD and SAIF of the power virus window
 virus: $(VIRUS_BIN)
-	$(HANDOFF_PYTHON) scripts/virus_stimulus.py --binary $(VIRUS_BIN) --period-ns $(TB_PERIOD_NS) \
+	$(HANDOFF_PYTHON) scripts/virus_stimulus.py --binary $(VIRUS_BIN) --period-ns $(TB_PERIOD_NS) --cache-depth $(CACHE_DEPTH) \
 	  --work $(VIRUS_DIR) --out $(HANDOFF_VIEWS)
 
 # Check the views as an integrator would
@@ -96,7 +96,7 @@ insertion:
 
 # Rail currents, bump currents and worst nodes of a sign-off run's IR solve
 ir-figures:
-	$(HANDOFF_PYTHON) scripts/ir_figures.py --signoff $(HANDOFF_SIGNOFF) --sources signoff/haiphong_mpt.power.toml \
+	$(HANDOFF_PYTHON) scripts/ir_figures.py --signoff $(HANDOFF_SIGNOFF) --sources $(POWER_SOURCES) \
 	  --bump-pitch $(shell sed -n 's/^set bump_pitch //p' flow/settings.tcl) \
 	  --bump-offset $(shell sed -n 's/^set bump_offset //p' flow/settings.tcl) --out $(HANDOFF_VIEWS)/ir_figures.txt
 

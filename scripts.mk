@@ -3,23 +3,23 @@
 own_default_goal := $(.DEFAULT_GOAL)
 -include tools/own_checks.mk
 
-OWN := build/own
+OWN := $(BUILD)/own
 OWN_PYTHON ?= python3
 OWN_TIMER ?= openroad
 OWN_THREADS := 2
-OWN_SIGNOFF ?= build/signoff/haiphong_mpt
-OWN_FLOW ?= build/flow
+OWN_SIGNOFF ?= build/signoff/$(CONFIG)
+OWN_FLOW ?= $(BUILD)/flow
 OWN_DEF ?= $(OWN_FLOW)/haiphong_mpt.def
 OWN_NETLIST ?= $(OWN_SIGNOFF)/layout/final.v
 OWN_CHAIN_REPORT ?= $(OWN_FLOW)/scan_chains.rpt
-OWN_RTL := $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$$/\1/p' design.json)
+OWN_RTL := $(DESIGN_RTL)
 OWN_CELLS := $(OWN)/cells/cells.f
 
 .PHONY: own-checks own-bad own-skew own-skew-cts own-skew-bad own-slvt own-slvt-bad \
 	own-reset-x own-reset-x-rtl own-reset-x-netlist own-reset-x-bad own-scan own-scan-bad \
-	own-bist own-bist-bad own-ir own-ir-bad own-deps
+	own-bist own-bist-bad own-ir own-ir-bad own-config own-config-bad own-deps
 
-own-checks: own-skew own-slvt own-reset-x own-scan own-bist own-ir
+own-checks: own-skew own-slvt own-reset-x own-scan own-bist own-ir own-config
 
 # Install the plotting package of the IR maps where it is missing
 own-deps:
@@ -28,7 +28,7 @@ own-deps:
 	  $(OWN_PYTHON) -m pip install --quiet matplotlib \
 	  || { apt-get update -q && DEBIAN_FRONTEND=noninteractive apt-get install -y -q python3-matplotlib; }; }
 	@$(OWN_PYTHON) -c "import matplotlib" || { echo "FAIL own-deps: matplotlib could not be installed"; exit 1; }
-own-bad: own-skew-bad own-slvt-bad own-reset-x-bad own-scan-bad own-bist-bad own-ir-bad
+own-bad: own-skew-bad own-slvt-bad own-reset-x-bad own-scan-bad own-bist-bad own-ir-bad own-config-bad
 
 # Run a check on a bad input; it must fail and print the given reason
 # (1: command, 2: text of the failure, 3: log)
@@ -46,7 +46,7 @@ $(OWN_CELLS): scripts/cell_models.py
 
 # Clock skew with sign-off's parasitics
 own-skew:
-	$(OWN_PYTHON) scripts/clock_skew.py --def $(OWN_DEF) --parasitics $(OWN_SIGNOFF)/parasitics \
+	$(OWN_PYTHON) scripts/clock_skew.py --config $(SIGNOFF_CONFIG) --def $(OWN_DEF) --parasitics $(OWN_SIGNOFF)/parasitics \
 	  --timer $(OWN_TIMER) --threads $(OWN_THREADS) --out $(OWN)/skew
 
 # Clock skew at the clock-tree stage, on the placement estimate
@@ -55,12 +55,12 @@ $(OWN)/6_cts.def: $(OWN_FLOW)/6_cts.odb
 	FLOW_INPUT_DB=$< FLOW_DEF=$@ $(OWN_WRITE_DEF)
 
 own-skew-cts: $(OWN)/6_cts.def
-	$(OWN_PYTHON) scripts/clock_skew.py --def $< --estimate \
+	$(OWN_PYTHON) scripts/clock_skew.py --config $(SIGNOFF_CONFIG) --def $< --estimate \
 	  --timer $(OWN_TIMER) --threads $(OWN_THREADS) --out $(OWN)/skew_cts
 
 # Show that the skew check fails with one SRAM clocked from the root
 own-skew-bad: $(OWN)/6_cts.def
-	$(call own_expect_failure,$(OWN_PYTHON) scripts/clock_skew.py --def $< --estimate --corners TT \
+	$(call own_expect_failure,$(OWN_PYTHON) scripts/clock_skew.py --config $(SIGNOFF_CONFIG) --def $< --estimate --corners TT \
 	  --edit tests/cases/own/skew_sram_on_root.tcl --timer $(OWN_TIMER) --threads $(OWN_THREADS) \
 	  --out $(OWN)/skew_bad,FAIL clock_skew,$(OWN)/skew_bad/check.log)
 
@@ -78,7 +78,7 @@ own-slvt-bad:
 own-reset-x: own-reset-x-rtl own-reset-x-netlist
 
 own-reset-x-rtl: $(OWN_CELLS)
-	$(OWN_PYTHON) scripts/reset_x.py --sim "$(OWN_SIM_RTL)" --cells $(OWN_CELLS) --out $(OWN)/reset_x
+	$(OWN_PYTHON) scripts/reset_x.py --sim "$(OWN_SIM_RTL)" --cells $(OWN_CELLS) --rtl $(OWN_RTL) --out $(OWN)/reset_x
 
 own-reset-x-netlist: $(OWN_CELLS)
 	$(OWN_PYTHON) scripts/reset_x.py --sim "$(OWN_SIM_NETLIST)" --cells $(OWN_CELLS) --netlist $(OWN_NETLIST) \
@@ -117,10 +117,22 @@ own-bist-bad: $(OWN_CELLS)
 
 # IR drop maps at 1.25 times the virus power
 own-ir: own-deps
-	$(OWN_PYTHON) scripts/ir_map.py --ir $(OWN_SIGNOFF)/ir --out runs
+	$(OWN_PYTHON) scripts/ir_map.py --ir $(OWN_SIGNOFF)/ir --out $(RUNS_DIR)
 
 # Show that the IR check fails on voltages with a 25 mV drop on VDD
 own-ir-bad: own-deps
 	$(call own_expect_failure,$(OWN_PYTHON) scripts/ir_map.py --ir tests/cases/own/ir_deep --out $(OWN)/ir_bad,FAIL ir_map,$(OWN)/ir_bad/check.log)
+
+# Write-cache depth that the final netlist reads back in CONFIG
+own-config: $(OWN_CELLS)
+	$(OWN_PYTHON) scripts/config_check.py --netlist $(OWN_NETLIST) --depth $(CACHE_DEPTH) --sim "$(OWN_SIM_NETLIST)" \
+	  --cells $(OWN_CELLS) --out $(OWN)/config
+
+# Show that it fails on the other configuration's synthesized netlist, whose
+# depth differs
+own-config-bad: $(OWN_CELLS)
+	$(MAKE) --no-print-directory synth CONFIG=$(OTHER_CONFIG)
+	$(call own_expect_failure,$(OWN_PYTHON) scripts/config_check.py --netlist $(OTHER_BUILD)/synth/haiphong_mpt.v \
+	  --depth $(CACHE_DEPTH) --sim "$(OWN_SIM_NETLIST)" --cells $(OWN_CELLS) --out $(OWN)/config_bad,FAIL config_depth,$(OWN)/config_bad/check.log)
 
 .DEFAULT_GOAL := $(own_default_goal)

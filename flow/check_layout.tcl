@@ -46,9 +46,23 @@ set start [expr {($synth_area * $dbu * $dbu + $sram_area) / $core_area}]
 set aspect [expr {[$core dx] / double([$core dy])}]
 set sram_width [[[lindex $srams 0] getBBox] getDX]
 set row_limited [expr {[$core dx] - 12 * $sram_width < 6 * ($channel_min + $row_block) * $dbu}]
-check {abs($start - $utilization) <= 0.01 || ($row_limited && $start < $utilization)} \
-  [format "starting utilization %.1f%% against %.1f%%" [expr {100 * $start}] [expr {100 * $utilization}]]
+
+# Hold the starting utilization within 1% of its target even where the SRAM
+# row sets the width, since a row-limited outline could otherwise stay large
+# for a smaller netlist and recover no area
+check {abs($start / $utilization - 1) <= 0.01} \
+  [format "starting utilization %.2f%% against %.1f%%, within %.2f%% to %.2f%%" [expr {100 * $start}] \
+    [expr {100 * $utilization}] [expr {99 * $utilization}] [expr {101 * $utilization}]]
 check {abs($aspect - $aspect_ratio) <= 0.1 * $aspect_ratio || ($row_limited && $aspect > $aspect_ratio)} [format "core aspect %.2f against %.2f" $aspect $aspect_ratio]
+
+# Stop after the outline when only the floorplan is checked
+if {[info exists ::env(CHECK_OUTLINE_ONLY)]} {
+  if {$failures} {
+    error "$failures outline checks failed"
+  }
+  puts "Outline checks passed"
+  exit
+}
 
 # SRAM row: order, orientation, flush with the core top, channels
 set expected {}

@@ -35,11 +35,15 @@ set horizontal_layers {M2 M4 M6}
 set horizontal_adjustment 0.15
 
 # Floorplan
-# The outline was fixed at RTL freeze from 53% starting utilization at 2:1
-# (specification, Floorplan); a netlist change moves the utilization, not
-# the outline.
-set die_width 304.56
-set die_height 153.36
+# Each configuration fixes its own outline (flow/config), from 53% starting
+# utilization at 2:1; a netlist change moves the utilization, not the outline.
+if {![info exists ::env(FLOW_CONFIG)]} {
+  error "FLOW_CONFIG names no configuration; make sets it from CONFIG"
+}
+source [file join [file dirname [info script]] config $::env(FLOW_CONFIG).tcl]
+if {[info exists ::env(FLOW_SETTINGS_EDIT)]} {
+  source $::env(FLOW_SETTINGS_EDIT)
+}
 set utilization 0.53
 set aspect_ratio 2.0
 set core_margin 2.16

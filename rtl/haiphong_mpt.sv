@@ -1,7 +1,9 @@
 // Haiphong-MPT flow-state table
 
+// The write-cache depth comes only from the configuration's MPT_CACHE_DEPTH
+// define. It has no default, so a build that misses the define stops.
 module haiphong_mpt #(
-  parameter int CACHE_DEPTH = 8
+  parameter int CACHE_DEPTH = `MPT_CACHE_DEPTH
 ) (
   input  logic         clk,
   input  logic         rst_n,

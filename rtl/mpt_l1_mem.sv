@@ -1,7 +1,7 @@
 // Level-one memory
 
 module mpt_l1_mem #(
-  parameter int CACHE_DEPTH = 8
+  parameter int CACHE_DEPTH = `MPT_CACHE_DEPTH
 ) (
   input  logic         clk,
   input  logic         logic_reset,

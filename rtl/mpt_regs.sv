@@ -1,7 +1,7 @@
 // Register block
 
 module mpt_regs #(
-  parameter int CACHE_DEPTH = 8,
+  parameter int CACHE_DEPTH = `MPT_CACHE_DEPTH,
   parameter int SNAP_W = 34
 ) (
   input  logic              reg_clk,

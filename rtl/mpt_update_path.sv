@@ -1,7 +1,7 @@
 // Update path
 
 module mpt_update_path #(
-  parameter int CACHE_DEPTH = 8
+  parameter int CACHE_DEPTH = `MPT_CACHE_DEPTH
 ) (
   input  logic               clk,
   input  logic               logic_reset,

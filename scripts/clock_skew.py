@@ -18,11 +18,10 @@ def fail(reason):
     sys.exit(1)
 
 
-configuration = tomllib.loads(pathlib.Path("signoff/haiphong_mpt.toml").read_text())
 parser = argparse.ArgumentParser(description="Spread of the clk arrival over its registers and SRAM clock pins.")
-layout_default = configuration["files"]["def"].replace("$layout", configuration.get("vars", {}).get("layout", "build/flow"))
-parser.add_argument("--def", dest="layout", default=layout_default, help="routed layout")
-parser.add_argument("--parasitics", default="build/signoff/haiphong_mpt/parasitics", help="folder of CORNER.spef")
+parser.add_argument("--config", default="signoff/haiphong_mpt.toml", help="sign-off configuration, for the default layout")
+parser.add_argument("--def", dest="layout", help="routed layout (default: the configuration's)")
+parser.add_argument("--parasitics", help="folder of CORNER.spef (default: the configuration's sign-off run)")
 parser.add_argument("--estimate", action="store_true", help="without SPEF files, use the placement estimate")
 parser.add_argument("--sdc", default="constraints/func.sdc")
 parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
@@ -32,6 +31,14 @@ parser.add_argument("--timer", default="openroad")
 parser.add_argument("--threads", type=int, default=2)
 parser.add_argument("--out", default="build/own/skew")
 arguments = parser.parse_args()
+
+# Take the layout and the sign-off folder from the configuration where not given
+configuration = tomllib.loads(pathlib.Path(arguments.config).read_text())
+name = pathlib.Path(arguments.config).stem
+if not arguments.layout:
+    arguments.layout = configuration["files"]["def"].replace("$layout", configuration.get("vars", {}).get("layout", "build/flow"))
+if not arguments.parasitics:
+    arguments.parasitics = f"build/signoff/{name}/parasitics"
 
 for path in (arguments.layout, arguments.sdc):
     if not pathlib.Path(path).exists():

@@ -2,8 +2,7 @@
 # Bench at several write-cache depths
 #
 # Usage: scripts/depth_bench.sh OUT_DIR DEPTH... [-- EXTRA_SOURCE...]
-# Each depth gets a copy of the RTL with CACHE_DEPTH changed, a Verilator
-# build of the bench, and every run of the run list. A depth passes when
+# Each depth gets a Verilator build of the bench with MPT_CACHE_DEPTH set, and every run of the run list. A depth passes when
 # every run ends with BENCH PASS. BENCH_RUNS names another run list,
 # BENCH_PLUSARGS adds plusargs to every run (a trace window, for example),
 # and BENCH_JOBS sets how many depths build and run at once.
@@ -31,21 +30,11 @@ mkdir -p "$out"
 run_depth() {
   local depth=$1
   local dir=$out/depth$depth
-  local files=()
   rm -rf "$dir"
-  mkdir -p "$dir/rtl" "$dir/logs"
-  for file in $rtl; do
-    cp "$file" "$dir/rtl/"
-    files+=("$dir/rtl/$(basename "$file")")
-  done
-  sed -i "s/parameter int CACHE_DEPTH = [0-9]*/parameter int CACHE_DEPTH = $depth/" "$dir/rtl/haiphong_mpt.sv"
-  if ! grep -q "parameter int CACHE_DEPTH = $depth\b" "$dir/rtl/haiphong_mpt.sv"; then
-    echo "depth $depth: FAIL, CACHE_DEPTH not found in haiphong_mpt.sv" > "$dir/result.txt"
-    return
-  fi
+  mkdir -p "$dir/logs"
   if ! verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-      --top-module haiphong_mpt_tb -Mdir "$dir/obj" tb/fakeram_256x128.sv tb/icg_model.sv \
-      "${files[@]}" "${extra[@]}" tb/mpt_ref_model.sv tb/haiphong_mpt_tb.sv > "$dir/build.log" 2>&1; then
+      -DMPT_CACHE_DEPTH="$depth" --top-module haiphong_mpt_tb -Mdir "$dir/obj" tb/fakeram_256x128.sv tb/icg_model.sv \
+      $rtl "${extra[@]}" tb/mpt_ref_model.sv tb/haiphong_mpt_tb.sv > "$dir/build.log" 2>&1; then
     echo "depth $depth: FAIL, the bench did not build" > "$dir/result.txt"
     return
   fi

@@ -24,7 +24,7 @@ parser.add_argument("--rtl-top", default="rtl/haiphong_mpt.sv", help="source of 
 parser.add_argument("--test", default="+test=workload")
 parser.add_argument("--period-ns", type=float, default=1.0)
 parser.add_argument("--scope", default="haiphong_mpt_tb.dut", help="instance of the design in the testbench")
-parser.add_argument("--cache-depth", type=int, default=8)
+parser.add_argument("--cache-depth", type=int, required=True, help="write-cache depth of the configuration")
 parser.add_argument("--round-trip", type=int, default=20)
 parser.add_argument("--work", default="build/virus")
 parser.add_argument("--out", default="build/views")
@@ -55,8 +55,15 @@ def run(label, extra):
     return {name: float(value) for name, value in re.findall(r"^FIGURE (\S+) (\S+)$", result.stdout, re.M)}, result.stdout
 
 
-# Learn the window from a plain run, then dump it in a second one
-figures, _ = run("window", [])
+# Learn the window from a plain run, then dump it in a second one. The
+# design's CONFIG must give the depth that the update bursts are judged at.
+figures, window_text = run("window", [])
+config = re.search(r"CONFIG 0x[0-9a-f]{8}: cache depth (\d+)", window_text)
+if not config:
+    fail("the workload printed no CONFIG depth")
+if int(config.group(1)) != arguments.cache_depth:
+    fail(f"the design reads cache depth {config.group(1)} in CONFIG, the configuration sets {arguments.cache_depth}")
+print(f"CONFIG gives cache depth {arguments.cache_depth}")
 if "virus_start_ns" not in figures or "virus_end_ns" not in figures:
     fail("the workload printed no virus_start_ns or virus_end_ns")
 start_ns = figures["virus_start_ns"]

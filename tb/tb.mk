@@ -8,10 +8,11 @@ SIM_OPTIONS ?=
 VERILATOR ?= verilator
 
 TB_TOP := haiphong_mpt_tb
-TB_BUILD := build/tb
+TB_BUILD := $(BUILD)/tb
 TB_RUNS := tests/cases/bench_runs.txt
 TB_PERIOD_NS := 1.0
-TB_RTL := $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$$/\1/p' design.json)
+TB_RTL := $(DESIGN_RTL)
+TB_DEFINES := $(DESIGN_DEFINES:%=-D%)
 TB_SOURCES := tb/fakeram_256x128.sv tb/icg_model.sv $(TB_RTL) tb/mpt_ref_model.sv tb/haiphong_mpt_tb.sv
 TB_VERILATOR_DIR := $(TB_BUILD)/verilator
 TB_VERILATOR_BIN := $(TB_VERILATOR_DIR)/V$(TB_TOP)
@@ -20,12 +21,12 @@ TB_VERILATOR_BIN := $(TB_VERILATOR_DIR)/V$(TB_TOP)
 
 sim: sim-verilator sim-simulator
 
-$(TB_BUILD)/files.f: $(TB_SOURCES) tb/tb.mk design.json
+$(TB_BUILD)/files.f: $(TB_SOURCES) tb/tb.mk $(DESIGN)
 	mkdir -p $(TB_BUILD)
 	printf '%s\n' $(TB_SOURCES) > $@
 
 $(TB_VERILATOR_BIN): $(TB_BUILD)/files.f
-	$(VERILATOR) --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	$(VERILATOR) --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style $(TB_DEFINES) \
 	  --top-module $(TB_TOP) -Mdir $(TB_VERILATOR_DIR) -f $(TB_BUILD)/files.f \
 	  > $(TB_BUILD)/verilator_build.log 2>&1 || { tail -40 $(TB_BUILD)/verilator_build.log; exit 1; }
 
@@ -55,7 +56,7 @@ sim-simulator: $(TB_BUILD)/files.f
 	  [ -z "$$args" ] && continue; index=$$((index + 1)); \
 	  log=$(TB_BUILD)/logs/simulator_$$index.log; \
 	  start=$$(date +%s.%N); \
-	  $(SIM_RUN) $(SIM_OPTIONS) -f $(TB_BUILD)/files.f --top $(TB_TOP) $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1 < /dev/null; \
+	  $(SIM_RUN) $(SIM_OPTIONS) $(TB_DEFINES) -f $(TB_BUILD)/files.f --top $(TB_TOP) $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1 < /dev/null; \
 	  end=$$(date +%s.%N); \
 	  if grep -q "^BENCH PASS$$" $$log && ! grep -q "BENCH FAIL" $$log; then verdict=pass; \
 	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
