@@ -5,7 +5,7 @@ set -euo pipefail
 netlist=$1
 work_dir=$2
 hints=${3:-}
-: "${SYNTH_LIBS:?}" "${RTL_FILES:?}"
+: "${SYNTH_LIBS:?}" "${RTL_FILES:?}" "${RTL_DEFINES:?}"
 : "${SYNTH:=gatesyn}" "${EQ:=eqcheck}" "${EQ_BUDGET_S:=3600}" "${EQ_THREADS:=4}"
 tools_dir=$(cd "$(dirname "$0")" && pwd)
 
@@ -15,13 +15,17 @@ work_dir=$(realpath "$work_dir")
 rm -rf "$work_dir/in" "$work_dir/passed"
 mkdir -p "$work_dir/in"
 
-# Write the reference without the scan outputs
-echo "equiv: writing the reference from the RTL"
+# Write the reference without the scan outputs, with the configuration's defines
+echo "equiv: writing the reference from the RTL with $RTL_DEFINES"
 lib_flags=()
 for lib in $SYNTH_LIBS; do
     lib_flags+=(--lib "$lib")
 done
-"$SYNTH" ref --top haiphong_mpt "${lib_flags[@]}" --remove-port scan_out \
+define_flags=()
+for define in $RTL_DEFINES; do
+    define_flags+=(-D "$define")
+done
+"$SYNTH" ref --top haiphong_mpt "${lib_flags[@]}" "${define_flags[@]}" --remove-port scan_out \
     --findings "$work_dir/in/reference.findings" -o "$work_dir/in/reference.v" $RTL_FILES
 
 # Show the findings that bear on x

@@ -32,8 +32,12 @@ if {[info exists env(SYNTH_THREADS)]} {
     set_thread_count 4
 }
 
-# Read the design and its functional constraints
-read_rtl -top haiphong_mpt {*}$rtl_files
+# Read the design with the configuration's defines, and its functional constraints
+set defines {}
+foreach define $env(SYNTH_DEFINES) {
+    lappend defines -define $define
+}
+read_rtl -top haiphong_mpt {*}$defines {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
 # Synthesize

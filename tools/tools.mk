@@ -25,7 +25,7 @@ SYNTH_LIBS := $(foreach vt,LVT RVT SLVT,\
 # Synthesis
 RTL_FILES := $(wildcard rtl/*.sv)
 SYNTH_SDC := constraints/func.sdc
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/haiphong_mpt.v
 SYNTH_STAGES := $(SYNTH_DIR)/stages
 SYNTH_THREADS := 4
@@ -34,11 +34,11 @@ SYNTH_THREADS := 4
 synth: $(SYNTH_NETLIST)
 
 # An SDC line that synthesis passes over (SDC-002) fails the run too
-$(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*) tools/synth.tcl tools/tools.mk
+$(SYNTH_NETLIST): $(RTL_FILES) $(DESIGN) $(wildcard constraints/*) tools/synth.tcl tools/tools.mk
 	@mkdir -p $(SYNTH_DIR)
 	@rm -f $@ $(SYNTH_DIR)/synth.status
-	@echo "Synthesizing $(words $(RTL_FILES)) RTL files under $(SYNTH_SDC)"
-	@{ SYNTH_LIBS="$(strip $(SYNTH_LIBS))" SYNTH_THREADS=$(SYNTH_THREADS) \
+	@echo "Synthesizing $(words $(RTL_FILES)) RTL files with $(DESIGN_DEFINES) under $(SYNTH_SDC)"
+	@{ SYNTH_LIBS="$(strip $(SYNTH_LIBS))" SYNTH_DEFINES="$(DESIGN_DEFINES)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	  $(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR)/netlist.new.v $(SYNTH_SDC) $(RTL_FILES) 2>&1; \
 	  echo $$? > $(SYNTH_DIR)/synth.status; } | tee $(SYNTH_DIR)/synth.log
 	@test "$$(cat $(SYNTH_DIR)/synth.status)" = 0 || { echo "synthesis failed"; exit 1; }
@@ -52,11 +52,11 @@ EQ_NAME ?= synth
 EQ_HINTS ?= $(if $(filter $(SYNTH_NETLIST),$(EQ_NETLIST)),$(SYNTH_STAGES))
 EQ_BUDGET_S ?= 3600
 EQ_THREADS ?= 4
-EQ_DIR := build/eq
+EQ_DIR := $(BUILD)/eq
 
 .PHONY: equiv
 equiv: $(EQ_NETLIST)
-	SYNTH="$(SYNTH)" EQ="$(EQ)" SYNTH_LIBS="$(strip $(SYNTH_LIBS))" RTL_FILES="$(RTL_FILES)" \
+	SYNTH="$(SYNTH)" EQ="$(EQ)" SYNTH_LIBS="$(strip $(SYNTH_LIBS))" RTL_FILES="$(RTL_FILES)" RTL_DEFINES="$(DESIGN_DEFINES)" \
 	  EQ_BUDGET_S=$(EQ_BUDGET_S) EQ_THREADS=$(EQ_THREADS) \
 	  tools/equiv.sh $(EQ_NETLIST) $(EQ_DIR)/$(EQ_NAME) $(EQ_HINTS)
 
