@@ -61,7 +61,7 @@ ci-early: $(CI_PLACED).def
 # Run the own checks that need no routed layout, and read CONFIG from the
 # placed netlist
 ci-own:
-	$(MAKE) --no-print-directory own-reset-x-rtl own-reset-x-bad own-slvt own-slvt-bad own-config \
+	$(MAKE) --no-print-directory own-reset-x-rtl own-reset-x-bad own-slvt own-slvt-bad own-config own-define-bad \
 	  OWN_NETLIST=$(CI_PLACED).v
 
 # Write any stage's database as a netlist, for equivalence and the own checks

@@ -17,7 +17,7 @@ OWN_CELLS := $(OWN)/cells/cells.f
 
 .PHONY: own-checks own-bad own-skew own-skew-cts own-skew-bad own-slvt own-slvt-bad \
 	own-reset-x own-reset-x-rtl own-reset-x-netlist own-reset-x-bad own-scan own-scan-bad \
-	own-bist own-bist-bad own-ir own-ir-bad own-config own-config-bad own-deps
+	own-bist own-bist-bad own-ir own-ir-bad own-config own-config-bad own-define-bad own-deps
 
 own-checks: own-skew own-slvt own-reset-x own-scan own-bist own-ir own-config
 
@@ -28,7 +28,7 @@ own-deps:
 	  $(OWN_PYTHON) -m pip install --quiet matplotlib \
 	  || { apt-get update -q && DEBIAN_FRONTEND=noninteractive apt-get install -y -q python3-matplotlib; }; }
 	@$(OWN_PYTHON) -c "import matplotlib" || { echo "FAIL own-deps: matplotlib could not be installed"; exit 1; }
-own-bad: own-skew-bad own-slvt-bad own-reset-x-bad own-scan-bad own-bist-bad own-ir-bad own-config-bad
+own-bad: own-skew-bad own-slvt-bad own-reset-x-bad own-scan-bad own-bist-bad own-ir-bad own-config-bad own-define-bad
 
 # Run a check on a bad input; it must fail and print the given reason
 # (1: command, 2: text of the failure, 3: log)
@@ -134,5 +134,19 @@ own-config-bad: $(OWN_CELLS)
 	$(MAKE) --no-print-directory synth CONFIG=$(OTHER_CONFIG)
 	$(call own_expect_failure,$(OWN_PYTHON) scripts/config_check.py --netlist $(OTHER_BUILD)/synth/haiphong_mpt.v \
 	  --depth $(CACHE_DEPTH) --sim "$(OWN_SIM_NETLIST)" --cells $(OWN_CELLS) --out $(OWN)/config_bad,FAIL config_depth,$(OWN)/config_bad/check.log)
+
+# Show that a misspelt depth define stops the build, in make and in the RTL
+# read, while the configuration's own define reads cleanly
+OWN_LINT := $(VERILATOR) --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module haiphong_mpt \
+  tb/fakeram_256x128.sv tb/icg_model.sv $(OWN_RTL)
+
+own-define-bad:
+	@mkdir -p $(OWN)/define_bad
+	$(OWN_LINT) $(DESIGN_DEFINES:%=-D%)
+	@echo "PASS: the RTL reads with $(DESIGN_DEFINES)"
+	$(call own_expect_failure,$(MAKE) --no-print-directory -n synth DESIGN=tests/cases/config/misspelt_define.json,\
+	  does not define MPT_CACHE_DEPTH,$(OWN)/define_bad/make.log)
+	$(call own_expect_failure,$(OWN_LINT) -DMPT_CACHE_DEPT=$(CACHE_DEPTH),\
+	  not defined: .\`MPT_CACHE_DEPTH,$(OWN)/define_bad/lint.log)
 
 .DEFAULT_GOAL := $(own_default_goal)

@@ -288,3 +288,81 @@ level-two coding over sequences of updates on both ports, the 6-cycle
 latency, 53% utilization with about 7,000 um2 of cells, the macro row at
 291 of 300 um, 0.43 um a
 south-edge pin, and 3% / 1.25 = 2.4%.
+
+Compact derivative
+------------------
+
+The plan of the compact derivative (specification, section Compact
+derivative, first written for depth 7) was read by one reviewer with the
+requirements, the plan, the limits and the released project, hunting in turn
+ordinary operation, limits and mode changes, and the budgets. The four faults
+below were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CD-1
+     - The release core is row-limited, and the layout check accepted any
+       starting utilization below 53% in that case, so the depth-8 outline
+       or one a little smaller passed every check with the smaller netlist
+       and recovered no area.
+     - high
+     - The derivative's limits hold the die below 46,700 um2 until its
+       outline is pinned at freeze. The layout check holds the starting
+       utilization within 1% of 53% (52.47% to 53.53%) also where the SRAM
+       row sets the width.
+     - Sign-off goal on ``die_area_um2``; ``make check-layout``;
+       ``make CONFIG=haiphong_mpt_compact check-outline-bad``, which fails
+       the depth-6 netlist in the depth-8 outline at 51.02% (record of the
+       compact derivative's layout).
+   * - CD-2
+     - A missing or misspelt define fell back to the RTL's default of 8, and
+       synthesis, bench, gate-level runs, coverage, mutants and equivalence
+       all saw one consistent depth-8 design. The bench accepts any depth
+       from CONFIG.
+     - high
+     - The RTL has no default for ``MPT_CACHE_DEPTH``, so a build without
+       the define stops, and both design descriptions set it. An own check
+       reads CONFIG from the derivative's final netlist.
+     - ``make own-config`` on the final netlist, and ``make own-config-bad``,
+       which fails on the depth-8 netlist; ``make own-define-bad``, which
+       shows make and the RTL read stopping on a misspelt define.
+   * - CD-3
+     - The equivalence reference was written from the RTL files alone, so
+       the derivative's netlist would be compared with a depth-8 reference
+       and fail.
+     - medium
+     - Every reader takes the define from the design description:
+       synthesis, the equivalence reference, every simulation, the reference
+       model, the virus stimulus and the views.
+     - CI's equivalence of the derivative's placed netlist, and sign-off's
+       equivalence of its final netlist.
+   * - CD-4
+     - Depth 7's 47,591 placed cells came from an older RTL in the depth-8
+       outline. With the released flow depth 7 would land near 48,700 and
+       depth 6 between about 46,800 and 47,800, so depth 6 might come nearer
+       48,000.
+     - medium
+     - Depths 6 and 7 from the released RTL were each taken through the
+       clock tree and the repairs in their own 53% outline, and the count
+       after the last repair decided.
+     - Runs t6 and t7 (record of the compact derivative's depth): 46,863
+       and 49,410 cells, so depth 6.
+
+The reviewer also noted that bursts fall to the chosen depth, which the
+derivative's integration notes state, that the virus stimulus took depth 8
+by default, and that the power, flow and synthesis settings were fixed to
+one configuration. The virus stimulus now takes the depth from the design
+description and checks it against CONFIG, and each configuration has its
+own settings under ``config/`` and ``flow/config/``.
+
+Found sound by the reviewer: the update rule at depth 7, the 6-cycle
+latency, no depth dependence in reset, BIST, scan or CONFIG, channels of at
+least 15 um, south pins about 0.42 um apart, and the bump columns and rows
+in the smaller die.

@@ -164,8 +164,8 @@ and BIST.
 Update traffic rule
 ~~~~~~~~~~~~~~~~~~~
 
-Each write cache has ``CACHE_DEPTH`` entries (8 in this build; the CONFIG
-register gives it). An update port is within its rule when it carries at
+Each write cache has ``CACHE_DEPTH`` entries, 8 in release 1.x and 6 in the
+compact derivative, as the CONFIG register gives it. An update port is within its rule when it carries at
 most ``CACHE_DEPTH`` updates in any n < R consecutive cycles, and at most
 ``CACHE_DEPTH`` + floor((n - R)/4) in any n >= R cycles, with R = 20. This
 allows a burst of ``CACHE_DEPTH`` and one update every four cycles sustained.
@@ -281,7 +281,8 @@ read-only addresses are ignored and acknowledged.
    * - 0x0004
      - CONFIG
      - RO
-     - [3:0] ``CACHE_DEPTH``; [7:4] lookup latency in cycles (6)
+     - [3:0] ``CACHE_DEPTH`` (8 in release 1.x, 6 in the compact
+       derivative); [7:4] lookup latency in cycles (6)
    * - 0x0008
      - BIST_CTRL
      - WO

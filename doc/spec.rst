@@ -272,7 +272,8 @@ round trip with queueing, which the bench measures at the edge of the rule
 
 At depths 4 and 5 no rule carries one update every four cycles under lookups
 within their rate, so the accepted range of the depth starts at 6, where
-R = 20 serves every depth up to 12. The built depth is 8.
+R = 20 serves every depth up to 12. Release 1.x is built at depth 8 and the
+compact derivative at depth 6 (section Compact derivative).
 
 Reset and initialization
 ------------------------
@@ -445,3 +446,45 @@ counts at no less than 3 mW. The SRAM row is the hottest band (about
 1.4 W/mm2 at the virus power, 2.1 W/mm2 over each macro), and the south third
 carries the port wiring and port logic, so strap widths and pitches over both
 are set from the drop map.
+
+Compact derivative
+------------------
+
+The compact derivative is the same block at write-cache depth 6 in a
+smaller outline, to recover area. Its ports, registers, clocks, modes,
+corners and targets are those of release 1.x. Each configuration has its
+own design description, which sets the ``MPT_CACHE_DEPTH`` define (8 in
+``design.json``, 6 in ``design_compact.json``). The RTL takes the depth
+only from that define and has no default, so a build that misses it stops.
+You select the configuration with ``make CONFIG=haiphong_mpt_compact``, and
+the derivative then builds in ``build/compact``.
+
+Depth 6 was chosen over depth 7 by taking both through the clock tree and
+global routing with their repairs, each in its own outline at 53%. Depth 6
+ended at 46,863 placed cells and depth 7 at 49,410, against the estimate of
+48,000 (record of the compact derivative's depth). The smaller depth costs
+the update ports two things:
+
+* A burst on an update port is at most 6 updates, the depth.
+* One update every four cycles keeps to the rule only while
+  R <= 4 x ``CACHE_DEPTH`` - 3, which is 21 at depth 6. R = 20 therefore
+  holds with one cycle to spare, against five at depth 7 and nine at
+  depth 8. The bench's rounds at the edge of the rule measure a lowest slack
+  of 5 cycles at depth 6, as at every depth from 6 to 12.
+
+The outline was fixed at the derivative's netlist freeze from the same 53%
+starting utilization. The depth-6 netlist synthesizes to 5,976.9 um2 of
+standard cells, which with the SRAMs' 16,853.8 um2 needs a core of
+43,077 um2. The SRAM row, its order and mirroring, the channels and the pin
+order stay as in release 1.x, so the row sets the core width at 300.24 um
+and only the height shrinks, to 143.5 um at exactly 53%. The SRAM row stands
+flush with the core top and its M4 pins must stay on the tracks, so the
+height moves in steps of 2.16 um. Of the two nearest steps, 142.56 um gives
+53.34% and 144.72 um gives 52.54%, and the first is taken. The die is
+304.56 x 146.88 um (44,733.8 um2), 1,973.5 um2 smaller than release 1.x,
+and about 2.1:1. The channels stay 16.6 um wide, and the 698 south pins keep
+their pitch of about 0.43 um. The bump array counts from the die's lower
+left corner as before, so the bumps of release 1.x all stand over the
+smaller die at the same places, and the grid's straps keep their widths and
+pitches, which the derivative's drop map was read against (integration
+notes of the compact derivative).
