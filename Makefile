@@ -128,6 +128,21 @@ $(RUNS_DIR)/layout.png: $(B)/10_final.odb flow/picture.tcl
 	PICTURE_DEF=$(B)/haiphong_mpt.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER) -exit flow/picture.tcl
 
+# Map the global routes' congestion in the south third. It reroutes the
+# clock-tree stage's database as it stands and saves none, so that a map
+# never starts the flow.
+.PHONY: congestion
+CONGESTION_GUIDES := $(B)/reports/congestion.guide
+CONGESTION_LAYOUT := $(B)/reports/congestion_layout.txt
+
+congestion: own-deps
+	@test -f $(B)/6_cts.odb || { echo "FAIL congestion: no $(B)/6_cts.odb, run make cts first"; exit 1; }
+	@mkdir -p $(B)/reports $(RUNS_DIR)
+	FLOW_BUILD=$(B) NETLIST=$(NETLIST) SDC=$(SDC) FLOW_INPUT_DB=$(B)/6_cts.odb CONGESTION_GUIDES=$(CONGESTION_GUIDES) \
+	  CONGESTION_LAYOUT=$(CONGESTION_LAYOUT) $(PNR_BATCH) flow/congestion.tcl
+	$(OWN_PYTHON) scripts/congestion_map.py --guides $(CONGESTION_GUIDES) --layout $(CONGESTION_LAYOUT) \
+	  --out $(RUNS_DIR)/congestion-south.png
+
 # Build the layout, run the whole sign-off, then the own checks on its
 # outputs, and fail if either failed (SIGNOFF_ARGS=--release for a release)
 SIGNOFF_JOBS ?= 6

@@ -49,20 +49,32 @@ def count_masters(def_path):
         fail(f"{def_path} is missing")
     print(f"Counting instances in {def_path}")
     masters = collections.Counter()
+    thirds = collections.Counter()
+    height = None
     inside = False
+    master = None
     with open(def_path, errors="replace") as stream:
         for line in stream:
-            if line.startswith("COMPONENTS"):
+            if line.startswith("DIEAREA"):
+                corners = [int(value) for value in re.findall(r"-?\d+", line)]
+                height = max(corners[1::2]) - min(corners[1::2])
+            elif line.startswith("COMPONENTS"):
                 inside = True
             elif line.startswith("END COMPONENTS"):
                 break
             elif inside:
                 match = re.match(r"\s*-\s+\S+\s+(\S+)", line)
                 if match:
-                    masters[match.group(1)] += 1
+                    master = match.group(1)
+                    masters[master] += 1
+                place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+                if place and master and master.startswith("DECAP") and height:
+                    thirds[master, min(2, 3 * int(place.group(2)) // height)] += 1
     if not masters:
         fail(f"{def_path} has no component")
-    return masters
+    if height is None:
+        fail(f"{def_path} has no DIEAREA")
+    return masters, thirds
 
 
 # Read a corner's supply and temperature from the flavor's Liberty headers
@@ -272,7 +284,7 @@ def main():
             fail(f"{path} is missing")
 
     # Split the instances into decaps and the rest
-    masters = count_masters(pathlib.Path(arguments.def_file))
+    masters, thirds = count_masters(pathlib.Path(arguments.def_file))
     decaps = {master: count for master, count in masters.items() if master.startswith("DECAP")}
     fillers = sum(count for master, count in masters.items() if master.startswith("FILLER"))
     taps = sum(count for master, count in masters.items() if master.startswith("TAPCELL"))
@@ -342,6 +354,17 @@ def main():
         totals.append(total)
         print(f"{corner:6} {total['supply_V']:5.2f} {total['temperature_C']:4.0f} {total['count']:7} "
               f"{total['capacitance_pF']:9.3f} {total['leakage_uW']:9.4f}")
+
+    # Split the capacitance by third of the die height, south first
+    print()
+    print(f"{'corner':6} {'south pF':>9} {'middle pF':>9} {'north pF':>9}")
+    for corner in arguments.corners:
+        capacitance = {row["master"]: row["cell_capacitance_fF"] for row in rows if row["corner"] == corner}
+        shares = [sum(1e-3 * capacitance[master] * count for (master, third), count in thirds.items() if third == index)
+                  for index in range(3)]
+        if abs(sum(shares) - sum(total["capacitance_pF"] for total in totals if total["corner"] == corner)) > 0.01:
+            fail(f"the thirds at {corner} do not add up to the total; a decap without a placement?")
+        print(f"{corner:6} {shares[0]:9.1f} {shares[1]:9.1f} {shares[2]:9.1f}")
 
     with open(out, "w", newline="") as stream:
         writer = csv.DictWriter(stream, fieldnames=list(rows[0]), restval="")
