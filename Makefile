@@ -70,7 +70,8 @@ $(eval $(call stage,6_cts,cts,5_place))
 $(eval $(call stage,7_global_route,global_route,6_cts))
 $(eval $(call stage,8_route,route,7_global_route))
 $(eval $(call stage,9_eco,eco,8_route))
-$(eval $(call stage,10_final,final,9_eco))
+$(eval $(call stage,9_eco_bist,eco_bist,9_eco,constraints/bist.sdc))
+$(eval $(call stage,10_final,final,9_eco_bist))
 
 # Stream the routed layout with the cells' layouts
 $(B)/haiphong_mpt.gds: $(B)/10_final.odb flow/gds_merge.py

@@ -105,3 +105,7 @@ set sram_clock_tap_level 2
 # Timing repair
 set setup_margin 0
 set hold_margin 15
+
+# Repair BIST mode's setup misses on the routed design with a margin, since
+# the router's extraction read 14 ps below sign-off's in the functional mode
+set bist_setup_margin 20
