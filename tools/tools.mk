@@ -49,7 +49,10 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(DESIGN) $(wildcard constraints/*) tools/synth.t
 # Equivalence of a netlist with the RTL, scan held off
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_NAME ?= synth
-EQ_HINTS ?= $(if $(filter $(SYNTH_NETLIST),$(EQ_NETLIST)),$(SYNTH_STAGES))
+# The synthesis stages guide the search for the placed netlist too; eqcheck
+# believes nothing in them. Without them the placed netlist at depth 6 ended
+# with no answer.
+EQ_HINTS ?= $(SYNTH_STAGES)
 EQ_BUDGET_S ?= 3600
 EQ_THREADS ?= 4
 EQ_DIR := $(BUILD)/eq
