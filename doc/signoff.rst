@@ -1,7 +1,7 @@
 Own sign-off checks
 ===================
 
-The sign-off command judges most of the specification's targets. Six
+The sign-off command judges most of the specification's targets. Seven
 targets that it does not measure are checked by the project's own scripts in
 ``scripts/``, and ``scripts.mk`` gives each one a make target. Every script
 reports its progress, ends with one ``PASS`` or ``FAIL`` line that carries
@@ -40,6 +40,10 @@ early is a failure.
      - 3% per rail
      - ``own-ir``
      - sign-off's ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``
+   * - Built write-cache depth
+     - CONFIG reads the configuration's depth
+     - ``own-config``
+     - the final netlist and the design description
 
 Running the checks
 ------------------
@@ -53,7 +57,10 @@ Run the checks after a whole sign-off run, from the project's root:
 Without ``-k``, make stops at the first check that fails. The final netlist
 is sign-off's own export of the layout,
 ``build/signoff/haiphong_mpt/layout/final.v``, which holds no tap or filler
-cell. You can point the checks at other inputs with these make variables:
+cell. With ``CONFIG=haiphong_mpt_compact`` the defaults below move to the
+derivative's folders (``build/signoff/haiphong_mpt_compact``,
+``build/compact/flow``, ``runs/compact``). You can point the checks at other
+inputs with these make variables:
 
 .. list-table::
    :header-rows: 1
@@ -61,13 +68,13 @@ cell. You can point the checks at other inputs with these make variables:
    * - Variable
      - Default
    * - ``OWN_NETLIST``
-     - ``build/signoff/haiphong_mpt/layout/final.v``
+     - ``build/signoff/$(CONFIG)/layout/final.v``
    * - ``OWN_DEF``
      - ``$(OWN_FLOW)/haiphong_mpt.def``
    * - ``OWN_SIGNOFF``
-     - ``build/signoff/haiphong_mpt``
+     - ``build/signoff/$(CONFIG)``
    * - ``OWN_FLOW``
-     - ``build/flow``
+     - ``$(BUILD)/flow``
    * - ``OWN_CHAIN_REPORT``
      - ``$(OWN_FLOW)/scan_chains.rpt``
 
@@ -78,7 +85,7 @@ installs it with the checks' Python where it is missing (pip, else Debian's
 
 Each check has a second target, ending in ``-bad``, that runs it on a bad
 input and passes only when the check fails with the expected reason.
-``make own-bad`` runs all six.
+``make own-bad`` runs them all, with ``own-define-bad`` below.
 
 Core clock skew
 ---------------
@@ -185,6 +192,25 @@ targets, and is also given as a share of 0.70 V. Each rail's map is drawn to
 ``runs/ir_map_VSS.png``, with the largest drop in every 2 um square and the
 worst node marked. The bad input is ``tests/cases/own/ir_deep``, with one
 node 25 mV below the supply.
+
+Built write-cache depth
+-----------------------
+
+``scripts/config_check.py`` simulates the final netlist with its own
+harness, ``scripts/config_read_tb.sv``, from an unknown start, releases both
+resets, reads the CONFIG register over the register port and compares its
+fields with the lookup latency of 6 and the depth that the design
+description sets (``MPT_CACHE_DEPTH``: 8 in ``design.json``, 6 in
+``design_compact.json``). A netlist built with a missing or wrong define
+therefore fails. The bad input is the other configuration's synthesized
+netlist, which ``own-config-bad`` builds first: the derivative's check then
+reads depth 8 where it expects 6, and release 1.x's reads 6 where it
+expects 8.
+
+``own-define-bad`` shows that a misspelt define stops the build. Make
+refuses a design description without ``MPT_CACHE_DEPTH``
+(``tests/cases/config/misspelt_define.json``), and the RTL read stops on
+``-DMPT_CACHE_DEPT``, since the RTL gives the parameter no default.
 
 Simulation models
 -----------------

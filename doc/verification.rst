@@ -899,3 +899,59 @@ Before the steering change, a comparison outside the repository drove the
 RTL and each of the last two mutants with the same random traffic and
 compared every output. Both differed from the RTL only in ready, so neither
 is equivalent.
+
+Compact derivative
+------------------
+
+The derivative runs the same bench, unchanged, at depth 6: every simulation
+takes ``MPT_CACHE_DEPTH`` from ``design_compact.json``, and the bench reads
+the depth from CONFIG as at depth 8. Sign-off run S8 (commit 6fa54b5) ran
+every line of the run list at depth 6, on the RTL and on the netlist, and
+reached 100% of the lines and 99.0% of the branches. The mutation check
+caught 29 of 30 mutants over all modules (bar 26) and 19 of 20 in control
+logic (bar 14). The two survivors are the ones that ``overrate`` catches at
+depth 8 in the holds of memory 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor at depth 6
+     - Why the bench does not catch it
+   * - ``request_half[0] != request_half[1]`` inverted in the drain-step
+       flag ``step_issued`` of ``u_l1_1``
+     - The flag feeds only the count of cycles without a drain step, and so
+       only ``starved`` of memory 1, which lookup 2 reads.
+   * - Constant of ``u_lookup_2.level_next``
+     - The meter's value matters only when lookup 2 runs empty on a starved
+       memory 1 or 3.
+
+Memory 1 starves only after 8 cycles in a row with two reads of one half
+and no drain step, and its second read port serves update 1 (memory 3's
+serves update 0). So a starved memory 1 needs 8 update transfers in a row.
+An update port holds ``CACHE_DEPTH`` credits, 6 here, and gets one back
+when an entry merges into an older one or drains from the target
+memories. In the bench's hold of memory 1, update 1 delivers 6 of the 8
+reads, and the bench then expects no drop and says so::
+
+  memory 1 not held: 8 and 6 of the 8 reads taken on time
+
+So neither mutant changes an output in any run of the bench at depth 6.
+
+A probe outside the repository ran the RTL for 200,000 cycles in each of
+four patterns, with every lookup and update on one half: every port
+requesting in every cycle at random rows; the same in 90% of cycles; update
+1 writing one address over and over, so that each update merges and
+returns its credit early, with lookup 2 on other rows of the same half; and
+both update ports on one address each. At depth 6 the longest run of
+transfers on an update port was 6 in every pattern, memories 1 and 3 never
+counted more than 5 cycles without a drain step, and ``starved`` never
+rose. At depth 8 the third pattern gave runs of up to 13 updates, and
+memory 1 was starved in 15,445 cycles. This is evidence, not a proof, that
+memories 1 and 3 cannot starve at depth 6 and that both mutants are then
+invisible at the ports. No test at depth 6 is known that would catch them;
+at depth 8 the bench's ``overrate`` does.
+
+The survivors cannot be listed in ``tb/pending``: the mutation check passes
+its bars, and sign-off fails a pending row under which nothing fails. They
+stand in the README's open items instead.

@@ -38,7 +38,23 @@ S5 (s5-release.rst)                    a34fd63  release, r15 rebuilt  +99.1 ps  
 r16 (r16-decap-fill.rst)               b5a2dc8  GDS                   +85.8 ps    0          +14.6 ps   not read  0    8,174.2 um2
 S6 (s7-release.rst)                    b5a2dc8  sign-off of r16       +99.1 ps    0          +14.2 ps   n/a       0    8,174.2 um2
 S7 (s7-release.rst)                    aa9f12c  release, r16 rebuilt  +99.1 ps    0          +14.2 ps   n/a       0    8,174.2 um2
+t6 (compact-depth.rst)                 7781d94  global route          +54.6 ps    0          +15.0 ps   8         n/a  not read
+t7 (compact-depth.rst)                 trial    global route          +37.6 ps    0          +15.1 ps   2         n/a  not read
+c1 (compact-layout.rst)                7781d94  GDS                   +84.7 ps    0          +14.4 ps   8         0    7,383.2 um2
+C1 (compact-layout.rst)                7781d94  sign-off of c1        -89.3 ps    not read   not read   n/a       0    7,383.2 um2
+c2 (compact-layout.rst)                6fa54b5  GDS                   +84.7 ps    0          +14.4 ps   8         0    7,383.2 um2
+S8 (compact-layout.rst)                6fa54b5  record run of c2      +35.9 ps    0          +12.0 ps   n/a       0    7,383.2 um2
+S9 (compact-layout.rst)                6fa54b5  sign-off of c2        +35.9 ps    0          +12.0 ps   n/a       0    7,383.2 um2
 =====================================  =======  ====================  ==========  =========  =========  ========  ===  ===========
+
+Runs t6 to S9 are the compact derivative at depth 6 (t7 at depth 7), from
+the RTL of commit d0a6d83 (``make CONFIG=haiphong_mpt_compact``); t7's
+outline was a trial whose flow setting was not committed, and its layout
+went on to GDS with no router violation. The slacks of t6 and t7 are the
+router's estimate at global route, and those of c1 and c2 its estimate
+at the last stage in the functional mode. In the BIST mode c1 stood at
+-110.2 ps and c2 at +21.2 ps by the same estimate. The SRAMs add 16,853.8
+um2 in these runs too.
 
 Run d7 placed the RTL of commit 7c970fe with ``CACHE_DEPTH`` 7 on its own
 floorplan. S1, S2

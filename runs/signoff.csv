@@ -19,3 +19,23 @@ haiphong_mpt,setup_slack_ns,0.099114
 haiphong_mpt,synth_cells,42625
 haiphong_mpt,timed_endpoints,70729
 haiphong_mpt,wire_length_um,756907
+haiphong_mpt_compact,bench_cycles,4853
+haiphong_mpt_compact,bench_lookup_latency_cycles,6
+haiphong_mpt_compact,bench_lookup_rate_pct,50
+haiphong_mpt_compact,bench_lookup_stalls,0
+haiphong_mpt_compact,bench_update_rate_pct,25
+haiphong_mpt_compact,bench_virus_end_ns,4498
+haiphong_mpt_compact,bench_virus_start_ns,402
+haiphong_mpt_compact,cell_area_um2,7383.22
+haiphong_mpt_compact,core_area_um2,42802.2
+haiphong_mpt_compact,die_area_um2,44733.8
+haiphong_mpt_compact,excepted_endpoints,4252
+haiphong_mpt_compact,exceptions,15
+haiphong_mpt_compact,hold_slack_ns,0.012005
+haiphong_mpt_compact,max_delays_ns,11
+haiphong_mpt_compact,period_ns,1
+haiphong_mpt_compact,power_mw,54.4424
+haiphong_mpt_compact,setup_slack_ns,0.035858
+haiphong_mpt_compact,synth_cells,38551
+haiphong_mpt_compact,timed_endpoints,63673
+haiphong_mpt_compact,wire_length_um,710492

@@ -1,0 +1,209 @@
+Integration notes: compact derivative
+=====================================
+
+The compact derivative is Haiphong-MPT at write-cache depth 6 in a smaller
+outline. Its ports, registers, clocks, modes, budgets and test access are
+those of release 1.x, so the integration notes of release 1.x hold for it
+except where this guide gives other figures. What the ports and registers do
+is in the interface document. CONFIG reads 0x0000_0066 (latency 6, depth 6).
+Every figure names the run that made it; the runs are listed in
+``runs/runs.rst``.
+
+You build the derivative's views with ``make CONFIG=haiphong_mpt_compact
+views`` into ``build/compact/views``, with the same file names as release
+1.x. ``make CONFIG=haiphong_mpt_compact check-views`` checks them against
+the layout in ``build/compact/flow``.
+
+Placing a copy
+--------------
+
+The block is 304.56 x 146.88 um (44,733.8 um2). Its core is 2.16 um inside
+the boundary on every side, and the SRAM row runs along the north edge, from
+y = 60.72 um to 144.72 um.
+
+* Only the height differs from release 1.x. The south edge keeps all 698
+  lookup and update pins, on M5 and M3, in the pipelines' order and at the
+  same x positions, about 0.43 um apart. The register port keeps its 85 pins
+  on the west edge, and the clock, reset and test pins stay on the east
+  edge, both between y = 6 um and 58 um, as in release 1.x.
+* Place each copy so that its lower-left corner lies 25 um from a VDD bump
+  of the chip's array in both directions. The block's straps are drawn for
+  bumps at (25 + 50i, 25 + 50j) um from that corner, VDD where i + j is
+  even, for i from 0 to 5 and j from 0 to 2. These are the same 18 bumps as
+  under a copy of release 1.x, so either configuration fits the same bump
+  sites.
+* The keep-out, the obstructions of the abstract (M1 to M7 over the whole
+  block) and the rule for mirrored copies are those of release 1.x.
+
+Area
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Die
+     - One copy
+     - Eight copies
+   * - Release 1.x, depth 8
+     - 304.56 x 153.36 um
+     - 46,707.3 um2
+     - 373,658.6 um2
+   * - Compact derivative, depth 6
+     - 304.56 x 146.88 um
+     - 44,733.8 um2
+     - 357,870.2 um2
+   * - Saved
+     - 6.48 um of height
+     - 1,973.5 um2 (4.2%)
+     - 15,788.4 um2
+
+Update bursts
+-------------
+
+The update rule keeps its form with the smaller depth. An update port may
+carry at most 6 updates in any n < 20 consecutive cycles and at most
+6 + floor((n - 20)/4) in any n >= 20 cycles. A burst is therefore at most
+6 updates, against 8 in release 1.x, and one update every four cycles is
+sustained as before. Within the rule ``upN_ready`` never falls, whatever the
+lookup ports do within their rates.
+
+Plan the pipelines' update queues for the shorter burst. One update every
+four cycles keeps to the rule only while R = 20 is at most 4 x 6 - 3 = 21,
+so at depth 6 the rule holds with one cycle to spare, against nine at
+depth 8. The bench drives every port at the edge of the rule and measures a
+lowest slack of 5 cycles at depth 6, as at depth 8. The lookup rules,
+latency (6 cycles) and rates are unchanged.
+
+Clocks and timing
+-----------------
+
+The budgets at the ports are those of release 1.x. ``make insertion`` gives
+the clock insertion delays of the final database, one corner at a time, with
+an ideal edge at the clock ports and no derates (layout c2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``, mean over the registers
+     - 286.1 ps
+     - 212.4 ps
+     - 170.1 ps
+   * - ``clk``, earliest register to latest SRAM pin
+     - 266.5 to 334.5 ps
+     - 198.9 to 250.1 ps
+     - 160.2 to 201.1 ps
+   * - ``reg_clk``, mean over the registers
+     - 54.9 ps
+     - 41.5 ps
+     - 34.0 ps
+
+The timing views are written and checked as in release 1.x, each corner in
+a session of its own. On layout c2 no port gains more than 0.4 ps in a view
+over the flat timing at any corner, and the outputs stay 3.7 to 25.8 ps
+pessimistic, the most at the ready outputs and lookup responses at SS
+(``make CONFIG=haiphong_mpt_compact check-views``).
+
+Power
+-----
+
+The block is fed only from the bump array over it, as in release 1.x.
+``make CONFIG=haiphong_mpt_compact virus`` writes the power virus at depth
+6 into ``build/compact/views``, with the same window and file names as
+release 1.x. The lookup ports carry the same bursts. Each update port takes
+every update that the rule allows at depth 6, 1,025 in the 4,096 cycles
+(1,027 at depth 8), and memories 1 and 3 rebuild a read in 515 cycles each
+(517 at depth 8). Sign-off's power over the window, at TT from the final
+netlist with its parasitics (runs S8 and S9, an estimate on the SRAM's
+typical view, with each SRAM taken to at least 3 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - SRAMs
+     - 36.94 mW
+   * - Registers
+     - 6.75 mW
+   * - Combinational cells
+     - 8.31 mW
+   * - Clock tree
+     - 2.44 mW
+   * - Total
+     - 54.44 mW
+
+The 18 bumps over the block carry 77.7 mA on each rail at the virus power.
+The most loaded VDD bump, at (275, 75) um, carries 11.3 mA, and the most
+loaded VSS bump, at (125, 75) um, 10.3 mA, against a mean of 8.7 mA on both
+rails.
+
+The block's own static drop is 4.46 mV on VDD and 5.79 mV on VSS at the
+virus power, and 5.58 mV and 7.24 mV at 1.25 times (0.89% and 1.15% of the
+slow corner's 0.63 V), against the specification's 3% at 1.25 times, which
+is 18.9 mV (sign-off run S9 on layout c2; at TT's 0.70 V the same drops are
+0.80% and 1.03%). Both worst nodes lie in the south band, 4 to 7 um above
+the south edge: VDD's at (165.6, 4.1) um under a clock leaf buffer, 45.7 um
+from the nearest VDD bump, and VSS's at (126.8, 6.5) um, 51.6 um from the
+nearest VSS bump. The drop on VSS is a little higher than release 1.x's
+(1.02%), whose worst VSS node lies 29 um from its nearest bump. ``make CONFIG=haiphong_mpt_compact ir-figures`` gives these figures,
+and ``runs/compact/ir_map_VDD.png`` and ``runs/compact/ir_map_VSS.png``
+show the maps at 1.25 times.
+
+Decoupling
+~~~~~~~~~~
+
+As in release 1.x, every row gap that the placement left free holds a decap
+cell. A decap sits between VDD and VSS, so its capacitance serves both rails
+alike. ``make CONFIG=haiphong_mpt_compact decap-figures`` gives these figures
+for layout c2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Decaps
+     - Capacitance between VDD and VSS
+     - South third
+     - Middle third
+     - North third
+     - Decap leakage
+   * - SS
+     - 71,989
+     - 238.1 pF
+     - 102.4 pF
+     - 74.6 pF
+     - 61.1 pF
+     - 1.01 uW
+   * - TT
+     - 71,989
+     - 274.3 pF
+     - 117.9 pF
+     - 86.0 pF
+     - 70.4 pF
+     - 0.85 uW
+   * - FF
+     - 71,989
+     - 326.3 pF
+     - 140.2 pF
+     - 102.3 pF
+     - 83.8 pF
+     - 1.00 uW
+
+The derivative holds 5,110 fewer decaps than release 1.x (17.7 pF less at
+TT), most of it in the rows that the smaller die lost. The same limits apply:
+the figures leave out the cells' own devices, the wells, the grid and the
+SRAMs, and the decaps' leakage is not in sign-off's power.
+
+Test
+----
+
+Scan uses 16 chains from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 14
+on ``clk`` with 630 or 631 flops each, and chain 15 on ``reg_clk`` with 81
+(layout c2). Chains 3, 7, 11, 14 and 15 invert. Shift 631 cycles to load or
+unload every chain. Memory BIST, the resets and the register port behave as
+in release 1.x.
