@@ -952,6 +952,19 @@ memories 1 and 3 cannot starve at depth 6 and that both mutants are then
 invisible at the ports. No test at depth 6 is known that would catch them;
 at depth 8 the bench's ``overrate`` does.
 
+At depth 6 the write cache's index registers are three bits wide for six
+entries, and synthesis warns that three reads of ``mpt_l1_mem`` (``queue``,
+``entry_half`` and ``entry_row`` at an index held in a register) can address
+entries 6 and 7, which do not exist. The four-state simulator gives x there,
+and the netlist any value. All twelve bench runs at depth 6 passed in the
+four-state simulator (``make CONFIG=haiphong_mpt_compact sim-simulator``,
+after run S9), where such an x reaching a ready, a response or its
+data would fail the run, and the own reset check found no unknown output.
+The equivalence job lets those x take any value, so its proof does not
+show that they never matter. That no reachable state reads past the last
+entry is argued from the RTL (the registers take only indices of allocated
+entries, and are read only while an entry is waiting) but not proved.
+
 The survivors cannot be listed in ``tb/pending``: the mutation check passes
 its bars, and sign-off fails a pending row under which nothing fails. They
 stand in the README's open items instead.

@@ -223,6 +223,20 @@ at SS, estimate) with the registers (321.9 to 366.2 ps); sign-off's own
 clock skew figure, 45.0 ps, is its own measure. The survivors are discussed
 in the test plan (section "Compact derivative").
 
+Beside S9's own draw, the drc check alone ran twice more on layout c2, each
+with its own ``--out``:
+
+.. code-block:: sh
+
+   signoff run signoff/haiphong_mpt_compact.toml --only drc --seed 2 -j 4 --out build/compact/drc-seed2
+   signoff run signoff/haiphong_mpt_compact.toml --only drc --seed 3 -j 4 --out build/compact/drc-seed3
+
+Both passed on 93 windows, with 123,075 and 114,161 markers in the stock
+rules and none beyond them, in about 34 minutes each. The draws can
+overlap, and how many of the 465 windows the three covered together was
+not counted. Seeds 4 and 5 ran beside release run S10 and passed too
+(``s10-release.rst``).
+
 After S9, ``make CONFIG=haiphong_mpt_compact views check-views
 check-views-bad insertion decap-figures decap-figures-bad ir-figures
 virus`` ran on the same layout. The views passed the check, with no port

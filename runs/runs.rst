@@ -45,9 +45,10 @@ C1 (compact-layout.rst)                7781d94  sign-off of c1        -89.3 ps  
 c2 (compact-layout.rst)                6fa54b5  GDS                   +84.7 ps    0          +14.4 ps   8         0    7,383.2 um2
 S8 (compact-layout.rst)                6fa54b5  record run of c2      +35.9 ps    0          +12.0 ps   n/a       0    7,383.2 um2
 S9 (compact-layout.rst)                6fa54b5  sign-off of c2        +35.9 ps    0          +12.0 ps   n/a       0    7,383.2 um2
+S10 (s10-release.rst)                  ca8c648  release, c2 rebuilt   +35.9 ps    0          +12.0 ps   n/a       0    7,383.2 um2
 =====================================  =======  ====================  ==========  =========  =========  ========  ===  ===========
 
-Runs t6 to S9 are the compact derivative at depth 6 (t7 at depth 7), from
+Runs t6 to S10 are the compact derivative at depth 6 (t7 at depth 7), from
 the RTL of commit d0a6d83 (``make CONFIG=haiphong_mpt_compact``); t7's
 outline was a trial whose flow setting was not committed, and its layout
 went on to GDS with no router violation. The slacks of t6 and t7 are the
