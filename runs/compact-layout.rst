@@ -3,8 +3,12 @@ Compact derivative: layouts c1 and c2, sign-off runs C1, S8 and S9
 
 The compact derivative is built with ``make CONFIG=haiphong_mpt_compact``
 into ``build/compact``. Layout c1 is trial t6 of the depth record
-(``compact-depth.rst``), taken on to GDS at commit 7781d94. Layout c2 adds
-the BIST repair stage (commit 6fa54b5). Every figure below names its run.
+(``compact-depth.rst``), taken on to GDS. It was built from the working
+copy of commit 7781d94 with the synthesis and equivalence defines that the
+next commit, 3006808, holds; 7781d94 alone stops in synthesis, which it
+does not yet give the define. A clean clone of 3006808 rebuilt c1 in 5
+minutes 16 seconds with the figures below. Layout c2 adds the BIST repair
+stage (commit 6fa54b5). Every figure below names its run.
 
 Floorplan
 ---------
@@ -31,19 +35,16 @@ Three parts were derived again for the new die rather than copied.
   7.24 mV on VSS (1.15% of 0.63 V) and 5.58 mV on VDD (0.89%), the same as
   c2's in run S9 (``runs/compact/ir_map_VSS.png``), worst in the
   south band at y of about 4 to 6 um, where the lookup and update pipelines
-  switch, as in release 1.1 (1.02%). With the drop at a third of the 3%
-  limit there is nothing for denser or wider straps to buy, and the same
-  straps over a shorter die only shorten the paths to the bumps, so the
-  release straps stand. Sign-off's drop on c2 is 5.795 mV (0.83% of 0.7 V,
-  run S8).
+  switch, as in release 1.1 (1.02%). With the drop at about a third of the
+  3% limit, the release straps stand; denser or wider straps were not
+  tried. Sign-off's drop on c2 is 5.795 mV (0.83% of 0.7 V, run S8).
 * Channels and routing reserves. ``make CONFIG=haiphong_mpt_compact
   congestion`` maps the global routes of the tree's database over the south
   third (``runs/compact/congestion-south.png``, layout c2; release 1.1's is
   ``runs/congestion-south.png``). No gcell is over its tracks in either.
   The derivative's band of busy horizontal edges, y = 8 to 20 um, is wider
-  than release 1.1's, since the same south pins and pipelines feed a
-  smaller core; the hottest gcells lie under level-one memory 1's group, about
-  (197, 38) um. The first global route of c1 had 8 edges over the reserve
+  than release 1.1's, and the hottest gcells lie under level-one memory 1's
+  group, about (197, 38) um. The first global route of c1 had 8 edges over the reserve
   and none over the tracks, and the detailed route ended with no violation,
   so the reserves (25% on the signal layers, 15% on the horizontal ones) and
   the channels stand as in release 1.1.
@@ -70,14 +71,15 @@ check to fail there; it does:
 Layout c1 and sign-off run C1
 -----------------------------
 
-Layout c1 reached GDS with 46,863 cells, 0 router violations, setup
-+84.7 ps and hold +14.4 ps at the router's estimate in the functional mode.
-Run C1, the whole sign-off of c1 at commit 7781d94, failed one check,
-slack, in the BIST mode at SS:
-
-.. code-block:: text
-
-   FAIL  slack  bist SS setup -89.3 ps: test_addr_q[0] -> u_l1_2.u_sram_h1 wd_in (9 endpoints)
+Layout c1 reached GDS with 46,863 cells (7,383.3 um2), 0 router
+violations, setup +84.7 ps and hold +14.4 ps at the router's estimate in
+the functional mode. Its global route ended with 8 gcell edges over the
+reserve and none short of tracks.
+Run C1, the whole sign-off of c1, failed one check,
+slack. In the BIST mode at SS the worst setup slack was -89.3 ps, from
+``test_addr_q[0]`` to the write data pins (``wd_in``) of
+``u_l1_2.u_sram_h1``, and 9 endpoints missed. Every other check passed.
+C1's report was lost with its machine, so no lines of it are quoted here.
 
 The flow repaired timing under the functional constraints only. In the BIST
 mode the test address register drives the SRAMs' write data through the

@@ -38,10 +38,10 @@ S5 (s5-release.rst)                    a34fd63  release, r15 rebuilt  +99.1 ps  
 r16 (r16-decap-fill.rst)               b5a2dc8  GDS                   +85.8 ps    0          +14.6 ps   not read  0    8,174.2 um2
 S6 (s7-release.rst)                    b5a2dc8  sign-off of r16       +99.1 ps    0          +14.2 ps   n/a       0    8,174.2 um2
 S7 (s7-release.rst)                    aa9f12c  release, r16 rebuilt  +99.1 ps    0          +14.2 ps   n/a       0    8,174.2 um2
-t6 (compact-depth.rst)                 7781d94  global route          +54.6 ps    0          +15.0 ps   8         n/a  not read
+t6 (compact-depth.rst)                 3006808  global route          +54.6 ps    0          +15.0 ps   8         n/a  not read
 t7 (compact-depth.rst)                 trial    global route          +37.6 ps    0          +15.1 ps   2         n/a  not read
-c1 (compact-layout.rst)                7781d94  GDS                   +84.7 ps    0          +14.4 ps   8         0    7,383.2 um2
-C1 (compact-layout.rst)                7781d94  sign-off of c1        -89.3 ps    not read   not read   n/a       0    7,383.2 um2
+c1 (compact-layout.rst)                3006808  GDS                   +84.7 ps    0          +14.4 ps   8         0    7,383.3 um2
+C1 (compact-layout.rst)                3006808  sign-off of c1        -89.3 ps    not read   not read   n/a       0    7,383.3 um2
 c2 (compact-layout.rst)                6fa54b5  GDS                   +84.7 ps    0          +14.4 ps   8         0    7,383.2 um2
 S8 (compact-layout.rst)                6fa54b5  record run of c2      +35.9 ps    0          +12.0 ps   n/a       0    7,383.2 um2
 S9 (compact-layout.rst)                6fa54b5  sign-off of c2        +35.9 ps    0          +12.0 ps   n/a       0    7,383.2 um2

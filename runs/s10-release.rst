@@ -73,3 +73,17 @@ configuration rebuilt layout r16 with release 1.1's DEF and final netlist
 byte for byte (md5 eb30d74d4894cdebdf2e1eb8e1a9467b and
 751c56d3d9607605461e26eae54c2229, as in runs S6 and S7), in 3 minutes 38
 seconds.
+
+CI on both configurations
+-------------------------
+
+``.ci/run`` in a clean clone of commit 1688716, with an empty HOME and no
+other run on the machine, ran ``make ci`` for both configurations side by
+side. Each passed its six steps (function, synthesis, flow check,
+equivalence of the placed netlist, early sign-off and own checks), in 12
+minutes 43 seconds of wall time, within CI's aim of 20 minutes:
+
+.. code-block:: text
+
+   haiphong_mpt: 6 passed, 0 failed
+   haiphong_mpt_compact: 6 passed, 0 failed
