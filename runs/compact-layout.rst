@@ -82,11 +82,12 @@ slack. In the BIST mode at SS the worst setup slack was -89.3 ps, from
 C1's report was lost with its machine, so no lines of it are quoted here.
 
 The flow repaired timing under the functional constraints only. In the BIST
-mode the test address register drives the SRAMs' write data through the
-BIST muxes, and on c1 the paths into the upper half of level-one memory 2
-(``u_l1_2.u_sram_h1``) missed the period (router estimate -110.2 ps).
-Release 1.1 had +72.2 ps on the same check, so the gap had not shown
-before.
+mode each SRAM's wrapper writes a checkerboard whose phase follows bit 0 of
+its own test address register, so ``test_addr_q[0]`` fans out to all 128
+write data pins through the write data mux. On c1 those paths in the
+wrapper of level-one memory 2's upper half (``u_l1_2.u_sram_h1``) missed
+the period (router estimate -110.2 ps). Release 1.1 had +72.2 ps on the
+same check, so the gap had not shown before.
 
 Layout c2: the BIST repair stage
 --------------------------------
@@ -158,7 +159,8 @@ checks were cut short by the machine's shutdown, and run S9 ran them.
 Worst paths
 ~~~~~~~~~~~
 
-The five worst setup and hold paths of run S8 at SS and FF, over every mode:
+The five worst setup and hold paths of runs S8 and S9 at SS and FF, over
+every mode, read from sign-off's timing reports of S9:
 
 .. list-table::
    :header-rows: 1
@@ -167,22 +169,28 @@ The five worst setup and hold paths of run S8 at SS and FF, over every mode:
      - Paths (slack)
      - What limits them
    * - SS setup
-     - ``test_addr_q[0]`` to ``u_l1_2.u_sram_h1`` ``wd_in[52]`` (+35.9 ps),
-       ``[72]`` (+39.8), ``[68]`` (+42.0), ``[42]`` (+52.7),
+     - ``u_l1_2.u_sram_h1.test_addr_q[0]`` to its SRAM's ``wd_in[52]``
+       (+35.9 ps), ``[72]`` (+39.8), ``[68]`` (+42.0), ``[42]`` (+52.7),
        ``[38]`` (+64.5)
-     - BIST mode only: a test address bit feeds the write data of the
-       SRAMs through the BIST muxes, here into the upper half of level-one
-       memory 2. The BIST repair stage sized these paths until they met its
-       20 ps margin at the router's estimate.
+     - BIST mode only: the wrapper's test address bit 0 sets the
+       checkerboard's phase of all 128 write data bits, a fanout that the
+       repair buffered in a chain of about ten cells. The BIST repair stage
+       sized these paths until they met its 20 ps margin at the router's
+       estimate. The functional mode's worst is +102.2 ps, from a drain
+       slot's half select in memory 2 to its parity SRAM.
    * - FF setup
-     - ``captured_q`` to ``scan_out[4]`` (+315.6 ps) and the other scan
-       outputs
-     - Output budgets of the shift mode; far from binding.
+     - ``u_l1_2.g_captured[0].captured_q[89]`` to ``scan_out[4]``
+       (+315.6 ps), then ``scan_out[3]`` (+320.0), ``[0]`` (+326.8),
+       ``[2]`` (+332.4), ``[1]`` (+333.9)
+     - Output budgets of the scan outputs, from the last flop of each
+       chain, in the functional and BIST modes; far from binding.
    * - SS hold
-     - ``logic_reset_q`` to ``u_init.running_q`` scan input (+39.4 ps),
-       then +40.8, +41.1, +43.1, +43.6 on neighbouring scan inputs
-     - Scan paths between adjacent flops in the shift mode, held by the
-       hold repair's margin.
+     - ``u_core_reset.logic_reset_q`` to ``u_init.running_q`` (+39.4 ps),
+       update 1's insert address to the in-flight lookup select (+40.8),
+       within the in-flight select (+41.1), and two BIST pattern registers
+       of memories 3 and 2 (+43.1, +43.6)
+     - Short register-to-register paths, the same in every mode, held by
+       the hold repair's margin; at SS they are far from binding.
    * - FF hold
      - ``lk1_addr[3]`` (+12.0 ps), ``[4]`` (+12.5), ``[7]`` (+12.6),
        ``[2]`` (+13.0), ``[1]`` (+13.5) to ``u_lookup_1.read_addr``
