@@ -341,8 +341,10 @@ below were fixed in the plan.
      - Every reader takes the define from the design description:
        synthesis, the equivalence reference, every simulation, the reference
        model, the virus stimulus and the views.
-     - CI's equivalence of the derivative's placed netlist, and sign-off's
-       equivalence of its final netlist.
+     - CI's equivalence of the derivative's placed netlist, the same
+       equivalence job on the final netlist of layout c2 (verdict kept in
+       ``tools/logs/equiv_final_compact.txt``), and sign-off's equivalence
+       of its final netlist (release run S10).
    * - CD-4
      - Depth 7's 47,591 placed cells came from an older RTL in the depth-8
        outline. With the released flow depth 7 would land near 48,700 and
