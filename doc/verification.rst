@@ -947,10 +947,28 @@ both update ports on one address each. At depth 6 the longest run of
 transfers on an update port was 6 in every pattern, memories 1 and 3 never
 counted more than 5 cycles without a drain step, and ``starved`` never
 rose. At depth 8 the third pattern gave runs of up to 13 updates, and
-memory 1 was starved in 15,445 cycles. This is evidence, not a proof, that
-memories 1 and 3 cannot starve at depth 6 and that both mutants are then
-invisible at the ports. No test at depth 6 is known that would catch them;
-at depth 8 the bench's ``overrate`` does.
+memory 1 was starved in 15,445 cycles.
+
+The RTL gives the reason. A transfer taken in cycle t reaches the write
+cache as an insert in cycle t + 5; a merge returns its credit in cycle
+t + 6, and ``upN_ready`` is registered, so that credit can carry a new
+transfer in cycle t + 7 at the earliest. A freed entry's credit comes back
+later still (specification, section "Updates"). In any 8 consecutive
+cycles an update port therefore takes at most its 6 credits plus the one
+that the window's first transfer returns in its last cycle, 7 transfers in
+all. Memory 1 counts toward ``starved`` only in cycles with two reads, since
+a cycle with one read or none always gives a drain step (specification,
+same section), and its second read port is update 1's, one cycle after
+each transfer. So ``starved`` of memories 1 and 3 cannot rise at depth 6,
+and lookup 2's meter reaches no output, because it acts only together with
+``starved``. Both mutants are then invisible at the ports. The argument is
+read from the RTL and the probe agrees with it; it is not machine-checked.
+No test at depth 6 can catch the two mutants; at depth 8 the bench's
+``overrate`` does. By the same count, at depth 7 an update port could
+take 8 transfers in a row if the first of them merged, so the bench's
+comment that an update port cannot send 8 in a row below depth 8 holds at
+depth 7 only without merges. The derivative is built at depth 6, where
+it holds.
 
 At depth 6 the write cache's index registers are three bits wide for six
 entries, and synthesis warns that three reads of ``mpt_l1_mem`` (``queue``,
