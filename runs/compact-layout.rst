@@ -117,14 +117,12 @@ Record run S8
 -------------
 
 S8 was ``make CONFIG=haiphong_mpt_compact signoff SIGNOFF_ARGS=--record
-SIGNOFF_JOBS=8`` in the working copy at commit 6fa54b5, on layout c2:
-
-.. code-block:: text
-
-   SIGNOFF PASS haiphong_mpt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-It wrote the derivative's 20 figures into ``runs/signoff.csv``. Its own
-checks were cut short by the machine's shutdown, and run S9 ran them.
+SIGNOFF_JOBS=8`` in the working copy at commit 6fa54b5, on layout c2.
+It gave SIGNOFF PASS with 28 checks passed, and frozen, antenna, rebuilt,
+levels, faults and record not applicable. It wrote the derivative's 20 figures into ``runs/signoff.csv``.
+Its own checks were cut short by the machine's shutdown, and its report
+was lost with the machine, so its figures below are those noted at the
+time; run S9 gave the same figures and ran the own checks.
 
 .. list-table::
    :header-rows: 1
