@@ -87,3 +87,8 @@ minutes 43 seconds of wall time, within CI's aim of 20 minutes:
 
    haiphong_mpt: 6 passed, 0 failed
    haiphong_mpt_compact: 6 passed, 0 failed
+
+The same run in a clean clone of commit f852fc9, after the documents and
+the kept equivalence verdict had changed, passed both configurations again
+in 16 minutes 42 seconds. The commits after f852fc9 change only run
+records.
