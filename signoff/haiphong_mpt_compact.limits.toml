@@ -98,7 +98,8 @@ figure = "bench_update_rate_pct"
 min = 25
 
 # Area recovery: the compact outline, fixed at its own freeze from 53%
-# starting utilization, is smaller than the depth-8 die of 46,707 um2
+# starting utilization: die 304.56 x 146.88 um, against 46,707 um2 at depth 8
 [[goal]]
 figure = "die_area_um2"
-max = 46700
+min = 44725
+max = 44740
