@@ -148,8 +148,9 @@ congestion: own-deps
 # outputs, and fail if either failed (SIGNOFF_ARGS=--release for a release)
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
+SIGNOFF_LAYOUT ?= final
 
-signoff: final
+signoff: $(SIGNOFF_LAYOUT)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
