@@ -356,38 +356,38 @@ def gate_reads(netlist, patch, depth):
                         else:
                             inverter = f"{stem}_bit{b}_n"
                             patch.instance(inverter, GATE_CELLS["inv"])
-                            patch.net(inverter)
+                            patch.net(f"{inverter}_out")
                             patch.connect(output, inverter, "A")
-                            patch.connect(inverter, inverter, "Y")
-                            terms.append(inverter)
+                            patch.connect(f"{inverter}_out", inverter, "Y")
+                            terms.append(f"{inverter}_out")
                     past = f"{stem}_past"
                     patch.instance(past, GATE_CELLS[len(terms)])
-                    patch.net(past)
+                    patch.net(f"{past}_out")
                     for term, pin in zip(terms, ("A", "B", "C")):
                         patch.connect(term, past, pin)
-                    patch.connect(past, past, "Y")
-                    decodes[index_field] = {"past": past, "within": None, "stem": stem}
+                    patch.connect(f"{past}_out", past, "Y")
+                    decodes[index_field] = {"past": f"{past}_out", "within": None, "stem": stem}
                     patch.summary.append(f"{memory}.{index_field}: past the last entry at {values}")
                 decode = decodes[index_field]
                 if polarity == 0 and decode["within"] is None:
                     within = f"{decode['stem']}_within"
                     patch.instance(within, GATE_CELLS["inv"])
-                    patch.net(within)
+                    patch.net(f"{within}_out")
                     patch.connect(decode["past"], within, "A")
-                    patch.connect(within, within, "Y")
-                    decode["within"] = within
+                    patch.connect(f"{within}_out", within, "Y")
+                    decode["within"] = f"{within}_out"
 
                 # Gate the read and move its loads to the gate
                 gate = f"eco_{short}_{read}_{bit}"
                 loads = list(netlist.loads.get(net, []))
                 patch.instance(gate, GATE_CELLS["and" if polarity == 0 else "or"])
-                patch.net(gate)
+                patch.net(f"{gate}_out")
                 for load, pin in loads:
                     patch.disconnect(net, load, pin)
-                    patch.connect(gate, load, pin)
+                    patch.connect(f"{gate}_out", load, pin)
                 patch.connect(net, gate, "A")
                 patch.connect(decode["past"] if polarity else decode["within"], gate, "B")
-                patch.connect(gate, gate, "Y")
+                patch.connect(f"{gate}_out", gate, "Y")
                 netlist.index()
                 kind = "inverted " if polarity else ""
                 patch.summary.append(f"{label}: {kind}read on {net} ({len(loads)} loads), gated by {gate}")
