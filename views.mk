@@ -2,15 +2,20 @@
 
 views_default_goal := $(.DEFAULT_GOAL)
 
+# A configuration may hand off another stage's layout
+LAYOUT_DIR ?= $(BUILD)/flow
+LAYOUT_DB ?= $(LAYOUT_DIR)/10_final.odb
+LAYOUT_SPEF ?= $(LAYOUT_DIR)/10_final.spef
+
 VIEW_DIR := $(BUILD)/views
-VIEW_DB := $(BUILD)/flow/10_final.odb
-VIEW_SPEF := $(BUILD)/flow/10_final.spef
+VIEW_DB := $(LAYOUT_DB)
+VIEW_SPEF := $(LAYOUT_SPEF)
 VIEW_RUNS := SS-func SS-bist SS-shift TT-func FF-func
 
 .PHONY: views
 
-views: $(VIEW_RUNS:%=$(VIEW_DIR)/%.done) $(BUILD)/flow/haiphong_mpt.gds
-	cp $(BUILD)/flow/haiphong_mpt.gds $(BUILD)/flow/haiphong_mpt.v $(VIEW_DIR)/
+views: $(VIEW_RUNS:%=$(VIEW_DIR)/%.done) $(LAYOUT_DIR)/haiphong_mpt.gds
+	cp $(LAYOUT_DIR)/haiphong_mpt.gds $(LAYOUT_DIR)/haiphong_mpt.v $(VIEW_DIR)/
 	cp $(VIEW_SPEF) $(VIEW_DIR)/haiphong_mpt.spef
 	@ls -l $(VIEW_DIR)
 

@@ -11,9 +11,12 @@ ECO_STAMPS := $(ECO_LAYOUT)/stamps
 ECO_SETTINGS := flow/settings.tcl flow/setup.tcl flow/config/haiphong_mpt_compact.tcl \
   flow/config/haiphong_mpt_compact_eco.tcl constraints/func.sdc $(wildcard constraints/*.tcl)
 
-# Judge the ECO's layout, and run the own checks on it
+# Judge the ECO's layout, run the own checks on it, and hand it off
 SIGNOFF_LAYOUT := eco-final
 OWN_FLOW := $(ECO_LAYOUT)
+LAYOUT_DIR := $(ECO_LAYOUT)
+LAYOUT_DB := $(ECO_LAYOUT)/13_eco_repair_bist.odb
+LAYOUT_SPEF := $(ECO_LAYOUT)/13_eco_repair_bist.spef
 
 -include eco/proofs.mk
 -include eco/bench.mk
@@ -109,5 +112,13 @@ $(ECO_LAYOUT)/scan_chains.rpt: $(ECO_LAYOUT)/start.txt
 	cp $(ECO_START)/scan_chains.rpt $@
 
 eco-final: $(ECO_LAYOUT)/haiphong_mpt.gds $(ECO_LAYOUT)/scan_chains.rpt
+
+# The ECO's own checks come with the layout's
+own-checks: eco-range eco-proofs eco-equiv-final virus decap-figures
+
+.PHONY: eco-equiv-final
+
+eco-equiv-final: $(ECO_LAYOUT)/haiphong_mpt.v
+	$(MAKE) --no-print-directory eco-equiv ECO_EQ_NETLIST=$(ECO_LAYOUT)/haiphong_mpt.v ECO_EQ_NAME=final
 
 .DEFAULT_GOAL := $(eco_default_goal)
