@@ -368,3 +368,92 @@ Found sound by the reviewer: the update rule at depth 7, the 6-cycle
 latency, no depth dependence in reset, BIST, scan or CONFIG, channels of at
 least 15 um, south pins about 0.42 um apart, and the bump columns and rows
 in the smaller die.
+
+Functional ECO of the compact derivative
+----------------------------------------
+
+The plan of release 2.1 (specification, section Functional ECO of the
+compact derivative) was read by one reviewer with the requirements, the
+plan, the locked limits and the released project, hunting ordinary
+operation, limits and mode changes, and the budgets. The five faults below
+were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC-1
+     - The RTL changed in place. Both configurations read
+       ``rtl/mpt_l1_mem.sv``, so at depth 6 the change would give other
+       logic, layout c2 could no longer be rebuilt with release 2.0's
+       checksums, and neither the ECO's start nor the released RTL that the
+       proof compares against could be rebuilt from a clean checkout.
+     - high
+     - ``rtl/`` and the frozen scripts stay as released. The change is a
+       patch in ``eco/`` that make applies to a copy, and the copy feeds the
+       ECO's synthesis, reference, bench and proofs.
+     - The ECO's start check (``eco-start``) against c2's recorded DEF and
+       netlist checksums in every build of the ECO, release run @RELEASE@
+       included; r16 and c2 rebuilt byte for byte from a clean clone of the
+       release commit (record of the ECO, section Rebuilds).
+   * - EC-2
+     - The equivalence default restored for both configurations. The job
+       is shared by both and by CI, and with the frozen RTL's x no longer
+       free the released depth-6 proof ends undecided, so every landing
+       fails CI.
+     - high
+     - The frozen job stays. The ECO has its own job at the checker's
+       default, run against the patched copy.
+     - CI on both frozen configurations; ``eco-equiv`` of the ECO's final
+       netlist (proved) and ``eco-equiv-bad`` (rejected).
+   * - EC-3
+     - A hollow proof of a survivor. Survivor 14 changes ``step_issued`` of
+       memory 1, which drives its own ``wait_count`` and ``starved``, so a
+       proof that ``starved`` never rises in the unmutated RTL says nothing
+       of the mutant.
+     - medium
+     - Prove the premise that the mutants share with the RTL (at depth 6 an
+       update port takes at most 7 transfers in any 8 cycles, so memories 1
+       and 3 never have two reads in 8 cycles in a row), or prove each
+       mutant equal to the RTL at the ports.
+     - ``eco-proof-premise``, and ``eco-proof-premise-bad``, which fails at
+       depth 8 (verification plan, section Functional ECO of the compact
+       derivative).
+   * - EC-4
+     - The ECO's size unbounded. An ECO's detailed route also opens
+       untouched nets, the frozen list holds no wiring, and no goal bounds
+       cells moved or nets rerouted, so any amount of change passes, and a
+       moved clock or neighbour can lose hold (+12.0 ps at FF) with no
+       repair.
+     - medium
+     - The changed nets are routed with the other wiring held and the
+       opened nets counted. The ECO's configuration has goals on the frozen
+       figures, set from the patch's size before the first run, and the
+       repair takes any endpoint that misses.
+     - Sign-off's frozen check and goals in run E2 and the release run; the
+       record's list of missed endpoints (none).
+   * - EC-5
+     - DRC misses the change. The deck draws 93 of c2's 465 windows, and
+       the patch sits in the caches of four memories, so one draw almost
+       never holds every changed window.
+     - medium
+     - Further draws until every window that holds a changed cell or net
+       has been checked, or the record says which were not.
+     - ``drc`` runs with further seeds, each with its own output, and
+       ``eco/drc_windows.py``'s list of the changed windows with the draw
+       that checked each (record of the ECO, section DRC).
+
+The reviewer also noted that the ECO's configuration needs locked limits
+under its own name, which the lock now holds with the compact limits.
+
+Found sound by the reviewer: the reads named match the RTL, the checker's
+default for the RTL's x is the strict setting that a proof of
+unreachability needs, the frozen kinds named match sign-off's, keeping
+neither logic nor netlist suits a functional change, the result is proved
+against the patched copy and its synthesis, the functional and BIST modes
+are repaired together, and the outline lies inside the pinned die area.

@@ -488,3 +488,51 @@ left corner as before, so the bumps of release 1.x all stand over the
 smaller die at the same places, and the grid's straps keep their widths and
 pitches, which the derivative's drop map was read against (integration
 notes of the compact derivative).
+
+Functional ECO of the compact derivative
+----------------------------------------
+
+Release 2.1 is the compact derivative with one functional change, made as an
+ECO on its released layout. Its ports, registers, timing and outline are
+those of release 2.0.
+
+At a depth that is not a power of two the write cache's index registers
+are wider than the cache: at depth 6 the head's index, the index of the
+queue's second place and the queue's place counters are three bits wide
+for six entries. In the RTL of release 2.0 four reads took an entry at such
+an index (the head's row, the second place's row and half, and the entry
+index held in the queue's third place), and the language gives x for an
+index past the last entry. In release 2.1 each of those reads, and the
+queue's write, selects among the real entries only, and an index past the
+last entry reads zero. Zero was chosen because it is defined at every depth
+and is what a two-state simulation of the old reads already returned. No
+register is added, so the index can still hold a value past the last entry
+after power-up, before the reset has acted.
+
+No reachable state reads past the last entry while the value read is used,
+so the change is unseen at the ports (verification plan, section
+"Functional ECO of the compact derivative"). At depths 4 and 8 the index
+registers are exactly as wide as the cache, and the change alters no
+function.
+
+The frozen design stays as released: ``rtl/`` and the configurations
+``haiphong_mpt`` and ``haiphong_mpt_compact`` build layouts r16 and c2 as
+before. The change is a patch in ``eco/`` that make applies to a copy of
+the RTL, and ``make CONFIG=haiphong_mpt_compact_eco`` builds release 2.1 in
+``build/compact_eco``:
+
+#. Layout c2 is built by the compact configuration's own rules and held to
+   release 2.0's DEF and netlist checksums.
+#. The patched copy is synthesized as the frozen RTL is. The netlist patch
+   (``eco/netlist_patch.tcl``) is derived from c2's netlist and that
+   synthesis by ``eco/derive_patch.py``, and must match the committed copy.
+   Each read multiplexer of the head's row and the second place's row and
+   half is gated with a decode of the indexes past the last entry. The next
+   state of the queue's second place, whose read the synthesis of release
+   2.0 had merged with other logic, takes the cone of the patched synthesis.
+   The patch adds 168 cells and 168 nets and removes 84 gates.
+#. The patch is applied on c2's routed database. Every cell of c2 stays
+   where it is, new cells take the place of fill and decaps near their fan-in
+   and fan-out, and only the nets whose pins changed are rerouted.
+#. Timing repair follows in the functional and BIST modes, each on the
+   routed wires.

@@ -938,17 +938,6 @@ reads, and the bench then expects no drop and says so::
 
 So neither mutant changes an output in any run of the bench at depth 6.
 
-A probe outside the repository ran the RTL for 200,000 cycles in each of
-four patterns, with every lookup and update on one half: every port
-requesting in every cycle at random rows; the same in 90% of cycles; update
-1 writing one address over and over, so that each update merges and
-returns its credit early, with lookup 2 on other rows of the same half; and
-both update ports on one address each. At depth 6 the longest run of
-transfers on an update port was 6 in every pattern, memories 1 and 3 never
-counted more than 5 cycles without a drain step, and ``starved`` never
-rose. At depth 8 the third pattern gave runs of up to 13 updates, and
-memory 1 was starved in 15,445 cycles.
-
 The RTL gives the reason. A transfer taken in cycle t reaches the write
 cache as an insert in cycle t + 5; a merge returns its credit in cycle
 t + 6, and ``upN_ready`` is registered, so that credit can carry a new
@@ -956,13 +945,19 @@ transfer in cycle t + 7 at the earliest. A freed entry's credit comes back
 later still (specification, section "Updates"). In any 8 consecutive
 cycles an update port therefore takes at most its 6 credits plus the one
 that the window's first transfer returns in its last cycle, 7 transfers in
-all. Memory 1 counts toward ``starved`` only in cycles with two reads, since
-a cycle with one read or none always gives a drain step (specification,
-same section), and its second read port is update 1's, one cycle after
-each transfer. So ``starved`` of memories 1 and 3 cannot rise at depth 6,
-and lookup 2's meter reaches no output, because it acts only together with
-``starved``. Both mutants are then invisible at the ports. The argument is
-read from the RTL and the probe agrees with it; it is not machine-checked.
+all. Memory 1's second read port is update 1's, one cycle after each
+transfer. The proofs of release 2.1 (section "Functional ECO of the compact
+derivative" below) machine-check this premise at the block, and find one
+step of the argument above wrong by a cycle: an entry in its freeing cycle
+gets no drain step, so a freeing cycle followed by 7 cycles of two reads
+raises ``starved``, and a cycle with one read or none does not always give
+a drain step. What keeps memories 1 and 3 from starving at depth 6 is the
+tighter bound that the proofs also give: no update port takes 7 transfers
+in 7 cycles, so there are at most 6 cycles of two reads in a row, and with
+that ``starved`` of the RTL never rises. Lookup 2's meter acts only together
+with ``starved``, so survivor 100 is invisible at the ports. Survivor 14
+changes the counter behind ``starved`` itself, and whether its own
+``starved`` can rise is not settled, which stays an open item.
 No test at depth 6 can catch the two mutants; at depth 8 the bench's
 ``overrate`` does. By the same count, at depth 7 an update port could
 take 8 transfers in a row if the first of them merged, so the bench's
@@ -979,10 +974,136 @@ four-state simulator (``make CONFIG=haiphong_mpt_compact sim-simulator``,
 after run S9), where such an x reaching a ready, a response or its
 data would fail the run, and the own reset check found no unknown output.
 The equivalence job lets those x take any value, so its proof does not
-show that they never matter. That no reachable state reads past the last
-entry is argued from the RTL (the registers take only indices of allocated
-entries, and are read only while an entry is waiting) but not proved.
+show that they never matter. The index proof of release 2.1 (below), which
+runs on this RTL, shows that no reachable state uses a read past the last
+entry.
 
 The survivors cannot be listed in ``tb/pending``: the mutation check passes
 its bars, and sign-off fails a pending row under which nothing fails. They
 stand in the README's open items instead.
+
+Functional ECO of the compact derivative
+----------------------------------------
+
+Release 2.1 patches a copy of the RTL (specification, section "Functional
+ECO of the compact derivative"). Every check below runs with ``make
+CONFIG=haiphong_mpt_compact_eco``, on the patched copy unless it says
+otherwise. The bench is locked and unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it shows
+   * - ``sim``
+     - The twelve runs at depth 6 in Verilator and four-state in the
+       simulator. All 24 passed, and the simulator's logs equal those of
+       the frozen RTL line for line but for warnings.
+   * - ``eco-sim-depths``
+     - The whole bench in Verilator at every depth from 6 to 12. All seven
+       depths passed every run, with a lowest slack of 5 cycles at the edge
+       of the update rule. ``eco-sim-depths-bad`` runs depth 4, below the
+       range, and passes only because ``workload`` fails there (update rate
+       17%).
+   * - ``eco-range``
+     - Elaborates the copy at every depth from 4 to 12 and fails on any
+       message of an index that can pass an end. It passed at all nine.
+       ``eco-range-bad`` runs it on the frozen RTL at depth 6, which fails
+       with the three reads past the end. The frozen RTL also fails at 5, 7
+       and 9 to 12, and passes at 4 and 8.
+   * - ``eco-proofs``
+     - The index proof and the premise of the survivors, below.
+       ``eco-proofs-bad`` passes only if both fail on their bad inputs.
+   * - ``eco-equiv``
+     - The ECO's final netlist against the patched copy, at the checker's
+       default for the RTL's x. ``eco-equiv-bad`` fails on a copy with one
+       XOR made an XNOR.
+
+Synthesis gives no message for a write past the end of a register array,
+even where the index is wider than the array, so the range check sees such
+a write only where the synthesis tool reports it. The patched copy's only
+indexed write, to the queue, is a loop over the real entries.
+
+The proofs run SymbiYosys on the frozen RTL at depth 6. Every register may
+start at any value, every x of the RTL may take any value in every cycle,
+and the checks start in the cycle after the first logic reset, which may
+last one cycle and may come again at any time. The SRAMs and clock gates
+are black boxes, and each proof stops if a register clocked by anything but
+``clk`` is left in its cone. At the block, ``test_mode`` and ``scan_en`` are
+held at 0, and the BIST and table-clear inputs are free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 52 14 14
+
+   * - Proof
+     - Property
+     - Engine
+     - Result
+   * - Index (``mpt_l1_mem``)
+     - A read past the last entry is never used. The queue's write and its
+       third place stay within the entries where they act. The second
+       place's index is within them when the head advances with several
+       entries waiting, and the head's index whenever an idle slot takes
+       the head or a capture drives an SRAM address. Two tracking bits
+       follow a value read during a reset through both registers and show
+       that it is never used either.
+     - abc pdr
+     - proved, 89 s
+   * - Index, planted fault
+     - The same proof with ``queue_second`` wrapping at N instead of N - 1
+     - abc pdr
+     - refuted at step 11
+   * - Credits (``mpt_l1_mem``)
+     - With inserts only while fewer than 6 credits are owed, no cycle
+       returns more credits than are owed, and an allocating insert always
+       finds a free entry.
+     - k-induction, k = 4
+     - proved, 72 s
+   * - Premise (block)
+     - Each memory gets an insert only while it owes fewer than 6 credits.
+       Neither update port takes 8 transfers in 8 cycles, nor 7 in 7.
+       Memories 1 and 3 never have two reads in each of 7 cycles in a row.
+     - abc pdr
+     - proved, 29 s
+   * - Premise at depth 8
+     - The same block at depth 8
+     - abc pdr
+     - refuted, steps 8 to 11
+   * - Starved (``mpt_l1_mem``)
+     - With at most 6 cycles of two reads in a row, ``starved`` never rises.
+     - k-induction, k = 10
+     - proved, 199 s
+   * - Starved, 7 in a row
+     - The same with 7 cycles of two reads in a row allowed
+     - abc pdr
+     - refuted at step 13
+
+The conditions under which a read is used were derived by reading the RTL:
+the queue's third place reaches only the second place's index, on a head
+advance whose third place is not the tail. The second place's row and half
+reach only the head's match flags and half, on a head advance with several
+entries waiting. The head's row and entry reach only an idle slot's
+registers, which are read only once the slot is busy or freeing, and the
+SRAM address, where a capture selects them. That derivation is not
+machine-checked. The proofs depend on one another in a circle (the block
+assumes the credit bound, the credit proof assumes the block's limit, and
+the index proof assumes the free entry that the credit proof shows). Each
+assumption restricts only the current cycle's inputs and can always be met,
+by sending no insert or returning no credit, so the circle is sound, but it
+is argued and not machine-checked. The proofs read the frozen RTL, whose
+reads past the end the patch replaces one for one, and not the patched
+copy itself.
+
+A tail that wraps at N instead of N - 1 still passes the index proof, as it
+should: it breaks the queue's order but reads no entry past the last, which
+is why the planted fault is in the second place's counter.
+
+Survivor 100 is covered: the premise holds whatever lookup 2's meter does,
+so memories 1 and 3 never starve and the meter, which acts only together
+with ``starved``, reaches no output. Survivor 14 changes ``step_issued``
+and so the count behind memory 1's own ``starved``. The premise holds for
+it too, but whether its ``starved`` can rise was not proved (one attempt
+failed on a helper invariant, which decides nothing about the mutant), so
+survivor 14 stays an open item.
