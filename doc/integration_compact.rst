@@ -207,3 +207,45 @@ on ``clk`` with 630 or 631 flops each, and chain 15 on ``reg_clk`` with 81
 (layout c2). Chains 3, 7, 11, 14 and 15 invert. Shift 631 cycles to load or
 unload every chain. Memory BIST, the resets and the register port behave as
 in release 1.x.
+
+Release 2.1
+-----------
+
+Release 2.1 is the derivative after a functional ECO on layout c2: a read
+of the write cache at an index past its last entry now gives zero
+(specification, section "Functional ECO of the compact derivative"). You
+build its views with ``make CONFIG=haiphong_mpt_compact_eco views`` into
+``build/compact_eco/views``, with the same file names, and ``make
+CONFIG=haiphong_mpt_compact_eco check-views`` checks them against the ECO's
+layout in ``build/compact_eco/layout``.
+
+Nothing changes at the ports. The index proof shows that no reachable state
+uses a read past the last entry, so every port sees the same sequence as in
+release 2.0, and the ECO keeps the ports, pins, pin order, outline, clock
+tree and placement of c2 (sign-off's frozen check, run E2). CONFIG still
+reads 0x0000_0066.
+
+The views differ from release 2.0's as follows (``eco/compare_views.py``
+on both views folders):
+
+* The abstract (LEF) is the same file, byte for byte.
+* In the Liberty views 5 of 1,780 port timing tables changed, each by at
+  most 0.04 ps, all in the clock port's tree path. The minimum period of
+  ``clk`` is 945.9 ps at SS (915.3 ps before) and 664.9 ps at TT (650.3 ps),
+  from the ECO's own worst path inside the block. FF and ``reg_clk`` are
+  unchanged.
+* The SDC views place the budgets' clock edge at another register of the
+  same memory group (``u_l1_2.g_entry[1].data_q[39]`` for
+  ``u_l1_2.g_entry[2].data_q[122]``), the register nearest the mean clock
+  arrival, which moved by less than a picosecond.
+* ``check-views`` passes: no port is more than +0.4 ps kinder in the view
+  than in the flat timing, and the outputs are up to 25.8 ps harsher, as in
+  release 2.0.
+
+The figures that change are small. The die, bumps, grid, SRAM row, pins and
+test access are as in release 2.0. The ECO added 168 cells and removed 84,
+and 540 nets were rerouted (run E2). Power at the virus is 54.47 mW and the
+static IR drop at 1.25 times it 1.15% of 0.63 V on VSS (run E2 and its own
+checks). 140 decaps and fill cells gave way to the new cells, which leaves
+71,968 decaps and 274.0 pF between VDD and VSS at TT (237.8 pF at SS,
+325.9 pF at FF), 0.3 pF less than release 2.0.

@@ -122,3 +122,24 @@ eco-equiv-final: $(ECO_LAYOUT)/haiphong_mpt.v
 	$(MAKE) --no-print-directory eco-equiv ECO_EQ_NETLIST=$(ECO_LAYOUT)/haiphong_mpt.v ECO_EQ_NAME=final
 
 .DEFAULT_GOAL := $(eco_default_goal)
+
+# Draw the ECO's layout, and its changed cells over the SRAM row
+.PHONY: eco-picture eco-drc-windows
+
+eco-picture: $(ECO_LAYOUT)/haiphong_mpt.def own-deps
+	@mkdir -p $(RUNS_DIR)
+	PICTURE_DEF=$(ECO_LAYOUT)/haiphong_mpt.def PICTURE_PNG=$(RUNS_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) -exit flow/picture.tcl
+	$(OWN_PYTHON) eco/eco_picture.py --start $(ECO_START)/haiphong_mpt.def --final $(ECO_LAYOUT)/haiphong_mpt.def \
+	  --out $(RUNS_DIR)/eco_cells.png
+
+# List the DRC windows that hold a changed cell or net, and which of them the
+# given DRC folders of sign-off runs checked; fail while any is unchecked
+ECO_DRC_DIRS ?= build/signoff/$(CONFIG)/drc
+ECO_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+
+eco-drc-windows: $(ECO_LAYOUT)/haiphong_mpt.def
+	@mkdir -p $(RUNS_DIR)
+	$(GDS_PYTHON) eco/drc_windows.py --start $(ECO_START)/haiphong_mpt.def --final $(ECO_LAYOUT)/haiphong_mpt.def \
+	  --lef $(ECO_LEFS) --drc $(ECO_DRC_DIRS) --out $(RUNS_DIR)/drc_windows.txt

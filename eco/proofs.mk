@@ -9,20 +9,21 @@ PROOF_RUN := PROOF_JOBS=3 bash eco/formal/run_proof.sh
 .PHONY: eco-proofs eco-proofs-bad eco-proof-depth eco-proof-index eco-proof-index-bad \
 	eco-proof-premise eco-proof-premise-bad eco-proof-starved eco-proof-starved-bad
 
-# Run the proofs of the index and of the premise, and fail if either does not prove
+# Run the proofs of the index, the premise and the starved flag, and fail if any does not prove
 eco-proofs:
 	@passed=0; failed=0; \
-	for proof in eco-proof-index eco-proof-premise; do \
+	for proof in eco-proof-index eco-proof-premise eco-proof-starved; do \
 	  if $(MAKE) --no-print-directory $$proof; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "$$proof FAILED"; fi; \
 	done; \
 	echo "eco-proofs: $$passed proved, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Run the planted off-by-one and the premise at depth 8, and pass only if both fail
+# Run the planted off-by-one, the premise at depth 8 and the starved flag with
+# 7 cycles of two reads allowed, and pass only if all three fail
 eco-proofs-bad:
 	@passed=0; failed=0; \
-	for check in eco-proof-index-bad eco-proof-premise-bad; do \
+	for check in eco-proof-index-bad eco-proof-premise-bad eco-proof-starved-bad; do \
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "$$check FAILED"; fi; \
 	done; \

@@ -46,7 +46,18 @@ c2 (compact-layout.rst)                6fa54b5  GDS                   +84.7 ps  
 S8 (compact-layout.rst)                6fa54b5  record run of c2      +35.9 ps    0          +12.0 ps   n/a       0    7,383.2 um2
 S9 (compact-layout.rst)                6fa54b5  sign-off of c2        +35.9 ps    0          +12.0 ps   n/a       0    7,383.2 um2
 S10 (s10-release.rst)                  ca8c648  release, c2 rebuilt   +35.9 ps    0          +12.0 ps   n/a       0    7,383.2 um2
+e1 (eco-compact.rst)                   4db5537  GDS, ECO on c2        +54.1 ps    0          +14.4 ps   n/a       0    7,390.0 um2
+E1 (eco-compact.rst)                   4db5537  sign-off of e1,       not read    not read   not read   n/a       n/a  7,390.0 um2
+                                                stopped
+e2 (eco-compact.rst)                   26f593c  GDS, ECO on c2        +54.1 ps    0          +14.4 ps   n/a       0    7,390.0 um2
+E2 (eco-compact.rst)                   26f593c  record run of e2      +36.0 ps    0          +12.0 ps   n/a       0    7,390.0 um2
 =====================================  =======  ====================  ==========  =========  =========  ========  ===  ===========
+
+Runs e1 to E2 are release 2.1, the ECO of layout c2 with the patched RTL
+(``make CONFIG=haiphong_mpt_compact_eco``). The stage routes only the
+changed nets, so there is no first global route to count overflow on. The
+slacks of e1 and e2 are the router's estimate in the functional mode
+after the stage (+20.4 ps in the BIST mode).
 
 Runs t6 to S10 are the compact derivative at depth 6 (t7 at depth 7), from
 the RTL of commit d0a6d83 (``make CONFIG=haiphong_mpt_compact``); t7's

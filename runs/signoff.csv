@@ -39,3 +39,23 @@ haiphong_mpt_compact,setup_slack_ns,0.035858
 haiphong_mpt_compact,synth_cells,38551
 haiphong_mpt_compact,timed_endpoints,63673
 haiphong_mpt_compact,wire_length_um,710492
+haiphong_mpt_compact_eco,bench_cycles,4853
+haiphong_mpt_compact_eco,bench_lookup_latency_cycles,6
+haiphong_mpt_compact_eco,bench_lookup_rate_pct,50
+haiphong_mpt_compact_eco,bench_lookup_stalls,0
+haiphong_mpt_compact_eco,bench_update_rate_pct,25
+haiphong_mpt_compact_eco,bench_virus_end_ns,4498
+haiphong_mpt_compact_eco,bench_virus_start_ns,402
+haiphong_mpt_compact_eco,cell_area_um2,7390.02
+haiphong_mpt_compact_eco,core_area_um2,42802.2
+haiphong_mpt_compact_eco,die_area_um2,44733.8
+haiphong_mpt_compact_eco,excepted_endpoints,4252
+haiphong_mpt_compact_eco,exceptions,15
+haiphong_mpt_compact_eco,hold_slack_ns,0.011986
+haiphong_mpt_compact_eco,max_delays_ns,11
+haiphong_mpt_compact_eco,period_ns,1
+haiphong_mpt_compact_eco,power_mw,54.467
+haiphong_mpt_compact_eco,setup_slack_ns,0.035952
+haiphong_mpt_compact_eco,synth_cells,38512
+haiphong_mpt_compact_eco,timed_endpoints,63673
+haiphong_mpt_compact_eco,wire_length_um,711315
