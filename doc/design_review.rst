@@ -398,7 +398,7 @@ were fixed in the plan.
        patch in ``eco/`` that make applies to a copy, and the copy feeds the
        ECO's synthesis, reference, bench and proofs.
      - The ECO's start check (``eco-start``) against c2's recorded DEF and
-       netlist checksums in every build of the ECO, release run @RELEASE@
+       netlist checksums in every build of the ECO, release run S11
        included; r16 and c2 rebuilt byte for byte from a clean clone of the
        release commit (record of the ECO, section Rebuilds).
    * - EC-2

@@ -59,7 +59,12 @@ is sign-off's own export of the layout,
 ``build/signoff/haiphong_mpt/layout/final.v``, which holds no tap or filler
 cell. With ``CONFIG=haiphong_mpt_compact`` the defaults below move to the
 derivative's folders (``build/signoff/haiphong_mpt_compact``,
-``build/compact/flow``, ``runs/compact``). You can point the checks at other
+``build/compact/flow``, ``runs/compact``). With
+``CONFIG=haiphong_mpt_compact_eco`` they move to the ECO's
+(``build/signoff/haiphong_mpt_compact_eco``, ``build/compact_eco/layout``,
+``runs/compact_eco``), and ``own-checks`` also runs the ECO's range check,
+its proofs, the final netlist's equivalence with the patched RTL, the virus
+stimulus and the decap figures. You can point the checks at other
 inputs with these make variables:
 
 .. list-table::

@@ -51,9 +51,10 @@ E1 (eco-compact.rst)                   4db5537  sign-off of e1,       not read  
                                                 stopped
 e2 (eco-compact.rst)                   26f593c  GDS, ECO on c2        +54.1 ps    0          +14.4 ps   n/a       0    7,390.0 um2
 E2 (eco-compact.rst)                   26f593c  record run of e2      +36.0 ps    0          +12.0 ps   n/a       0    7,390.0 um2
+S11 (s11-release.rst)                  4433a8d  release, e2 rebuilt   +36.0 ps    0          +12.0 ps   n/a       0    7,390.0 um2
 =====================================  =======  ====================  ==========  =========  =========  ========  ===  ===========
 
-Runs e1 to E2 are release 2.1, the ECO of layout c2 with the patched RTL
+Runs e1 to S11 are release 2.1, the ECO of layout c2 with the patched RTL
 (``make CONFIG=haiphong_mpt_compact_eco``). The stage routes only the
 changed nets, so there is no first global route to count overflow on. The
 slacks of e1 and e2 are the router's estimate in the functional mode
