@@ -1102,8 +1102,44 @@ is why the planted fault is in the second place's counter.
 
 Survivor 100 is covered: the premise holds whatever lookup 2's meter does,
 so memories 1 and 3 never starve and the meter, which acts only together
-with ``starved``, reaches no output. Survivor 14 changes ``step_issued``
-and so the count behind memory 1's own ``starved``. The premise holds for
-it too, but whether its ``starved`` can rise was not proved (one attempt
-failed on a helper invariant, which decides nothing about the mutant), so
-survivor 14 stays an open item.
+with ``starved``, reaches no output.
+
+Survivor 14 is not covered. It inverts the halves' comparison in
+``step_issued``, which only ``wait_count`` reads, and ``wait_count`` drives
+only memory 1's ``starved``, so the mutant is invisible if that flag never
+rises. The premise holds for the mutant too, but it is not enough, as
+``eco/mutant14.mk`` shows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 12 12
+
+   * - Target
+     - Property
+     - Engine
+     - Result
+   * - ``eco-proof-mutant14-module``
+     - The mutant's ``mpt_l1_mem`` under the starved proof's assumptions
+       (credits, at most 6 cycles of two reads in a row) never starves.
+     - abc pdr
+     - refuted at step 12
+   * - ``eco-proof-mutant14-bad``
+     - The same with 7 cycles in a row allowed
+     - abc pdr
+     - refuted at step 12
+   * - ``eco-proof-mutant14``
+     - At the block, with the memories' own credits and only ``starved``
+       and lookup 2's ready left free, memory 1's ``starved`` of the mutant
+       never rises.
+     - abc pdr
+     - undecided (a fail): stopped at frame 15 after 16 minutes; a bounded
+       check found no counterexample through step 21
+
+The module's counterexample: a cycle with two reads of different halves
+issues the last parity write of a drain, which the mutant does not count,
+so ``wait_count`` starts from 1; the entry's freeing cycle adds one, and 6
+cycles of two reads then raise ``starved``. At the block that needs update
+1 to take 7 transfers in 8 cycles, which the premise allows. Whether the
+first transfer of such a window can merge into an entry whose own credit
+is still out, which would leave only 6 credits for the window, is argued by
+reading the RTL but not proved, so survivor 14 stays an open item.

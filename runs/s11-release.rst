@@ -86,3 +86,17 @@ than the flat timing at any corner, outputs up to 25.8 ps harsher.
 the ECO's final netlist with one XOR made an XNOR not equivalent (exit 1)
 in 1 minute 55 seconds. The views' differences from release 2.0 are in the
 compact integration notes, section "Release 2.1".
+
+CI on both frozen configurations
+--------------------------------
+
+``.ci/run`` in a clean clone of commit 4433a8d, with an empty HOME, ran
+``make ci`` for both frozen configurations side by side, while a DRC draw
+and a proof ran beside it. Each passed its six steps, the proof of its placed
+netlist by the frozen equivalence job included, in 9 minutes 38 seconds of
+wall time, within CI's aim of 20 minutes:
+
+.. code-block:: text
+
+   haiphong_mpt: 6 passed, 0 failed
+   haiphong_mpt_compact: 6 passed, 0 failed

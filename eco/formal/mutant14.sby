@@ -1,0 +1,33 @@
+# Starved flag proof of mutant 14
+
+[tasks]
+run6
+run7
+
+[options]
+mode prove
+timeout 1200
+
+[engines]
+abc pdr
+
+[script]
+run6: read_slang -DMPT_CACHE_DEPTH=6 -DPAIR_RUN=6 --top mpt_l1_mem cells.sv mpt_clock_gate.sv mpt_sram.sv mpt_l1_mem.sv credit_check.sv mutant14_check.sv
+run7: read_slang -DMPT_CACHE_DEPTH=6 -DPAIR_RUN=7 --top mpt_l1_mem cells.sv mpt_clock_gate.sv mpt_sram.sv mpt_l1_mem.sv credit_check.sv mutant14_check.sv
+# Keep the credit and starved checks, and let every x of the RTL take any value in every cycle
+chformal -remove */t:$check */c:u_credit_check.* %d */c:u_mutant14_check.* %d
+setundef -anyseq
+cutpoint -blackbox
+prep -top mpt_l1_mem
+# Drop the data path, which only the outputs read, and stop if a gated clock is left
+delete -output
+opt_clean
+select -assert-none t:$dff w:clk %co:+[CLK] %d
+
+[files]
+cells.sv eco/formal/cells.sv
+credit_check.sv eco/formal/credit_check.sv
+mutant14_check.sv eco/formal/mutant14_check.sv
+mpt_clock_gate.sv rtl/mpt_clock_gate.sv
+mpt_sram.sv rtl/mpt_sram.sv
+mpt_l1_mem.sv ${L1_MEM}

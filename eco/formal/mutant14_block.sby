@@ -1,0 +1,32 @@
+# Starved flag proof of mutant 14 at the block
+
+[options]
+mode prove
+timeout 1200
+
+[engines]
+abc --keep-going pdr
+
+[script]
+read_slang -DMPT_CACHE_DEPTH=6 --top haiphong_mpt cells.sv rtl/*.sv premise_check.sv mutant14_block_check.sv
+# Keep the premise and mutant checks, and let every x of the RTL take any value in every cycle
+chformal -remove */t:$check */c:u_premise_check.* %d */c:u_mutant14_block_check.* %d
+setundef -anyseq
+cutpoint -blackbox
+# Leave BIST's port hold and the table clear free
+cutpoint haiphong_mpt/w:hold_ports haiphong_mpt/w:init_active haiphong_mpt/w:init_row
+# Leave free the outputs of the logic that the two surviving mutants change.
+# Keep the memories' own credits, since free credits let an update port
+# take 7 transfers in 8 cycles and starve the mutant.
+cutpoint haiphong_mpt/w:starved haiphong_mpt/w:u_lookup_2.lk_ready
+prep -top haiphong_mpt
+# Drop the data path, which only the outputs read, and stop if a gated clock is left
+delete -output
+opt_clean
+select -assert-none t:$dff w:clk %co:+[CLK] %d
+
+[files]
+cells.sv eco/formal/cells.sv
+premise_check.sv eco/formal/premise_check.sv
+mutant14_block_check.sv eco/formal/mutant14_block_check.sv
+rtl ${MUTANT_RTL}
