@@ -160,6 +160,30 @@ check against the patched copy. ``make CONFIG=haiphong_mpt_compact_eco
 eco-equiv-final`` proved the final netlist against the patched copy at the
 checker's default for the RTL's x.
 
+Slack by mode and corner, setup and hold in picoseconds, from sign-off's
+timing (S9 on c2, E2 on e2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Mode
+     - SS setup, hold
+     - TT setup, hold
+     - FF setup, hold
+   * - func
+     - +102.2, +39.4 before; +70.5, +39.4 after
+     - +258.4, +25.4 before; +258.6, +25.4 after
+     - +315.6, +12.0 before and after
+   * - bist
+     - +35.9, +39.4 before; +36.0, +39.4 after
+     - +258.4, +25.4 before; +258.6, +25.4 after
+     - +315.6, +12.0 before and after
+   * - shift
+     - +5,424.4, +39.4 before and after
+     - +5,614.9, +25.4 before and after
+     - +5,717.2, +12.0 before and after
+
 Worst paths
 -----------
 
@@ -206,9 +230,56 @@ and every segment of a changed net's wiring before and after) in
 ``runs/compact_eco/drc_windows.txt``, with the draw that checked each.
 
 Run E2's default draw checked 37 of the 71 and found no marker beyond a
-stock block's. To reach the other 34, draws with seeds 11 to 33 were each
+stock block's; release run S11 drew the same 93 windows on the same layout
+and passed too. To reach the other 34, draws with seeds 11 to 33 were each
 started with their own ``--out`` and stopped once they had written their
 93 window clips, and the windows that each drew were read from those clips.
 Seeds 31, 11, 17, 26 and 15 together hold the 34, and those five draws were
-then run in full, each with its own ``--out``. Their verdicts are added
-here as they end; until then those 34 windows stand unchecked.
+then run in full, each with its own ``--out`` and two jobs, beside run S11:
+
+.. code-block:: text
+
+   signoff run signoff/haiphong_mpt_compact_eco.toml --only drc --seed N --out DIR -j 2
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Draw
+     - Changed windows drawn
+     - Verdict
+     - Run time
+   * - default (E2, S11)
+     - 37
+     - PASS drc, 3 of 3 items
+     - in the whole runs
+   * - seed 31
+     - 41
+     - PASS drc, 3 of 3 items
+     - 61 min
+   * - seed 11
+     - 30
+     - PASS drc, 3 of 3 items
+     - 59 min
+   * - seed 17
+     - 32
+     - PASS drc, 3 of 3 items
+     - 62 min
+   * - seed 26
+     - 30
+     - PASS drc, 3 of 3 items
+     - 60 min
+   * - seed 15
+     - 37
+     - PASS drc, 3 of 3 items
+     - 82 min, started last
+
+The full draws drew the same windows as their stopped first starts. The
+last window that only seed 15 holds is (21, 0), from x = 206.3 to 216.1 um
+at the south edge, with a rerouted net and no changed cell. Every one of
+the 71 changed windows has now been checked by at least one draw, and every
+draw passed: ``make CONFIG=haiphong_mpt_compact_eco eco-drc-windows`` with
+the seven folders ends with "71 windows hold a changed cell or net, 0 not
+checked". ``runs/compact_eco/drc_windows.txt`` lists every changed window
+with the draws that checked it. The windows that hold no change were drawn
+only as far as these draws reach.
