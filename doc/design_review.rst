@@ -400,7 +400,8 @@ were fixed in the plan.
      - The ECO's start check (``eco-start``) against c2's recorded DEF and
        netlist checksums in every build of the ECO, release run S11
        included; r16 and c2 rebuilt byte for byte from a clean clone of the
-       release commit (record of the ECO, section Rebuilds).
+       release commit (record of release run S11, section Rebuilds of
+       releases 1.1 and 2.0).
    * - EC-2
      - The equivalence default restored for both configurations. The job
        is shared by both and by CI, and with the frozen RTL's x no longer
