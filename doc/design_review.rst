@@ -424,9 +424,10 @@ were fixed in the plan.
        mutant equal to the RTL at the ports.
      - ``eco-proof-premise``, and ``eco-proof-premise-bad``, which fails at
        depth 8 (verification plan, section Functional ECO of the compact
-       derivative). The premise covers survivor 100; for survivor 14 it is
-       not enough, and ``eco-proof-mutant14`` is undecided, so survivor 14
-       stays open.
+       derivative). The premise covers survivor 100. For survivor 14 it is
+       not enough (``eco-proof-mutant14-module``), and the tighter window
+       of ``eco-proof-window``, with ``eco-proof-mutant14-window``, covers
+       it; both fail on their bad inputs.
    * - EC-4
      - The ECO's size unbounded. An ECO's detailed route also opens
        untouched nets, the frozen list holds no wiring, and no goal bounds

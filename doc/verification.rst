@@ -1104,7 +1104,7 @@ Survivor 100 is covered: the premise holds whatever lookup 2's meter does,
 so memories 1 and 3 never starve and the meter, which acts only together
 with ``starved``, reaches no output.
 
-Survivor 14 is not covered. It inverts the halves' comparison in
+Survivor 14 needs more. It inverts the halves' comparison in
 ``step_issued``, which only ``wait_count`` reads, and ``wait_count`` drives
 only memory 1's ``starved``, so the mutant is invisible if that flag never
 rises. The premise holds for the mutant too, but it is not enough, as
@@ -1139,7 +1139,62 @@ The module's counterexample: a cycle with two reads of different halves
 issues the last parity write of a drain, which the mutant does not count,
 so ``wait_count`` starts from 1; the entry's freeing cycle adds one, and 6
 cycles of two reads then raise ``starved``. At the block that needs update
-1 to take 7 transfers in 8 cycles, which the premise allows. Whether the
-first transfer of such a window can merge into an entry whose own credit
-is still out, which would leave only 6 credits for the window, is argued by
-reading the RTL but not proved, so survivor 14 stays an open item.
+1 to take 7 transfers in 8 cycles, which the premise allows.
+
+A tighter window closes it (``eco/mutant14_window.mk``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 12 12
+
+   * - Target
+     - Property
+     - Engine
+     - Result
+   * - ``eco-proof-window``, first part (``mpt_l1_mem``)
+     - In the cycle after an insert, a memory returns fewer credits than it
+       owes: the insert's own credit, or that of the entry it merged into,
+       is still out.
+     - k-induction, depth 4
+     - proved, 70 s
+   * - ``eco-proof-window``, second part (block)
+     - With each memory's returned credits bounded by that and by the
+       credit proof, neither update port takes more than 6 transfers in
+       any 8 cycles, and ``read_two`` of memories 1 and 3 is high in at
+       most 6 of any 8 cycles.
+     - abc pdr
+     - proved, 22 s
+   * - ``eco-proof-window-bad``
+     - The window at depth 8; the window with the premise's free credits;
+       the first part with inserts merging into draining entries
+     - abc pdr
+     - all three refuted, steps 5 to 11
+   * - ``eco-proof-mutant14-window``
+     - The mutant's ``mpt_l1_mem`` with the credits and at most 6 two-read
+       cycles in any 8 never starves (two strengthening invariants proved
+       with it).
+     - k-induction, depth 10
+     - proved, 83 s
+   * - ``eco-proof-mutant14-window-bad``
+     - The same with 7 of 8 allowed
+     - bounded check
+     - refuted at step 12
+   * - ``eco-proof-window-direct``
+     - The window at the block with the memories' whole credit logic, no
+       cut
+     - abc pdr
+     - undecided (a fail): time-out after 1,502 s at frame 15
+
+Memory 1's ``read_two`` in cycle t needs update 1 and lookup 2 to have
+taken a transfer in cycle t - 2, since both reads are the ports' accepts
+registered twice, so the block proof asserts the bound on ``read_two``
+itself. The mutated logic lies outside the block proof's cone, because
+``starved`` is cut there, so the window holds for the mutant's block too,
+and with it the mutant's memory 1 never starves. Survivor 14 is then
+invisible at the ports. As with the other proofs, the block proof assumes
+the credit bounds that the memory proofs show, and the memory proofs assume
+the block's insert limit, which the block proof asserts; that circle is
+argued, not machine-checked. The block proof also cuts the lookups' read
+valids, every address, lookup 2's ready and the BIST and table-clear
+inputs free, which only widens what it covers. The direct proof without
+the cut did not finish and stays a listed miss.

@@ -20,6 +20,7 @@ LAYOUT_SPEF := $(ECO_LAYOUT)/13_eco_repair_bist.spef
 
 -include eco/proofs.mk
 -include eco/mutant14.mk
+-include eco/mutant14_window.mk
 -include eco/bench.mk
 -include tools/eco_rtl.mk
 -include tools/eco.mk
