@@ -2632,6 +2632,10 @@ module haiphong_mpt_tb;
     // A register clock 0.25% slow of four core periods lets the two clocks
     // slide past each other through every phase.
     reg_period_ns = 4.0 * period_ns * 1.0025;
+    if ($value$plusargs("reg_period_ns=%s", period_text))
+      reg_period_ns = period_text.atoreal();
+    if (reg_period_ns <= 0.0)
+      reg_period_ns = 4.0 * period_ns * 1.0025;
     if (!$value$plusargs("stuck_mem=%d", stuck_mem))
       stuck_mem = -1;
     if (!$value$plusargs("stuck_bit=%d", stuck_bit))
