@@ -32,13 +32,18 @@ if {[info exists env(SYNTH_THREADS)]} {
     set_thread_count 4
 }
 
-# Read the design with the configuration's defines, and its functional constraints
+# Read the design with the configuration's defines, and its functional constraints,
+# which may source files beside them and read the project's design description
 set defines {}
 foreach define $env(SYNTH_DEFINES) {
     lappend defines -define $define
 }
 read_rtl -top haiphong_mpt {*}$defines {*}$rtl_files
-read_sdc -read_dir /opt/signoff $sdc
+set sdc_dirs {}
+foreach dir [concat /opt/signoff [file dirname [file normalize $sdc]] [pwd]] {
+    lappend sdc_dirs -read_dir $dir
+}
+read_sdc {*}$sdc_dirs $sdc
 
 # Synthesize
 synthesize -stages [file join $build_dir stages]

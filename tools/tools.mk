@@ -14,7 +14,8 @@ EQ := eqcheck
 
 # Slow-corner libraries of every threshold, the SRAM's last
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SYNTH_LIBS := $(foreach vt,LVT RVT SLVT,\
+SYNTH_VTS ?= LVT RVT SLVT
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS),\
   $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz) \
   $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz) \
   $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
@@ -24,7 +25,7 @@ SYNTH_LIBS := $(foreach vt,LVT RVT SLVT,\
 
 # Synthesis
 RTL_FILES := $(wildcard rtl/*.sv)
-SYNTH_SDC := constraints/func.sdc
+SYNTH_SDC ?= constraints/func.sdc
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/haiphong_mpt.v
 SYNTH_STAGES := $(SYNTH_DIR)/stages
@@ -34,7 +35,7 @@ SYNTH_THREADS := 4
 synth: $(SYNTH_NETLIST)
 
 # An SDC line that synthesis passes over (SDC-002) fails the run too
-$(SYNTH_NETLIST): $(RTL_FILES) $(DESIGN) $(wildcard constraints/*) tools/synth.tcl tools/tools.mk
+$(SYNTH_NETLIST): $(RTL_FILES) $(DESIGN) $(wildcard constraints/* $(dir $(SYNTH_SDC))*) tools/synth.tcl tools/tools.mk
 	@mkdir -p $(SYNTH_DIR)
 	@rm -f $@ $(SYNTH_DIR)/synth.status
 	@echo "Synthesizing $(words $(RTL_FILES)) RTL files with $(DESIGN_DEFINES) under $(SYNTH_SDC)"
