@@ -23,7 +23,7 @@ SDC ?= $(or $(SYNTH_SDC),constraints/func.sdc)
 B ?= $(BUILD)/flow
 
 SDC_FILES := $(SDC) $(wildcard constraints/*.tcl)
-COMMON := flow/settings.tcl flow/config/$(CONFIG).tcl flow/setup.tcl $(SDC_FILES)
+COMMON := flow/settings.tcl flow/config/$(CONFIG).tcl flow/setup.tcl $(SDC_FILES) $(FLOW_EXTRA_INPUTS)
 STAMPS := $(B)/stamps
 
 .PHONY: floorplan scan grid place cts global-route route eco final picture ci-flow \

@@ -35,15 +35,6 @@ set horizontal_layers {M2 M4 M6}
 set horizontal_adjustment 0.15
 
 # Floorplan
-# Each configuration fixes its own outline (flow/config), from 53% starting
-# utilization at 2:1; a netlist change moves the utilization, not the outline.
-if {![info exists ::env(FLOW_CONFIG)]} {
-  error "FLOW_CONFIG names no configuration; make sets it from CONFIG"
-}
-source [file join [file dirname [info script]] config $::env(FLOW_CONFIG).tcl]
-if {[info exists ::env(FLOW_SETTINGS_EDIT)]} {
-  source $::env(FLOW_SETTINGS_EDIT)
-}
 set utilization 0.53
 set aspect_ratio 2.0
 set core_margin 2.16
@@ -105,7 +96,20 @@ set sram_clock_tap_level 2
 # Timing repair
 set setup_margin 0
 set hold_margin 15
+set timing_modes {}
 
 # Repair BIST mode's setup misses on the routed design with a margin, since
 # the router's extraction read 14 ps below sign-off's in the functional mode
 set bist_setup_margin 20
+
+# Configuration
+# Each configuration fixes its own outline (flow/config), from 53% starting
+# utilization at 2:1; a netlist change moves the utilization, not the outline.
+# It is read last, so that it may change any setting above.
+if {![info exists ::env(FLOW_CONFIG)]} {
+  error "FLOW_CONFIG names no configuration; make sets it from CONFIG"
+}
+source [file join [file dirname [info script]] config $::env(FLOW_CONFIG).tcl]
+if {[info exists ::env(FLOW_SETTINGS_EDIT)]} {
+  source $::env(FLOW_SETTINGS_EDIT)
+}

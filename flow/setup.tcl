@@ -13,15 +13,19 @@ read_lef $sram_lef
 
 # Read the slow and fast libraries, with the SRAM's only view in both
 define_corners {*}$corner_names
+set corner_libs {}
 foreach {corner tag} $corner_tags {
   foreach vt $vt_flavors {
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+    dict lappend corner_libs $corner $lib_dir/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
   }
-  read_liberty -corner $corner $sram_lib
+  dict lappend corner_libs $corner $sram_lib
+  foreach lib [dict get $corner_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
 }
 
 # Load the netlist or the previous stage's database
@@ -38,15 +42,44 @@ if {[info exists ::env(FLOW_INPUT_DB)]} {
 # registers' mean clock, since sign-off holds it constant and a budget
 # like scan_in's only bought hold buffers and crossing misses on its tree.
 # test_mode stays held: freed, its reset bypass became the worst path.
-proc read_constraints {} {
-  tee -variable ::sdc_messages [list read_sdc $::env(SDC)]
+#
+# A configuration that sets timing_modes (mode and SDC pairs, the main mode
+# first) is timed and repaired in all of them at once, with one scene for
+# each mode and corner; scan_en is freed in the main mode only.
+proc read_mode_constraints {sdc free_scan_enable} {
+  tee -variable ::sdc_messages [list read_sdc $sdc]
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
-  set scan_enable [get_ports scan_en]
-  unset_case_analysis $scan_enable
-  set_input_delay 0 {*}[at_mean_arrival clk] $scan_enable
+  if {$free_scan_enable} {
+    set scan_enable [get_ports scan_en]
+    unset_case_analysis $scan_enable
+    set_input_delay 0 {*}[at_mean_arrival clk] $scan_enable
+  }
 }
+proc read_constraints {} {
+  if {![llength $::timing_modes]} {
+    read_mode_constraints $::env(SDC) 1
+    return
+  }
+  set main 1
+  set messages {}
+  foreach {mode sdc} $::timing_modes {
+    set_mode $mode
+    read_mode_constraints $sdc $main
+    append messages $::sdc_messages
+    if {!$main && ![dict exists $::mode_scenes $mode]} {
+      foreach corner $::corner_names {
+        define_scene ${corner}_$mode -mode $mode -liberty [dict get $::corner_libs $corner]
+        dict lappend ::mode_scenes $mode ${corner}_$mode
+      }
+    }
+    set main 0
+  }
+  set_mode [lindex $::timing_modes 0]
+  set ::sdc_messages $messages
+}
+set mode_scenes {}
 if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
@@ -154,5 +187,10 @@ proc extract_routed {} {
   write_spef $spef
   foreach corner $::corner_names {
     read_spef -corner $corner $spef
+  }
+  dict for {mode scenes} $::mode_scenes {
+    foreach scene $scenes {
+      read_spef -corner $scene $spef
+    }
   }
 }

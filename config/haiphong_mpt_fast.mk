@@ -1,0 +1,29 @@
+# Release 3.x, 1.2 GHz grade of the write-cache depth 8 block
+
+DESIGN := design_fast.json
+BUILD := build/fast
+POWER_SOURCES := signoff/haiphong_mpt_fast.power.toml
+RUNS_DIR := runs/fast
+
+# Constraints that read both periods from the design description
+CONSTRAINTS_DIR := constraints/fast
+SYNTH_SDC := constraints/fast/func.sdc
+BIST_SDC := constraints/fast/bist.sdc
+
+# Run the bench's register clock at the description's period, not at the
+# bench's 4.0025 core periods
+BENCH_REGISTER_PERIOD := 1
+
+# Released build at 1.0 ns, whose views and virus stimulus the period checks
+# must reject
+PERIOD_BAD_BUILD := build
+
+# LVT and RVT in synthesis; SLVT only once a report shows LVT short
+SYNTH_VTS := LVT RVT
+
+# The configuration of another depth, for the CONFIG check's bad input
+OTHER_CONFIG := haiphong_mpt_compact
+OTHER_BUILD := build/compact
+
+# Every mode's constraints feed every stage of the layout
+FLOW_EXTRA_INPUTS := $(wildcard constraints/fast/*)

@@ -1,0 +1,105 @@
+Timing constraints
+==================
+
+Each mode has one SDC file, which sets the clock periods and then sources
+the shared parts: clocks and derates, the BIST select, port budgets and the
+crossing bounds. The SDC is in ps and fF. Release 1.x and the compact
+releases use ``constraints/``, and the 1.2 GHz grade uses
+``constraints/fast/``, which sources the same shared parts except the clocks
+and derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``reg_clk``
+     - Held by case analysis
+   * - ``func``
+     - core period
+     - register period
+     - ``scan_en`` 0, ``test_mode`` 0, BIST select 0
+   * - ``bist``
+     - core period
+     - register period
+     - ``scan_en`` 0, ``test_mode`` 0, BIST select 1
+   * - ``shift``
+     - 10.000 ns
+     - 10.000 ns
+     - ``scan_en`` 1, ``test_mode`` 1
+
+The core period is 1.000 ns in releases 1.x and 2.x and 0.833 ns in the
+1.2 GHz grade. The register period is 4.000 ns in every release. The 1.2 GHz
+grade's files read both periods from its design description
+(``design_fast.json``) through ``constraints/fast/periods.tcl``, so that the
+constraints, synthesis, the layout, the views and the bench all run at the
+periods that the description gives. A description without a period stops
+the constraints with an error.
+
+Every clock has 30 ps of setup and 8 ps of hold uncertainty. Cells and wires
+are derated by 5% early and late. Port budgets are in picoseconds and do not
+follow the period: 400 ps on request inputs, 450 ps on responses and ready
+outputs, and 2.0 ns on the register port, each counted from the mean clock
+arrival at the registers. The crossings between ``clk`` and ``reg_clk`` and
+the raw resets are bounded to one core period and have no hold check.
+
+SRAM derates
+------------
+
+The SRAM (``fakeram_256x128``) has only a typical view: 218 ps from clock to
+output, a 50 ps setup check and a 13 ps hold check at any corner. Releases
+1.x and 2.x derate its cell delays by 10% on both sides. At 0.833 ns that
+derate would hide 20 to 30 ps at every SRAM pin, so the 1.2 GHz grade derates
+the SRAM by the kit's own ratios between its corners.
+
+``scripts/sram_derates.py`` derives the ratios from the kit's SRAM-threshold
+cells (the INVBUF, SIMPLE, AO and OA libraries of that flavor) and writes
+``constraints/fast/sram_derates.tcl``. For each of the 167 cells it takes the
+mean over all delay table entries of the SS delay over the TT delay, and of
+the FF delay over the TT delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ratio over 167 cells
+     - Least
+     - Median
+     - Greatest
+   * - SS over TT
+     - 1.367
+     - 1.480
+     - 1.584
+   * - FF over TT
+     - 0.672
+     - 0.706
+     - 0.754
+
+The late derate takes the slowest cell's ratio, rounded up to 1.59, and the
+early derate the fastest cell's, rounded down to 0.67, so that the SRAM is
+timed no faster than its slowest neighbour at SS and no slower than its
+fastest at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM figure
+     - Release 1.1
+     - 1.2 GHz grade
+   * - Clock to output, late
+     - 239.8 ps (1.10)
+     - 346.6 ps (1.59)
+   * - Clock to output, early
+     - 196.2 ps (0.90)
+     - 146.1 ps (0.67)
+   * - Setup check
+     - 50.0 ps
+     - 79.5 ps (1.59)
+   * - Hold check
+     - 13.0 ps
+     - 13.0 ps
+
+The hold check keeps its typical figure because no early check derate is
+set, so no SRAM check is easier than in release 1.1. The derates apply at
+every corner, since the SRAM has one view, which makes setup at FF and hold
+at SS harder than a real corner view would. The SRAM figures stay
+estimates until the memory has views of its own corners.

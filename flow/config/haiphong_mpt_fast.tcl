@@ -1,0 +1,19 @@
+# Release 3.x outline and settings, 1.2 GHz grade
+
+# Release 1.1's outline, so that the grade drops into its slot
+set die_width 304.56
+set die_height 153.36
+
+# Time and repair every mode together, since BIST runs at core speed and
+# shift mode needs its own hold repair at FF
+set timing_modes {
+  func constraints/fast/func.sdc
+  bist constraints/fast/bist.sdc
+  shift constraints/fast/shift.sdc
+}
+
+# Keep SLVT out of repair until a report shows a path that LVT can't close
+lappend dont_use_cells *_ASAP7_75t_SL
+
+# Run on eight threads
+set thread_count 8
