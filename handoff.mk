@@ -14,8 +14,10 @@ HANDOFF_CORNERS := SS TT FF
 VIRUS_DIR := $(BUILD)/virus
 VIRUS_BIN := $(VIRUS_DIR)/obj/V$(TB_TOP)
 VIRUS_SOURCES := scripts/virus_stimulus.vlt $(TB_SOURCES) scripts/virus_stimulus.sv
+VIEWS_CHECK_ARGS := --sdc $(CONSTRAINTS_DIR)/func.sdc --limits $(SIGNOFF_CONFIG)
 
-.PHONY: virus check-views check-views-bad insertion ir-figures decap-figures decap-figures-bad
+.PHONY: virus virus-period-bad check-views check-views-bad check-views-period-bad insertion ir-figures decap-figures \
+	decap-figures-bad
 
 # Run a command on a bad input; it must fail and print the given reason
 # (1: command, 2: text of the failure, 3: log)
@@ -39,17 +41,24 @@ $(VIRUS_BIN): $(VIRUS_DIR)/files.f
 	  > $(VIRUS_DIR)/build.log 2>&1 || { tail -40 $(VIRUS_DIR)/build.log; exit 1; }
 	@touch $@
 
-# Port VCD and SAIF of the power virus window
+# Port VCD and SAIF of the power virus window, at the locked clk period
 virus: $(VIRUS_BIN)
-	$(HANDOFF_PYTHON) scripts/virus_stimulus.py --binary $(VIRUS_BIN) --period-ns $(TB_PERIOD_NS) --cache-depth $(CACHE_DEPTH) \
-	  --work $(VIRUS_DIR) --out $(HANDOFF_VIEWS)
+	$(HANDOFF_PYTHON) scripts/virus_stimulus.py --binary $(VIRUS_BIN) $(TB_PERIOD_OPTIONS) --cache-depth $(CACHE_DEPTH) \
+	  --limits $(SIGNOFF_CONFIG) --work $(VIRUS_DIR) --out $(HANDOFF_VIEWS)
+
+# Show that the period check fails on the port VCD of a build at another
+# period (PERIOD_BAD_BUILD, set by the configuration)
+virus-period-bad:
+	$(if $(PERIOD_BAD_BUILD),,$(error $(CONFIG) names no PERIOD_BAD_BUILD at another period))
+	$(call handoff_expect_failure,$(HANDOFF_PYTHON) scripts/virus_stimulus.py --limits $(SIGNOFF_CONFIG) \
+	  --period-of $(PERIOD_BAD_BUILD)/views/haiphong_mpt_virus.vcd,from the locked,$(VIRUS_DIR)/period_bad/check.log)
 
 # Check the views as an integrator would
 check-views:
 	$(if $(PNR_BATCH),,$(error PNR_BATCH names the router's batch command: set it in tools/tools.mk))
 	$(HANDOFF_PYTHON) scripts/check_views.py --views $(HANDOFF_VIEWS) --def $(HANDOFF_DEF) --db $(HANDOFF_DB) \
-	  --spef $(HANDOFF_SPEF) --corners $(HANDOFF_CORNERS) --timer "$(PNR_BATCH)" --jobs $(HANDOFF_THREADS) \
-	  --out $(HANDOFF_VIEWS)/check
+	  --spef $(HANDOFF_SPEF) $(VIEWS_CHECK_ARGS) --corners $(HANDOFF_CORNERS) --timer "$(PNR_BATCH)" \
+	  --jobs $(HANDOFF_THREADS) --out $(HANDOFF_VIEWS)/check
 
 # Show that the check fails on an abstract with one south pin on the north
 # edge, on a timing view with one input's setup 500 ps later, and on one
@@ -59,18 +68,27 @@ check-views-bad:
 	@mkdir -p $(HANDOFF_VIEWS)/check_bad
 	$(HANDOFF_PYTHON) tests/cases/views/pin_to_north.py $(HANDOFF_VIEWS)/haiphong_mpt.lef $(HANDOFF_VIEWS)/check_bad/north.lef
 	$(call handoff_expect_failure,$(HANDOFF_PYTHON) scripts/check_views.py --views $(HANDOFF_VIEWS) --def $(HANDOFF_DEF) \
-	  --lef $(HANDOFF_VIEWS)/check_bad/north.lef --only lef --timer "$(PNR_BATCH)" --out $(HANDOFF_VIEWS)/check_bad/lef,\
+	  --lef $(HANDOFF_VIEWS)/check_bad/north.lef $(VIEWS_CHECK_ARGS) --only lef --timer "$(PNR_BATCH)" \
+	  --out $(HANDOFF_VIEWS)/check_bad/lef,\
 	  lookup and update pins on the south edge,$(HANDOFF_VIEWS)/check_bad/lef.log)
 	$(HANDOFF_PYTHON) tests/cases/views/late_setup.py $(HANDOFF_VIEWS)/haiphong_mpt_TT.lib $(HANDOFF_VIEWS)/check_bad/late_TT.lib
 	$(call handoff_expect_failure,$(HANDOFF_PYTHON) scripts/check_views.py --views $(HANDOFF_VIEWS) --def $(HANDOFF_DEF) \
-	  --db $(HANDOFF_DB) --spef $(HANDOFF_SPEF) --corners TT --liberty TT=$(HANDOFF_VIEWS)/check_bad/late_TT.lib \
+	  --db $(HANDOFF_DB) --spef $(HANDOFF_SPEF) $(VIEWS_CHECK_ARGS) --corners TT --liberty TT=$(HANDOFF_VIEWS)/check_bad/late_TT.lib \
 	  --only timing --timer "$(PNR_BATCH)" --jobs $(HANDOFF_THREADS) --out $(HANDOFF_VIEWS)/check_bad/timing,\
 	  FAIL TT: view meets every port budget,$(HANDOFF_VIEWS)/check_bad/timing.log)
 	$(HANDOFF_PYTHON) tests/cases/views/early_hold.py $(HANDOFF_VIEWS)/haiphong_mpt_SS.lib $(HANDOFF_VIEWS)/check_bad/easy_SS.lib
 	$(call handoff_expect_failure,$(HANDOFF_PYTHON) scripts/check_views.py --views $(HANDOFF_VIEWS) --def $(HANDOFF_DEF) \
-	  --db $(HANDOFF_DB) --spef $(HANDOFF_SPEF) --corners SS --liberty SS=$(HANDOFF_VIEWS)/check_bad/easy_SS.lib \
+	  --db $(HANDOFF_DB) --spef $(HANDOFF_SPEF) $(VIEWS_CHECK_ARGS) --corners SS --liberty SS=$(HANDOFF_VIEWS)/check_bad/easy_SS.lib \
 	  --only timing --timer "$(PNR_BATCH)" --jobs $(HANDOFF_THREADS) --out $(HANDOFF_VIEWS)/check_bad/hold,\
 	  FAIL SS: no port gains more than 5 ps in the view,$(HANDOFF_VIEWS)/check_bad/hold.log)
+
+# Show that the period check fails on the views of a build at another period
+# (PERIOD_BAD_BUILD, set by the configuration)
+check-views-period-bad:
+	$(if $(PERIOD_BAD_BUILD),,$(error $(CONFIG) names no PERIOD_BAD_BUILD at another period))
+	$(call handoff_expect_failure,$(HANDOFF_PYTHON) scripts/check_views.py --views $(PERIOD_BAD_BUILD)/views \
+	  $(VIEWS_CHECK_ARGS) --only period --timer "$(PNR_BATCH)" --out $(HANDOFF_VIEWS)/check_period_bad,\
+	  FAIL func clk,$(HANDOFF_VIEWS)/check_period_bad/check.log)
 
 # Clock insertion delay, one session for each corner, side by side
 insertion:
@@ -82,7 +100,7 @@ insertion:
 	@pids=""; for corner in $(HANDOFF_CORNERS); do \
 	  echo "Timing the clock tree at $$corner"; \
 	  rm -f $(HANDOFF_VIEWS)/insertion_$$corner.txt; \
-	  INSERTION_CORNER=$$corner FLOW_INPUT_DB=$(HANDOFF_DB) INSERTION_SPEF=$(HANDOFF_SPEF) \
+	  INSERTION_CORNER=$$corner FLOW_INPUT_DB=$(HANDOFF_DB) INSERTION_SDC=$(CONSTRAINTS_DIR)/func.sdc INSERTION_SPEF=$(HANDOFF_SPEF) \
 	    INSERTION_OUT=$(HANDOFF_VIEWS)/insertion_$$corner.txt \
 	    $(PNR_BATCH) flow/insertion.tcl > $(HANDOFF_VIEWS)/insertion_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; \

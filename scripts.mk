@@ -14,6 +14,7 @@ OWN_NETLIST ?= $(OWN_SIGNOFF)/layout/final.v
 OWN_CHAIN_REPORT ?= $(OWN_FLOW)/scan_chains.rpt
 OWN_RTL := $(DESIGN_RTL)
 OWN_CELLS := $(OWN)/cells/cells.f
+OWN_SDC := $(CONSTRAINTS_DIR)/func.sdc
 
 .PHONY: own-checks own-bad own-skew own-skew-cts own-skew-bad own-slvt own-slvt-bad \
 	own-reset-x own-reset-x-rtl own-reset-x-netlist own-reset-x-bad own-scan own-scan-bad \
@@ -46,8 +47,8 @@ $(OWN_CELLS): scripts/cell_models.py
 
 # Clock skew with sign-off's parasitics
 own-skew:
-	$(OWN_PYTHON) scripts/clock_skew.py --config $(SIGNOFF_CONFIG) --def $(OWN_DEF) --parasitics $(OWN_SIGNOFF)/parasitics \
-	  --timer $(OWN_TIMER) --threads $(OWN_THREADS) --out $(OWN)/skew
+	$(OWN_PYTHON) scripts/clock_skew.py --config $(SIGNOFF_CONFIG) --sdc $(OWN_SDC) --def $(OWN_DEF) \
+	  --parasitics $(OWN_SIGNOFF)/parasitics --timer $(OWN_TIMER) --threads $(OWN_THREADS) --out $(OWN)/skew
 
 # Clock skew at the clock-tree stage, on the placement estimate
 $(OWN)/6_cts.def: $(OWN_FLOW)/6_cts.odb
@@ -55,12 +56,13 @@ $(OWN)/6_cts.def: $(OWN_FLOW)/6_cts.odb
 	FLOW_INPUT_DB=$< FLOW_DEF=$@ $(OWN_WRITE_DEF)
 
 own-skew-cts: $(OWN)/6_cts.def
-	$(OWN_PYTHON) scripts/clock_skew.py --config $(SIGNOFF_CONFIG) --def $< --estimate \
+	$(OWN_PYTHON) scripts/clock_skew.py --config $(SIGNOFF_CONFIG) --sdc $(OWN_SDC) --def $< --estimate \
 	  --timer $(OWN_TIMER) --threads $(OWN_THREADS) --out $(OWN)/skew_cts
 
 # Show that the skew check fails with one SRAM clocked from the root
 own-skew-bad: $(OWN)/6_cts.def
-	$(call own_expect_failure,$(OWN_PYTHON) scripts/clock_skew.py --config $(SIGNOFF_CONFIG) --def $< --estimate --corners TT \
+	$(call own_expect_failure,$(OWN_PYTHON) scripts/clock_skew.py --config $(SIGNOFF_CONFIG) --sdc $(OWN_SDC) --def $< \
+	  --estimate --corners TT \
 	  --edit tests/cases/own/skew_sram_on_root.tcl --timer $(OWN_TIMER) --threads $(OWN_THREADS) \
 	  --out $(OWN)/skew_bad,FAIL clock_skew,$(OWN)/skew_bad/check.log)
 
@@ -107,12 +109,12 @@ own-scan-bad: $(OWN_CELLS)
 # BIST runs of the testbench on the final netlist
 own-bist: $(OWN_CELLS)
 	$(OWN_PYTHON) scripts/bist_netlist.py --netlist $(OWN_NETLIST) --sim "$(OWN_SIM_NETLIST)" --cells $(OWN_CELLS) \
-	  --out $(OWN)/bist
+	  $(TB_PERIOD_OPTIONS) --out $(OWN)/bist
 
 # Show that the BIST check fails when a macro has a stuck bit in a run that expects none
 own-bist-bad: $(OWN_CELLS)
 	$(call own_expect_failure,$(OWN_PYTHON) scripts/bist_netlist.py --netlist $(OWN_NETLIST) --sim "$(OWN_SIM_NETLIST)" \
-	  --cells $(OWN_CELLS) --tests bist --plusargs "+stuck_mem=0 +stuck_sram=h1 +stuck_bit=5" \
+	  --cells $(OWN_CELLS) $(TB_PERIOD_OPTIONS) --tests bist --plusargs "+stuck_mem=0 +stuck_sram=h1 +stuck_bit=5" \
 	  --out $(OWN)/bist_bad,runs failed on the netlist,$(OWN)/bist_bad/check.log)
 
 # IR drop maps at 1.25 times the virus power

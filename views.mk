@@ -21,10 +21,12 @@ views: $(VIEW_RUNS:%=$(VIEW_DIR)/%.done) $(LAYOUT_DIR)/haiphong_mpt.gds
 
 # Write each corner's views in a session of its own, so that no view takes
 # another corner's delays
-$(VIEW_DIR)/%.done: $(VIEW_DB) $(VIEW_SPEF) flow/views.tcl flow/settings.tcl flow/config/$(CONFIG).tcl $(wildcard constraints/*)
+$(VIEW_DIR)/%.done: $(VIEW_DB) $(VIEW_SPEF) flow/views.tcl flow/settings.tcl flow/config/$(CONFIG).tcl \
+  $(sort $(wildcard constraints/* $(CONSTRAINTS_DIR)/*))
 	@mkdir -p $(VIEW_DIR)
 	VIEW_CORNER=$(word 1,$(subst -, ,$*)) VIEW_MODE=$(word 2,$(subst -, ,$*)) VIEW_DIR=$(VIEW_DIR) \
-	  VIEW_SPEF=$(VIEW_SPEF) FLOW_INPUT_DB=$(VIEW_DB) $(PNR_BATCH) flow/views.tcl > $(VIEW_DIR)/$*.log 2>&1 \
+	  VIEW_CONSTRAINTS=$(CONSTRAINTS_DIR) VIEW_SPEF=$(VIEW_SPEF) FLOW_INPUT_DB=$(VIEW_DB) $(PNR_BATCH) flow/views.tcl \
+	  > $(VIEW_DIR)/$*.log 2>&1 \
 	  || { tail -20 $(VIEW_DIR)/$*.log; exit 1; }
 	touch $@
 

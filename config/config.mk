@@ -14,5 +14,14 @@ DESIGN_RTL := $(shell python3 scripts/design_info.py files $(DESIGN))
 CACHE_DEPTH := $(shell python3 scripts/design_info.py define $(DESIGN) MPT_CACHE_DEPTH)
 $(if $(CACHE_DEPTH),,$(error $(DESIGN) does not define MPT_CACHE_DEPTH))
 
+# Take both clock periods from the description too, in ns
+CORE_PERIOD_NS := $(shell python3 scripts/design_info.py period $(DESIGN) clk)
+REGISTER_PERIOD_NS := $(shell python3 scripts/design_info.py period $(DESIGN) reg_clk)
+$(if $(CORE_PERIOD_NS),,$(error $(DESIGN) gives no period_ns for clk))
+$(if $(REGISTER_PERIOD_NS),,$(error $(DESIGN) gives no period_ns for reg_clk))
+
+# Constraints of every mode; a configuration may keep its own
+CONSTRAINTS_DIR ?= constraints
+
 # Let the layout scripts find the configuration's settings
 export FLOW_CONFIG := $(CONFIG)

@@ -26,7 +26,7 @@ read_db $::env(FLOW_INPUT_DB)
 # the top must match, and an OCV margin belongs to both sides.
 set ::clock_tree_built 1
 set ::views_without_drivers 1
-read_sdc constraints/func.sdc
+read_sdc $::env(INSERTION_SDC)
 set_propagated_clock [all_clocks]
 unset_timing_derate
 read_spef $::env(INSERTION_SPEF)

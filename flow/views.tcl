@@ -28,7 +28,7 @@ read_db $::env(FLOW_INPUT_DB)
 set ::clock_tree_built 1
 set ::views_without_drivers 1
 read_spef $::env(VIEW_SPEF)
-read_sdc constraints/$mode.sdc
+read_sdc $::env(VIEW_CONSTRAINTS)/$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 

@@ -10,11 +10,15 @@ import shlex
 import subprocess
 import sys
 
+from locked_period import TOLERANCE, locked_period, strays
+
 CHECK = "check_views"
 ROUTING_LAYERS = [f"M{index}" for index in range(1, 10)]
 SIGNAL_LAYERS = ROUTING_LAYERS[:7]
 POWER_LAYERS = ROUTING_LAYERS[7:]
 EDGE = 0.0015
+MODES = ["func", "bist", "shift"]
+CLOCKS = ["clk", "reg_clk"]
 
 failures = []
 
@@ -39,9 +43,11 @@ parser.add_argument("--def", dest="layout", default="build/flow/haiphong_mpt.def
 parser.add_argument("--db", default="build/flow/10_final.odb")
 parser.add_argument("--spef", default="build/flow/10_final.spef")
 parser.add_argument("--floorplan", default="flow/floorplan.tcl")
-parser.add_argument("--sdc", default="constraints/func.sdc")
+parser.add_argument("--sdc", default="constraints/func.sdc", help="functional constraints of the flat timing and the budgets")
+parser.add_argument("--clocks", help="clock script of the constraints (default: clocks.tcl beside --sdc)")
+parser.add_argument("--limits", required=True, help="sign-off configuration or limits file that locks the clock periods")
 parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
-parser.add_argument("--only", default="lef,timing,netlist", help="comma-separated parts to run")
+parser.add_argument("--only", default="lef,period,timing,netlist", help="comma-separated parts to run")
 parser.add_argument("--timer", required=True, help="command that runs a Tcl script with OpenROAD's commands")
 parser.add_argument("--jobs", type=int, default=3)
 parser.add_argument("--tolerance-ps", type=float, default=5.0, help="largest slack that a view may give beyond the flat timing")
@@ -52,6 +58,8 @@ views = pathlib.Path(arguments.views)
 lef_path = pathlib.Path(arguments.lef or views / "haiphong_mpt.lef")
 netlist_path = pathlib.Path(arguments.netlist or views / "haiphong_mpt.v")
 liberty_paths = {corner: views / f"haiphong_mpt_{corner}.lib" for corner in arguments.corners}
+sdc_paths = {mode: views / f"haiphong_mpt_{mode}.sdc" for mode in MODES}
+clocks_path = pathlib.Path(arguments.clocks or pathlib.Path(arguments.sdc).with_name("clocks.tcl"))
 for item in arguments.liberty:
     corner, _, path = item.partition("=")
     if corner not in liberty_paths:
@@ -62,11 +70,19 @@ out = pathlib.Path(arguments.out)
 out.mkdir(parents=True, exist_ok=True)
 script = pathlib.Path(__file__).with_name("check_views.tcl")
 
-needed = [pathlib.Path(arguments.layout), script]
+unknown = sorted(parts - {"lef", "period", "timing", "netlist"})
+if unknown:
+    fail(f"--only names no part {', '.join(unknown)}")
+needed = [script]
+if parts - {"period"}:
+    needed.append(pathlib.Path(arguments.layout))
 if "lef" in parts:
     needed += [lef_path, pathlib.Path(arguments.floorplan)]
+if "period" in parts:
+    needed += list(sdc_paths.values())
 if "timing" in parts:
-    needed += list(liberty_paths.values()) + [pathlib.Path(arguments.db), pathlib.Path(arguments.spef), pathlib.Path(arguments.sdc)]
+    needed += list(liberty_paths.values()) + [pathlib.Path(arguments.db), pathlib.Path(arguments.spef), pathlib.Path(arguments.sdc),
+                                              sdc_paths["func"], clocks_path]
 if "netlist" in parts:
     needed.append(netlist_path)
 for path in needed:
@@ -196,8 +212,38 @@ def bounds(shapes):
             max(box[2] for _, box in shapes), max(box[3] for _, box in shapes))
 
 
-width, height, def_pins = read_def(arguments.layout)
-print(f"Layout {arguments.layout}: die {width:.3f} x {height:.3f} um, {len(def_pins)} signal pins")
+# Read the clock periods of a hand-off SDC. write_sdc gives times in the
+# libraries' unit, which is ps in the kit.
+def read_clock_periods(path):
+    periods = {}
+    for match in re.finditer(r"^create_clock -name (\S+) -period (\S+)", pathlib.Path(path).read_text(), re.M):
+        periods[match.group(1)] = float(match.group(2))
+    missing = [clock for clock in CLOCKS if clock not in periods]
+    if missing:
+        fail(f"{path} creates no clock {', '.join(missing)}")
+    return periods
+
+
+if parts - {"period"}:
+    width, height, def_pins = read_def(arguments.layout)
+    print(f"Layout {arguments.layout}: die {width:.3f} x {height:.3f} um, {len(def_pins)} signal pins")
+
+# Hold each mode's clock periods in the views to the locked ones
+if "period" in parts:
+    print(f"Clock periods of the views in {views} against the locked ones")
+    for mode in MODES:
+        periods = read_clock_periods(sdc_paths[mode])
+        for clock in CLOCKS:
+            locked = locked_period(arguments.limits, clock, mode)
+            if not locked:
+                judge(False, f"{mode} {clock}: {arguments.limits} and the files that it includes lock no period")
+                continue
+            locked_ns, source = locked
+            period_ns = periods[clock] / 1000
+            difference = 100 * (period_ns - locked_ns) / locked_ns
+            judge(not strays(period_ns, locked_ns),
+                  f"{mode} {clock}: {period_ns:g} ns in the view, {locked_ns:g} ns locked in {source} "
+                  f"({difference:+.2f}%, at most {100 * TOLERANCE:g}% apart)")
 
 # Check the abstract
 if "lef" in parts:
@@ -290,13 +336,19 @@ if "lef" in parts:
 budgets = {}
 if "timing" in parts:
     sdc = pathlib.Path(arguments.sdc).read_text()
-    for key in ("core_period", "register_period", "request_input", "response_output", "register_input", "register_output"):
+    for key in ("request_input", "response_output", "register_input", "register_output"):
         match = re.search(rf"^set {key} (\S+)", sdc, re.M)
         if not match:
             fail(f"{arguments.sdc} does not set {key}")
         budgets[key] = float(match.group(1))
     print(f"Budgets from {arguments.sdc}: requests {budgets['request_input']:g} ps in, responses "
           f"{budgets['response_output']:g} ps out, register port {budgets['register_input']:g} ps each way")
+
+    # Clock the wrapper as the hand-off SDC clocks the block
+    periods = read_clock_periods(sdc_paths["func"])
+    budgets["core_period"] = periods["clk"]
+    budgets["register_period"] = periods["reg_clk"]
+    print(f"Clocks from {sdc_paths['func']}: clk {periods['clk']:g} ps, reg_clk {periods['reg_clk']:g} ps")
 
     # Write the wrapper from the layout's ports
     buses = {}
@@ -350,13 +402,13 @@ def timing_chain(corner):
         path.unlink(missing_ok=True)
     say(f"Corner {corner}: timing the flat layout")
     error = session(f"flat_{corner}", {"VIEWS_SESSION": "flat", "VIEWS_CORNER": corner, "VIEWS_DB": arguments.db,
-                                       "VIEWS_SPEF": arguments.spef, "VIEWS_OUT": str(flat)})
+                                       "VIEWS_SPEF": arguments.spef, "VIEWS_SDC": arguments.sdc, "VIEWS_OUT": str(flat)})
     if error:
         return error
     say(f"Corner {corner}: timing {liberty_paths[corner]} in the wrapper")
     return session(f"model_{corner}", {
         "VIEWS_SESSION": "model", "VIEWS_CORNER": corner, "VIEWS_LIBERTY": str(liberty_paths[corner]),
-        "VIEWS_WRAPPER": str(out / "wrapper.v"), "VIEWS_OUT": str(model),
+        "VIEWS_WRAPPER": str(out / "wrapper.v"), "VIEWS_CLOCKS": str(clocks_path), "VIEWS_OUT": str(model),
         **{f"VIEWS_{key.upper()}": str(value) for key, value in budgets.items()}})
 
 

@@ -52,7 +52,7 @@ switch $session {
     read_db $::env(VIEWS_DB)
     set ::clock_tree_built 1
     read_spef $::env(VIEWS_SPEF)
-    read_sdc constraints/func.sdc
+    read_sdc $::env(VIEWS_SDC)
     set_propagated_clock [all_clocks]
     read_spef $::env(VIEWS_SPEF)
     write_port_slacks $::env(VIEWS_OUT)
@@ -68,7 +68,7 @@ switch $session {
     link_design haiphong_mpt_top
     set core_period $::env(VIEWS_CORE_PERIOD)
     set register_period $::env(VIEWS_REGISTER_PERIOD)
-    source constraints/clocks.tcl
+    source $::env(VIEWS_CLOCKS)
     set_clock_groups -asynchronous -group clk -group reg_clk
     source constraints/drivers.tcl
     set_load 5 [all_inputs]

@@ -23,7 +23,7 @@ parser.add_argument("--config", default="signoff/haiphong_mpt.toml", help="sign-
 parser.add_argument("--def", dest="layout", help="routed layout (default: the configuration's)")
 parser.add_argument("--parasitics", help="folder of CORNER.spef (default: the configuration's sign-off run)")
 parser.add_argument("--estimate", action="store_true", help="without SPEF files, use the placement estimate")
-parser.add_argument("--sdc", default="constraints/func.sdc")
+parser.add_argument("--sdc", help="functional constraints (default: the configuration's func mode)")
 parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
 parser.add_argument("--limit", type=float, default=80.0, help="largest skew in ps")
 parser.add_argument("--edit", default="", help="Tcl run on the layout before timing")
@@ -39,6 +39,11 @@ if not arguments.layout:
     arguments.layout = configuration["files"]["def"].replace("$layout", configuration.get("vars", {}).get("layout", "build/flow"))
 if not arguments.parasitics:
     arguments.parasitics = f"build/signoff/{name}/parasitics"
+if not arguments.sdc:
+    modes = {mode["name"]: mode.get("sdc", []) for mode in configuration.get("mode", [])}
+    if len(modes.get("func", [])) != 1:
+        fail(f"{arguments.config} gives no single SDC for mode func; name one with --sdc")
+    arguments.sdc = modes["func"][0]
 
 for path in (arguments.layout, arguments.sdc):
     if not pathlib.Path(path).exists():

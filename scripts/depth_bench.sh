@@ -6,6 +6,9 @@
 # every run ends with BENCH PASS. BENCH_RUNS names another run list,
 # BENCH_PLUSARGS adds plusargs to every run (a trace window, for example),
 # and BENCH_JOBS sets how many depths build and run at once.
+# BENCH_PERIOD_NS sets the core clock (1.0 ns unless given), and
+# BENCH_REG_PERIOD_NS the register clock, which otherwise runs at the
+# bench's 4.0025 core periods.
 
 set -u -o pipefail
 
@@ -22,6 +25,8 @@ extra=("$@")
 runs=${BENCH_RUNS:-tests/cases/bench_runs.txt}
 plusargs=${BENCH_PLUSARGS:-}
 jobs=${BENCH_JOBS:-3}
+periods=(+period_ns="${BENCH_PERIOD_NS:-1.0}")
+[ -n "${BENCH_REG_PERIOD_NS:-}" ] && periods+=(+reg_period_ns="$BENCH_REG_PERIOD_NS")
 rtl=$(sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$/\1/p' design.json)
 [ -n "$rtl" ] || { echo "FAIL depth_bench: no RTL files in design.json"; exit 1; }
 mkdir -p "$out"
@@ -43,7 +48,7 @@ run_depth() {
   while read -r args; do
     [ -z "$args" ] && continue
     index=$((index + 1))
-    "$dir/obj/Vhaiphong_mpt_tb" $args $plusargs +period_ns=1.0 > "$dir/logs/run$index.log" 2>&1
+    "$dir/obj/Vhaiphong_mpt_tb" $args $plusargs "${periods[@]}" > "$dir/logs/run$index.log" 2>&1
     if [ "$(grep -v '^- ' "$dir/logs/run$index.log" | tail -n 1)" = "BENCH PASS" ] \
         && ! grep -q "BENCH FAIL" "$dir/logs/run$index.log"; then
       echo "depth $depth: pass  $args" >> "$dir/result.txt"

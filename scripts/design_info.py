@@ -15,5 +15,7 @@ elif field == "files":
     print(" ".join(design.get("files") or []))
 elif field == "define":
     print((design.get("defines") or {}).get(sys.argv[3], ""))
+elif field == "period":
+    print(next((clock.get("period_ns", "") for clock in design.get("clocks") or [] if clock.get("port") == sys.argv[3]), ""))
 else:
     sys.exit(f"design_info: unknown field {field}")

@@ -8,6 +8,8 @@ import re
 import subprocess
 import sys
 
+from locked_period import TOLERANCE, locked_period, strays
+
 CHECK = "virus_stimulus"
 LOOKUPS = 3
 UPDATES = 2
@@ -19,17 +21,81 @@ def fail(reason):
 
 
 parser = argparse.ArgumentParser(description="VCD and SAIF of the block's ports over the power virus window.")
-parser.add_argument("--binary", required=True, help="testbench built with the port dump bound to the design")
+parser.add_argument("--binary", help="testbench built with the port dump bound to the design")
 parser.add_argument("--rtl-top", default="rtl/haiphong_mpt.sv", help="source of the top, for its port list")
 parser.add_argument("--test", default="+test=workload")
 parser.add_argument("--period-ns", type=float, default=1.0)
+parser.add_argument("--reg-period-ns", type=float, help="register clock period (default: the bench's 4.0025 core periods)")
+parser.add_argument("--limits", required=True, help="sign-off configuration or limits file that locks the clk period")
+parser.add_argument("--period-of", metavar="VCD", help="only hold the clk period of an earlier run's port VCD to the limit")
 parser.add_argument("--scope", default="haiphong_mpt_tb.dut", help="instance of the design in the testbench")
-parser.add_argument("--cache-depth", type=int, required=True, help="write-cache depth of the configuration")
+parser.add_argument("--cache-depth", type=int, help="write-cache depth of the configuration")
 parser.add_argument("--round-trip", type=int, default=20)
 parser.add_argument("--work", default="build/virus")
 parser.add_argument("--out", default="build/views")
 arguments = parser.parse_args()
 
+
+# Measure the clk period of a port VCD from its first and last rising edges
+def clock_period_ns(path):
+    code = None
+    scale = None
+    edges = []
+    level = None
+    now = 0
+    with open(path) as stream:
+        for line in stream:
+            line = line.strip()
+            if line.startswith("$timescale"):
+                match = re.match(r"\$timescale\s+(\d+)\s*(ps|ns)\s+\$end", line)
+                if not match:
+                    fail(f"{path} has a timescale in neither ps nor ns: {line}")
+                scale = int(match.group(1)) * (0.001 if match.group(2) == "ps" else 1.0)
+            elif line.startswith("$var"):
+                match = re.match(r"\$var\s+\S+\s+1\s+(\S+)\s+clk\s+\$end", line)
+                if match:
+                    code = match.group(1)
+            elif line.startswith("#"):
+                now = int(line[1:])
+            elif code is not None and line[1:] == code and line[0] in "01":
+                if line[0] == "1" and level == "0":
+                    edges.append(now)
+                level = line[0]
+    if scale is None or code is None:
+        fail(f"{path} has no timescale or no clk")
+    if len(edges) < 2:
+        fail(f"{path} holds {len(edges)} rising clk edges, too few to measure the period")
+    return (edges[-1] - edges[0]) / (len(edges) - 1) * scale, len(edges)
+
+
+# Hold the measured clk period to the locked one; give the period and any problem
+def check_period(path):
+    locked = locked_period(arguments.limits)
+    if not locked:
+        fail(f"{arguments.limits} and the files that it includes lock no clk period in mode func")
+    locked_ns, source = locked
+    period_ns, edges = clock_period_ns(path)
+    difference = 100 * (period_ns - locked_ns) / locked_ns
+    print(f"clk runs at {period_ns:.4f} ns over {edges} rising edges of {path}, "
+          f"{difference:+.2f}% from the {locked_ns:g} ns locked in {source}")
+    problem = None
+    if strays(period_ns, locked_ns):
+        problem = (f"clk period {period_ns:.4f} ns is {difference:+.2f}% from the locked {locked_ns:g} ns, "
+                   f"more than {100 * TOLERANCE:g}%")
+    return period_ns, problem
+
+
+if arguments.period_of:
+    if not pathlib.Path(arguments.period_of).exists():
+        fail(f"{arguments.period_of} is missing")
+    _, problem = check_period(arguments.period_of)
+    if problem:
+        fail(problem)
+    print(f"PASS {CHECK}: the clk period of {arguments.period_of} is the locked one")
+    sys.exit(0)
+
+if not arguments.binary or arguments.cache_depth is None:
+    fail("a run needs --binary and --cache-depth")
 work = pathlib.Path(arguments.work)
 out = pathlib.Path(arguments.out)
 work.mkdir(parents=True, exist_ok=True)
@@ -43,6 +109,8 @@ for path in (arguments.binary, arguments.rtl_top):
 def run(label, extra):
     log = work / f"{label}.log"
     command = [arguments.binary, arguments.test, f"+period_ns={arguments.period_ns}"] + extra
+    if arguments.reg_period_ns:
+        command.append(f"+reg_period_ns={arguments.reg_period_ns}")
     print(f"Running the workload ({label}), log {log}")
     try:
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=600)
@@ -200,15 +268,25 @@ if len(values) != len(variables):
     fail("some ports have no value at the start of the window")
 for code in values:
     settle(code, end)
+
+# Count the window's cycles at the period that clk ran at. The bench's
+# delays are rounded to 1 ps, so a period with an odd number of ps in it
+# runs a picosecond long (0.833 ns runs at 0.834 ns), and a window in ns
+# then holds a few cycles fewer than the bench counted. A dump at a period
+# other than the locked one is removed, so that it is never handed off.
+period_ns, problem = check_period(vcd_out)
+if problem:
+    vcd_out.unlink()
+    fail(problem)
 cycles = len(rising_samples)
-expected = round((end_ns - start_ns) / arguments.period_ns)
+expected = round((end_ns - start_ns) / period_ns)
 if cycles != expected:
     fail(f"{cycles} rising clk edges in a window of {expected} cycles")
 
 # Write the window and the activity for a power tool
 window = out / "haiphong_mpt_virus.window"
 window.write_text(
-    f"start_ns {start_ns:g}\nend_ns {end_ns:g}\ncycles {cycles}\nperiod_ns {arguments.period_ns:g}\n"
+    f"start_ns {start_ns:g}\nend_ns {end_ns:g}\ncycles {cycles}\nperiod_ns {period_ns:g}\n"
     f"scope {'/'.join(scopes)}\n")
 duration = end - start
 saif = out / "haiphong_mpt_virus.saif"

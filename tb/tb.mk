@@ -10,7 +10,9 @@ VERILATOR ?= verilator
 TB_TOP := haiphong_mpt_tb
 TB_BUILD := $(BUILD)/tb
 TB_RUNS := tests/cases/bench_runs.txt
-TB_PERIOD_NS := 1.0
+TB_PERIOD_NS := $(CORE_PERIOD_NS)
+TB_PERIOD_ARGS := +period_ns=$(TB_PERIOD_NS)$(if $(BENCH_REGISTER_PERIOD), +reg_period_ns=$(REGISTER_PERIOD_NS))
+TB_PERIOD_OPTIONS := --period-ns $(TB_PERIOD_NS)$(if $(BENCH_REGISTER_PERIOD), --reg-period-ns $(REGISTER_PERIOD_NS))
 TB_RTL := $(DESIGN_RTL)
 TB_DEFINES := $(DESIGN_DEFINES:%=-D%)
 TB_SOURCES := tb/fakeram_256x128.sv tb/icg_model.sv $(TB_RTL) tb/mpt_ref_model.sv tb/haiphong_mpt_tb.sv
@@ -38,7 +40,7 @@ sim-verilator: $(TB_VERILATOR_BIN)
 	  [ -z "$$args" ] && continue; index=$$((index + 1)); \
 	  log=$(TB_BUILD)/logs/verilator_$$index.log; \
 	  start=$$(date +%s.%N); \
-	  $(TB_VERILATOR_BIN) $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  $(TB_VERILATOR_BIN) $$args $(TB_PERIOD_ARGS) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  if [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then verdict=pass; \
 	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
@@ -56,7 +58,7 @@ sim-simulator: $(TB_BUILD)/files.f
 	  [ -z "$$args" ] && continue; index=$$((index + 1)); \
 	  log=$(TB_BUILD)/logs/simulator_$$index.log; \
 	  start=$$(date +%s.%N); \
-	  $(SIM_RUN) $(SIM_OPTIONS) $(TB_DEFINES) -f $(TB_BUILD)/files.f --top $(TB_TOP) $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1 < /dev/null; \
+	  $(SIM_RUN) $(SIM_OPTIONS) $(TB_DEFINES) -f $(TB_BUILD)/files.f --top $(TB_TOP) $$args $(TB_PERIOD_ARGS) > $$log 2>&1 < /dev/null; \
 	  end=$$(date +%s.%N); \
 	  if grep -q "^BENCH PASS$$" $$log && ! grep -q "BENCH FAIL" $$log; then verdict=pass; \
 	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
@@ -68,9 +70,10 @@ sim-simulator: $(TB_BUILD)/files.f
 # Whole bench at each write-cache depth of the accepted range, outside CI
 # (DEPTHS="4 5" for the depths below it)
 DEPTHS ?= 6 7 8 9 10 11 12
+TB_DEPTH_PERIODS := BENCH_PERIOD_NS=$(TB_PERIOD_NS)$(if $(BENCH_REGISTER_PERIOD), BENCH_REG_PERIOD_NS=$(REGISTER_PERIOD_NS))
 
 sim-depths:
-	bash scripts/depth_bench.sh build/depths $(DEPTHS)
+	$(TB_DEPTH_PERIODS) bash scripts/depth_bench.sh build/depths $(DEPTHS)
 
 # Drain and credit trace of one run at one depth
 TRACE_DEPTH ?= 7
@@ -81,7 +84,7 @@ TRACE_TO ?= 600
 drain-trace:
 	@mkdir -p build/trace
 	echo "$(TRACE_TEST)" > build/trace/runs.txt
-	BENCH_RUNS=build/trace/runs.txt BENCH_PLUSARGS="+trace_from=$(TRACE_FROM) +trace_to=$(TRACE_TO)" \
+	$(TB_DEPTH_PERIODS) BENCH_RUNS=build/trace/runs.txt BENCH_PLUSARGS="+trace_from=$(TRACE_FROM) +trace_to=$(TRACE_TO)" \
 	  bash scripts/depth_bench.sh build/trace $(TRACE_DEPTH) -- scripts/drain_trace.sv || true
 	grep -h '^TRACE\|BENCH FAIL' build/trace/depth$(TRACE_DEPTH)/logs/run1.log > build/trace/trace.txt
 	@echo "Trace lines in build/trace/trace.txt"
