@@ -2,10 +2,10 @@ Haiphong-MPT interface
 ======================
 
 Haiphong-MPT is a flow-state table of 512 entries of 128 bits. Three lookup
-ports read it and two update ports write it, every cycle, at 1.0 GHz. This
-document gives what you see at the ports and registers, complete enough to
-verify the block from. The inner workings are in the specification (the plan
-of the block); nothing here depends on them.
+ports read it and two update ports write it, every cycle, at 1.0 GHz, or
+1.2 GHz in release 3.x. This document gives what you see at the ports and
+registers, complete enough to verify the block from. The inner workings are
+in the specification (the plan of the block); nothing here depends on them.
 
 Ports
 -----
@@ -25,7 +25,7 @@ ends with that edge. Every output comes straight from a flip-flop.
    * - ``clk``
      - in
      -
-     - Core clock, 1.000 ns
+     - Core clock, 1.000 ns (0.833 ns in release 3.x)
    * - ``rst_n``
      - in
      - async
@@ -263,8 +263,10 @@ except a write that starts BIST, which is acknowledged once the core has
 taken the command and reported status taken after it, so that a read that
 follows returns status of the new run. Its acknowledge comes 6 to 8
 ``reg_clk`` edges after the edge that takes the request, depending on the
-phase of the two clocks, and up to 11 just after a register reset. Reads of unmapped addresses return zero. Writes to unmapped or
-read-only addresses are ignored and acknowledged.
+phase of the two clocks, and up to 12 just after a register reset, where
+the write waits for the first status copy since the reset. Reads of
+unmapped addresses return zero. Writes to unmapped or read-only addresses
+are ignored and acknowledged.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +307,7 @@ read-only addresses are ignored and acknowledged.
 
 Status registers are copies of core status that the core sends across the
 clock boundary about every 3 ``reg_clk`` cycles, so a change in the core
-shows there within about 12 ns. They read zero, with INIT_STATUS.busy at 1,
+shows there within about 22 ns. They read zero, with INIT_STATUS.busy at 1,
 while the core is in reset and while it clears the table after the reset.
 
 Requests meeting a reset or BIST
@@ -353,3 +355,93 @@ speed, with a solid and then a checkerboard background. BIST_STATUS.busy is
 1 from the start until the table has been cleared again, about 5,500 ``clk``
 cycles later. done, pass and the fail flags then hold until the next start
 or a core reset. The table reads zero after BIST.
+
+1.2 GHz grade
+-------------
+
+Release 3.x runs ``clk`` at 0.833 ns and ``reg_clk`` at 4.000 ns, so the
+clocks run at 4.8:1 where release 1.x runs them at 4:1. Everything counted
+in cycles of one clock stays as above: the lookup latency, the traffic rules,
+the core reset, the table clear and the BIST run keep their ``clk`` cycles
+and take a sixth less time, and the register reset keeps its ``reg_clk``
+edges. The windows that cross between the clocks also keep their ``reg_clk``
+edges, but a ``reg_clk`` cycle now holds 4.8 core cycles in place of 4, so
+they last more core cycles. In the table, edges are counted from the event
+in the first column, and ``clk`` cycles are at 0.833 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 26 22
+
+   * - Window
+     - ``reg_clk`` edges
+     - 1.2 GHz grade
+     - Release 1.x
+   * - Read, or write that does not start BIST, to ``reg_ack``
+     - 1 after the edge that takes it
+     - 4.0 ns, 4.8 ``clk`` cycles
+     - same edges, 4 ``clk`` cycles
+   * - BIST start write to ``reg_ack``
+     - 6 to 8 after the edge that takes it
+     - 24 to 32 ns, 28.8 to 38.4 ``clk`` cycles
+     - same edges, 24 to 32 ``clk`` cycles
+   * - BIST start write taken by the 9th edge after ``reg_rst_n`` rises, to
+       ``reg_ack``
+     - the 16th or 17th edge after the rise, up to 12 after the edge that
+       takes it
+     - up to 48 ns, 57.6 ``clk`` cycles
+     - same edges
+   * - BIST start write during a core reset or the table clear, to
+       ``reg_ack``
+     - 1
+     - 4.0 ns
+     - same
+   * - BIST start write to every ready low
+     -
+     - low from the 6th ``clk`` edge after the edge that takes the write
+       (4.2 to 5.0 ns)
+     - same ``clk`` edges
+   * - ``reg_rst_n`` falling to ``reg_ack`` held low
+     - from the 3rd or 4th edge
+     - 8 to 16 ns
+     - same
+   * - ``reg_rst_n`` rising to the first request taken
+     - the 4th or 5th edge
+     - 12 to 20 ns
+     - same
+   * - ``reg_rst_n`` rising to the first status copy
+     - the 8th or 9th edge
+     - 28 to 36 ns
+     - same
+   * - Status copy interval
+     - exactly 3
+     - 12 ns, 14.4 ``clk`` cycles
+     - about 3 (a late synchronizer can make it 4)
+   * - Change in core status to its copy in the status registers
+     - fewer than 6
+     - at most 22.3 ns, 26.8 ``clk`` cycles
+     - at most 22.0 ns
+   * - ``rst_n`` falling to INIT_STATUS.busy in its copy
+     - by the 4th edge
+     - 9.7 to 14.5 ns, 11.6 to 17.4 ``clk`` cycles
+     - 10.0 to 15.0 ns
+
+A read taken at a ``reg_clk`` edge after a copy changes returns the new
+value. The figures are bounds, and they follow from the crossings. Each
+direction has a two-flop synchronizer. The core answers each status copy
+within three ``clk`` cycles, at most 2.5 ns, which is before the next
+``reg_clk`` edge, so the register block takes a copy at exactly every third
+edge. A BIST start write is in the core's status from the fifth ``clk`` edge
+after the edge that takes it. The next copy that the core takes reaches the
+register block 4, 5 or 6 ``reg_clk`` edges after the write, depending on
+where the write falls among the copies, and ``reg_ack`` follows two edges
+later. After a register reset the register block waits for the first copy
+taken since the reset.
+
+The rows that count from ``reg_rst_n`` allow for a synchronizer flop that
+resolves one edge late, as the Reset section does. The other rows assume
+that a synchronizer passes a change at the second edge of its clock. A late
+flop there delays the readies by one ``clk`` edge and INIT_STATUS.busy by
+one ``reg_clk`` edge, and moves no other figure, because even four ``clk``
+cycles (3.3 ns) end before the next ``reg_clk`` edge. At 4:1 four ``clk``
+cycles reach that edge, which is why the interval there is only about 3.

@@ -536,3 +536,85 @@ the RTL, and ``make CONFIG=haiphong_mpt_compact_eco`` builds release 2.1 in
    and fan-out, and only the nets whose pins changed are rerouted.
 #. Timing repair follows in the functional and BIST modes, each on the
    routed wires.
+
+Speed grade: 1.2 GHz
+--------------------
+
+Release 3.x is the full-size block closed at 1.2 GHz for the switch's
+faster parts. It drops into release 1.1's slot of the die: the outline, the
+pins and their order, the bump array and the SRAM row are those of release
+1.1, and so is the cycle timing at every port. The RTL is release 1.1's at
+``CACHE_DEPTH`` 8, unchanged, so the lookup latency stays 6 cycles and the
+update rule's R stays 20. It is a new layout of that RTL, not an ECO of r16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 3.x
+   * - Configuration, build folder
+     - ``haiphong_mpt``, ``build/``
+     - ``haiphong_mpt_fast``, ``build/fast``
+   * - ``clk`` in ``func`` and ``bist``
+     - 1.000 ns
+     - 0.833 ns (1.2 GHz rounded down to the picosecond)
+   * - ``reg_clk``, scan shift
+     - 4.000 ns, 10.000 ns
+     - the same, so the clocks run at 4.8:1
+   * - SRAM derates
+     - 10% on clock to output, early and late
+     - the kit's corner ratios (timing constraints, section "SRAM derates")
+   * - Thresholds
+     - every flavor in synthesis and repair
+     - LVT and RVT; SLVT only where a report shows LVT short
+   * - Timing repair
+     - ``func``, then ``bist`` on the routed layout
+     - ``func``, ``bist`` and ``shift`` together at every stage
+   * - SRAM power for IR drop
+     - 3 mW each
+     - 3.6 mW each
+
+You select the grade with ``make CONFIG=haiphong_mpt_fast``. Its design
+description (``design_fast.json``) holds both clock periods, and every reader
+takes them from it: the constraints of every mode, synthesis, the views, the
+insertion and skew scripts, the bench runs, the virus stimulus and the power
+window. Port budgets stay in picoseconds (400 ps in, 450 ps out, 2.0 ns on
+the register port) and are not scaled with the period.
+
+The testbench runs ``reg_clk`` at the description's 4.0 ns
+(``+reg_period_ns``), so the register and BIST tests run at the real ratio.
+Without the option the bench keeps its register clock at 4.01 core periods
+(four periods, 0.25% slow), and the runs of the released configurations are
+unchanged.
+
+The level-one forwarding path at the slow corner is budgeted as before, with
+the SRAM's clock-to-output derated by 1.59:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ps
+   * - SRAM clock to output (typical view, derated by 1.59)
+     - 347
+   * - Up to 40 um of wire from the SRAM pin
+     - 30
+   * - Parity XOR
+     - 35
+   * - Forwarding select
+     - 80
+   * - Result register setup
+     - 30
+   * - Clock uncertainty
+     - 30
+   * - Total
+     - 552
+
+This leaves about 280 ps of the 833 ps period for clock skew and wire
+beyond the 40 um, against about 550 ps in release 1.1.
+
+The SRAM's energy per access is fixed, so at one access a cycle an SRAM
+takes 3.6 mW at 1.2 GHz, against 3 mW at 1 GHz. The virus stimulus runs at
+1.2 GHz with ``reg_clk`` at 4.0 ns, and the IR drop limit stays 3% per rail
+at 1.25 times the virus power.

@@ -68,8 +68,11 @@ any of the following:
   acted.
 
 The acknowledge of a BIST start is held to 6 to 8 ``reg_clk`` edges after
-the edge that takes the request, and up to 11 just after a register reset,
-as the interface document gives it.
+the edge that takes the request, as the interface document gives it, and to
+11 within 16 ``reg_clk`` cycles of a register reset. The interface document
+gives up to 12 there, for a start taken at one of the first edges after the
+reset. No run starts BIST that soon after a register reset, so the bench
+never applies that limit.
 
 Whether a write cache has starved is not visible at the ports, so the bench
 predicts it only where it holds a memory itself. In a directed hold, two
@@ -94,17 +97,18 @@ ports.
 
 No output is judged before the power-up reset has acted. Both resets are low
 from time zero, and the monitors start 8 ``clk`` cycles later. The bench's
-own random numbers come from a generator seeded by ``+seed``, so a run
-repeats exactly in both simulators.
+own random numbers come from a generator seeded by ``+seed``, so a run at
+1.0 ns repeats exactly in both simulators.
 
 Clocks and options
 ------------------
 
-``clk`` runs at ``+period_ns`` (1.0 ns in every run). ``reg_clk`` runs at
-4.01 times that period, 0.25% slower than four core cycles, so that the two
-clocks pass through every phase of each other during a run. The test is
-chosen with ``+test=NAME``. A watchdog ends any run after 200,000 core
-cycles with ``BENCH FAIL``.
+``clk`` runs at ``+period_ns`` (1.0 ns in every run of releases 1.x and
+2.x). ``reg_clk`` runs at 4.01 times that period, 0.25% slower than four
+core cycles, so that the two clocks pass through every phase of each other
+during a run, unless ``+reg_period_ns`` gives its period (section "1.2 GHz
+grade" below). The test is chosen with ``+test=NAME``. A watchdog ends any
+run after 200,000 core cycles with ``BENCH FAIL``.
 
 Runs
 ----
@@ -1198,3 +1202,195 @@ argued, not machine-checked. The block proof also cuts the lookups' read
 valids, every address, lookup 2's ready and the BIST and table-clear
 inputs free, which only widens what it covers. The direct proof without
 the cut did not finish and stays a listed miss.
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade runs the same bench, unchanged, on release 1.1's RTL at
+depth 8. ``make CONFIG=haiphong_mpt_fast sim`` runs the twelve lines of the
+run list in both simulators with ``+period_ns=0.833 +reg_period_ns=4.0``,
+both taken from the clocks of ``design_fast.json``, so the register and BIST
+tests run at the real ratio of 4.8:1. The bench's timescale is 1ns/1ps, and
+each half period of 0.4165 ns is rounded to 417 ps. ``clk`` therefore runs
+at 0.834 ns in both simulators (1,000 cycles in 834.0 ns) and ``reg_clk`` at
+4.000 ns, a ratio of 4.796, while the bench prints the 0.833 ns that it was
+given. Every figure in ns below is at 0.834 ns.
+
+Every run passes in both simulators, on the RTL and bench of commit 74bc437.
+The times are wall-clock seconds of the run alone, on one thread in
+Verilator and with the simulator capped at 4 threads through
+``SIM_OPTIONS``. The simulator's times include its compilation. The twelve
+Verilator runs take 4.8 s together against the 40 s allowed, and the
+simulator's 15.9 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 12 12 18
+
+   * - Run
+     - Cycles, Verilator
+     - Cycles, simulator
+     - Verilator (s)
+     - Simulator (s)
+     - Result
+   * - ``+test=workload``
+     - 4,890
+     - 4,890
+     - 0.12
+     - 0.73
+     - pass, pass
+   * - ``+test=random +seed=1``
+     - 29,002
+     - 29,004
+     - 0.70
+     - 2.03
+     - pass, pass
+   * - ``+test=collisions +seed=2``
+     - 15,814
+     - 15,814
+     - 0.24
+     - 1.84
+     - pass, pass
+   * - ``+test=overrate +seed=3``
+     - 14,416
+     - 14,415
+     - 0.29
+     - 1.56
+     - pass, pass
+   * - ``+test=core_reset +seed=4``
+     - 5,986
+     - 5,986
+     - 0.12
+     - 0.79
+     - pass, pass
+   * - ``+test=reg_reset +seed=5``
+     - 9,535
+     - 9,473
+     - 0.17
+     - 0.93
+     - pass, pass
+   * - ``+test=bist +seed=6``
+     - 14,816
+     - 14,816
+     - 0.27
+     - 0.90
+     - pass, pass
+   * - ``+test=bist_fault`` (plusargs as above)
+     - 77,470
+     - 77,470
+     - 1.11
+     - 2.20
+     - pass, pass
+   * - ``+test=registers +seed=7``
+     - 13,526
+     - 13,526
+     - 0.17
+     - 0.98
+     - pass, pass
+   * - ``+test=turns +seed=8``
+     - 68,522
+     - 68,522
+     - 1.41
+     - 2.23
+     - pass, pass
+   * - ``+test=reset_bist +seed=9``
+     - 11,214
+     - 11,214
+     - 0.17
+     - 1.13
+     - pass, pass
+   * - ``+test=reset_edges +seed=10``
+     - 3,191
+     - 3,190
+     - 0.06
+     - 0.61
+     - pass, pass
+
+The workload printed the figures of release 1.1 in both simulators: a
+lookup latency of 6 cycles, no stalls, 50% and 25%. Its window runs over
+cycles 439 to 4,534. Note that ``virus_end_ns`` (3,778) is the start
+(366 ns) plus 4,096 of the given 0.833 ns periods, so at the real 0.834 ns
+the window ends at about 3,782 ns, 4 ns after the printed figure.
+
+The two simulators repeat ``workload``, ``bist_fault`` and ``turns``
+exactly, but for the name of the SRAM's scope in one message. The other nine
+runs take different traffic in the two simulators, and four of them end 1 to
+62 cycles apart, so at this grade a run does not repeat exactly in both
+simulators as it does at 1.0 ns. The cause was not traced.
+
+Register windows at 4.8:1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The windows of the interface document (section "1.2 GHz grade") were
+measured in four ways. The probe and the directed bench were built outside
+the repository.
+
+- The twelve runs above.
+- 240 runs of ``registers``, ``bist``, ``reg_reset``, ``reset_bist``,
+  ``reset_edges`` and ``core_reset`` with seeds 1 to 40, on the Verilator
+  build of ``make sim``. All of them pass.
+- The same 240 runs with a probe around the bench that watches the register
+  block and its partner in the core. The bench's output is unchanged.
+- A directed bench that starts BIST 4,000 times in normal operation and
+  4,000 times 0 to 13 edges after a register reset, with a core reset ending
+  each run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Window
+     - Measured
+     - Runs behind it
+   * - BIST start write to ``reg_ack``
+     - 6, 7 or 8 edges after the edge that takes it, in every start
+     - 28 starts in the twelve runs, 320 in the 240 runs (40 of them while
+       BIST runs), 4,000 in the directed bench
+   * - BIST start write just after a register reset
+     - 6 to 12 edges. Every start taken from the 4th to the 9th edge after
+       ``reg_rst_n`` rises is acknowledged at the 16th, so the 965 taken at
+       the 4th take 12.
+     - 4,000 starts in the directed bench, none in the bench's own runs
+   * - BIST start write during a core reset
+     - 1 edge
+     - 2 starts in the twelve runs, 40 in the 240 runs
+   * - BIST start write to every ready low
+     - the 6th ``clk`` edge after the edge that takes it
+     - 280 starts in the 240 runs
+   * - Register reset
+     - The request rises at the 2nd edge after ``reg_rst_n`` falls and the
+       logic reset at the 3rd. After the rise the request falls at the 2nd
+       edge and the logic reset at the 3rd, a held request is taken at the
+       4th, and the first status copy comes at the 8th.
+     - 200 falls and 440 rises (240 of them at power-up), 120 held requests
+   * - Status copy interval
+     - 3 edges
+     - 159,814 intervals in the 240 runs
+   * - Change in core status to its copy
+     - 10.33 to 22.33 ns
+     - 127,854 copies in the 240 runs
+   * - ``rst_n`` falling to INIT_STATUS.busy in its copy
+     - 10.2 to 14.2 ns
+     - 120 core resets in the 240 runs at which the copy rose
+   * - BIST holding the ports
+     - 5,391 to 5,407 ``clk`` cycles
+     - 266 BIST runs
+
+Every figure lies within the interface document's bounds. The acknowledges,
+the copy interval and the longest copy reach their bounds. The later edges
+that the reset rows allow need a synchronizer that resolves late, and the
+ends of INIT_STATUS.busy's 9.7 to 14.5 ns need phases that the 120 resets
+did not hit. The directed bench gives the same acknowledges at 1.0 and 4.01
+ns and at 1.0 and 4.0 ns, 12 edges after a register reset among them. The
+bench still holds a start in the 16 cycles after a register reset to 11, one
+edge short in either grade, so a test that started BIST that soon after a
+register reset would fail on this RTL.
+
+The directed bench was also built with a synchronizer whose first flop keeps
+its old value half the time when its input changed within 250 ps of the
+edge. The BIST start still took 6 to 8 edges, and 6 to 12 after a register
+reset, the copy interval stayed 3 edges and the longest copy 22.33 ns. The
+acknowledge after a register reset then came at the 17th edge in some
+starts, where the register reset's own synchronizer resolved late.
+
+This section does not cover gate-level runs or the sign-off bench check.

@@ -17,7 +17,7 @@ parser.add_argument("--runs", default="tests/cases/bench_runs.txt", help="the be
 parser.add_argument("--tests", nargs="+", default=["bist", "bist_fault"], help="runs to take from the list")
 parser.add_argument("--plusargs", default="", help="added to every run, for a planted fault")
 parser.add_argument("--period-ns", default="1.0")
-parser.add_argument("--reg-period-ns", help="register clock period (default: the bench's 4.0025 core periods)")
+parser.add_argument("--reg-period-ns", help="register clock period (default: the bench's 4.01 core periods)")
 parser.add_argument("--sim", required=True, help="simulator command with {files} and {top}")
 parser.add_argument("--cells", required=True, help="file list of the cell models")
 parser.add_argument("--model", default="tb/fakeram_256x128.sv", help="behavioural SRAM model")

@@ -8,7 +8,7 @@
 # and BENCH_JOBS sets how many depths build and run at once.
 # BENCH_PERIOD_NS sets the core clock (1.0 ns unless given), and
 # BENCH_REG_PERIOD_NS the register clock, which otherwise runs at the
-# bench's 4.0025 core periods.
+# bench's 4.01 core periods.
 
 set -u -o pipefail
 

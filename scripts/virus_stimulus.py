@@ -25,7 +25,7 @@ parser.add_argument("--binary", help="testbench built with the port dump bound t
 parser.add_argument("--rtl-top", default="rtl/haiphong_mpt.sv", help="source of the top, for its port list")
 parser.add_argument("--test", default="+test=workload")
 parser.add_argument("--period-ns", type=float, default=1.0)
-parser.add_argument("--reg-period-ns", type=float, help="register clock period (default: the bench's 4.0025 core periods)")
+parser.add_argument("--reg-period-ns", type=float, help="register clock period (default: the bench's 4.01 core periods)")
 parser.add_argument("--limits", required=True, help="sign-off configuration or limits file that locks the clk period")
 parser.add_argument("--period-of", metavar="VCD", help="only hold the clk period of an earlier run's port VCD to the limit")
 parser.add_argument("--scope", default="haiphong_mpt_tb.dut", help="instance of the design in the testbench")
