@@ -8,10 +8,9 @@ RUNS_DIR := runs/fast
 # Constraints that read both periods from the design description
 CONSTRAINTS_DIR := constraints/fast
 SYNTH_SDC := constraints/fast/func.sdc
-BIST_SDC := constraints/fast/bist.sdc
 
 # Run the bench's register clock at the description's period, not at the
-# bench's 4.0025 core periods
+# bench's 4.01 core periods
 BENCH_REGISTER_PERIOD := 1
 
 # Released build at 1.0 ns, whose views and virus stimulus the period checks

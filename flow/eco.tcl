@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] setup.tcl]
 # Mend the last hold and setup misses on the routed wires, and route the edits
 extract_routed
 global_route -start_incremental
+if {[llength $electrical_free_ports]} {
+  repair_electrical
+}
 repair_timing -hold -hold_margin 0
 repair_timing -setup -setup_margin 0
 detailed_placement

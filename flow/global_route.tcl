@@ -11,7 +11,7 @@ report_stage global_route_before_repair
 
 # Repair what the routes' wires broke, and route the changes
 global_route -start_incremental
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # that switches and its logic, then repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
-repair_design
+repair_electrical
 report_net -connections scan_en
 
 detailed_placement

@@ -98,6 +98,10 @@ set setup_margin 0
 set hold_margin 15
 set timing_modes {}
 
+# Ports held constant in every mode, whose nets repair_design sees only
+# with the case analysis lifted
+set electrical_free_ports {}
+
 # Repair BIST mode's setup misses on the routed design with a margin, since
 # the router's extraction read 14 ps below sign-off's in the functional mode
 set bist_setup_margin 20

@@ -80,6 +80,25 @@ proc read_constraints {} {
   set ::sdc_messages $messages
 }
 set mode_scenes {}
+
+# Repair slew, load and fanout. A port that every mode holds constant has no
+# slew in the timer, so its case analysis is lifted for the repair and then
+# read again with the rest of the constraints.
+proc repair_electrical {} {
+  if {![llength $::electrical_free_ports]} {
+    repair_design
+    return
+  }
+  set modes [expr {[llength $::timing_modes] ? [dict keys $::timing_modes] : {{}}}]
+  foreach mode $modes {
+    if {$mode ne {}} {
+      set_mode $mode
+    }
+    unset_case_analysis [get_ports $::electrical_free_ports]
+  }
+  repair_design
+  read_constraints
+}
 if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }

@@ -46,11 +46,13 @@ stage = "layout"
 reason = "scan flops are swapped and stitched in the layout flow"
 
 # SRAM power beyond its Liberty figure
-# Liberty gives each SRAM 2.88 to 2.96 mW on the workload, so 0.12 mW more
-# takes every one of them to at least the 3 mW that the specification sets.
+# At 1.2 GHz Liberty gives each SRAM 3.499 to 3.582 mW on the workload
+# (layout f1), so 0.11 mW more takes every one of them to at least the
+# 3.6 mW that the specification sets: 3 mW at one access a cycle at 1 GHz,
+# with the energy per access fixed.
 [power]
 mode = "func"
-macro_mw.fakeram_256x128 = 0.12
+macro_mw.fakeram_256x128 = 0.11
 
 # Power window: the virus part of the workload run
 from_ns = "virus_start_ns"

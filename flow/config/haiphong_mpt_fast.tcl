@@ -17,3 +17,13 @@ lappend dont_use_cells *_ASAP7_75t_SL
 
 # Run on eight threads
 set thread_count 8
+
+# Lift test_mode's case analysis for electrical repair. Held in every mode,
+# its net had no slew in the timer, and its port buffer was left driving
+# 160 um of wire with a 0.9 ns edge at SS (layout f1).
+set electrical_free_ports {test_mode}
+
+# Repair with some margin: on layout f1 sign-off read the ports' hold at FF
+# 12.6 ps below the router's figure
+set setup_margin 10
+set hold_margin 25
