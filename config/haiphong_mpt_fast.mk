@@ -26,3 +26,5 @@ OTHER_BUILD := build/compact
 
 # Every mode's constraints feed every stage of the layout
 FLOW_EXTRA_INPUTS := $(wildcard constraints/fast/*)
+
+include fast.mk

@@ -1,0 +1,29 @@
+# 1.2 GHz grade
+
+fast_default_goal := $(.DEFAULT_GOAL)
+
+# The grade's own checks come with the layout's: the floorplan and scan
+# check, the views against the layout and the virus stimulus, each held to
+# the locked period
+own-checks: check-layout check-views virus
+check-views: views
+
+.PHONY: min-period path-classes
+
+# Minimum period at SS with the kit's SRAM derates, release 1.1's and none,
+# on the router's extraction or on sign-off's (PERIOD_SPEF=.../SS.spef)
+PERIOD_SPEF ?= $(B)/10_final.spef
+min-period: $(B)/10_final.odb
+	@mkdir -p $(B)/reports
+	FLOW_BUILD=$(B) NETLIST=$(NETLIST) SDC=$(SDC) FLOW_INPUT_DB=$< PERIOD_SPEF=$(PERIOD_SPEF) \
+	  PERIOD_REPORT=$(B)/reports/min_period.txt $(PNR_BATCH) flow/min_period.tcl
+	@cat $(B)/reports/min_period.txt
+
+# Worst paths of every mode grouped by cause, at a stage's database
+CLASSES_STAGE ?= 6_cts
+path-classes: $(B)/$(CLASSES_STAGE).odb
+	FLOW_BUILD=$(B) NETLIST=$(NETLIST) SDC=$(SDC) FLOW_INPUT_DB=$< CLASSES_OUT=$(B)/reports/classes_$(CLASSES_STAGE) \
+	  CLASSES_TREE=$(if $(filter 1_% 2_% 3_% 4_% 5_%,$(CLASSES_STAGE)),0,1) $(PNR_BATCH) flow/path_classes.tcl
+	python3 scripts/path_classes.py $(B)/reports/classes_$(CLASSES_STAGE)
+
+.DEFAULT_GOAL := $(fast_default_goal)
