@@ -10,7 +10,8 @@ CI_STEPS := ci-lock ci-function ci-synth ci-flow-check ci-equiv ci-early ci-own
 # Steps that fail for a known reason stay in and are reported as listed
 # misses. The bench gained its register-period option and its locked copy is
 # not renewed yet, and the sign-off command takes no pending row for the
-# lock, so the lock fails for every configuration until then.
+# lock, so the lock fails for every configuration until then, and outside
+# the project's folder it cannot be compared at all.
 CI_MISSES := ci-lock
 
 .PHONY: ci ci-config $(CI_STEPS)
@@ -50,9 +51,13 @@ ci-config:
 	echo "$$passed passed, $$failed failed, $$missed listed misses"; \
 	[ $$failed -eq 0 ]
 
-# Compare the locked files
+# Compare the locked files. Outside the project's folder there is no lock to
+# compare, and sign-off calls the check not applicable, which counts as a
+# failure here.
 ci-lock:
-	signoff run $(SIGNOFF_CONFIG) --only lock --out $(CI_BUILD)/lock
+	@mkdir -p $(CI_BUILD)
+	signoff run $(SIGNOFF_CONFIG) --only lock --out $(CI_BUILD)/lock 2>&1 | tee $(CI_BUILD)/lock.log
+	@grep -q '^PASS  lock' $(CI_BUILD)/lock.log || { echo "ci-lock: the lock was not compared"; exit 1; }
 
 # Check the design, the bench, coverage and mutants
 ci-function:

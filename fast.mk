@@ -19,11 +19,15 @@ min-period: $(B)/10_final.odb
 	  PERIOD_REPORT=$(B)/reports/min_period.txt $(PNR_BATCH) flow/min_period.tcl
 	@cat $(B)/reports/min_period.txt
 
-# Worst paths of every mode grouped by cause, at a stage's database
+# Worst paths of every mode grouped by cause, at a stage's database, with
+# the five worst of each scene; CLASSES_SPEF_DIR=build/signoff/NAME/parasitics
+# times the final database on sign-off's extraction
 CLASSES_STAGE ?= 6_cts
+CLASSES_NAME := $(if $(CLASSES_SPEF_DIR),signoff,$(CLASSES_STAGE))
 path-classes: $(B)/$(CLASSES_STAGE).odb
-	FLOW_BUILD=$(B) NETLIST=$(NETLIST) SDC=$(SDC) FLOW_INPUT_DB=$< CLASSES_OUT=$(B)/reports/classes_$(CLASSES_STAGE) \
+	FLOW_BUILD=$(B) NETLIST=$(NETLIST) SDC=$(SDC) FLOW_INPUT_DB=$< CLASSES_OUT=$(B)/reports/classes_$(CLASSES_NAME) \
+	  $(if $(CLASSES_SPEF_DIR),CLASSES_SPEF_DIR=$(CLASSES_SPEF_DIR)) \
 	  CLASSES_TREE=$(if $(filter 1_% 2_% 3_% 4_% 5_%,$(CLASSES_STAGE)),0,1) $(PNR_BATCH) flow/path_classes.tcl
-	python3 scripts/path_classes.py $(B)/reports/classes_$(CLASSES_STAGE)
+	python3 scripts/path_classes.py $(B)/reports/classes_$(CLASSES_NAME) --worst 5
 
 .DEFAULT_GOAL := $(fast_default_goal)

@@ -3,8 +3,16 @@
 set ::clock_tree_built [expr {[info exists ::env(CLASSES_TREE)] && $::env(CLASSES_TREE)}]
 source [file join [file dirname [info script]] setup.tcl]
 
-# Estimate the wires from the placement, or read a stage's extraction
-if {[info exists ::env(CLASSES_SPEF)]} {
+# Estimate the wires from the placement, or read a stage's extraction, or
+# sign-off's, one file a corner
+if {[info exists ::env(CLASSES_SPEF_DIR)]} {
+  foreach {corner tag} $corner_tags {
+    read_spef -corner $corner $::env(CLASSES_SPEF_DIR)/$tag.spef
+    dict for {mode scenes} $mode_scenes {
+      read_spef -corner ${corner}_$mode $::env(CLASSES_SPEF_DIR)/$tag.spef
+    }
+  }
+} elseif {[info exists ::env(CLASSES_SPEF)]} {
   foreach corner $corner_names {
     read_spef -corner $corner $::env(CLASSES_SPEF)
   }

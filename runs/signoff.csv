@@ -59,3 +59,23 @@ haiphong_mpt_compact_eco,setup_slack_ns,0.035952
 haiphong_mpt_compact_eco,synth_cells,38512
 haiphong_mpt_compact_eco,timed_endpoints,63673
 haiphong_mpt_compact_eco,wire_length_um,711315
+haiphong_mpt_fast,bench_cycles,4890
+haiphong_mpt_fast,bench_lookup_latency_cycles,6
+haiphong_mpt_fast,bench_lookup_rate_pct,50
+haiphong_mpt_fast,bench_lookup_stalls,0
+haiphong_mpt_fast,bench_update_rate_pct,25
+haiphong_mpt_fast,bench_virus_end_ns,3778
+haiphong_mpt_fast,bench_virus_start_ns,366
+haiphong_mpt_fast,cell_area_um2,8463.72
+haiphong_mpt_fast,core_area_um2,44747.8
+haiphong_mpt_fast,die_area_um2,46707.3
+haiphong_mpt_fast,excepted_endpoints,4284
+haiphong_mpt_fast,exceptions,15
+haiphong_mpt_fast,hold_slack_ns,0.020272
+haiphong_mpt_fast,max_delays_ns,10.833
+haiphong_mpt_fast,period_ns,0.833
+haiphong_mpt_fast,power_mw,65.8037
+haiphong_mpt_fast,setup_slack_ns,0.020074
+haiphong_mpt_fast,synth_cells,43425
+haiphong_mpt_fast,timed_endpoints,70733
+haiphong_mpt_fast,wire_length_um,774140

@@ -11,6 +11,7 @@ import sys
 parser = argparse.ArgumentParser(description="Group each scene's worst paths by cause.")
 parser.add_argument("folder", help="folder of SCENE.json path reports")
 parser.add_argument("--margin", type=float, default=50.0, help="report paths within this slack, ps")
+parser.add_argument("--worst", type=int, default=0, help="also list this many worst paths of each scene")
 arguments = parser.parse_args()
 
 
@@ -67,3 +68,6 @@ for report in reports:
     for name, items in sorted(classes.items(), key=lambda item: min(item[1])[0]):
         items.sort()
         print(f"  {name:34s} {len(items):4d} endpoints, worst {items[0][0]:7.1f} ps at {items[0][1]}")
+    ranked = sorted(paths, key=lambda path: path["slack"])
+    for path in ranked[:arguments.worst]:
+        print(f"    {path['slack'] * 1e12:8.1f} ps  {path.get('startpoint', '')} -> {path.get('endpoint', '')}")
