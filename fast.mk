@@ -8,6 +8,13 @@ fast_default_goal := $(.DEFAULT_GOAL)
 own-checks: check-layout check-views virus
 check-views: views
 
+# Build layout r16, the start of the frozen check, by release 1.1's own
+# rules in the same checkout
+.PHONY: frozen-start
+signoff: frozen-start
+frozen-start:
+	$(MAKE) --no-print-directory CONFIG=haiphong_mpt final
+
 .PHONY: min-period path-classes
 
 # Minimum period at SS with the kit's SRAM derates, release 1.1's and none,

@@ -27,3 +27,13 @@ set electrical_free_ports {test_mode}
 # 12.6 ps below the router's figure
 set setup_margin 10
 set hold_margin 25
+
+# Free only the RVT and LVT delay cells for hold repair. setup.tcl frees
+# every flavor, and layout f2 took 200 SLVT ones (HB1xp67), which no timing
+# report asked for.
+set delay_cells {}
+foreach size {1 2 3 4} {
+  foreach vt {R L} {
+    lappend delay_cells HB${size}xp67_ASAP7_75t_$vt
+  }
+}
