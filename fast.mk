@@ -2,6 +2,9 @@
 
 fast_default_goal := $(.DEFAULT_GOAL)
 
+# The layout's folder, as the Makefile sets it, for the rules below
+B ?= $(BUILD)/flow
+
 # The grade's own checks come with the layout's: the floorplan and scan
 # check, the views against the layout and the virus stimulus, each held to
 # the locked period
