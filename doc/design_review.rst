@@ -461,3 +461,79 @@ unreachability needs, the frozen kinds named match sign-off's, keeping
 neither logic nor netlist suits a functional change, the result is proved
 against the patched copy and its synthesis, the functional and BIST modes
 are repaired together, and the outline lies inside the pinned die area.
+
+Speed grade: 1.2 GHz
+--------------------
+
+The plan of release 3.x (specification, section "Speed grade: 1.2 GHz") was
+reviewed with the requirements, the plan, release 1.1's locked limits and
+the released project, hunting ordinary operation, limits, errors and mode
+changes, and the budgets. The five faults below were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FG-1
+     - The bench runs ``reg_clk`` too fast. It sets the register period to
+       4.01 core periods, so every run at 0.833 ns clocks ``reg_clk`` at
+       3.34 ns, faster than the specification's 4.0 ns, and the real 4.8:1
+       ratio is never simulated.
+     - high
+     - The bench gains a register-period option whose default is today's,
+       the grade's runs set 4.0 ns from its description, and the interface
+       states the register windows at 4.8:1.
+     - The grade's 12 bench runs at 0.833 and 4.0 ns in Verilator and
+       four-state in the simulator, and sign-off's bench check in run S12;
+       the released configurations' runs at 4.01 core periods; 240 further
+       runs and a directed sweep behind the interface's windows (test plan,
+       section "1.2 GHz grade").
+   * - FG-2
+     - An added lookup stage fails the locked bench, which expects each
+       response exactly 6 cycles after acceptance, and moves the update
+       rule's R = 20 and CONFIG's latency field.
+     - high
+     - No fix may add a cycle at any port: only duplicated registers,
+       logic moved within a stage, or stages inside BIST.
+     - The grade runs release 1.1's RTL unchanged, no patch was needed
+       (record of layouts f1 and f2); the locked bench on that RTL and
+       CONFIG read from the final netlist (``own-config``) in run S12.
+   * - FG-3
+     - The SRAM is timed on its typical view with a 10% derate and an
+       undrated 50 ps setup check, while the kit's cells are 1.37 to 1.58
+       times slower at SS than at TT, which hides 20 to 30 ps at every SRAM
+       pin at 0.833 ns.
+     - high
+     - Late derate of clock-to-output and setup check by the kit's SS-to-TT
+       ratio, early derate of clock-to-output by its FF-to-TT ratio, hold
+       check typical; the minimum period given with and without.
+     - The grade's constraints (1.59 late, 0.67 early, from
+       ``scripts/sram_derates.py``; timing constraints, section "SRAM
+       derates"); sign-off timing in run S12; ``make min-period``.
+   * - FG-4
+     - No single source for the period. The constraints, synthesis, the
+       views, insertion, skew, check-views and the bench's make targets
+       read 1.0 ns, so views and a virus stimulus built at 1.0 GHz pass
+       their own checks and only sign-off sees 0.833 ns.
+     - medium
+     - Every reader takes both periods from the grade's design
+       description, and check-views and the virus check compare the period
+       that they read with the locked 0.833 ns.
+     - ``check-views-period-bad`` and ``virus-period-bad``, each failing on
+       release 1.1's 1.0 ns build; check-views and the virus check passing
+       in run S12.
+   * - FG-5
+     - An RTL fix in ``rtl/`` breaks the frozen ECO's readers: its proofs
+       read ``rtl/`` with only the depth define, and its planted copies
+       and netlist patch depend on the exact text.
+     - medium
+     - Release 1.1's RTL stays unchanged; any fix is a patch in its own
+       folder applied to a copy.
+     - ``rtl/`` is unchanged; r16, c2 and the ECO's layout rebuilt byte
+       for byte from main and the ECO's proofs run again (record of run
+       S12).

@@ -52,7 +52,21 @@ E1 (eco-compact.rst)                   4db5537  sign-off of e1,       not read  
 e2 (eco-compact.rst)                   26f593c  GDS, ECO on c2        +54.1 ps    0          +14.4 ps   n/a       0    7,390.0 um2
 E2 (eco-compact.rst)                   26f593c  record run of e2      +36.0 ps    0          +12.0 ps   n/a       0    7,390.0 um2
 S11 (s11-release.rst)                  4433a8d  release, e2 rebuilt   +36.0 ps    0          +12.0 ps   n/a       0    7,390.0 um2
+f1 (fast-layout.rst)                   de090c1  GDS                   +7.1 ps     0          +14.2 ps   0         0    8,340.5 um2
+F1 (fast-layout.rst)                   de090c1  sign-off of f1, part  +13.4 ps    0          +1.6 ps    n/a       n/a  8,340.5 um2
+f2 (fast-layout.rst)                   894175c  GDS                   +9.2 ps     0          +23.0 ps   0         0    8,463.7 um2
+F2 (fast-layout.rst)                   894175c  sign-off of f2, part  +20.1 ps    0          +20.3 ps   n/a       n/a  8,463.7 um2
+S12 (fast-signoff.rst)                 04d8583  sign-off of f2        +20.1 ps    0          +20.3 ps   n/a       0    8,463.7 um2
+f3 (fast-signoff.rst)                  b589cd9  GDS                   +21.9 ps    0          +18.4 ps   6         0    8,358.0 um2
+S13 (fast-signoff.rst)                 b589cd9  sign-off of f3        +28.5 ps    0          +17.0 ps   n/a       0    8,358.0 um2
 =====================================  =======  ====================  ==========  =========  =========  ========  ===  ===========
+
+Runs f1 to S13 are the 1.2 GHz grade (``make CONFIG=haiphong_mpt_fast``),
+release 1.1's RTL at ``clk`` 0.833 ns on release 1.1's outline. The slacks of
+f1 to f3 are the router's estimate over all three modes at the last stage,
+F1 and F2 ran only some of sign-off's checks (F2 timing alone), and S12 and
+S13 are whole sign-off runs. The overflow column counts the gcell edges
+over the reserve after the first global route's own iterations.
 
 Runs e1 to S11 are release 2.1, the ECO of layout c2 with the patched RTL
 (``make CONFIG=haiphong_mpt_compact_eco``). The stage routes only the

@@ -1,0 +1,156 @@
+Integration notes: 1.2 GHz grade
+================================
+
+The 1.2 GHz grade is release 1.1's block, the same RTL at write-cache depth
+8, laid out anew to run ``clk`` at 0.833 ns. Its outline, pins, pin order,
+bump sites, SRAM row, registers and the cycle timing at every port are those
+of release 1.1, so a copy drops into release 1.1's slot, and the integration
+notes of release 1.x hold for it except where this guide gives other
+figures. CONFIG reads 0x0000_0068 (latency 6, depth 8), as in release 1.1.
+Every figure names the run that made it; the runs are listed in
+``runs/runs.rst``.
+
+You build the grade's views with ``make CONFIG=haiphong_mpt_fast views``
+into ``build/fast/views``, with the same file names as release 1.x. ``make
+CONFIG=haiphong_mpt_fast check-views`` checks them against the layout in
+``build/fast/flow`` and holds the periods in their SDC to the locked
+0.833 ns and 4.0 ns.
+
+Placing a copy
+--------------
+
+Place a copy exactly as a copy of release 1.1. The abstract (LEF) of layout
+f3 has release 1.1's outline of 304.56 x 153.36 um, the same 819 signal
+pins at the same places on the same layers, and the same metal obstructions
+(M1 to M7 over the whole block, M8 and M9 closed to signals), which cover
+the whole block in both, so the new wiring does not show. It differs from
+layout r16's in one place only: r16 obstructs the SLVT implant layers
+(SLVTN and SLVTP) over the whole block, for its 31 SLVT cells, and f3, which
+holds no SLVT cell, has no such obstruction. A top that checks implant
+spacing against the abstract therefore sees fewer obstructions, never more.
+
+Clocks and timing
+-----------------
+
+``clk`` runs at 1.2 GHz (0.833 ns) and ``reg_clk`` at 250 MHz, asynchronous
+to each other, so the clocks run at 4.8:1. Scan shift stays at up to
+100 MHz on both clocks. The port budgets are release 1.x's in
+picoseconds and are not scaled with the period: a request input may arrive
+up to 400 ps after the clock edge, a response must be valid by 450 ps before
+the next edge, and the register port has 2.0 ns each way. The top keeps
+those 400 and 450 ps, and the block's share of the cycle shrinks to 433 ps
+after an input and 383 ps before an output.
+
+``make CONFIG=haiphong_mpt_fast insertion`` gives the clock insertion
+delays of the final database, one corner at a time, with an ideal edge at
+the clock ports and no derates (layout f3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``, mean over the registers
+     - 287.4 ps
+     - 213.6 ps
+     - 171.3 ps
+   * - ``clk``, earliest register to latest SRAM pin
+     - 268.5 to 335.1 ps
+     - 199.2 to 251.2 ps
+     - 159.0 to 203.1 ps
+   * - ``reg_clk``, mean over the registers
+     - 55.1 ps
+     - 41.7 ps
+     - 34.1 ps
+
+The SRAM clock pins come 13.5 to 13.9 ps after the latest register at every
+corner, an estimate on the SRAM's typical view.
+
+The block meets 0.833 ns with 28.5 ps of setup slack in ``func`` and
+42.1 ps in ``bist`` at SS, and 17.0 ps of hold slack at FF (sign-off run
+S13 on layout f3). ``make CONFIG=haiphong_mpt_fast min-period`` gives the
+minimum period at SS on sign-off's extraction, once with the grade's SRAM
+derates and once without:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM derates
+     - ``func``
+     - ``bist``
+   * - The kit's corner ratios (1.59 late, 0.67 early)
+     - 807.9 ps
+     - 791.2 ps
+   * - Release 1.1's 10%, or none beyond the 5% OCV
+     - 785.8 ps
+     - 785.8 ps
+
+With the kit's ratios the SRAMs' address and write-data pins bind. Without
+them a path away from the SRAMs binds, so a faster SRAM would gain at most
+22 ps. The SRAM figures stay estimates until the memory has views of its own
+corners. The router's own timer reads 3.4 ps less slack than sign-off at
+``func``, so sign-off's slack alone would give 804.5 ps.
+
+Register port
+-------------
+
+The register port keeps its protocol and its windows in ``reg_clk`` edges.
+A ``reg_clk`` cycle now holds 4.8 core cycles, so the windows that cross
+into the core last more core cycles. The interface document gives each
+window in edges, ns and ``clk`` cycles (section "1.2 GHz grade"). In short,
+a BIST start is acknowledged 6 to 8 ``reg_clk`` edges after the edge that
+takes it (28.8 to 38.4 ``clk`` cycles), up to 12 just after a register
+reset, and the status registers are refreshed every 3 ``reg_clk`` edges.
+
+Power
+-----
+
+The block is fed only from the bump array over it, as in release 1.1, and
+its grid and decap fill are release 1.1's. ``make
+CONFIG=haiphong_mpt_fast virus`` writes the power virus at 1.2 GHz, with
+``reg_clk`` at 4.0 ns, into ``build/fast/views``, with release 1.x's file
+names, and holds its clock period to the locked 0.833 ns. The bench's
+timescale rounds the half period to 417 ps, so the stimulus runs at
+0.834 ns, and the window's 3,412 ns hold 4,091 cycles. Sign-off's power over
+the window, at TT from the final netlist with its parasitics (run S13, an
+estimate on the SRAM's typical view, with each SRAM taken to at least
+3.6 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - SRAMs
+     - 43.58 mW
+   * - Registers
+     - 8.23 mW
+   * - Combinational cells
+     - 10.48 mW
+   * - Clock tree
+     - 3.12 mW
+   * - Total
+     - 65.41 mW
+
+That is 10.4 mW more than release 1.1's 55.0 mW at 1.0 GHz (run S6). The 18
+bumps over the block carry 93.4 mA on each rail at the virus power. The most
+loaded VDD bump, at (275, 75) um, carries 13.7 mA, and the most loaded VSS
+bump, at (75, 125) um, 12.6 mA, against a mean of 10.5 mA on both rails.
+
+The block's own static drop is 5.59 mV on VDD and 6.69 mV on VSS at the
+virus power (sign-off run S13, solved at TT's 0.70 V), and 6.98 mV and
+8.37 mV at 1.25 times, which is 1.11% and 1.33% of the slow corner's
+0.63 V against the specification's 3%. Both worst nodes lie in the south
+band under clock leaf buffers, as in release 1.1 (1.02% on VSS). With the
+drop at less than half of the limit, the straps and the decap fill stay as
+in release 1.1. ``make CONFIG=haiphong_mpt_fast ir-figures`` gives these
+figures, and ``runs/fast/ir_map_VDD.png`` and ``runs/fast/ir_map_VSS.png``
+show the maps at 1.25 times.
+
+The fill holds 76,591 decaps, 288.5 pF between VDD and VSS at TT (250.5 pF
+at SS, 343.2 pF at FF), against release 1.1's 77,099 and 292.0 pF, since
+the grade's hold buffers took some of the row gaps (``make
+CONFIG=haiphong_mpt_fast decap-figures`` on layout f3). Their leakage,
+0.90 uW at TT, is not in sign-off's power.

@@ -1,0 +1,196 @@
+1.2 GHz grade: sign-off runs S12 and S13, layout f3
+===================================================
+
+Both runs were ``make CONFIG=haiphong_mpt_fast signoff SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=8`` in the working copy, one command that builds the layout,
+runs the whole sign-off and then every own check. S12 judged layout f2
+(working copy of commit 04d8583), and S13 layout f3 (commit b589cd9). Both
+gave SIGNOFF FAIL with the lock as the only failed check, because the bench
+differs from its locked copy by the register-period option (commit 6592890)
+and the sign-off command takes no pending row for the lock.
+
+Run S12 and the SLVT delay cells
+--------------------------------
+
+S12 rebuilt f2 in ``build/fast/flow`` with the DEF of the earlier build in
+``build/fast/f2`` byte for byte (md5 6e681f2c66aae1573c411abc5baa8a50), and
+its sign-off gave the figures of run F2: setup +20.1 ps in ``func`` and
++38.3 ps in ``bist`` at SS, hold +20.3 ps at FF, 28 checks passed.
+
+The own SLVT check passed at 0.36%, but found 200 SLVT cells, all
+``HB1xp67_ASAP7_75t_SL``. The flow frees the kit's delay cells of every
+flavor for hold repair, and the repair took SLVT ones although no timing
+report asked for SLVT. Commit b589cd9 frees only the RVT and LVT delay
+cells for the grade, and f3 was built from it.
+
+S12's own checks did not all finish. While they ran, a dry run of
+``make signoff`` (``make -n``) still ran sign-off's recipe, since it calls
+make, and that second sign-off emptied S12's output folder before it was
+stopped. The skew check then failed on a missing timer result and the IR
+map on a missing voltage file. Every own check of S12 that had finished
+had passed (views, virus, SLVT, outputs after reset, scan, BIST on the
+netlist and CONFIG). S13 is therefore the sign-off run of record.
+
+Run S13
+-------
+
+S13 built layout f3 and then ran the whole sign-off, whose last check ended
+2,725 s after its start. For the start of the frozen check, layout r16, make
+ran release 1.1's own rules in the same checkout and found r16 up to date;
+its DEF and netlist were those rebuilt there earlier in the session, equal
+to the recorded ones (md5 eb30d74d4894cdebdf2e1eb8e1a9467b and
+751c56d3d9607605461e26eae54c2229).
+
+.. code-block:: text
+
+   FAIL  lock         2 of 3 items passed, 0 s
+           fail files: 1 of 8 locked files are missing or changed: tb/haiphong_mpt_tb.sv
+   PASS  frozen       4 of 4 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        6 of 6 items passed
+   SIGNOFF FAIL haiphong_mpt_fast (not signed off): 28 passed; failed: lock; not applicable: antenna, rebuilt, levels, faults, record
+
+``runs/fast/signoff_s13.txt`` holds every check's line, and
+``runs/fast/worst_paths.txt`` the worst paths of each scene grouped by cause,
+timed on S13's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S12 (f2)
+     - S13 (f3)
+   * - Setup at SS, ``func`` / ``bist``
+     - +20.1 / +38.3 ps
+     - +28.5 / +42.1 ps
+   * - Setup at TT, FF
+     - +173.0, +212.9 ps
+     - +150.0, +191.9 ps
+   * - Hold at FF, TT, SS
+     - +20.3, +35.2, +53.2 ps
+     - +17.0, +29.2, +43.2 ps
+   * - Minimum period at SS, kit derates (``func``)
+     - 813.8 ps
+     - 807.9 ps
+   * - Power at the virus (SRAMs, clock tree)
+     - 65.80 mW (43.63, 3.10)
+     - 65.41 mW (43.58, 3.12)
+   * - IR drop at the virus power (sign-off, TT)
+     - 6.875 mV, 0.98%
+     - 6.692 mV, 0.96%
+   * - Placed cells, synthesized cells
+     - 55,263, 43,425
+     - 53,671, 43,425
+   * - Standard-cell area, utilization
+     - 8,463.7 um2, 56.9%
+     - 8,358.0 um2, 56.7%
+   * - SLVT instances
+     - 200 (0.36%)
+     - 0
+   * - Port register skew, clock skew (sign-off)
+     - 22.0, 37.5 ps
+     - 23.4, 41.0 ps
+   * - Coverage, mutants
+     - 100% and 99.0%, 30 of 30 and 20 of 20
+     - the same
+
+The worst setup path of ``func`` at SS runs from ``u_l1_1.data_ready[1]``
+to an address pin of ``u_l1_1.u_sram_h0`` and ends at the SRAM's setup
+check, which the grade derates by 1.59 (79.5 ps). That of ``bist`` runs
+from an SRAM's read data to the BIST compare register
+``u_l1_1.u_sram_h0.slice_mismatch_q[3]``, behind the derated clock to
+output (346.6 ps). The BIST fan-out of ``test_addr_q[0]`` keeps 69 ps. The
+worst hold paths at FF are BIST's chip and write enables into SRAM
+``u_l1_1.u_sram_h1`` and a scan input, with 17.0 to 20.5 ps.
+
+Every own check passed after S13:
+
+.. code-block:: text
+
+   PASS check_views: lef, netlist, period, timing agree with the layout
+   PASS virus_stimulus: 4091 cycles, every port within its rule, every level-one memory rebuilding
+   PASS clock_skew: 60.5 ps at SS (limit 80 ps; SS 60.5, TT 50.3, FF 45.9; extracted parasitics)
+   PASS slvt_share: 0.00% SLVT (0 of 53683 instances, limit 32%)
+   PASS reset_x: rtl, 0 unknown in 3560 control output samples after reset
+   PASS reset_x: netlist, 0 unknown in 3560 control output samples after reset
+   PASS scan_shift: 16 chains of 10707 flops shifted, 1661 bits compared, none wrong
+   PASS bist_netlist: 2 of 2 BIST runs passed on the netlist
+   PASS ir_map: 1.33% of 0.63 V on VSS at 1.25 times the virus power (limit 3%, 18.9 mV; VDD 1.11%, VSS 1.33%)
+   PASS config_depth: the netlist reads CONFIG 00000068, depth 8
+
+The floorplan and scan check (``check-layout``) printed 100 pass lines and
+no failure: the die, 52.78% starting utilization, the SRAM row and its
+channels, the pin sides and the south order of 698 pins, and the 16 chains.
+The views' LEF differs from release 1.1's only in the SLVT implant
+obstructions (SLVTN and SLVTP over the whole block in r16, for its 31 SLVT
+cells), which f3 does not have, since it holds no SLVT cell.
+
+Not run in S12 or S13: the lock against a renewed bench, and the release
+bars. The DRC deck ran on the default draw of 100 of the 496 windows in
+each run; further draws are listed below.
+
+DRC_DRAWS_S13
+
+Releases rebuilt
+----------------
+
+The grade changed shared flow files (settings read the configuration last,
+the multi-mode constraints, the electrical repair's port list), all with
+defaults that leave the released configurations as they were. Each released
+layout was rebuilt from the working copy in ``build/`` and compared with its
+recorded checksums:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Rebuilt from
+     - DEF md5
+     - Netlist md5
+   * - r16, release 1.1
+     - commit 894175c (flow as at HEAD)
+     - eb30d74d4894cdebdf2e1eb8e1a9467b
+     - 751c56d3d9607605461e26eae54c2229
+   * - c2, release 2.0
+     - commit 04d8583
+     - c950dba4616d3ce9019bd5127699b49a
+     - 85a4a848cf1369a7d80b3b1ccfcd9dcb
+   * - e2, release 2.1
+     - commit 04d8583
+     - 7dc7887ef72f761e74c86b2fe398f372
+     - 19c33ac664ca723600432b36182d17bf
+
+All six equal the recorded ones; no later commit changes a file that these
+layouts read. The ECO's start check printed ``OK`` for c2, and its netlist
+patch equalled the committed one (168 cells and 168 nets added, 84
+removed). The ECO's four proofs (``make CONFIG=haiphong_mpt_compact_eco
+eco-proofs``: index, credit, premise and starved) proved again in 6 min 16 s,
+its range check passed at all nine depths, and ``own-slvt`` and
+``own-config`` passed on the three final netlists (0.06%, 0.74% and 0.73%
+SLVT; CONFIG 0x68, 0x66 and 0x66). The released configurations' other own
+checks and their whole sign-off need sign-off runs of their own and were not
+run again; their layouts are the ones that runs S7, S10 and S11 signed off.
+
+CI
+--
+
+``.ci/run`` in a clean clone of commit ee42b70 with an empty HOME passed in
+16 min 41 s, beside the own checks of S13 and a DRC draw, with three
+configurations side by side:
+
+.. code-block:: text
+
+   haiphong_mpt: 6 passed, 0 failed, 1 listed misses
+   haiphong_mpt_compact: 6 passed, 0 failed, 1 listed misses
+   haiphong_mpt_fast: 6 passed, 0 failed, 1 listed misses
+
+The listed miss is the lock, which outside the project's folder has nothing
+to compare against and counts as failed.
