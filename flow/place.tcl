@@ -9,6 +9,11 @@ buffer_ports -buffer_cell $port_buffer
 repair_electrical
 report_net -connections scan_en
 
+# Repair setup at ideal clocks where the configuration asks for it
+if {$place_setup_repair} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+
 detailed_placement
 check_placement -verbose
 global_connect

@@ -74,6 +74,7 @@ set m8_pitch 6.25
 
 # Placement
 set port_buffer BUFx2_ASAP7_75t_R
+set place_setup_repair 0
 
 # Place at a lower target density than usual: at 0.62 the in-flight table
 # and the level-two logic packed the middle of the south band, whose

@@ -58,6 +58,61 @@ to the recorded ones (md5 eb30d74d4894cdebdf2e1eb8e1a9467b and
    PASS  goals        6 of 6 items passed
    SIGNOFF FAIL haiphong_mpt_fast (not signed off): 28 passed; failed: lock; not applicable: antenna, rebuilt, levels, faults, record
 
+Sign-off's worst slack of each mode and corner in S13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - ``func``
+     - +28.5 ps
+     - +150.0 ps
+     - +191.9 ps
+     - +43.2 ps
+     - +29.2 ps
+     - +18.1 ps
+   * - ``bist``
+     - +42.1 ps
+     - +150.0 ps
+     - +191.9 ps
+     - +43.2 ps
+     - +29.2 ps
+     - +17.0 ps
+   * - ``shift``
+     - +5,428.8 ps
+     - +5,605.4 ps
+     - +5,706.6 ps
+     - +43.2 ps
+     - +29.2 ps
+     - +17.0 ps
+
+Setup repair runs in all three modes after the clock tree, after the first
+global route and on the routed wires in the ECO stage, and hold repair at FF
+in the same places. After placement the flow repairs only slew, load and
+fanout. On f1 and f2 every mode then stood at +22.3 ps at ideal clocks, but
+f3, whose hold repair may no longer use SLVT delay cells, placed
+differently and stood at -75.8 ps there (``make CONFIG=haiphong_mpt_fast
+path-classes CLASSES_STAGE=5_place``):
+
+.. code-block:: text
+
+   ss: worst setup slack -75.8 ps, 35 endpoints within 50 ps
+     SRAM pins                            33 endpoints, worst   -75.8 ps at u_l1_1.u_sram_h0.u_ram/wd_in[118]
+     port inputs and outputs               2 endpoints, worst   -45.1 ps at scan_out[0]
+   ss_bist: worst setup slack -45.1 ps, 3 endpoints within 50 ps
+     port inputs and outputs               3 endpoints, worst   -45.1 ps at scan_out[0]
+
+The SRAM write-data pins and two scan outputs missed, and the tree stage's
+repair closed both classes (+6.4 ps over every mode after it, the router's
+estimate). A setup repair right after placement was not added, so the
+placement stage itself leaves these misses to the next stage.
+
 ``runs/fast/signoff_s13.txt`` holds every check's line, and
 ``runs/fast/worst_paths.txt`` the worst paths of each scene grouped by cause,
 timed on S13's extraction.

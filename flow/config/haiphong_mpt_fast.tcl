@@ -37,3 +37,8 @@ foreach size {1 2 3 4} {
     lappend delay_cells HB${size}xp67_ASAP7_75t_$vt
   }
 }
+
+# Repair setup right after placement too, in every mode. Without it layout
+# f3 left placement at -75.8 ps on the SRAM write-data pins and two scan
+# outputs, for the tree stage to take.
+set place_setup_repair 1
