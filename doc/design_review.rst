@@ -489,7 +489,7 @@ changes, and the budgets. The five faults below were fixed in the plan.
        the grade's runs set 4.0 ns from its description, and the interface
        states the register windows at 4.8:1.
      - The grade's 12 bench runs at 0.833 and 4.0 ns in Verilator and
-       four-state in the simulator, and sign-off's bench check in run S13;
+       four-state in the simulator, and sign-off's bench check in run S14;
        the released configurations' runs at 4.01 core periods; 240 further
        runs and a directed sweep behind the interface's windows (test plan,
        section "1.2 GHz grade").
@@ -502,7 +502,7 @@ changes, and the budgets. The five faults below were fixed in the plan.
        logic moved within a stage, or stages inside BIST.
      - The grade runs release 1.1's RTL unchanged, no patch was needed
        (record of layouts f1 and f2); the locked bench on that RTL and
-       CONFIG read from the final netlist (``own-config``) after run S13.
+       CONFIG read from the final netlist (``own-config``) after run S14.
    * - FG-3
      - The SRAM is timed on its typical view with a 10% derate and an
        undrated 50 ps setup check, while the kit's cells are 1.37 to 1.58
@@ -514,7 +514,7 @@ changes, and the budgets. The five faults below were fixed in the plan.
        check typical; the minimum period given with and without.
      - The grade's constraints (1.59 late, 0.67 early, from
        ``scripts/sram_derates.py``; timing constraints, section "SRAM
-       derates"); sign-off timing in run S13; ``make min-period``.
+       derates"); sign-off timing in run S14; ``make min-period``.
    * - FG-4
      - No single source for the period. The constraints, synthesis, the
        views, insertion, skew, check-views and the bench's make targets
@@ -526,7 +526,7 @@ changes, and the budgets. The five faults below were fixed in the plan.
        that they read with the locked 0.833 ns.
      - ``check-views-period-bad`` and ``virus-period-bad``, each failing on
        release 1.1's 1.0 ns build; check-views and the virus check passing
-       in run S13.
+       in run S14.
    * - FG-5
      - An RTL fix in ``rtl/`` breaks the frozen ECO's readers: its proofs
        read ``rtl/`` with only the depth define, and its planted copies
@@ -536,4 +536,4 @@ changes, and the budgets. The five faults below were fixed in the plan.
        folder applied to a copy.
      - ``rtl/`` is unchanged; r16, c2 and the ECO's layout rebuilt byte
        for byte from main and the ECO's proofs run again (record of runs
-       S12 and S13, section "Releases rebuilt").
+       S12 to S14, section "Releases rebuilt").

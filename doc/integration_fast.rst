@@ -20,12 +20,12 @@ Placing a copy
 --------------
 
 Place a copy exactly as a copy of release 1.1. The abstract (LEF) of layout
-f3 has release 1.1's outline of 304.56 x 153.36 um, the same 819 signal
+f4 has release 1.1's outline of 304.56 x 153.36 um, the same 819 signal
 pins at the same places on the same layers, and the same metal obstructions
 (M1 to M7 over the whole block, M8 and M9 closed to signals), which cover
 the whole block in both, so the new wiring does not show. It differs from
 layout r16's in one place only: r16 obstructs the SLVT implant layers
-(SLVTN and SLVTP) over the whole block, for its 31 SLVT cells, and f3, which
+(SLVTN and SLVTP) over the whole block, for its 31 SLVT cells, and f4, which
 holds no SLVT cell, has no such obstruction. A top that checks implant
 spacing against the abstract therefore sees fewer obstructions, never more.
 
@@ -43,7 +43,7 @@ after an input and 383 ps before an output.
 
 ``make CONFIG=haiphong_mpt_fast insertion`` gives the clock insertion
 delays of the final database, one corner at a time, with an ideal edge at
-the clock ports and no derates (layout f3):
+the clock ports and no derates (layout f4):
 
 .. list-table::
    :header-rows: 1
@@ -53,24 +53,24 @@ the clock ports and no derates (layout f3):
      - TT
      - FF
    * - ``clk``, mean over the registers
-     - 287.4 ps
-     - 213.6 ps
-     - 171.3 ps
+     - 288.8 ps
+     - 214.6 ps
+     - 171.9 ps
    * - ``clk``, earliest register to latest SRAM pin
-     - 268.5 to 335.1 ps
-     - 199.2 to 251.2 ps
-     - 159.0 to 203.1 ps
+     - 269.2 to 334.6 ps
+     - 198.4 to 253.2 ps
+     - 157.9 to 205.9 ps
    * - ``reg_clk``, mean over the registers
-     - 55.1 ps
-     - 41.7 ps
-     - 34.1 ps
+     - 55.2 ps
+     - 41.8 ps
+     - 34.2 ps
 
-The SRAM clock pins come 13.5 to 13.9 ps after the latest register at every
+The SRAM clock pins come 14.0 to 16.1 ps after the latest register at every
 corner, an estimate on the SRAM's typical view.
 
-The block meets 0.833 ns with 28.5 ps of setup slack in ``func`` and
-42.1 ps in ``bist`` at SS, and 17.0 ps of hold slack at FF (sign-off run
-S13 on layout f3). ``make CONFIG=haiphong_mpt_fast min-period`` gives the
+The block meets 0.833 ns with 17.0 ps of setup slack in ``func`` and
+23.0 ps in ``bist`` at SS, and 20.3 ps of hold slack at FF (sign-off run
+S14 on layout f4). ``make CONFIG=haiphong_mpt_fast min-period`` gives the
 minimum period at SS on sign-off's extraction, once with the grade's SRAM
 derates and once without:
 
@@ -81,17 +81,19 @@ derates and once without:
      - ``func``
      - ``bist``
    * - The kit's corner ratios (1.59 late, 0.67 early)
-     - 807.9 ps
-     - 791.2 ps
+     - 810.5 ps
+     - 810.5 ps
    * - Release 1.1's 10%, or none beyond the 5% OCV
-     - 785.8 ps
-     - 785.8 ps
+     - 794.4 ps
+     - 794.4 ps
 
-With the kit's ratios the SRAMs' address and write-data pins bind. Without
-them a path away from the SRAMs binds, so a faster SRAM would gain at most
-22 ps. The SRAM figures stay estimates until the memory has views of its own
-corners. The router's own timer reads 3.4 ps less slack than sign-off at
-``func``, so sign-off's slack alone would give 804.5 ps.
+With the kit's ratios the SRAMs' pins bind: a write enable and address pins
+in ``func``, and read data into BIST's compare registers in both modes.
+Without them a path away from the SRAMs binds, so a faster SRAM would gain
+at most 16 ps. The SRAM figures stay estimates until the memory has views
+of its own corners. The router's timer, which these figures come from,
+reads 5.4 ps more setup slack than sign-off in ``func``, so sign-off's own
+slack gives 816.0 ps there.
 
 Register port
 -------------
@@ -114,7 +116,7 @@ CONFIG=haiphong_mpt_fast virus`` writes the power virus at 1.2 GHz, with
 names, and holds its clock period to the locked 0.833 ns. The bench's
 timescale rounds the half period to 417 ps, so the stimulus runs at
 0.834 ns, and the window's 3,412 ns hold 4,091 cycles. Sign-off's power over
-the window, at TT from the final netlist with its parasitics (run S13, an
+the window, at TT from the final netlist with its parasitics (run S14, an
 estimate on the SRAM's typical view, with each SRAM taken to at least
 3.6 mW):
 
@@ -126,22 +128,22 @@ estimate on the SRAM's typical view, with each SRAM taken to at least
    * - SRAMs
      - 43.58 mW
    * - Registers
-     - 8.23 mW
+     - 8.21 mW
    * - Combinational cells
-     - 10.48 mW
+     - 10.43 mW
    * - Clock tree
-     - 3.12 mW
+     - 3.02 mW
    * - Total
-     - 65.41 mW
+     - 65.24 mW
 
-That is 10.4 mW more than release 1.1's 55.0 mW at 1.0 GHz (run S6). The 18
-bumps over the block carry 93.4 mA on each rail at the virus power. The most
+That is 10.3 mW more than release 1.1's 55.0 mW at 1.0 GHz (run S6). The 18
+bumps over the block carry 93.1 mA on each rail at the virus power. The most
 loaded VDD bump, at (275, 75) um, carries 13.7 mA, and the most loaded VSS
-bump, at (75, 125) um, 12.6 mA, against a mean of 10.5 mA on both rails.
+bump, at (75, 125) um, 12.6 mA, against a mean of 10.4 mA on both rails.
 
-The block's own static drop is 5.59 mV on VDD and 6.69 mV on VSS at the
-virus power (sign-off run S13, solved at TT's 0.70 V), and 6.98 mV and
-8.37 mV at 1.25 times, which is 1.11% and 1.33% of the slow corner's
+The block's own static drop is 5.76 mV on VDD and 6.55 mV on VSS at the
+virus power (sign-off run S14, solved at TT's 0.70 V), and 7.20 mV and
+8.19 mV at 1.25 times, which is 1.14% and 1.30% of the slow corner's
 0.63 V against the specification's 3%. Both worst nodes lie in the south
 band under clock leaf buffers, as in release 1.1 (1.02% on VSS). With the
 drop at less than half of the limit, the straps and the decap fill stay as
@@ -149,8 +151,8 @@ in release 1.1. ``make CONFIG=haiphong_mpt_fast ir-figures`` gives these
 figures, and ``runs/fast/ir_map_VDD.png`` and ``runs/fast/ir_map_VSS.png``
 show the maps at 1.25 times.
 
-The fill holds 76,591 decaps, 288.5 pF between VDD and VSS at TT (250.5 pF
-at SS, 343.2 pF at FF), against release 1.1's 77,099 and 292.0 pF, since
+The fill holds 75,540 decaps, 289.1 pF between VDD and VSS at TT (250.9 pF
+at SS, 343.8 pF at FF), against release 1.1's 77,099 and 292.0 pF, since
 the grade's hold buffers took some of the row gaps (``make
-CONFIG=haiphong_mpt_fast decap-figures`` on layout f3). Their leakage,
+CONFIG=haiphong_mpt_fast decap-figures`` on layout f4). Their leakage,
 0.90 uW at TT, is not in sign-off's power.

@@ -1,13 +1,14 @@
-1.2 GHz grade: sign-off runs S12 and S13, layout f3
-===================================================
+1.2 GHz grade: sign-off runs S12 to S14, layouts f3 and f4
+==========================================================
 
-Both runs were ``make CONFIG=haiphong_mpt_fast signoff SIGNOFF_ARGS=--record
-SIGNOFF_JOBS=8`` in the working copy, one command that builds the layout,
-runs the whole sign-off and then every own check. S12 judged layout f2
-(working copy of commit 04d8583), and S13 layout f3 (commit b589cd9). Both
-gave SIGNOFF FAIL with the lock as the only failed check, because the bench
-differs from its locked copy by the register-period option (commit 6592890)
-and the sign-off command takes no pending row for the lock.
+The three runs were ``make CONFIG=haiphong_mpt_fast signoff
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` in the working copy, one command that
+builds the layout, runs the whole sign-off and then every own check. S12
+judged layout f2 (working copy of commit 04d8583), S13 layout f3 (commit
+b589cd9) and S14 layout f4 (commit ecdc5fd). All three gave SIGNOFF FAIL
+with the lock as the only failed check, because the bench differs from its
+locked copy by the register-period option (commit 6592890) and the sign-off
+command takes no pending row for the lock. S14 is the run of record.
 
 Run S12 and the SLVT delay cells
 --------------------------------
@@ -29,7 +30,7 @@ make, and that second sign-off emptied S12's output folder before it was
 stopped. The skew check then failed on a missing timer result and the IR
 map on a missing voltage file. Every own check of S12 that had finished
 had passed (views, virus, SLVT, outputs after reset, scan, BIST on the
-netlist and CONFIG). S13 is therefore the sign-off run of record.
+netlist and CONFIG).
 
 Run S13
 -------
@@ -110,8 +111,9 @@ path-classes CLASSES_STAGE=5_place``):
 
 The SRAM write-data pins and two scan outputs missed, and the tree stage's
 repair closed both classes (+6.4 ps over every mode after it, the router's
-estimate). A setup repair right after placement was not added, so the
-placement stage itself leaves these misses to the next stage.
+estimate). The plan asks for setup repair after placement too, so commit
+ecdc5fd adds it to the grade's placement stage, and layout f4 was built
+from it (run S14 below).
 
 ``runs/fast/signoff_s13.txt`` holds every check's line, and
 ``runs/fast/worst_paths.txt`` the worst paths of each scene grouped by cause,
@@ -192,47 +194,204 @@ Not run in S12 or S13: the lock against a renewed bench, and the release
 bars. The DRC deck ran on the default draw of 100 of the 496 windows in
 each run; further draws are listed below.
 
-DRC_DRAWS_S13
+Run S14
+-------
 
-Releases rebuilt
-----------------
+S14 built layout r16 by release 1.1's own rules, since the placement
+script had changed, and found its DEF and netlist equal to the recorded
+ones, then built layout f4 and ran the whole sign-off. f4 differs from f3
+only from the placement stage on: placement's own setup repair took every
+mode from -75.8 ps to +44.9 ps at ideal clocks, and the stages after it
+followed (router's estimate):
 
-The grade changed shared flow files (settings read the configuration last,
-the multi-mode constraints, the electrical repair's port list), all with
-defaults that leave the released configurations as they were. Each released
-layout was rebuilt from the working copy in ``build/`` and compared with its
-recorded checksums:
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - f3 setup, hold, cells
+     - f4 setup, hold, cells
+   * - Placement
+     - -75.8 ps, +11.3 ps, 49,925
+     - +44.9 ps, +12.5 ps, 48,496
+   * - Clock tree, after repair
+     - +6.4 ps, +25.0 ps, 52,652
+     - +8.3 ps, +25.0 ps, 52,400
+   * - Global route, after repair
+     - +10.6 ps, +25.0 ps, 53,662
+     - +11.1 ps, +25.0 ps, 53,830
+   * - Final
+     - +21.9 ps, +18.4 ps, 53,671
+     - +23.0 ps, +17.5 ps, 53,838
+
+Sign-off gave 28 passed with the lock failed, as S13 (``runs/fast/signoff_s14.txt``
+holds every check's line; ``runs/fast/worst_paths.txt`` the worst paths of
+each scene grouped by cause, timed on S14's extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - ``func``
+     - +17.0 ps
+     - +154.7 ps
+     - +198.1 ps
+     - +48.7 ps
+     - +33.0 ps
+     - +20.3 ps
+   * - ``bist``
+     - +23.0 ps
+     - +154.7 ps
+     - +198.1 ps
+     - +48.7 ps
+     - +33.0 ps
+     - +20.3 ps
+   * - ``shift``
+     - +5,440.7 ps
+     - +5,612.6 ps
+     - +5,711.6 ps
+     - +48.7 ps
+     - +33.0 ps
+     - +20.3 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S13 (f3)
+     - S14 (f4)
+   * - Setup at SS, ``func`` / ``bist``
+     - +28.5 / +42.1 ps
+     - +17.0 / +23.0 ps
+   * - Hold at FF
+     - +17.0 ps
+     - +20.3 ps
+   * - Minimum period at SS with the kit's derates, without
+     - 807.9 ps, 785.8 ps
+     - 810.5 ps, 794.4 ps
+   * - Power at the virus (SRAMs, clock tree)
+     - 65.41 mW (43.58, 3.12)
+     - 65.24 mW (43.58, 3.02)
+   * - IR drop at the virus power (sign-off, TT)
+     - 6.692 mV, 0.96%
+     - 6.549 mV, 0.94%
+   * - Placed cells, standard-cell area
+     - 53,671, 8,358.0 um2
+     - 53,838, 8,368.1 um2
+   * - Port register skew, clock skew (sign-off)
+     - 23.4, 41.0 ps
+     - 22.0, 34.9 ps
+   * - Views: kindest port, harshest output
+     - +0.4 ps, -26.1 ps
+     - +0.4 ps, -26.9 ps
+   * - SLVT, coverage, mutants, DRC beyond stock
+     - none, 100% and 99.0%, all caught, 0
+     - the same
+
+f4 gives up 11.5 ps of setup in ``func`` against f3 and gains 3.3 ps of
+hold. Its worst ``func`` path runs from ``u_l1_1.slot_half[1]`` to the write
+enable of SRAM ``u_l1_1.u_sram_h1`` against the derated setup check, and
+its worst ``bist`` path from SRAM ``u_l1_2.u_sram_p``'s read data to the
+BIST compare register ``slice_mismatch_q[3]`` behind the derated clock to
+output. Both stand in the SRAM class, as in every layout of the grade; the
+BIST fan-out of ``test_addr_q[0]`` keeps 58 ps. The worst hold path at FF
+runs from ``u_update_1.data1[123]`` into the in-flight table. f4 is kept
+because the committed flow builds it and it follows the plan's three repair
+points; f3's figures stay in the table as the run before that change.
+
+Every own check passed after S14:
+
+.. code-block:: text
+
+   PASS check_views: lef, netlist, period, timing agree with the layout
+   PASS virus_stimulus: 4091 cycles, every port within its rule, every level-one memory rebuilding
+   PASS clock_skew: 56.9 ps at SS (limit 80 ps; SS 56.9, TT 50.8, FF 46.5; extracted parasitics)
+   PASS slvt_share: 0.00% SLVT (0 of 53850 instances, limit 32%)
+   PASS reset_x: rtl, 0 unknown in 3560 control output samples after reset
+   PASS reset_x: netlist, 0 unknown in 3560 control output samples after reset
+   PASS scan_shift: 16 chains of 10707 flops shifted, 1661 bits compared, none wrong
+   PASS bist_netlist: 2 of 2 BIST runs passed on the netlist
+   PASS ir_map: 1.30% of 0.63 V on VSS at 1.25 times the virus power (limit 3%, 18.9 mV; VDD 1.14%, VSS 1.30%)
+   PASS config_depth: the netlist reads CONFIG 00000068, depth 8
+
+The floorplan and scan check printed 100 pass lines and no failure, and the
+views' LEF again differs from release 1.1's only in the SLVT implant
+obstructions.
+
+DRC draws
+---------
+
+Each whole run drew the deck's default 100 of the 496 windows, and all
+passed with no marker beyond a stock block's: S12 on f2, S13 on f3 and S14
+on f4. Further draws, each with its own ``--out``
+(``signoff run signoff/haiphong_mpt_fast.toml --only drc --seed 2 -j 3``):
 
 .. list-table::
    :header-rows: 1
 
    * - Layout
-     - Rebuilt from
+     - Draw
+     - Result
+   * - f2
+     - ``--seed 2``, 100 windows
+     - passed, 2,627 s
+   * - f3
+     - ``--seed 2``
+     - stopped unfinished when f4 replaced f3
+   * - f4
+     - ``--seed 2``, 100 windows
+     - passed, 2,431 s
+
+The draws can overlap, so f4's two draws cover at most 200 of its 496
+windows; no run has covered every window.
+
+Releases rebuilt
+----------------
+
+The grade changed shared flow files (settings read the configuration last,
+the multi-mode constraints, the electrical repair's port list, the
+placement stage's setup repair), all with defaults that leave the released
+configurations as they were. Each released layout was rebuilt in ``build/``
+from commit ecdc5fd, the last commit that changes a file that they read,
+and compared with its recorded checksums:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Rebuilt by
      - DEF md5
      - Netlist md5
    * - r16, release 1.1
-     - commit 894175c (flow as at HEAD)
+     - run S14's start of the frozen check
      - eb30d74d4894cdebdf2e1eb8e1a9467b
      - 751c56d3d9607605461e26eae54c2229
    * - c2, release 2.0
-     - commit 04d8583
+     - ``make CONFIG=haiphong_mpt_compact_eco eco-final``
      - c950dba4616d3ce9019bd5127699b49a
      - 85a4a848cf1369a7d80b3b1ccfcd9dcb
    * - e2, release 2.1
-     - commit 04d8583
+     - the same command, 6 min 57 s for both
      - 7dc7887ef72f761e74c86b2fe398f372
      - 19c33ac664ca723600432b36182d17bf
 
-All six equal the recorded ones; no later commit changes a file that these
-layouts read. The ECO's start check printed ``OK`` for c2, and its netlist
-patch equalled the committed one (168 cells and 168 nets added, 84
-removed). The ECO's four proofs (``make CONFIG=haiphong_mpt_compact_eco
-eco-proofs``: index, credit, premise and starved) proved again in 6 min 16 s,
-its range check passed at all nine depths, and ``own-slvt`` and
-``own-config`` passed on the three final netlists (0.06%, 0.74% and 0.73%
-SLVT; CONFIG 0x68, 0x66 and 0x66). The released configurations' other own
-checks and their whole sign-off need sign-off runs of their own and were not
-run again; their layouts are the ones that runs S7, S10 and S11 signed off.
+All six equal the recorded ones, as they did at commits 894175c (r16) and
+04d8583 (c2 and e2) earlier. The ECO's start check printed ``OK`` for c2,
+and its netlist patch equalled the committed one (168 cells and 168 nets
+added, 84 removed). At commit 04d8583 the ECO's four proofs (``make
+CONFIG=haiphong_mpt_compact_eco eco-proofs``: index, credit, premise and
+starved) proved again in 6 min 16 s, its range check passed at all nine
+depths, and ``own-slvt`` and ``own-config`` passed on the three final
+netlists (0.06%, 0.74% and 0.73% SLVT; CONFIG 0x68, 0x66 and 0x66); the
+proofs read only ``rtl/`` and ``eco/``, which no later commit changes. The
+released configurations' other own checks and their whole sign-off need
+sign-off runs of their own and were not run again; their layouts are the
+ones that runs S7, S10 and S11 signed off.
 
 CI
 --

@@ -59,13 +59,15 @@ F2 (fast-layout.rst)                   894175c  sign-off of f2, part  +20.1 ps  
 S12 (fast-signoff.rst)                 04d8583  sign-off of f2        +20.1 ps    0          +20.3 ps   n/a       0    8,463.7 um2
 f3 (fast-signoff.rst)                  b589cd9  GDS                   +21.9 ps    0          +18.4 ps   6         0    8,358.0 um2
 S13 (fast-signoff.rst)                 b589cd9  sign-off of f3        +28.5 ps    0          +17.0 ps   n/a       0    8,358.0 um2
+f4 (fast-signoff.rst)                  ecdc5fd  GDS                   +23.0 ps    0          +17.5 ps   7         0    8,368.1 um2
+S14 (fast-signoff.rst)                 ecdc5fd  sign-off of f4        +17.0 ps    0          +20.3 ps   n/a       0    8,368.1 um2
 =====================================  =======  ====================  ==========  =========  =========  ========  ===  ===========
 
-Runs f1 to S13 are the 1.2 GHz grade (``make CONFIG=haiphong_mpt_fast``),
+Runs f1 to S14 are the 1.2 GHz grade (``make CONFIG=haiphong_mpt_fast``),
 release 1.1's RTL at ``clk`` 0.833 ns on release 1.1's outline. The slacks of
-f1 to f3 are the router's estimate over all three modes at the last stage,
-F1 and F2 ran only some of sign-off's checks (F2 timing alone), and S12 and
-S13 are whole sign-off runs. The overflow column counts the gcell edges
+f1 to f4 are the router's estimate over all three modes at the last stage,
+F1 and F2 ran only some of sign-off's checks (F2 timing alone), and S12 to
+S14 are whole sign-off runs. The overflow column counts the gcell edges
 over the reserve after the first global route's own iterations.
 
 Runs e1 to S11 are release 2.1, the ECO of layout c2 with the patched RTL

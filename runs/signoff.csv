@@ -66,16 +66,16 @@ haiphong_mpt_fast,bench_lookup_stalls,0
 haiphong_mpt_fast,bench_update_rate_pct,25
 haiphong_mpt_fast,bench_virus_end_ns,3778
 haiphong_mpt_fast,bench_virus_start_ns,366
-haiphong_mpt_fast,cell_area_um2,8357.96
+haiphong_mpt_fast,cell_area_um2,8368.13
 haiphong_mpt_fast,core_area_um2,44747.8
 haiphong_mpt_fast,die_area_um2,46707.3
 haiphong_mpt_fast,excepted_endpoints,4284
 haiphong_mpt_fast,exceptions,15
-haiphong_mpt_fast,hold_slack_ns,0.016998
+haiphong_mpt_fast,hold_slack_ns,0.020343
 haiphong_mpt_fast,max_delays_ns,10.833
 haiphong_mpt_fast,period_ns,0.833
-haiphong_mpt_fast,power_mw,65.4139
-haiphong_mpt_fast,setup_slack_ns,0.028518
+haiphong_mpt_fast,power_mw,65.2447
+haiphong_mpt_fast,setup_slack_ns,0.016971
 haiphong_mpt_fast,synth_cells,43425
 haiphong_mpt_fast,timed_endpoints,70733
-haiphong_mpt_fast,wire_length_um,754226
+haiphong_mpt_fast,wire_length_um,750495
