@@ -56,7 +56,7 @@ the clock-to-output 346.6 ps and the setup check 79.5 ps, so the SRAM's
 write-data and address paths have about 200 ps less than in release 1.1.
 Every class closed in the repairs of the placement, the tree and the global
 routes, in all three modes together, without an RTL change, SLVT or a new
-floorplan. The BIST fan-out of ``test_addr_q[0]``, the plan's candidate for
+floorplan. The BIST fan-out of ``test_addr_q[0]``, the known candidate for
 an RTL fix, closed by buffering with 30 ps to spare, so no patch was
 needed.
 

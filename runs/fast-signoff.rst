@@ -301,8 +301,9 @@ BIST compare register ``slice_mismatch_q[3]`` behind the derated clock to
 output. Both stand in the SRAM class, as in every layout of the grade; the
 BIST fan-out of ``test_addr_q[0]`` keeps 58 ps. The worst hold path at FF
 runs from ``u_update_1.data1[123]`` into the in-flight table. f4 is kept
-because the committed flow builds it and it follows the plan's three repair
-points; f3's figures stay in the table as the run before that change.
+because the committed flow builds it and it repairs setup at every stage,
+placement included; f3's figures stay in the table as the run before that
+change.
 
 Every own check passed after S14:
 
@@ -396,9 +397,10 @@ ones that runs S7, S10 and S11 signed off.
 CI
 --
 
-``.ci/run`` in a clean clone of commit ee42b70 with an empty HOME passed in
-16 min 41 s, beside the own checks of S13 and a DRC draw, with three
-configurations side by side:
+``.ci/run`` in a clean clone with an empty HOME, three configurations side
+by side, passed at commit ee42b70 in 16 min 41 s (beside S13's own checks
+and a DRC draw) and again at commit ecdc5fd, the last commit that changes
+code, in 13 min 48 s:
 
 .. code-block:: text
 
