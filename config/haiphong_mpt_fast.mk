@@ -13,6 +13,10 @@ SYNTH_SDC := constraints/fast/func.sdc
 # bench's 4.01 core periods
 BENCH_REGISTER_PERIOD := 1
 
+# The interface document gives the status copy every 3rd reg_clk edge
+# exactly at 4.8:1
+WINDOWS_INTERVAL := 3:3
+
 # Released build at 1.0 ns, whose views and virus stimulus the period checks
 # must reject
 PERIOD_BAD_BUILD := build

@@ -1322,8 +1322,8 @@ Register windows at 4.8:1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The windows of the interface document (section "1.2 GHz grade") were
-measured in four ways. The probe and the directed bench were built outside
-the repository.
+measured in four ways. The directed bench is ``make sim-windows`` (below),
+and the probe was run outside the repository and is not committed.
 
 - The twelve runs above.
 - 240 runs of ``registers``, ``bist``, ``reg_reset``, ``reset_bist``,
@@ -1392,5 +1392,19 @@ edge. The BIST start still took 6 to 8 edges, and 6 to 12 after a register
 reset, the copy interval stayed 3 edges and the longest copy 22.33 ns. The
 acknowledge after a register reset then came at the 17th edge in some
 starts, where the register reset's own synchronizer resolved late.
+
+``make sim-windows`` builds the directed bench (``scripts/windows_tb.sv``)
+with the design's synchronizers and with the late-resolving model
+(``scripts/windows_sync_late.sv``), runs seeds 1 and 2 of 2,000 starts each
+at the configuration's periods, and fails unless every start falls in the
+interface document's windows. These are an acknowledge 6 to 8 edges after
+the edge that takes the start, 6 to 12 after a register reset, at the 16th
+or 17th edge after ``reg_rst_n`` rises for a start taken by the 9th, a
+status copy every 3rd edge (3rd or 4th in release 1.x) and a copy within 6
+``reg_clk`` periods of the change. It passed in the 1.2 GHz grade (0.833 and
+4.0 ns) and in release 1.x (1.0 and 4.01 ns) at commit 10e7304 plus this
+check. ``make sim-windows-bad`` builds it with a three-flop synchronizer in
+place of the design's and is seen to fail on the acknowledge window. The
+check is not part of CI.
 
 This section does not cover gate-level runs or the sign-off bench check.

@@ -67,6 +67,27 @@ sim-simulator: $(TB_BUILD)/files.f
 	done < $(TB_RUNS); \
 	echo "simulator: $$failed of $$index runs failed"; [ $$failed -eq 0 ]
 
+# Register-port windows of the interface document by a directed bench, with
+# the design's synchronizers and with a model whose first flop may resolve an
+# edge late
+WINDOWS_INTERVAL ?= 3:4
+WINDOWS_ARGS = --verilator "$(VERILATOR)" $(TB_DEFINES:-D%=--define %) $(TB_PERIOD_OPTIONS) --interval $(WINDOWS_INTERVAL)
+
+.PHONY: sim-windows sim-windows-bad
+
+sim-windows:
+	python3 scripts/windows.py $(WINDOWS_ARGS) --rtl $(TB_RTL) --out $(TB_BUILD)/windows
+
+# Show that the window check fails with a synchronizer one stage longer
+sim-windows-bad:
+	@mkdir -p $(TB_BUILD)/windows_bad
+	@python3 scripts/windows.py $(WINDOWS_ARGS) --late-sync "" --seeds 1 --trials 400 \
+	  --rtl $(patsubst rtl/mpt_sync.sv,tests/cases/windows/mpt_sync_three.sv,$(TB_RTL)) \
+	  --out $(TB_BUILD)/windows_bad 2>&1 | tee $(TB_BUILD)/windows_bad/check.log; status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 0 ]; then echo "FAIL: the window check passed a bad input"; exit 1; fi; \
+	if ! grep -q "outside" $(TB_BUILD)/windows_bad/check.log; then echo "FAIL: the window check failed, but not on a window"; exit 1; fi; \
+	echo "PASS: the window check rejected the bad input"
+
 # Whole bench at each write-cache depth of the accepted range, outside CI
 # (DEPTHS="4 5" for the depths below it)
 DEPTHS ?= 6 7 8 9 10 11 12
