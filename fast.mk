@@ -40,4 +40,20 @@ path-classes: $(B)/$(CLASSES_STAGE).odb
 	  CLASSES_TREE=$(if $(filter 1_% 2_% 3_% 4_% 5_%,$(CLASSES_STAGE)),0,1) $(PNR_BATCH) flow/path_classes.tcl
 	python3 scripts/path_classes.py $(B)/reports/classes_$(CLASSES_NAME) --worst 5
 
+# Setup and hold of every corner and mode on sign-off's extraction, one
+# corner and mode a session, with the five worst paths of each
+PATHS_SPEF_DIR ?= build/signoff/$(CONFIG)/parasitics
+PATHS_OUT := $(B)/reports/corner_paths
+PATHS_RUNS := $(foreach corner,SS TT FF,$(foreach mode,func bist shift,$(corner).$(mode)))
+.PHONY: corner-paths
+corner-paths: $(PATHS_RUNS:%=$(PATHS_OUT)/%.done)
+	python3 scripts/path_classes.py $(PATHS_OUT) --worst 5
+
+$(PATHS_OUT)/%.done: $(B)/10_final.odb flow/corner_paths.tcl
+	@mkdir -p $(PATHS_OUT)
+	PATHS_CORNER=$(basename $*) PATHS_MODE=$(subst .,,$(suffix $*)) PATHS_OUT=$(PATHS_OUT) \
+	  PATHS_SPEF=$(PATHS_SPEF_DIR)/$(basename $*).spef PATHS_CONSTRAINTS=$(CONSTRAINTS_DIR) FLOW_INPUT_DB=$< \
+	  $(PNR_BATCH) flow/corner_paths.tcl > $(PATHS_OUT)/$*.log 2>&1 || { tail -20 $(PATHS_OUT)/$*.log; exit 1; }
+	@touch $@
+
 .DEFAULT_GOAL := $(fast_default_goal)

@@ -259,6 +259,40 @@ each scene grouped by cause, timed on S14's extraction):
      - +33.0 ps
      - +20.3 ps
 
+The five worst paths of every corner and mode, setup and hold, are in
+``runs/fast/corner_paths.txt``, written by ``make CONFIG=haiphong_mpt_fast
+corner-paths`` at commit 94962cf's layout f4 with S14's extraction. It
+times one corner and mode a session with the router's timer, as sign-off
+times one corner at a time. Its worst slacks against sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - Router, worst path
+     - Sign-off S14
+   * - Setup SS ``func``, ``bist``
+     - +22.4 ps, +22.4 ps (SRAM read data into ``slice_mismatch_q``)
+     - +17.0 ps, +23.0 ps
+   * - Setup TT ``func``, ``bist``
+     - +139.5 ps (``scan_out[4]``)
+     - +154.7 ps
+   * - Setup FF ``func``, ``bist``
+     - +180.5 ps (``scan_out[0]``)
+     - +198.1 ps
+   * - Setup SS, TT, FF ``shift``
+     - +5,436.0, +5,609.0, +5,709.0 ps
+     - +5,440.7, +5,612.6, +5,711.6 ps
+   * - Hold SS, TT, FF, every mode
+     - +48.8, +31.9, +20.3 ps
+     - +48.7, +33.0, +20.3 ps
+
+Hold agrees within 1.1 ps. At TT and FF the worst setup paths end at the
+scan outputs, whose budget counts from the reference register's clock
+arrival, and the router reads them 15 to 18 ps worse than sign-off, so the
+file errs on the safe side there. At SS the SRAM read paths bind, as in
+``runs/fast/worst_paths.txt``.
+
 .. list-table::
    :header-rows: 1
 

@@ -26,7 +26,11 @@ def cause(path, side):
     end = path.get("endpoint", "")
     pins = [point.get("pin", "") for point in path.get("source_path", []) + path.get("target_path", [])]
     if side == "min":
-        return "hold at FF"
+        if "/" not in start:
+            return "hold from port inputs"
+        if "u_ram" in start or "u_ram" in end:
+            return "hold at SRAM pins"
+        return "hold between registers"
     if any(re.search(r"test_addr_q\[0\]", pin) for pin in pins):
         return "BIST fan-out of test_addr_q[0]"
     if "/" not in start or "/" not in end:
@@ -56,7 +60,10 @@ for report in reports:
     paths = data.get("checks", [])
     if not paths:
         fail(f"{report} holds no paths")
-    side = "min" if scene.startswith("ff") else "max"
+    if scene.endswith(("_max", "_min")):
+        scene, side = scene.rsplit("_", 1)
+    else:
+        side = "min" if scene.startswith("ff") else "max"
     worst = min(path["slack"] for path in paths) * 1e12
     classes = collections.defaultdict(list)
     for path in paths:
