@@ -78,14 +78,15 @@ ci-equiv:
 # Hold the constraints and taps of the placed layout to the limits. The early
 # run judges the lock too, which fails until the locked bench is renewed, and
 # it takes no --only; the lock is counted once, as ci-lock's listed miss. So
-# the step reads the run's printed verdict: every early group other than the
-# lock must print PASS, and the run may fail on the lock alone. The reader is
+# the step reads the run's printed verdict, and not its exit status: every
+# early group other than the lock must print PASS, and the run may fail on
+# the lock alone. The reader is
 # first seen to reject a run that failed on its constraints too, and a log
 # without its verdict.
 CI_EARLY_GROUPS := placement,constrained,exceptions,sdc
 
 ci-early: $(CI_PLACED).def ci-early-bad
-	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED).def --out $(CI_BUILD)/early 2>&1 | tee $(CI_BUILD)/early.log
+	-signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED).def --out $(CI_BUILD)/early 2>&1 | tee $(CI_BUILD)/early.log
 	python3 scripts/early_verdict.py $(CI_BUILD)/early.log --groups $(CI_EARLY_GROUPS)
 
 ci-early-bad:

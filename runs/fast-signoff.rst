@@ -261,7 +261,8 @@ each scene grouped by cause, timed on S14's extraction):
 
 The five worst paths of every corner and mode, setup and hold, are in
 ``runs/fast/corner_paths.txt``, written by ``make CONFIG=haiphong_mpt_fast
-corner-paths`` at commit 94962cf's layout f4 with S14's extraction. It
+corner-paths`` at commit a44da57, on layout f4 (built at ecdc5fd) with
+S14's extraction. It
 times one corner and mode a session with the router's timer, as sign-off
 times one corner at a time. Its worst slacks against sign-off's:
 
