@@ -97,8 +97,13 @@ ports.
 
 No output is judged before the power-up reset has acted. Both resets are low
 from time zero, and the monitors start 8 ``clk`` cycles later. The bench's
-own random numbers come from a generator seeded by ``+seed``, so a run at
-1.0 ns repeats exactly in both simulators.
+own random numbers come from one generator seeded by ``+seed`` and shared
+by all its processes. In the four-state simulator the bench's setting of
+``clk`` to 0 at time zero is a falling edge, so the request driver runs once
+more there than in Verilator and draws nine numbers ahead of every later
+draw. The two simulators therefore take different traffic in every run that
+draws from the generator after that, at 1.0 ns as at 0.833 ns, and each
+such run is judged on its own traffic in each simulator.
 
 Clocks and options
 ------------------
@@ -1315,8 +1320,17 @@ the window ends at about 3,782 ns, 4 ns after the printed figure.
 The two simulators repeat ``workload``, ``bist_fault`` and ``turns``
 exactly, but for the name of the SRAM's scope in one message. The other nine
 runs take different traffic in the two simulators, and four of them end 1 to
-62 cycles apart, so at this grade a run does not repeat exactly in both
-simulators as it does at 1.0 ns. The cause was not traced.
+62 cycles apart. Release 1.x's twelve runs at 1.0 ns, run again at commit
+8c7667b, split the same way: the same three repeat, the other nine differ
+(``random`` with seed 1 ends at cycle 28,967 in Verilator and 28,968 in the
+four-state simulator, with 13,175 and 13,671 lookups taken on port 0). The
+cause is the falling edge at time zero (section "Bench structure"): a copy of
+the reference model that prints the time of each draw shows 11 draws at
+time zero in the four-state simulator and 2 in Verilator, and the same
+sequence, nine draws later, from then on. That copy was run outside the
+repository and is not committed. The bench is locked, so the fix (giving
+``clk`` its 0 where it is declared, or holding the driver until the first
+rising edge) waits for its next copy.
 
 Register windows at 4.8:1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
