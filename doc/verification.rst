@@ -1417,7 +1417,8 @@ or 17th edge after ``reg_rst_n`` rises for a start taken by the 9th, a
 status copy every 3rd edge (3rd or 4th in release 1.x) and a copy within 6
 ``reg_clk`` periods of the change. It passed in the 1.2 GHz grade (0.833 and
 4.0 ns) and in release 1.x (1.0 and 4.01 ns) at commit 94962cf, which adds the
-check. ``make sim-windows-bad`` builds it with a three-flop synchronizer in
+check, and in the compact derivative at depth 6 (1.0 and 4.01 ns) at commit
+7c8d30d. ``make sim-windows-bad`` builds it with a three-flop synchronizer in
 place of the design's and is seen to fail on the acknowledge window. The
 check is not part of CI.
 

@@ -61,6 +61,9 @@ f3 (fast-signoff.rst)                  b589cd9  GDS                   +21.9 ps  
 S13 (fast-signoff.rst)                 b589cd9  sign-off of f3        +28.5 ps    0          +17.0 ps   n/a       0    8,358.0 um2
 f4 (fast-signoff.rst)                  ecdc5fd  GDS                   +23.0 ps    0          +17.5 ps   7         0    8,368.1 um2
 S14 (fast-signoff.rst)                 ecdc5fd  sign-off of f4        +17.0 ps    0          +20.3 ps   n/a       0    8,368.1 um2
+S15 (release-rerun.rst)                7c8d30d  sign-off of r16       +99.1 ps    0          +14.2 ps   n/a       0    8,174.2 um2
+S16 (release-rerun.rst)                7c8d30d  sign-off of e2        +36.0 ps    0          +12.0 ps   n/a       0    7,390.0 um2
+S17 (release-rerun.rst)                7c8d30d  sign-off of c2        +35.9 ps    0          +12.0 ps   n/a       0    7,383.2 um2
 =====================================  =======  ====================  ==========  =========  =========  ========  ===  ===========
 
 Runs f1 to S14 are the 1.2 GHz grade (``make CONFIG=haiphong_mpt_fast``),
@@ -69,6 +72,10 @@ f1 to f4 are the router's estimate over all three modes at the last stage,
 F1 and F2 ran only some of sign-off's checks (F2 timing alone), and S12 to
 S14 are whole sign-off runs. The overflow column counts the gcell edges
 over the reserve after the first global route's own iterations.
+
+Runs S15 to S17 are whole sign-off runs of the released layouts r16, e2 and
+c2 again at main, with every own check after each. Each failed on the lock
+alone, since the bench gained its register-period option.
 
 Runs e1 to S11 are release 2.1, the ECO of layout c2 with the patched RTL
 (``make CONFIG=haiphong_mpt_compact_eco``). The stage routes only the
