@@ -491,8 +491,9 @@ changes, and the budgets. The five faults below were fixed in the plan.
      - The grade's 12 bench runs at 0.833 and 4.0 ns in Verilator and
        four-state in the simulator, and sign-off's bench check in run S14;
        the released configurations' runs at 4.01 core periods; 240 further
-       runs and a directed sweep behind the interface's windows (test plan,
-       section "1.2 GHz grade").
+       runs, and ``make sim-windows``, which holds a directed bench to the
+       interface's windows at both grades and fails with a longer
+       synchronizer (test plan, section "1.2 GHz grade").
    * - FG-2
      - An added lookup stage fails the locked bench, which expects each
        response exactly 6 cycles after acceptance, and moves the update
