@@ -463,4 +463,5 @@ is compared and with an empty HOME, then passed in 14 min 57 s:
    haiphong_mpt_fast: 6 passed, 0 failed, 1 listed misses
 
 Each early run printed ``FAIL  lock`` (``tb/haiphong_mpt_tb.sv`` changed)
-and PASS for the other four groups.
+and PASS for the other four groups. The same run at commit f15305e, after
+runs S15 to S17, gave the same three lines in 14 min 7 s.
