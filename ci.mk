@@ -8,12 +8,8 @@ CI_PLACED := $(BUILD)/flow/5_place
 CI_STEPS := ci-lock ci-function ci-synth ci-flow-check ci-equiv ci-early ci-own
 
 # Steps that fail for a known reason stay in and are reported as listed
-# misses. The bench gained its register-period option and its locked copy is
-# not renewed yet, and the sign-off command takes no pending row for the
-# lock, so the lock fails for every configuration until then, and outside
-# the project's folder it cannot be compared at all. ci-early counts on this
-# miss for the lock that its run judges too.
-CI_MISSES := ci-lock
+# misses. None is listed now.
+CI_MISSES :=
 
 .PHONY: ci ci-config ci-early-bad $(CI_STEPS)
 
@@ -53,8 +49,7 @@ ci-config:
 	[ $$failed -eq 0 ]
 
 # Compare the locked files. Outside the project's folder there is no lock to
-# compare, and sign-off calls the check not applicable, which counts as a
-# failure here.
+# compare, and sign-off calls the check not applicable, which fails here.
 ci-lock:
 	@mkdir -p $(CI_BUILD)
 	signoff run $(SIGNOFF_CONFIG) --only lock --out $(CI_BUILD)/lock 2>&1 | tee $(CI_BUILD)/lock.log
@@ -75,25 +70,23 @@ ci-flow-check:
 ci-equiv:
 	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(CI_PLACED).v EQ_NAME=placed
 
-# Hold the constraints and taps of the placed layout to the limits. The early
-# run judges the lock too, which fails until the locked bench is renewed, and
-# it takes no --only; the lock is counted once, as ci-lock's listed miss. So
-# the step reads the run's printed verdict, and not its exit status: every
-# early group other than the lock must print PASS, and the run may fail on
-# the lock alone. The reader is
-# first seen to reject a run that failed on its constraints too, and a log
-# without its verdict.
-CI_EARLY_GROUPS := placement,constrained,exceptions,sdc
+# Hold the lock, the constraints and the taps of the placed layout to the
+# limits. The early run takes no --only, and judges the lock too. The step
+# fails if the run exits with an error, and also unless its printed verdict
+# is SIGNOFF PARTIAL with every group below printed PASS. The reader is first
+# seen to reject a run that failed on its constraints, a run that failed on
+# the lock alone, and a log without its verdict.
+CI_EARLY_GROUPS := lock,placement,constrained,exceptions,sdc
 
 ci-early: $(CI_PLACED).def ci-early-bad
-	-signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED).def --out $(CI_BUILD)/early 2>&1 | tee $(CI_BUILD)/early.log
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED).def --out $(CI_BUILD)/early 2>&1 | tee $(CI_BUILD)/early.log
 	python3 scripts/early_verdict.py $(CI_BUILD)/early.log --groups $(CI_EARLY_GROUPS)
 
 ci-early-bad:
-	@for case in early_sdc_fail early_no_verdict; do \
+	@for case in early_sdc_fail early_lock_fail early_no_verdict; do \
 	  if python3 scripts/early_verdict.py tests/cases/ci/$$case.log --groups $(CI_EARLY_GROUPS); then \
 	    echo "FAIL: the early verdict reader passed tests/cases/ci/$$case.log"; exit 1; fi; \
-	done; echo "PASS: the early verdict reader rejected both bad logs"
+	done; echo "PASS: the early verdict reader rejected the three bad logs"
 
 # Run the own checks that need no routed layout, and read CONFIG from the
 # placed netlist

@@ -1,14 +1,12 @@
 #!/usr/bin/env python3
 """Read the verdict of an early sign-off run for CI.
 
-The early run judges the lock, the constraints and the taps. Until the locked
-bench is renewed after its register-period option, the lock fails for every
-configuration and the sign-off command takes no pending row for it, so the
-early run ends SIGNOFF FAIL even where every other check passes. CI counts the
-lock once, as the listed miss of its lock step. This script passes an early
-run only if every group that it names printed PASS and the verdict is
-SIGNOFF PARTIAL, or SIGNOFF FAIL with the lock as its only failed check. A
-log without its verdict or without one of the groups fails.
+The early run judges the lock, the constraints and the taps of a placed
+layout, and leaves the checks that need the routed layout and the bench
+unrun, so a clean early run ends SIGNOFF PARTIAL. This script passes an
+early run only if every group that it names printed PASS and the verdict is
+SIGNOFF PARTIAL. A failed group, any other verdict, a log without its verdict
+or without one of the named groups fails.
 """
 
 import argparse
@@ -42,6 +40,8 @@ def main():
     errors = []
     if verdict is None:
         errors.append("no SIGNOFF verdict line in the log")
+    elif verdict[0] != "PARTIAL":
+        errors.append(f"verdict SIGNOFF {verdict[0]}: {verdict[1]}")
     for group in args.groups.split(","):
         state = groups.get(group)
         if state is None:
@@ -49,30 +49,11 @@ def main():
         elif state != "PASS":
             errors.append(f"group {group} is {state}")
 
-    if verdict is not None:
-        word, rest = verdict
-        if word == "PARTIAL":
-            pass
-        elif word == "FAIL":
-            failed = re.search(r"failed: ([^;]*);", rest)
-            names = [name.strip() for name in failed.group(1).split(",")] if failed else []
-            if names != ["lock"]:
-                errors.append("the run failed on " + (", ".join(names) if names else "an unnamed check")
-                              + ", not on the lock alone")
-            elif groups.get("lock") != "FAIL":
-                errors.append("the verdict names the lock, but its group line says otherwise")
-        else:
-            errors.append(f"verdict SIGNOFF {word}")
-
     if errors:
         for error in errors:
             print(f"early verdict: FAIL: {error}")
         return 1
-    if verdict[0] == "FAIL":
-        print("early verdict: passed groups " + args.groups
-              + "; the lock failed alone and is counted as the lock step's listed miss")
-    else:
-        print("early verdict: passed groups " + args.groups + "; SIGNOFF PARTIAL")
+    print("early verdict: passed groups " + args.groups + "; SIGNOFF PARTIAL")
     return 0
 
 
