@@ -8,6 +8,8 @@ include config/config.mk
 -include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
+-include tb/probe.mk
+-include tb/draws.mk
 -include scripts.mk
 -include ci.mk
 -include views.mk
@@ -143,6 +145,21 @@ congestion: own-deps
 	  CONGESTION_LAYOUT=$(CONGESTION_LAYOUT) $(PNR_BATCH) flow/congestion.tcl
 	$(OWN_PYTHON) scripts/congestion_map.py --guides $(CONGESTION_GUIDES) --layout $(CONGESTION_LAYOUT) \
 	  --out $(RUNS_DIR)/congestion-south.png
+
+# Minimum period at SS with the 1.2 GHz grade's SRAM derates, release 1.1's
+# and none, on the router's extraction or on sign-off's
+# (PERIOD_SPEF=build/signoff/NAME/parasitics/SS.spef). A flow with one mode
+# times PERIOD_SDC alone.
+.PHONY: min-period
+PERIOD_SPEF ?= $(B)/10_final.spef
+PERIOD_SRAM_DERATES ?= constraints/fast/sram_derates.tcl
+PERIOD_SDC ?= $(SDC)
+PERIOD_REPORT := $(B)/reports/min_period_$(basename $(notdir $(PERIOD_SDC))).txt
+min-period: $(B)/10_final.odb
+	@mkdir -p $(B)/reports
+	FLOW_BUILD=$(B) NETLIST=$(NETLIST) SDC=$(PERIOD_SDC) FLOW_INPUT_DB=$< PERIOD_SPEF=$(PERIOD_SPEF) \
+	  PERIOD_SRAM_DERATES=$(PERIOD_SRAM_DERATES) PERIOD_REPORT=$(PERIOD_REPORT) $(PNR_BATCH) flow/min_period.tcl
+	@cat $(PERIOD_REPORT)
 
 # Build the layout, run the whole sign-off, then the own checks on its
 # outputs, and fail if either failed (SIGNOFF_ARGS=--release for a release)

@@ -18,16 +18,7 @@ signoff: frozen-start
 frozen-start:
 	$(MAKE) --no-print-directory CONFIG=haiphong_mpt final
 
-.PHONY: min-period path-classes
-
-# Minimum period at SS with the kit's SRAM derates, release 1.1's and none,
-# on the router's extraction or on sign-off's (PERIOD_SPEF=.../SS.spef)
-PERIOD_SPEF ?= $(B)/10_final.spef
-min-period: $(B)/10_final.odb
-	@mkdir -p $(B)/reports
-	FLOW_BUILD=$(B) NETLIST=$(NETLIST) SDC=$(SDC) FLOW_INPUT_DB=$< PERIOD_SPEF=$(PERIOD_SPEF) \
-	  PERIOD_REPORT=$(B)/reports/min_period.txt $(PNR_BATCH) flow/min_period.tcl
-	@cat $(B)/reports/min_period.txt
+.PHONY: path-classes
 
 # Worst paths of every mode grouped by cause, at a stage's database, with
 # the five worst of each scene; CLASSES_SPEF_DIR=build/signoff/NAME/parasitics
@@ -55,5 +46,32 @@ $(PATHS_OUT)/%.done: $(B)/10_final.odb flow/corner_paths.tcl
 	  PATHS_SPEF=$(PATHS_SPEF_DIR)/$(basename $*).spef PATHS_CONSTRAINTS=$(CONSTRAINTS_DIR) FLOW_INPUT_DB=$< \
 	  $(PNR_BATCH) flow/corner_paths.tcl > $(PATHS_OUT)/$*.log 2>&1 || { tail -20 $(PATHS_OUT)/$*.log; exit 1; }
 	@touch $@
+
+# SRAM paths of every corner and mode with the OCV stacked on the SRAM
+# derates, beside the constraints' own, on sign-off's extraction, one corner
+# and mode a session
+STACKED_SPEF_DIR ?= build/signoff/$(CONFIG)/parasitics
+STACKED_OUT := $(B)/reports/sram_stacked
+.PHONY: sram-stacked sram-stacked-bad
+sram-stacked: $(PATHS_RUNS:%=$(STACKED_OUT)/%.txt)
+	@mkdir -p $(RUNS_DIR)
+	@{ echo "Written by: make CONFIG=$(CONFIG) sram-stacked (flow/sram_stacked.tcl, scripts/sram_stacked.py)"; \
+	  echo "The router's timer on $(B)/10_final.odb with the extraction in $(STACKED_SPEF_DIR)"; \
+	  python3 scripts/sram_stacked.py $^; } | tee $(RUNS_DIR)/sram_stacked.txt
+
+# Show that the summary fails on a scene timed without the stacked derates
+sram-stacked-bad:
+	@if python3 scripts/sram_stacked.py tests/cases/sram_stacked/no_stacked.txt > $(B)/reports/sram_stacked_bad.log 2>&1; then \
+	  cat $(B)/reports/sram_stacked_bad.log; echo "FAIL: the summary passed a scene without stacked derates"; exit 1; \
+	elif ! grep -q "a derate set is missing" $(B)/reports/sram_stacked_bad.log; then \
+	  cat $(B)/reports/sram_stacked_bad.log; echo "FAIL: the summary failed, but not on the missing derate set"; exit 1; \
+	else echo "PASS: the summary rejected a scene without stacked derates"; fi
+
+$(STACKED_OUT)/%.txt: $(B)/10_final.odb flow/sram_stacked.tcl $(CONSTRAINTS_DIR)/sram_derates.tcl
+	@mkdir -p $(STACKED_OUT)
+	STACKED_CORNER=$(basename $*) STACKED_MODE=$(subst .,,$(suffix $*)) STACKED_OUT=$@.new \
+	  STACKED_SPEF=$(STACKED_SPEF_DIR)/$(basename $*).spef STACKED_CONSTRAINTS=$(CONSTRAINTS_DIR) FLOW_INPUT_DB=$< \
+	  $(PNR_BATCH) flow/sram_stacked.tcl > $(STACKED_OUT)/$*.log 2>&1 || { tail -20 $(STACKED_OUT)/$*.log; exit 1; }
+	@mv $@.new $@
 
 .DEFAULT_GOAL := $(fast_default_goal)

@@ -103,3 +103,44 @@ set, so no SRAM check is easier than in release 1.1. The derates apply at
 every corner, since the SRAM has one view, which makes setup at FF and hold
 at SS harder than a real corner view would. The SRAM figures stay
 estimates until the memory has views of its own corners.
+
+The SRAM derates replace the 5% OCV on the SRAM's cell delays and setup
+check, since the later ``set_timing_derate`` on its library cell takes the
+place of the global one. They are not stacked on it. The OCV is covered by
+the margin between the derate and the ratios: the median SS-to-TT ratio
+times 1.05 is 1.554, under 1.59, and the median FF-to-TT ratio times 0.95
+is 0.671, over 0.67. An SRAM as slow as the slowest of the 167 cells, with
+the OCV on top (1.584 times 1.05, 1.663), is not covered.
+
+``make CONFIG=haiphong_mpt_fast sram-stacked`` times the worst SRAM paths
+with the OCV stacked on the derates (1.6695 late and on the setup check,
+0.6365 early), beside the constraints' own, at every corner and mode. It
+uses the router's timer, one corner and mode a session, on sign-off run
+S14's extraction of layout f4, and writes ``runs/fast/sram_stacked.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst SRAM path
+     - Constraints' derates
+     - OCV stacked
+   * - Setup from the SRAM (read data), SS, func and bist
+     - +22.5 ps
+     - +5.1 ps
+   * - Setup into the SRAM (write enable), SS, func
+     - +22.7 ps
+     - +18.8 ps
+   * - Hold from the SRAM, any corner
+     - +154.4 ps or more
+     - +147.1 ps or more
+   * - Hold into the SRAM, FF
+     - +21.1 ps
+     - +21.1 ps
+
+Stacking costs the read path 17.4 ps of setup at every corner and the
+paths into the SRAM 3.9 ps, and leaves hold into the SRAM unchanged, since
+no early check derate is set. Sign-off's timer reads the worst ``func``
+setup path 5.4 ps harsher than the router's timer does
+(``runs/fast/corner_paths.txt``), so with the OCV stacked the SRAM read
+path would stand near zero slack in sign-off. That was not run in sign-off,
+and the signed-off figure stays the one with the constraints' derates.
