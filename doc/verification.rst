@@ -100,8 +100,8 @@ from time zero, and the monitors start 8 ``clk`` cycles later. The bench's
 own random numbers come from one generator seeded by ``+seed`` and shared
 by all its processes. In the four-state simulator the bench's setting of
 ``clk`` to 0 at time zero is a falling edge, so the request driver runs once
-more there than in Verilator and draws nine numbers ahead of every later
-draw. The two simulators therefore take different traffic in every run that
+more there than in Verilator, and every later draw takes the number nine
+places further along the generator's sequence than in Verilator. The two simulators therefore take different traffic in every run that
 draws from the generator after that, at 1.0 ns as at 0.833 ns, and each
 such run is judged on its own traffic in each simulator.
 
@@ -1324,11 +1324,23 @@ runs take different traffic in the two simulators, and four of them end 1 to
 8c7667b, split the same way: the same three repeat, the other nine differ
 (``random`` with seed 1 ends at cycle 28,967 in Verilator and 28,968 in the
 four-state simulator, with 13,175 and 13,671 lookups taken on port 0). The
-cause is the falling edge at time zero (section "Bench structure"): a copy of
-the reference model that prints the time of each draw shows 11 draws at
-time zero in the four-state simulator and 2 in Verilator, and the same
-sequence, nine draws later, from then on. That copy was run outside the
-repository and is not committed. The bench is locked, so the fix (giving
+cause is the falling edge at time zero (section "Bench structure").
+``make trace-draws`` shows it on ``+test=random +seed=1``. It makes a copy
+of the reference model in the build folder that prints the time of each
+draw, and a second copy whose generator takes nine draws more when it is
+made, and runs 200,000 draws.
+
+- The four-state simulator draws 11 numbers at time zero and Verilator 2,
+  at 1.0 ns and at 0.833 ns.
+- Verilator's later draws come at the four-state run's times for only the
+  first 3,553 draws at 1.0 ns (3,864 at 0.833 ns). From the random phase
+  on, the traffic follows the shifted numbers, and the times part.
+- Verilator with the generator nine draws ahead repeats the four-state run
+  draw for draw, all 199,989 draws after time zero at both periods.
+
+The check fails unless the offset is nine and the advanced run agrees
+draw for draw, and ``make trace-draws-bad`` shows it failing against a
+four-state run of seed 2. The bench is locked, so the fix (giving
 ``clk`` its 0 where it is declared, or holding the driver until the first
 rising edge) waits for its next copy.
 
