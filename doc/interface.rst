@@ -426,6 +426,10 @@ in the first column, and ``clk`` cycles are at 0.833 ns.
      - 9.7 to 14.5 ns, 11.6 to 17.4 ``clk`` cycles
      - 10.0 to 15.0 ns
 
+Times are given at the nominal periods. The bench runs ``reg_clk`` at
+4.01 ns in release 1.x, where the longest change to its copy reads 22.05 ns,
+still within the 6 edges.
+
 A read taken at a ``reg_clk`` edge after a copy changes returns the new
 value. The figures are bounds, and they follow from the crossings. Each
 direction has a two-flop synchronizer. The core answers each status copy

@@ -1349,14 +1349,20 @@ Register windows at 4.8:1
 
 The windows of the interface document (section "1.2 GHz grade") were
 measured in four ways. The directed bench is ``make sim-windows`` (below),
-and the probe was run outside the repository and is not committed.
+and the probe is ``make probe-windows``.
 
 - The twelve runs above.
 - 240 runs of ``registers``, ``bist``, ``reg_reset``, ``reset_bist``,
   ``reset_edges`` and ``core_reset`` with seeds 1 to 40, on the Verilator
   build of ``make sim``. All of them pass.
-- The same 240 runs with a probe around the bench that watches the register
-  block and its partner in the core. The bench's output is unchanged.
+- The twelve runs and the same 240 runs with a probe bound into the design
+  (``scripts/windows_probe.sv``) that watches the register block and its
+  partner in the core and writes to a file of its own, so the bench's
+  output is unchanged. ``scripts/windows_probe.py`` runs them, four at a
+  time, and fails unless every run ends BENCH PASS and every figure lies in
+  the interface document's window, with at least one sample in each window
+  of the 240 runs. ``make probe-windows-bad`` shows it failing with a
+  three-flop synchronizer.
 - A directed bench that starts BIST 4,000 times in normal operation and
   4,000 times 0 to 13 edges after a register reset, with a core reset ending
   each run.
@@ -1370,8 +1376,8 @@ and the probe was run outside the repository and is not committed.
      - Runs behind it
    * - BIST start write to ``reg_ack``
      - 6, 7 or 8 edges after the edge that takes it, in every start
-     - 28 starts in the twelve runs, 320 in the 240 runs (40 of them while
-       BIST runs), 4,000 in the directed bench
+     - 15 starts in the twelve runs (1 while BIST runs), 320 in the 240 runs
+       (40 of them while BIST runs), 4,000 in the directed bench
    * - BIST start write just after a register reset
      - 6 to 12 edges. Every start taken from the 4th to the 9th edge after
        ``reg_rst_n`` rises is acknowledged at the 16th, so the 965 taken at
@@ -1379,10 +1385,10 @@ and the probe was run outside the repository and is not committed.
      - 4,000 starts in the directed bench, none in the bench's own runs
    * - BIST start write during a core reset
      - 1 edge
-     - 2 starts in the twelve runs, 40 in the 240 runs
+     - 1 start in the twelve runs, 40 in the 240 runs
    * - BIST start write to every ready low
      - the 6th ``clk`` edge after the edge that takes it
-     - 280 starts in the 240 runs
+     - 14 starts in the twelve runs, 280 in the 240 runs
    * - Register reset
      - The request rises at the 2nd edge after ``reg_rst_n`` falls and the
        logic reset at the 3rd. After the rise the request falls at the 2nd
@@ -1394,18 +1400,29 @@ and the probe was run outside the repository and is not committed.
      - 159,814 intervals in the 240 runs
    * - Change in core status to its copy
      - 10.33 to 22.33 ns
-     - 127,854 copies in the 240 runs
+     - 150,054 copies in the 240 runs
    * - ``rst_n`` falling to INIT_STATUS.busy in its copy
      - 10.2 to 14.2 ns
-     - 120 core resets in the 240 runs at which the copy rose
+     - 240 core resets in the 240 runs, at each of which the copy rose
    * - BIST holding the ports
      - 5,391 to 5,407 ``clk`` cycles
-     - 266 BIST runs
+     - 240 BIST runs in the 240 runs, and 40 more cut short by a core reset
+
+The figures are those of ``make CONFIG=haiphong_mpt_fast probe-windows`` at
+commit 8b07a94 (252 runs, 15 s). An earlier probe, run outside the
+repository and not kept, gave other counts in five places (28 and 2 starts
+in the twelve runs, 127,854 copies, 120 resets, 266 BIST runs), the ranges
+being the same. Its definitions were not kept either, so the difference was
+not traced, and the committed probe's counts replace them. In release 1.x
+(``make probe-windows``, 1.0 and 4.01 ns) the copy interval is 3 edges, a
+change reaches its copy in 10.03 to 22.05 ns, INIT_STATUS.busy rises in its
+copy 10.43 to 14.68 ns after ``rst_n`` falls, and BIST holds the ports for
+5,391 to 5,408 cycles.
 
 Every figure lies within the interface document's bounds. The acknowledges,
 the copy interval and the longest copy reach their bounds. The later edges
 that the reset rows allow need a synchronizer that resolves late, and the
-ends of INIT_STATUS.busy's 9.7 to 14.5 ns need phases that the 120 resets
+ends of INIT_STATUS.busy's 9.7 to 14.5 ns need phases that the 240 resets
 did not hit. The directed bench gives the same acknowledges at 1.0 and 4.01
 ns and at 1.0 and 4.0 ns, 12 edges after a register reset among them. The
 bench still holds a start in the 16 cycles after a register reset to 11, one
