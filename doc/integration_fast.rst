@@ -16,6 +16,47 @@ CONFIG=haiphong_mpt_fast check-views`` checks them against the layout in
 ``build/fast/flow`` and holds the periods in their SDC to the locked
 0.833 ns and 4.0 ns.
 
+Release 3.0's views were built and checked in its release run S18, from a
+clean checkout of commit b5ae355, by the own checks that ``make
+CONFIG=haiphong_mpt_fast signoff SIGNOFF_ARGS=--release`` runs after the
+sign-off. ``make check-views`` passed on them (LEF, netlist, period and
+timing agree with the layout), and ``make virus`` held the stimulus to the
+locked period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``build/fast/views``
+     - md5 in run S18
+   * - Layout (GDS)
+     - ``haiphong_mpt.gds``
+     - c1bb5693f93ec4b160e5b5814920ea79
+   * - Abstract (LEF)
+     - ``haiphong_mpt.lef``
+     - 56d662d0ead34086977e5ad52d855e56
+   * - Liberty at SS, TT and FF
+     - ``haiphong_mpt_SS.lib``, ``haiphong_mpt_TT.lib``, ``haiphong_mpt_FF.lib``
+     - 35030b604ee2e6936772755422347015, d829af176c25c9928b7ba89db94d025d,
+       663d981c13072661d8a9e9b1ac65aaf7
+   * - Netlist
+     - ``haiphong_mpt.v``
+     - ba723fe27da84afd6748ee71ae69cd38 (layout f4's, as in run S14)
+   * - Parasitics (SPEF), the router's extraction
+     - ``haiphong_mpt.spef``
+     - 4bdb8657ccd715a36e7e50ebbfa0da1d
+   * - Constraints for ``func``, ``bist`` and ``shift``
+     - ``haiphong_mpt_func.sdc``, ``haiphong_mpt_bist.sdc``,
+       ``haiphong_mpt_shift.sdc``
+     - e33c8c83ea5b81d4af2ddd661f678107, 52aa1fec9371d0b90c7921369f2f0393,
+       88d37094079beba15dd9745ffd2b4cf2
+   * - Power virus at the ports
+     - ``haiphong_mpt_virus.vcd``, ``.saif`` and ``.window``
+     - built by ``make virus`` in the same run
+
+Each Liberty view was written in a session of its own, with one corner
+loaded. The views are built by make and are not committed.
+
 Placing a copy
 --------------
 
@@ -70,7 +111,7 @@ corner, an estimate on the SRAM's typical view.
 
 The block meets 0.833 ns with 17.0 ps of setup slack in ``func`` and
 23.0 ps in ``bist`` at SS, and 20.3 ps of hold slack at FF (sign-off run
-S14 on layout f4). ``make CONFIG=haiphong_mpt_fast min-period`` gives the
+S18, release 3.0's release run, on layout f4). ``make min-period`` gives the
 minimum period at SS on sign-off's extraction, once with the grade's SRAM
 derates and once without:
 
@@ -116,7 +157,7 @@ CONFIG=haiphong_mpt_fast virus`` writes the power virus at 1.2 GHz, with
 names, and holds its clock period to the locked 0.833 ns. The bench's
 timescale rounds the half period to 417 ps, so the stimulus runs at
 0.834 ns, and the window's 3,412 ns hold 4,091 cycles. Sign-off's power over
-the window, at TT from the final netlist with its parasitics (run S14, an
+the window, at TT from the final netlist with its parasitics (run S18, an
 estimate on the SRAM's typical view, with each SRAM taken to at least
 3.6 mW):
 
@@ -142,7 +183,7 @@ loaded VDD bump, at (275, 75) um, carries 13.7 mA, and the most loaded VSS
 bump, at (75, 125) um, 12.6 mA, against a mean of 10.4 mA on both rails.
 
 The block's own static drop is 5.76 mV on VDD and 6.55 mV on VSS at the
-virus power (sign-off run S14, solved at TT's 0.70 V), and 7.20 mV and
+virus power (sign-off run S18, solved at TT's 0.70 V), and 7.20 mV and
 8.19 mV at 1.25 times, which is 1.14% and 1.30% of the slow corner's
 0.63 V against the specification's 3%. Both worst nodes lie in the south
 band under clock leaf buffers, as in release 1.1 (1.02% on VSS). With the
