@@ -515,7 +515,9 @@ changes, and the budgets. The five faults below were fixed in the plan.
        check typical; the minimum period given with and without.
      - The grade's constraints (1.59 late, 0.67 early, from
        ``scripts/sram_derates.py``; timing constraints, section "SRAM
-       derates"); sign-off timing in run S14; ``make min-period``.
+       derates"); sign-off timing in runs S14 and S18; ``make
+       min-period``; ``make sram-stacked`` with the 5% OCV stacked on the
+       derates.
    * - FG-4
      - No single source for the period. The constraints, synthesis, the
        views, insertion, skew, check-views and the bench's make targets
@@ -527,7 +529,7 @@ changes, and the budgets. The five faults below were fixed in the plan.
        that they read with the locked 0.833 ns.
      - ``check-views-period-bad`` and ``virus-period-bad``, each failing on
        release 1.1's 1.0 ns build; check-views and the virus check passing
-       in run S14.
+       in runs S14 and S18.
    * - FG-5
      - An RTL fix in ``rtl/`` breaks the frozen ECO's readers: its proofs
        read ``rtl/`` with only the depth define, and its planted copies
@@ -537,4 +539,5 @@ changes, and the budgets. The five faults below were fixed in the plan.
        folder applied to a copy.
      - ``rtl/`` is unchanged; r16, c2 and the ECO's layout rebuilt byte
        for byte from main and the ECO's proofs run again (record of runs
-       S12 to S14, section "Releases rebuilt").
+       S12 to S14, section "Releases rebuilt"), and again from the clean
+       clones of release 3.0's commit (record of release 3.0).

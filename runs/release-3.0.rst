@@ -127,3 +127,22 @@ one corner loaded), the netlist, the router's SPEF, an SDC for each of
 passed on them, with no port more than 0.4 ps kinder in a view than in the
 flat layout and the outputs up to 26.9 ps harsher. The integration notes of
 the grade list each file with its checksum.
+
+Releases 2.0, 1.1 and 2.1 at the release commit
+-----------------------------------------------
+
+Each ran ``make signoff`` for its configuration with the lock compared,
+without the release bars, and each was the only sign-off on the machine.
+
+.. code-block:: text
+
+   S19  PASS  lock         3 of 3 items passed, 0 s
+   S19  PASS  slack        54 of 54 items passed, 1122 s
+   S19  PASS  drc          3 of 3 items passed, 2728 s
+   S19  PASS  record       22 of 22 items passed, 0 s
+   S19  SIGNOFF PASS haiphong_mpt_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   S20  PASS  lock         3 of 3 items passed, 0 s
+   S20  PASS  slack        54 of 54 items passed, 1349 s
+   S20  PASS  drc          3 of 3 items passed, 2815 s
+   S20  PASS  record       22 of 22 items passed, 0 s
+   S20  SIGNOFF PASS haiphong_mpt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
