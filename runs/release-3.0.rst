@@ -146,3 +146,50 @@ without the release bars, and each was the only sign-off on the machine.
    S20  PASS  drc          3 of 3 items passed, 2815 s
    S20  PASS  record       22 of 22 items passed, 0 s
    S20  SIGNOFF PASS haiphong_mpt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   S21  PASS  lock         3 of 3 items passed, 0 s
+   S21  PASS  slack        54 of 54 items passed, 1132 s
+   S21  PASS  drc          3 of 3 items passed, 2492 s
+   S21  PASS  record       22 of 22 items passed, 0 s
+   S21  SIGNOFF PASS haiphong_mpt_compact_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every own check passed after each run: skew, SLVT, outputs after reset on
+the RTL and the netlist, scan shift, BIST on the netlist, the IR map and
+CONFIG after all three, and after S21 also the virus stimulus, the decap
+figures, the ECO's range check (0 of 9 depths failed), its index, credit,
+premise and starved proofs (each proved, in 31, 49, 25 and 135 s), and
+equivalence of its final netlist with the patched RTL. The runs took 53 min 53 s (S19),
+53 min 31 s (S20) and 55 min 27 s (S21). Every figure in each report equals
+that of the same configuration's run at commit 7c8d30d; only the bench's
+run time differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, layout
+     - Verdict
+     - Setup, worst
+     - Hold, worst
+     - Power at the virus
+     - Earlier run, same figures
+   * - S19, c2 (release 2.0)
+     - SIGNOFF PASS, 29 passed
+     - +35.9 ps
+     - +12.0 ps
+     - 54.44 mW
+     - S17, SIGNOFF FAIL on the lock alone
+   * - S20, r16 (release 1.1)
+     - SIGNOFF PASS, 29 passed
+     - +99.1 ps
+     - +14.2 ps
+     - 54.97 mW
+     - S15, SIGNOFF FAIL on the lock alone
+   * - S21, e2 (release 2.1)
+     - SIGNOFF PASS, 30 passed
+     - +36.0 ps
+     - +12.0 ps
+     - 54.47 mW
+     - S16, SIGNOFF FAIL on the lock alone
+
+Not run here: the release bars on S19 to S21 (their releases have release
+runs of their own, S7, S10 and S11), and the views of releases 1.1, 2.0 and
+2.1, which these runs do not build. CI ran apart from these runs.
