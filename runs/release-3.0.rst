@@ -192,4 +192,20 @@ run time differs.
 
 Not run here: the release bars on S19 to S21 (their releases have release
 runs of their own, S7, S10 and S11), and the views of releases 1.1, 2.0 and
-2.1, which these runs do not build. CI ran apart from these runs.
+2.1, which these runs do not build.
+
+CI
+--
+
+``.ci/run`` at commit b599e2b, in a clean clone beside the project's folder
+with an empty HOME, passed in 15 min 33 s, after the four runs above:
+
+.. code-block:: text
+
+   haiphong_mpt: 7 passed, 0 failed, 0 listed misses
+   haiphong_mpt_compact: 7 passed, 0 failed, 0 listed misses
+   haiphong_mpt_fast: 7 passed, 0 failed, 0 listed misses
+
+Each early step printed PASS for the lock, placement, constrained,
+exceptions and sdc groups and SIGNOFF PARTIAL, and the verdict reader
+rejected its three bad logs first. The later commits change only records.
