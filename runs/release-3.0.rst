@@ -209,3 +209,38 @@ with an empty HOME, passed in 15 min 33 s, after the four runs above:
 Each early step printed PASS for the lock, placement, constrained,
 exceptions and sdc groups and SIGNOFF PARTIAL, and the verdict reader
 rejected its three bad logs first. The later commits change only records.
+
+Release run again on a replaced machine: S22
+--------------------------------------------
+
+The machine was replaced after the runs above, with an empty cache. In a
+clean clone of commit accf7cb beside the project's folder, with ``build/``
+linked to an empty folder and an empty HOME:
+
+- ``.ci/run`` passed in 19 min 32 s, with 7 passed, 0 failed and 0 listed
+  misses in each configuration.
+- Then S22, the release command of 3.0 as one command, ``make
+  CONFIG=haiphong_mpt_fast signoff SIGNOFF_ARGS=--release``, gave SIGNOFF
+  PASS under the release bars with ``PASS lock``, 30 passed and 4 not
+  applicable, in 88 min 9 s, layouts included (``runs/fast/signoff_s22.txt``).
+  Every own check after it passed (``runs/fast/own_s22.txt``); each of
+  S18's own verdict lines appears in S22's unchanged.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 376 s
+   PASS  slack        54 of 54 items passed, 1851 s
+   PASS  drc          3 of 3 items passed, 3183 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS haiphong_mpt_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The replaced machine rebuilt f4's DEF (1e5ee1360d794cb8dafe142f40ae54ac)
+and netlist (ba723fe27da84afd6748ee71ae69cd38), and r16's DEF
+(eb30d74d4894cdebdf2e1eb8e1a9467b) and netlist
+(751c56d3d9607605461e26eae54c2229), byte for byte as S14, S18 and the
+record of r16 give them. The line of figures that sign-off prints is
+S18's, character for character (setup +16.971 ps, hold +20.343 ps, power
+65.245 mW, 8,368.1 um2). Commits after b5ae355 add make targets and records
+and change no layout input. Layouts c2 and e2 were not rebuilt on this
+machine, and S19 to S21 were not repeated there.

@@ -68,6 +68,7 @@ S18 (release-3.0.rst)                  b5ae355  release run of f4     +17.0 ps  
 S19 (release-3.0.rst)                  b5ae355  sign-off of c2        +35.9 ps    0          +12.0 ps   n/a       0    7,383.2 um2
 S20 (release-3.0.rst)                  b5ae355  sign-off of r16       +99.1 ps    0          +14.2 ps   n/a       0    8,174.2 um2
 S21 (release-3.0.rst)                  b5ae355  sign-off of e2        +36.0 ps    0          +12.0 ps   n/a       0    7,390.0 um2
+S22 (release-3.0.rst)                  accf7cb  release run of f4     +17.0 ps    0          +20.3 ps   n/a       0    8,368.1 um2
 =====================================  =======  ====================  ==========  =========  =========  ========  ===  ===========
 
 Runs f1 to S14 are the 1.2 GHz grade (``make CONFIG=haiphong_mpt_fast``),
@@ -85,6 +86,8 @@ Run S18 is release 3.0's release run from a clean clone of commit b5ae355,
 with the lock compared, and S19 to S21 whole sign-off runs of layouts c2,
 r16 and e2 from clean clones of the same commit. All four gave SIGNOFF
 PASS, once the bench's locked copy was renewed.
+Run S22 repeated S18's command from a clean clone of commit accf7cb on a
+replaced machine, and rebuilt f4 byte for byte with S18's figures.
 
 Runs e1 to S11 are release 2.1, the ECO of layout c2 with the patched RTL
 (``make CONFIG=haiphong_mpt_compact_eco``). The stage routes only the
