@@ -28,12 +28,13 @@ SDC_FILES := $(SDC) $(wildcard constraints/*.tcl)
 COMMON := flow/settings.tcl flow/config/$(CONFIG).tcl flow/setup.tcl $(SDC_FILES) $(FLOW_EXTRA_INPUTS)
 STAMPS := $(B)/stamps
 
-.PHONY: floorplan scan grid place cts global-route route eco final picture ci-flow \
+.PHONY: floorplan scan grid spares place cts global-route route eco final picture ci-flow \
 	check-layout check-layout-bad check-outline-bad power-sources signoff FORCE
 
 floorplan: $(B)/1_floorplan.odb
 scan: $(B)/2_scan.odb
 grid: $(B)/3_grid.odb
+spares: $(B)/4_spares.odb
 place: $(B)/5_place.odb
 cts: $(B)/6_cts.odb
 global-route: $(B)/7_global_route.odb
@@ -67,12 +68,13 @@ $(eval $(call stage,1_floorplan,floorplan,))
 $(eval $(call stage,2_scan,scan,1_floorplan))
 $(eval $(call stage,3_grid,grid,2_scan))
 $(eval $(call stage,4_global_place,global_place,3_grid,flow/stitch.tcl))
-$(eval $(call stage,5_place,place,4_global_place))
+$(eval $(call stage,4_spares,spares,4_global_place))
+$(eval $(call stage,5_place,place,$(if $(SPARES),4_spares,4_global_place)))
 $(eval $(call stage,6_cts,cts,5_place))
 $(eval $(call stage,7_global_route,global_route,6_cts))
 $(eval $(call stage,8_route,route,7_global_route))
 $(eval $(call stage,9_eco,eco,8_route))
-$(eval $(call stage,9_eco_bist,eco_bist,9_eco,constraints/bist.sdc))
+$(eval $(call stage,9_eco_bist,eco_bist,9_eco,$(CONSTRAINTS_DIR)/bist.sdc))
 $(eval $(call stage,10_final,final,9_eco_bist))
 
 # Stream the routed layout with the cells' layouts

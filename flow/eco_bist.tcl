@@ -3,7 +3,8 @@
 # Time the routed design with the BIST constraints. The functional ones hold
 # the BIST select constant, so no earlier stage sees the SRAMs' test address
 # and write data paths. Leave the database as it is where they meet timing.
-set ::env(SDC) [file join [file dirname [info script]] .. constraints bist.sdc]
+source [file join [file dirname [info script]] settings.tcl]
+set ::env(SDC) $bist_sdc
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 

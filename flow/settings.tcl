@@ -107,6 +107,10 @@ set electrical_free_ports {}
 # the router's extraction read 14 ps below sign-off's in the functional mode
 set bist_setup_margin 20
 
+# BIST mode's constraints for that repair; a configuration with a constraint
+# folder of its own names its copy
+set bist_sdc constraints/bist.sdc
+
 # Configuration
 # Each configuration fixes its own outline (flow/config), from 53% starting
 # utilization at 2:1; a netlist change moves the utilization, not the outline.

@@ -121,8 +121,59 @@ if {[info exists ::env(FLOW_INPUT_DB)]} {
 set_dont_use $dont_use_cells
 unset_dont_use $delay_cells
 
+# Stop where a stage lost, resized or reconnected a spare cell. The spare
+# stage records each spare's name and cell in the database, and every later
+# stage must keep them with every input on a tie cell's net and every output
+# open. A layout without spares has no record and passes.
+proc check_spares {} {
+  set block [ord::get_db_block]
+  set record [odb::dbStringProperty_find $block spare_census]
+  if {$record eq "NULL"} {
+    return
+  }
+  set faults {}
+  set kept 0
+  foreach {name master} [$record getValue] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "$name is gone"
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend faults "$name is now [[$inst getMaster] getName], not $master"
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin "$name/[[$iterm getMTerm] getName]"
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        if {$net eq "NULL"} {
+          lappend faults "$pin is open"
+        } else {
+          set driver [$net getFirstOutput]
+          if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            lappend faults "$pin is not on a tie cell's net"
+          }
+        }
+      } elseif {$net ne "NULL" && ![string match TIE* $master]
+                && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        lappend faults "$pin drives [$net getName]"
+      }
+    }
+    incr kept
+  }
+  if {[llength $faults]} {
+    error "Spare cells changed: [llength $faults] faults: [join [lrange $faults 0 9] {; }]"
+  }
+  puts "Spare cells: all $kept kept, inputs tied and outputs open"
+}
+
 # Write the stage's database
 proc save_stage {} {
+  check_spares
   write_db $::env(FLOW_OUTPUT_DB)
   puts "Saved $::env(FLOW_OUTPUT_DB)"
 }

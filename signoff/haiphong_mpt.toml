@@ -16,15 +16,15 @@ gds = "$layout/haiphong_mpt.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/default/func.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/bist.sdc"]
+sdc = ["constraints/default/bist.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/default/shift.sdc"]
 
 # SRAM
 # The kit's model ORs each write into the old word, so every simulation uses

@@ -4,3 +4,32 @@
 # Floorplan)
 set die_width 304.56
 set die_height 153.36
+
+# Spare cells of release 1.2 on (specification, section "Spare cells"),
+# inserted after global placement by flow/spares.tcl. Each cluster holds the
+# gates below in RVT, two scan flops of the design's own type outside the
+# channels, and a tie-high and a tie-low cell that hold every spare input.
+set spare_prefix spare_
+set spare_flavor R
+set spare_gates {
+  INVx2 3 BUFx2 1 NAND2x1 2 NOR2x1 2 AND2x2 1 OR2x2 2 AO22x1 1 AOI22x1 1
+  OAI22x1 1 AO21x1 1 OA21x2 1 OA332x1 1 XOR2x1 1
+}
+set spare_flops {SDFHx1 2}
+# Gates that take the flops' place in the channels, where no register goes
+set spare_channel_gates {NAND2x1 1 NOR2x1 1}
+set spare_tie_high TIEHIx1
+set spare_tie_low TIELOx1
+
+# Cluster centres in the south band, in um: three rows, the middle one
+# staggered by half a pitch. The bottom row sits below the congestion hot
+# spots of r16's map (10 to 22 um up, under each level-one memory's queue
+# logic), and the top row in the rows just below the SRAM row.
+set spare_band_rows {
+  5.0  {21.0 58.5 96.0 133.5 171.0 208.5 246.0 283.5}
+  30.0 {40.0 77.5 115.0 152.5 190.0 227.5 265.0}
+  57.0 {21.0 58.5 96.0 133.5 171.0 208.5 246.0 283.5}
+}
+# Clusters in each channel beside the SRAM pairs, found from the SRAMs, at
+# these fractions of the channel's height
+set spare_channel_fractions {0.25 0.75}

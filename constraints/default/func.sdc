@@ -1,0 +1,5 @@
+# Functional mode of release 1.2 on: release 1.1's constraints, then the SRAM
+# figures of the kit's cell ratios with the OCV on top
+
+source [file join [file dirname [file dirname [info script]]] func.sdc]
+source [file join [file dirname [info script]] sram.tcl]
