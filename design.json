@@ -77,7 +77,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/default/func.sdc"
     ]
   },
   "goal": {

@@ -11,10 +11,19 @@ source [file join [file dirname [info script]] setup.tcl]
 extract_routed
 report_stage eco_bist_before
 
-# Mend the setup misses, then route the edits
-if {[worst_slack -max] < 0} {
+# Mend the setup misses, or the paths under the configuration's threshold,
+# and where the configuration asks for it the hold paths under the hold
+# margin of BIST mode, then route the edits
+set repair_setup [expr {[worst_slack -max] < $bist_repair_below}]
+set repair_hold [expr {$bist_hold_repair && [worst_slack -min] < $bist_hold_margin}]
+if {$repair_setup || $repair_hold} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin $bist_setup_margin
+  if {$repair_setup} {
+    repair_timing -setup -setup_margin $bist_setup_margin
+  }
+  if {$repair_hold} {
+    repair_timing -hold -hold_margin $bist_hold_margin
+  }
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build_dir/reports/eco_bist_drc.rpt -verbose 1

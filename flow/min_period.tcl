@@ -1,4 +1,4 @@
-# Minimum period with and without the SRAM derates
+# Minimum period with and without the SRAM derates, and with the OCV on them
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
@@ -54,7 +54,11 @@ foreach {mode scene} $period_scenes {
   append header [format " %12s %12s" "$mode slack" "$mode period"]
 }
 puts $report $header
+# The kit's ratios with the 5% OCV on top are release 1.2's constraints
+set ocv_late [format %.4f [expr {$sram_late_derate * 1.05}]]
+set ocv_early [format %.4f [expr {$sram_early_derate * 0.95}]]
 foreach {name late early check} [list \
+    "kit ratios, OCV ($ocv_late, $ocv_early, $ocv_late)" $ocv_late $ocv_early $ocv_late \
     "kit ratios ($sram_late_derate, $sram_early_derate, $sram_late_derate)" $sram_late_derate $sram_early_derate $sram_late_derate \
     "release 1.1 (1.10, 0.90, 1.00)" 1.10 0.90 1.00 \
     "none beyond OCV (1.05, 0.95, 1.00)" 1.05 0.95 1.00] {
@@ -67,12 +71,12 @@ foreach {name late early check} [list \
   }
   puts $line
   puts $report $line
-  if {$late == $sram_late_derate} {
+  if {$late == $sram_late_derate || $late == $ocv_late} {
     foreach {mode scene} $period_scenes {
       set path [lindex [find_timing_paths -path_delay max -scene $scene -group_path_count 1 -sort_by_slack] 0]
       set start [get_full_name [get_property $path startpoint]]
       set end [get_full_name [get_property $path endpoint]]
-      puts $report [format "  worst %s path at the kit ratios: %s -> %s" $mode $start $end]
+      puts $report [format "  worst %s path at these derates: %s -> %s" $mode $start $end]
     }
   }
 }

@@ -111,6 +111,13 @@ set bist_setup_margin 20
 # folder of its own names its copy
 set bist_sdc constraints/bist.sdc
 
+# Repair BIST mode where its worst setup slack is below this, in ps
+set bist_repair_below 0
+
+# Repair BIST mode's hold on the routed design too, to this margin in ps
+set bist_hold_repair 0
+set bist_hold_margin 0
+
 # Configuration
 # Each configuration fixes its own outline (flow/config), from 53% starting
 # utilization at 2:1; a netlist change moves the utilization, not the outline.

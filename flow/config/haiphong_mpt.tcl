@@ -33,3 +33,22 @@ set spare_band_rows {
 # Clusters in each channel beside the SRAM pairs, found from the SRAMs, at
 # these fractions of the channel's height
 set spare_channel_fractions {0.25 0.75}
+
+# Time the BIST repair with this configuration's constraints, and repair
+# wherever BIST's worst setup slack lies under the margin. With the kit's
+# SRAM figures the checkerboard fan-out into the SRAM data pins kept 20.1 ps
+# by the router's timer on the first layout of r17, and sign-off's
+# extraction read 14 ps less than the router's on release 1.1.
+set bist_sdc constraints/default/bist.sdc
+set bist_setup_margin 40
+set bist_repair_below 40
+
+# Repair BIST mode's hold too. With the kit's SRAM figures the first layout
+# of r17 kept 1.9 ps of hold at FF from the BIST chip-enable register into
+# an SRAM's ce_in in bist and shift, a path that the functional repair
+# never sees. Sign-off read that hold 4.8 ps below the router's timer. At
+# the placement stages' 15 ps the repair took 1,014 buffers, most on paths
+# that sign-off already passes, and cost the functional setup 75 ps; 8 ps
+# covers the difference.
+set bist_hold_repair 1
+set bist_hold_margin 8
