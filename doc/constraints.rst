@@ -3,10 +3,12 @@ Timing constraints
 
 Each mode has one SDC file, which sets the clock periods and then sources
 the shared parts: clocks and derates, the BIST select, port budgets and the
-crossing bounds. The SDC is in ps and fF. Release 1.x and the compact
-releases use ``constraints/``, and the 1.2 GHz grade uses
-``constraints/fast/``, which sources the same shared parts except the clocks
-and derates.
+crossing bounds. The SDC is in ps and fF. Releases 1.0 and 1.1 and the
+compact releases use ``constraints/``. Release 1.2 uses
+``constraints/default/``, whose files source the shared ones unchanged and
+then set the SRAM figures of section "SRAM timing of release 1.2". The 1.2
+GHz grade uses ``constraints/fast/``, which sources the same shared parts
+except the clocks and derates.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +146,51 @@ setup path 5.4 ps harsher than the router's timer does
 (``runs/fast/corner_paths.txt``), so with the OCV stacked the SRAM read
 path would stand near zero slack in sign-off. That was not run in sign-off,
 and the signed-off figure stays the one with the constraints' derates.
+
+SRAM timing of release 1.2
+--------------------------
+
+Release 1.1 derates the SRAM's typical view by 10% late and early, in place
+of the 5% OCV, which is kinder than the kit's own SS-to-TT cell ratios
+(1.367 to 1.584). Release 1.2 times the SRAM with the kit's ratios, as the
+1.2 GHz grade does, and keeps the 5% OCV on the SRAM arcs too, since the 1.x
+line has the margin for it. The figures apply from synthesis to sign-off:
+``constraints/default/func.sdc``, ``bist.sdc`` and ``shift.sdc`` each
+source the shared file of their mode, then ``constraints/default/sram.tcl``.
+
+``constraints/default/sram_derates.tcl`` holds the kit's ratios, written by
+``scripts/sram_derates.py`` as for the grade (section "SRAM derates"): late
+1.59, the slowest cell's SS-to-TT ratio rounded up, and early 0.67, the
+fastest cell's FF-to-TT ratio rounded down. ``sram.tcl`` multiplies them by
+the OCV of every other cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM figure
+     - Release 1.1
+     - Release 1.2
+   * - Clock to output, late
+     - 239.8 ps (1.10)
+     - 364.0 ps (1.59 x 1.05 = 1.6695)
+   * - Clock to output, early
+     - 196.2 ps (0.90)
+     - 138.8 ps (0.67 x 0.95 = 0.6365)
+   * - Setup check
+     - 50.0 ps
+     - 83.5 ps (1.6695)
+   * - Hold check
+     - 13.0 ps
+     - 13.0 ps
+
+The later ``set_timing_derate`` on the SRAM's library cell takes the place
+of the 10% that the shared clocks file sets, and of the global 5%, so the
+product is set, not stacked by the timer. The hold check keeps its typical
+figure, since no early check derate is set, so no SRAM check is kinder than
+in release 1.1. Unlike the grade's, these figures cover an SRAM as slow as
+the slowest of the kit's 167 SRAM-threshold cells with the OCV on top
+(1.584 x 1.05 = 1.663, under 1.6695). They stay estimates until the memory
+has views of its own corners.
+
+The shared files stay as released, since the compact line reads them in
+synthesis, layout and sign-off; c2 and e2 rebuild byte for byte beside r17.

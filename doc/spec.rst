@@ -618,3 +618,178 @@ The SRAM's energy per access is fixed, so at one access a cycle an SRAM
 takes 3.6 mW at 1.2 GHz, against 3 mW at 1 GHz. The virus stimulus runs at
 1.2 GHz with ``reg_clk`` at 4.0 ns, and the IR drop limit stays 3% per rail
 at 1.25 times the virus power.
+
+Spare cells: release 1.2
+------------------------
+
+Release 1.1's layout r16 holds no spare cells, so a fix found after tapeout
+would need every mask again. Release 1.2 is release 1.1's RTL at
+``CACHE_DEPTH`` 8, unchanged, laid out again as layout r17 with a reserve
+of spare cells over the whole standard-cell area, so that a later fix can
+be made in the metal and via layers alone. The fix is not known when the
+spares are chosen, so the reserve is generic: its mix follows the design's
+own cell usage and the usual content of a metal fix, and its spread follows
+the floorplan and r16's congestion map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 (r16)
+     - Release 1.2 (r17)
+   * - Configuration, build folder, limits
+     - ``haiphong_mpt``, ``build/``
+     - the same; r17 replaces r16
+   * - RTL, clocks, modes, ports, pin order, outline, bumps, SRAM row
+     - as released
+     - unchanged
+   * - Constraints
+     - ``constraints/``, shared with the compact line
+     - ``constraints/default``, which sources the shared files and adds
+       the SRAM figures (timing constraints, section "SRAM timing of
+       release 1.2")
+   * - SRAM timing
+     - typical view derated by 10% late and early
+     - the kit's cell ratios with the 5% OCV on top: 1.59 x 1.05 late on
+       clock to output and setup check, 0.67 x 0.95 early on clock to
+       output, hold check typical
+   * - Spare cells
+     - none
+     - 770 cells in 35 clusters, about 1.5% of the placed cells
+
+Release 1.1 builds from every commit up to the one before r17 landed; the
+README names the last. Layouts c2, e2 and f4 rebuild byte for byte with
+r17 in the tree, since the shared constraint files and their flows are
+unchanged.
+
+Mix
+~~~
+
+The final netlist of r16 holds 50,672 placed cells. Its logic is mostly
+inverters (10,943), scan flops (10,707, all ``SDFHx1`` to ``SDFHx3``),
+AND-OR and OR-AND gates (``OA332`` 6,996, ``AO32`` 4,641, ``AO221`` 3,108,
+``OA22`` 1,149), buffers, XOR and wide AND gates. Release 2.1's functional
+fix, the one metal-sized fix that the project has made, added 168 cells:
+67 two-input AND and OR gates that gate a read, 30 ``OA332`` and 23 three-
+and four-input OR gates of a next-state decode, 11 NOR2, 10 inverters and
+27 other AND-OR gates. A metal fix usually needs an inverted or added
+condition in a decode, a held bit or a select. Each cluster therefore
+holds, all RVT and in sizes that drive a few hundred microns of wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Band cluster
+     - Channel cluster
+     - Use in a fix
+   * - ``INVx2``
+     - 3
+     - 3
+     - an inverted condition, a repeater
+   * - ``BUFx2``
+     - 1
+     - 1
+     - a repeater on a longer new wire
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 and 2
+     - 3 and 3
+     - any small function, with inverters
+   * - ``AND2x2``, ``OR2x2``
+     - 1 and 2
+     - 1 and 2
+     - a gated read or an added condition, as in release 2.1
+   * - ``AO22x1``
+     - 1
+     - 1
+     - a two-input select, with an inverter on the select
+   * - ``AOI22x1``, ``OAI22x1``, ``AO21x1``, ``OA21x2``
+     - 1 each
+     - 1 each
+     - AND-OR and OR-AND terms of a decode
+   * - ``OA332x1``
+     - 1
+     - 1
+     - the design's most used complex gate
+   * - ``XOR2x1``
+     - 1
+     - 1
+     - a parity or compare term
+   * - ``SDFHx1``
+     - 2
+     - none
+     - a held bit
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 and 1
+     - 1 and 1
+     - hold the spares' inputs; free for a fix that needs a constant
+
+The flops are the design's own register, ``SDFHx1``, a scan flop without
+reset: every register of the design is one, and its resets are synchronous
+logic in front of the flop. The kit's only flop with an asynchronous reset
+has no scan pins, so a fix that used one would leave a register off the
+chains; the reserve holds none, and a fix that needs a reset puts an
+``AND2`` or ``NOR2`` of the cluster in front of a spare ``SDFHx1``. The
+channel clusters hold gates only, since no register may sit in a channel.
+
+Size
+~~~~
+
+The reserve is sized against release 2.1's fix: 168 cells in four groups,
+one under each level-one memory's queue logic, about 42 cells a group. In
+metal, a cell that the reserve lacks is built from two-input gates: a
+three- or four-input OR from two or three, an ``OA332`` from the cluster's
+own or from three gates. About 60 spare gates then carry one group. The
+band clusters stand 37.5 um apart, so each memory's logic, about 75 um
+wide, has two columns of three rows of clusters within reach, 120 gates
+and 12 flops, twice what a group of that fix needs. 23 band clusters and
+12 channel clusters hold 700 spares and 70 tie cells (85.2 um2 of cell
+area): 1.0% of r16's standard-cell area and 1.5% of its placed cells, and
+0.19 points of core utilization on top of the 53% starting utilization
+that the outline was fixed at.
+
+Spread
+~~~~~~
+
+Band clusters stand in three rows of the south band. The bottom row, 5 um
+above the core's south edge, sits below the horizontal congestion hot spots
+of r16's global routes, which lie 10 to 22 um up under each level-one
+memory's queue logic (``runs/congestion-south.png``). The middle row at
+30 um is staggered by half a pitch, so that it falls between the hot spots
+at 100, 160 and 240 um. The top row at 57 um sits in the rows just below
+the SRAM row, next to the SRAM pins' paths, which keep the least setup
+slack under the new SRAM figures. The west column at 21 um serves the
+register block by the west edge. Each of the six channels holds two
+clusters of gates, a quarter and three quarters of the way up. Every
+standard-cell site lies within the distance bound (section "Checks") of a
+full cluster's centre.
+
+Connection
+~~~~~~~~~~
+
+Every spare input is tied to its cluster's tie-high or tie-low cell, and
+every spare output is left unconnected. Each spare flop's ``CLK``, ``D``,
+``SI`` and ``SE`` are tied low, so the flop draws no clock power, stays out
+of the clock tree and is in no scan chain. Spares carry the name prefix
+``spare_`` and their cluster's name (``b01`` to ``b23`` in the band,
+``h01`` to ``h12`` in the channels). The spare stage inserts them after
+global placement, and detailed placement legalizes them with the other
+cells before the clock tree and the decap fill. Spare gates and the tie
+nets are dont_touch; the flops are not, since a dont_touch flop stops the
+clock tree builder, and are kept by two other means: they lie on no timing
+path, so no repair sees them, and every stage stops before it saves a
+database in which a spare is gone, resized, or has an input off its tie
+net or a load on its output.
+
+Checks
+~~~~~~
+
+A spare is recognised by its connections, every input on a tie cell's net
+and every output unloaded, never by its name or cell type, so that a spare
+that a fix puts into use counts as logic. The floorplan and scan check of
+CI and the own scan, BIST, reset and skew checks count the same 10,707
+functional flops as r16. The spare check reads the final DEF and netlist
+and counts spares by type and cluster (a cluster is the set of spares on
+one pair of tie nets). It fails on an input not tied, a loaded output, a
+spare flop whose clock is not tied or that sits in a chain, and on any
+standard-cell site farther from a full cluster's centre than the bound.
