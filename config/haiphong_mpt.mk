@@ -17,3 +17,7 @@ OTHER_BUILD := build/compact
 
 # Insert the spare cells after global placement (flow/spares.tcl)
 SPARES := 1
+
+# The spares' own checks join the others
+own-checks: own-clocked
+own-bad: own-clocked-bad
