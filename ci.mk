@@ -13,18 +13,28 @@ CI_MISSES :=
 
 .PHONY: ci ci-config ci-early-bad $(CI_STEPS)
 
-# Run both configurations side by side, each in its own build folder, print
-# their logs, and fail if either failed
+# The ECO's configuration is not built in CI, but the check that its copy of
+# the RTL takes only the patches of its own folder runs, with its bad inputs
+CI_ECO_CONFIG := haiphong_mpt_compact_eco
+CI_ECO_CHECKS := eco-split eco-split-bad
+
+# Run the configurations side by side, each in its own build folder, after
+# the ECO's folder check; print their logs, and fail if any failed
 ci:
 	@mkdir -p build/ci
-	@pids=""; for config in $(CI_CONFIGS); do \
+	@echo "Checking the ECO folder of $(CI_ECO_CONFIG), log build/ci/$(CI_ECO_CONFIG).log"; \
+	if $(MAKE) --no-print-directory CONFIG=$(CI_ECO_CONFIG) $(CI_ECO_CHECKS) > build/ci/$(CI_ECO_CONFIG).log 2>&1; \
+	then eco="$(CI_ECO_CHECKS) passed"; eco_status=0; else eco="$(CI_ECO_CHECKS) FAILED"; eco_status=1; fi; \
+	pids=""; for config in $(CI_CONFIGS); do \
 	  echo "Starting CI of $$config, log build/ci/$$config.log"; \
 	  $(MAKE) --no-print-directory ci-config CONFIG=$$config > build/ci/$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	status=$$eco_status; for pid in $$pids; do wait $$pid || status=1; done; \
+	echo "==== $(CI_ECO_CONFIG)"; cat build/ci/$(CI_ECO_CONFIG).log; \
 	for config in $(CI_CONFIGS); do \
 	  echo "==== $$config"; cat build/ci/$$config.log; \
 	done; \
+	echo "$(CI_ECO_CONFIG): $$eco"; \
 	for config in $(CI_CONFIGS); do \
 	  echo "$$config: $$(tail -n 1 build/ci/$$config.log)"; \
 	done; \

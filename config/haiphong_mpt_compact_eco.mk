@@ -7,6 +7,11 @@ BUILD := build/compact_eco
 POWER_SOURCES := signoff/haiphong_mpt_compact.power.toml
 RUNS_DIR := runs/compact_eco
 
+# The ECO's own folder: its RTL patch, the checksums of layout c2, the
+# netlist patch and the proofs' inputs. The patched copy of the RTL takes
+# the patches of this folder alone.
+ECO_DIR := eco/compact_eco
+
 # The configuration of another depth, for the CONFIG check's bad input
 OTHER_CONFIG := haiphong_mpt
 OTHER_BUILD := build

@@ -395,13 +395,16 @@ were fixed in the plan.
        proof compares against could be rebuilt from a clean checkout.
      - high
      - ``rtl/`` and the frozen scripts stay as released. The change is a
-       patch in ``eco/`` that make applies to a copy, and the copy feeds the
-       ECO's synthesis, reference, bench and proofs.
+       patch in ``eco/compact_eco/`` that make applies to a copy, and the
+       copy feeds the ECO's synthesis, reference, bench and proofs.
      - The ECO's start check (``eco-start``) against c2's recorded DEF and
        netlist checksums in every build of the ECO, release run S11
        included; r16 and c2 rebuilt byte for byte from a clean clone of the
        release commit (record of release run S11, section Rebuilds of
-       releases 1.1 and 2.0).
+       releases 1.1 and 2.0). ``eco-split``, before every patched copy and
+       in CI and ``own-checks``, fails if a patch lies in ``eco/`` itself or
+       the patch list names a file outside ``eco/compact_eco/``, so no
+       other ECO's patch reaches the copy (``eco-split-bad`` shows both).
    * - EC-2
      - The equivalence default restored for both configurations. The job
        is shared by both and by CI, and with the frozen RTL's x no longer

@@ -62,9 +62,11 @@ derivative's folders (``build/signoff/haiphong_mpt_compact``,
 ``build/compact/flow``, ``runs/compact``). With
 ``CONFIG=haiphong_mpt_compact_eco`` they move to the ECO's
 (``build/signoff/haiphong_mpt_compact_eco``, ``build/compact_eco/layout``,
-``runs/compact_eco``), and ``own-checks`` also runs the ECO's range check,
-its proofs, the final netlist's equivalence with the patched RTL, the virus
-stimulus and the decap figures. You can point the checks at other
+``runs/compact_eco``), and ``own-checks`` also runs the check that the
+ECO's patch list and recorded files come from its own folder
+``eco/compact_eco/`` alone, with that check's bad inputs, the ECO's range
+check, its proofs, the final netlist's equivalence with the patched RTL, the
+virus stimulus and the decap figures. You can point the checks at other
 inputs with these make variables:
 
 .. list-table::

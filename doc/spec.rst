@@ -517,20 +517,21 @@ function.
 
 The frozen design stays as released: ``rtl/`` and the configurations
 ``haiphong_mpt`` and ``haiphong_mpt_compact`` build layouts r16 and c2 as
-before. The change is a patch in ``eco/`` that make applies to a copy of
-the RTL, and ``make CONFIG=haiphong_mpt_compact_eco`` builds release 2.1 in
-``build/compact_eco``:
+before. The change is a patch in ``eco/compact_eco/``, the ECO's own
+folder, that make applies to a copy of the RTL; the copy takes no patch from
+any other folder. ``make CONFIG=haiphong_mpt_compact_eco`` builds release
+2.1 in ``build/compact_eco``:
 
 #. Layout c2 is built by the compact configuration's own rules and held to
-   release 2.0's DEF and netlist checksums.
+   release 2.0's DEF and netlist checksums (``eco/compact_eco/start.md5``).
 #. The patched copy is synthesized as the frozen RTL is. The netlist patch
-   (``eco/netlist_patch.tcl``) is derived from c2's netlist and that
-   synthesis by ``eco/derive_patch.py``, and must match the committed copy.
-   Each read multiplexer of the head's row and the second place's row and
-   half is gated with a decode of the indexes past the last entry. The next
-   state of the queue's second place, whose read the synthesis of release
-   2.0 had merged with other logic, takes the cone of the patched synthesis.
-   The patch adds 168 cells and 168 nets and removes 84 gates.
+   (``eco/compact_eco/netlist_patch.tcl``) is derived from c2's netlist and
+   that synthesis by ``eco/derive_patch.py``, and must match the committed
+   copy. Each read multiplexer of the head's row and the second place's row
+   and half is gated with a decode of the indexes past the last entry. The
+   next state of the queue's second place, whose read the synthesis of
+   release 2.0 had merged with other logic, takes the cone of the patched
+   synthesis. The patch adds 168 cells and 168 nets and removes 84 gates.
 #. The patch is applied on c2's routed database. Every cell of c2 stays
    where it is, new cells take the place of fill and decaps near their fan-in
    and fan-out, and only the nets whose pins changed are rerouted.

@@ -2,8 +2,18 @@
 
 eco_default_goal := $(.DEFAULT_GOAL)
 
+# Each ECO keeps its RTL patches and recorded files (the start layout's
+# checksums, the netlist patch, the proofs' inputs) in a folder of its own
+# below eco/, named after its configuration's suffix, and its configuration
+# names that folder as ECO_DIR. The shared scripts and make files stay in
+# eco/, and no patch lies there, so that no ECO's patch reaches another's
+# copy of the RTL.
+ECO_TOP := eco
+$(if $(ECO_DIR),,$(error config/$(CONFIG).mk names no ECO folder: set ECO_DIR to $(ECO_TOP)/FOLDER))
+ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_RECORDS := $(ECO_DIR)/start.md5 $(ECO_DIR)/netlist_patch.tcl
+
 ECO_RTL_DIR := $(BUILD)/rtl
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_START_CONFIG := haiphong_mpt_compact
 ECO_START := build/compact/flow
 ECO_LAYOUT := $(BUILD)/layout
@@ -25,12 +35,81 @@ LAYOUT_SPEF := $(ECO_LAYOUT)/13_eco_repair_bist.spef
 -include tools/eco_rtl.mk
 -include tools/eco.mk
 
-.PHONY: eco-rtl eco-start eco-patch eco-layout eco-final
+.PHONY: eco-split eco-split-bad eco-rtl eco-start eco-patch eco-layout eco-final
 
-# Copy the RTL and apply the patches to the copy
+# Fail unless the ECO reads its patches and recorded files from its own
+# folder alone: the folder is eco/ and the configuration's suffix, no patch,
+# checksum or file named as a record lies in eco/ itself, and the patch list
+# is not empty and names only files of the folder
+eco-split:
+	@failed=0; dir="$(ECO_DIR)"; name="$${dir#$(ECO_TOP)/}"; \
+	if [ "$$name" = "$$dir" ] || [ -z "$$name" ] || [ "$${name%/*}" != "$$name" ]; then \
+	  echo "FAIL eco-split: ECO_DIR $(ECO_DIR) is not a folder directly below $(ECO_TOP)/"; failed=1; \
+	elif [ "$(CONFIG)" != "haiphong_mpt_$$name" ]; then \
+	  echo "FAIL eco-split: ECO_DIR $(ECO_DIR) is not named after $(CONFIG)'s suffix"; failed=1; \
+	elif [ ! -d "$$dir" ]; then \
+	  echo "FAIL eco-split: there is no folder $(ECO_DIR)"; failed=1; \
+	fi; \
+	for file in $(sort $(wildcard $(addprefix $(ECO_TOP)/,*.patch *.md5 $(notdir $(ECO_RECORDS))))); do \
+	  echo "FAIL eco-split: $$file lies directly in $(ECO_TOP)/, outside every ECO's folder"; failed=1; \
+	done; \
+	if [ -z "$(strip $(ECO_PATCHES))" ]; then echo "FAIL eco-split: the patch list is empty"; failed=1; fi; \
+	for file in $(ECO_PATCHES); do \
+	  if [ "$$(dirname $$file)" != "$(ECO_DIR)" ]; then \
+	    echo "FAIL eco-split: the patch list names $$file, outside $(ECO_DIR)/"; failed=1; \
+	  elif [ ! -f "$$file" ]; then \
+	    echo "FAIL eco-split: the patch list names $$file, which does not exist"; failed=1; \
+	  fi; \
+	done; \
+	for file in $(ECO_RECORDS); do \
+	  [ -f "$$file" ] || { echo "FAIL eco-split: the recorded file $$file does not exist"; failed=1; }; \
+	done; \
+	if [ $$failed -ne 0 ]; then exit 1; fi; \
+	echo "PASS eco-split: every patch listed ($(words $(ECO_PATCHES))) and recorded file ($(words $(ECO_RECORDS))) lies in $(ECO_DIR)/, and none in $(ECO_TOP)/ itself"
+
+# Show that the check fails on two bad inputs in scratch copies of eco/: a
+# patch copied into eco/ itself, and a patch list that names a patch in
+# another ECO's folder. The unchanged copy must pass first.
+ECO_SPLIT_BAD := $(BUILD)/split_bad
+ECO_SPLIT_NAME := $(notdir $(ECO_DIR))
+
+define eco_split_case
+rm -rf $(ECO_SPLIT_BAD)/$(1) && mkdir -p $(ECO_SPLIT_BAD)/$(1) && cp -r $(ECO_TOP) $(ECO_SPLIT_BAD)/$(1)/eco
+endef
+
+eco-split-bad:
+	@$(call eco_split_case,clean)
+	@$(call eco_split_case,stray)
+	@$(call eco_split_case,list)
+	@cp $(firstword $(ECO_PATCHES)) $(ECO_SPLIT_BAD)/stray/eco/stray.patch
+	@mkdir -p $(ECO_SPLIT_BAD)/list/eco/other && cp $(firstword $(ECO_PATCHES)) $(ECO_SPLIT_BAD)/list/eco/other/late.patch
+	@if ! $(MAKE) --no-print-directory eco-split ECO_TOP=$(ECO_SPLIT_BAD)/clean/eco \
+	    ECO_DIR=$(ECO_SPLIT_BAD)/clean/eco/$(ECO_SPLIT_NAME) > $(ECO_SPLIT_BAD)/clean.log 2>&1; then \
+	  cat $(ECO_SPLIT_BAD)/clean.log; echo "FAIL: the split check failed on an unchanged copy of $(ECO_TOP)/"; exit 1; \
+	fi
+	@if $(MAKE) --no-print-directory eco-split ECO_TOP=$(ECO_SPLIT_BAD)/stray/eco \
+	    ECO_DIR=$(ECO_SPLIT_BAD)/stray/eco/$(ECO_SPLIT_NAME) > $(ECO_SPLIT_BAD)/stray.log 2>&1; then \
+	  echo "FAIL: the split check passed a patch in $(ECO_TOP)/ itself"; exit 1; \
+	elif ! grep -q '^FAIL eco-split: .*/stray\.patch lies directly in' $(ECO_SPLIT_BAD)/stray.log; then \
+	  cat $(ECO_SPLIT_BAD)/stray.log; echo "FAIL: the split check failed, but not on the patch in $(ECO_TOP)/ itself"; exit 1; \
+	fi
+	@sed -n 's/^FAIL eco-split: /  rejected: /p' $(ECO_SPLIT_BAD)/stray.log
+	@if $(MAKE) --no-print-directory eco-split ECO_TOP=$(ECO_SPLIT_BAD)/list/eco \
+	    ECO_DIR=$(ECO_SPLIT_BAD)/list/eco/$(ECO_SPLIT_NAME) \
+	    ECO_PATCHES="$(patsubst $(ECO_DIR)/%,$(ECO_SPLIT_BAD)/list/eco/$(ECO_SPLIT_NAME)/%,$(ECO_PATCHES)) \
+	    $(ECO_SPLIT_BAD)/list/eco/other/late.patch" > $(ECO_SPLIT_BAD)/list.log 2>&1; then \
+	  echo "FAIL: the split check passed a patch list that names another folder's patch"; exit 1; \
+	elif ! grep -q '^FAIL eco-split: the patch list names .*/other/late\.patch, outside' $(ECO_SPLIT_BAD)/list.log; then \
+	  cat $(ECO_SPLIT_BAD)/list.log; echo "FAIL: the split check failed, but not on the other folder's patch"; exit 1; \
+	fi
+	@sed -n 's/^FAIL eco-split: /  rejected: /p' $(ECO_SPLIT_BAD)/list.log
+	@echo "PASS: the split check passed the unchanged copy and rejected both bad inputs"
+
+# Copy the RTL and apply the ECO's own patches to the copy, once the split
+# check has passed
 eco-rtl: $(ECO_RTL_DIR)/patched.txt
 
-$(ECO_RTL_DIR)/patched.txt: $(wildcard rtl/*.sv) $(ECO_PATCHES)
+$(ECO_RTL_DIR)/patched.txt: $(wildcard rtl/*.sv) $(ECO_PATCHES) | eco-split
 	rm -rf $(ECO_RTL_DIR)
 	mkdir -p $(ECO_RTL_DIR)
 	cp rtl/*.sv $(ECO_RTL_DIR)/
@@ -48,9 +127,9 @@ eco-start: $(ECO_LAYOUT)/start.txt
 $(ECO_LAYOUT)/start.txt: FORCE
 	$(MAKE) --no-print-directory CONFIG=$(ECO_START_CONFIG) final
 	@mkdir -p $(@D)
-	@cd $(ECO_START) && md5sum -c $(CURDIR)/eco/start.md5 \
+	@cd $(ECO_START) && md5sum -c $(CURDIR)/$(ECO_DIR)/start.md5 \
 	  || { echo "FAIL eco-start: layout c2 differs from release 2.0"; exit 1; }
-	@cp eco/start.md5 $@.new
+	@cp $(ECO_DIR)/start.md5 $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Derive the netlist patch from layout c2 and the patched RTL's synthesis,
@@ -58,11 +137,11 @@ $(ECO_LAYOUT)/start.txt: FORCE
 eco-patch: $(ECO_LAYOUT)/netlist_patch.tcl
 
 $(ECO_LAYOUT)/netlist_patch.tcl: $(ECO_LAYOUT)/start.txt $(ECO_SYNTH_NETLIST) eco/derive_patch.py \
-    scripts/netlist_trace.py eco/netlist_patch.tcl
+    scripts/netlist_trace.py $(ECO_DIR)/netlist_patch.tcl
 	$(OWN_PYTHON) eco/derive_patch.py --netlist $(ECO_START)/haiphong_mpt.v --synthesis $(ECO_SYNTH_NETLIST) \
 	  --liberty $(SYNTH_LIBS) --depth $(CACHE_DEPTH) --out $@.new
-	@cmp -s $@.new eco/netlist_patch.tcl \
-	  || { echo "FAIL eco-patch: the derived patch differs from eco/netlist_patch.tcl"; exit 1; }
+	@cmp -s $@.new $(ECO_DIR)/netlist_patch.tcl \
+	  || { echo "FAIL eco-patch: the derived patch differs from $(ECO_DIR)/netlist_patch.tcl"; exit 1; }
 	@mv $@.new $@
 
 # Apply the patch to layout c2, place and route it, and write the hand-off
@@ -116,7 +195,7 @@ $(ECO_LAYOUT)/scan_chains.rpt: $(ECO_LAYOUT)/start.txt
 eco-final: $(ECO_LAYOUT)/haiphong_mpt.gds $(ECO_LAYOUT)/scan_chains.rpt
 
 # The ECO's own checks come with the layout's
-own-checks: eco-range eco-proofs eco-equiv-final virus decap-figures
+own-checks: eco-split eco-split-bad eco-range eco-proofs eco-equiv-final virus decap-figures
 
 .PHONY: eco-equiv-final
 

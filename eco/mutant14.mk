@@ -22,14 +22,14 @@ $(MUTANT14)/rtl/mpt_l1_mem.sv: $(MUTANT14)/mpt_l1_mem.sv $(wildcard rtl/*.sv)
 # Prove memory 1's starved flag of the mutant at the block
 eco-proof-mutant14: eco-proof-depth $(MUTANT14)/rtl/mpt_l1_mem.sv
 	@MUTANT_RTL=$(MUTANT14)/rtl $(PROOF_RUN) proved "mutant 14 starved proof at the block" $(MUTANT14)/block \
-	  eco/formal/mutant14_block.sby
+	  $(ECO_DIR)/formal/mutant14_block.sby
 
 # Show that the starved proof's own assumptions are too weak for the mutant
 eco-proof-mutant14-module: eco-proof-depth $(MUTANT14)/mpt_l1_mem.sv
 	@L1_MEM=$(MUTANT14)/mpt_l1_mem.sv $(PROOF_RUN) refuted "mutant 14 starved proof from runs of six" \
-	  $(MUTANT14)/module_run6 eco/formal/mutant14.sby run6
+	  $(MUTANT14)/module_run6 $(ECO_DIR)/formal/mutant14.sby run6
 
 # Show that runs of seven make the mutant starve
 eco-proof-mutant14-bad: eco-proof-depth $(MUTANT14)/mpt_l1_mem.sv
 	@L1_MEM=$(MUTANT14)/mpt_l1_mem.sv $(PROOF_RUN) refuted "mutant 14 starved proof from runs of seven" \
-	  $(MUTANT14)/module_run7 eco/formal/mutant14.sby run7
+	  $(MUTANT14)/module_run7 $(ECO_DIR)/formal/mutant14.sby run7

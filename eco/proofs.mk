@@ -36,7 +36,7 @@ eco-proof-depth:
 
 # Prove the index reads of the frozen RTL
 eco-proof-index: eco-proof-depth
-	@L1_MEM=rtl/mpt_l1_mem.sv $(PROOF_RUN) proved "index proof" $(PROOFS)/index eco/formal/index.sby
+	@L1_MEM=rtl/mpt_l1_mem.sv $(PROOF_RUN) proved "index proof" $(PROOFS)/index $(ECO_DIR)/formal/index.sby
 
 # Copy the RTL with the queue's second place wrapping at N instead of N - 1
 $(PROOF_PLANTED)/index/mpt_l1_mem.sv: rtl/mpt_l1_mem.sv eco/proofs.mk
@@ -48,13 +48,13 @@ $(PROOF_PLANTED)/index/mpt_l1_mem.sv: rtl/mpt_l1_mem.sv eco/proofs.mk
 # Run the index proof on the planted copy, and pass only if it fails
 eco-proof-index-bad: eco-proof-depth $(PROOF_PLANTED)/index/mpt_l1_mem.sv
 	@L1_MEM=$(PROOF_PLANTED)/index/mpt_l1_mem.sv $(PROOF_RUN) refuted "index proof with a planted off-by-one" \
-	  $(PROOFS)/index_planted eco/formal/index.sby
+	  $(PROOFS)/index_planted $(ECO_DIR)/formal/index.sby
 
 # Prove each memory's credits, then the premise at the block
 eco-proof-premise: eco-proof-depth
 	@L1_MEM=rtl/mpt_l1_mem.sv $(PROOF_RUN) proved "credit proof of the write cache" $(PROOFS)/credit \
-	  eco/formal/credit.sby
-	@$(PROOF_RUN) proved "premise proof at the block" $(PROOFS)/premise eco/formal/premise.sby depth6
+	  $(ECO_DIR)/formal/credit.sby
+	@$(PROOF_RUN) proved "premise proof at the block" $(PROOFS)/premise $(ECO_DIR)/formal/premise.sby depth6
 
 # Copy the RTL with each freed entry's credit returned twice
 $(PROOF_PLANTED)/credit/mpt_l1_mem.sv: rtl/mpt_l1_mem.sv eco/proofs.mk
@@ -67,16 +67,16 @@ $(PROOF_PLANTED)/credit/mpt_l1_mem.sv: rtl/mpt_l1_mem.sv eco/proofs.mk
 # pass only if both fail
 eco-proof-premise-bad: eco-proof-depth $(PROOF_PLANTED)/credit/mpt_l1_mem.sv
 	@status=0; \
-	$(PROOF_RUN) refuted "premise proof at depth 8" $(PROOFS)/premise_depth8 eco/formal/premise.sby depth8 || status=1; \
+	$(PROOF_RUN) refuted "premise proof at depth 8" $(PROOFS)/premise_depth8 $(ECO_DIR)/formal/premise.sby depth8 || status=1; \
 	L1_MEM=$(PROOF_PLANTED)/credit/mpt_l1_mem.sv $(PROOF_RUN) refuted "credit proof with a planted double credit" \
-	  $(PROOFS)/credit_planted eco/formal/credit.sby || status=1; \
+	  $(PROOFS)/credit_planted $(ECO_DIR)/formal/credit.sby || status=1; \
 	exit $$status
 
 # Prove the starved flags from runs of at most six cycles with two reads,
 # which the premise proof shows
 eco-proof-starved: eco-proof-depth
-	@L1_MEM=rtl/mpt_l1_mem.sv $(PROOF_RUN) proved "starved proof" $(PROOFS)/starved eco/formal/starved.sby run6
+	@L1_MEM=rtl/mpt_l1_mem.sv $(PROOF_RUN) proved "starved proof" $(PROOFS)/starved $(ECO_DIR)/formal/starved.sby run6
 
 # Show that runs of seven, which the premise as stated allows, are too long
 eco-proof-starved-bad: eco-proof-depth
-	@L1_MEM=rtl/mpt_l1_mem.sv $(PROOF_RUN) refuted "starved proof from runs of seven" $(PROOFS)/starved_run7 eco/formal/starved.sby run7
+	@L1_MEM=rtl/mpt_l1_mem.sv $(PROOF_RUN) refuted "starved proof from runs of seven" $(PROOFS)/starved_run7 $(ECO_DIR)/formal/starved.sby run7

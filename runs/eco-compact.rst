@@ -10,8 +10,9 @@ The patch
 ---------
 
 ``eco/derive_patch.py`` compared c2's netlist with the synthesis of the
-patched RTL copy and wrote ``eco/netlist_patch.tcl`` before the stage first
-ran (commit 4db5537):
+patched RTL copy and wrote the netlist patch before the stage first ran
+(commit 4db5537). The patch lay in ``eco/`` then, and lies in
+``eco/compact_eco/netlist_patch.tcl`` now, unchanged:
 
 * 95 cells to gate the read multiplexers. Each of the 8 head-row bits, 8
   second-place row bits and the second place's half of the four memories
@@ -283,3 +284,80 @@ the seven folders ends with "71 windows hold a changed cell or net, 0 not
 checked". ``runs/compact_eco/drc_windows.txt`` lists every changed window
 with the draws that checked it. The windows that hold no change were drawn
 only as far as these draws reach.
+
+The ECO's own folder
+--------------------
+
+Release 2.1's RTL patch and recorded files moved from ``eco/`` into
+``eco/compact_eco/``, which the configuration names as ``ECO_DIR``:
+``mpt_l1_mem.patch``, ``start.md5`` (c2's checksums), ``netlist_patch.tcl``
+and the proofs' own job files and checkers (``formal/*.sby`` and
+``formal/*_check.sv``). Only the job files changed, in the paths of their
+checkers. The scripts and make files that any ECO may use
+stayed in ``eco/``, with the proofs' runner and their black boxes
+(``eco/formal/run_proof.sh`` and ``eco/formal/cells.sv``). The copy of the
+RTL takes the patches of ``ECO_DIR`` alone, and ``eco-split`` fails if a
+patch, a checksum file or a file named as one of the records lies in
+``eco/`` itself, or if the patch list names a file outside ``ECO_DIR``.
+
+With the files in their new folder, in a clone with an empty build folder,
+the layouts rebuilt byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Command, wall time
+     - DEF md5
+     - Netlist md5
+   * - c2, release 2.0
+     - ``make CONFIG=haiphong_mpt_compact final``, synthesis included,
+       116 s
+     - c950dba4616d3ce9019bd5127699b49a, equal to ``start.md5``
+     - 85a4a848cf1369a7d80b3b1ccfcd9dcb, equal to ``start.md5``
+   * - e2, release 2.1
+     - ``make CONFIG=haiphong_mpt_compact_eco eco-final`` after it, 74 s
+     - 7dc7887ef72f761e74c86b2fe398f372, as recorded
+     - 19c33ac664ca723600432b36182d17bf, as recorded
+
+The start check printed ``OK`` for both of c2's files, the copy recorded
+``eco/compact_eco/mpt_l1_mem.patch`` as its only patch, and the derived
+netlist patch equalled the committed one (168 cells and 168 nets added, 84
+removed). The ECO's checks that need no sign-off run all ended as recorded
+above and in the test plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``eco-split``, ``eco-split-bad``
+     - passed; the bad inputs rejected (a patch copied into ``eco/`` of a
+       scratch copy, and a patch list naming another folder's patch)
+   * - ``eco-patch``
+     - passed, the derived patch equal to the committed one, 25 s
+   * - ``eco-proofs``
+     - 3 proved, 0 failed: index 15 s, credit 37 s, premise 16 s,
+       starved 121 s
+   * - ``eco-proofs-bad``
+     - all four refuted with a counterexample, as they should be
+   * - ``eco-proof-window``, ``eco-proof-mutant14-window``
+     - proved (held credit 24 s, window at the block 36 s; mutant 14 from
+       windows of six 38 s)
+   * - ``eco-proof-window-bad``, ``eco-proof-mutant14-module``,
+       ``eco-proof-mutant14-bad``, ``eco-proof-mutant14-window-bad``
+     - all refuted with a counterexample, as they should be
+   * - ``eco-range``, ``eco-range-bad``
+     - 0 of 9 depths failed; the frozen RTL rejected at depth 6
+   * - ``eco-equiv-final``, ``eco-equiv-bad``
+     - equivalent; the netlist with one XOR made an XNOR rejected
+   * - ``eco-sim-depths``, ``eco-sim-depths-bad``
+     - 0 of 7 depths failed; depth 4 failed in ``workload``
+   * - ``eco-proof-mutant14``, ``eco-proof-window-direct``
+     - undecided, so failed, as recorded in the test plan: time-outs after
+       1,202 s at pdr frame 16 and after 1,502 s at frame 15
+
+Not run: the whole sign-off and the own checks that read a sign-off run's
+outputs (``eco-drc-windows`` among them), and ``virus`` and
+``decap-figures``, which the move does not touch. Their results are those
+of runs E2 and S11 on the same layout, which rebuilt byte for byte.

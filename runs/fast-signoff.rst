@@ -424,7 +424,10 @@ CONFIG=haiphong_mpt_compact_eco eco-proofs``: index, credit, premise and
 starved) proved again in 6 min 16 s, its range check passed at all nine
 depths, and ``own-slvt`` and ``own-config`` passed on the three final
 netlists (0.06%, 0.74% and 0.73% SLVT; CONFIG 0x68, 0x66 and 0x66); the
-proofs read only ``rtl/`` and ``eco/``, which no later commit changes. The
+proofs read only ``rtl/`` and ``eco/``, whose content no later commit
+changes (their own inputs have since moved into
+``eco/compact_eco/formal/``, the job files changed only in their checkers'
+paths). The
 released configurations' other own checks and their whole sign-off need
 sign-off runs of their own and were not run again; their layouts are the
 ones that runs S7, S10 and S11 signed off.

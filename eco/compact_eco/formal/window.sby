@@ -33,5 +33,5 @@ stat
 
 [files]
 cells.sv eco/formal/cells.sv
-window_check.sv eco/formal/window_check.sv
+window_check.sv eco/compact_eco/formal/window_check.sv
 rtl

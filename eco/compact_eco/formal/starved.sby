@@ -29,8 +29,8 @@ select -assert-none t:$dff w:clk %co:+[CLK] %d
 
 [files]
 cells.sv eco/formal/cells.sv
-credit_check.sv eco/formal/credit_check.sv
-starved_check.sv eco/formal/starved_check.sv
+credit_check.sv eco/compact_eco/formal/credit_check.sv
+starved_check.sv eco/compact_eco/formal/starved_check.sv
 mpt_clock_gate.sv rtl/mpt_clock_gate.sv
 mpt_sram.sv rtl/mpt_sram.sv
 mpt_l1_mem.sv ${L1_MEM}

@@ -33,7 +33,7 @@ select -assert-none t:$dff w:clk %co:+[CLK] %d
 
 [files]
 cells.sv eco/formal/cells.sv
-window_check.sv eco/formal/window_check.sv
-window_credit_check.sv eco/formal/window_credit_check.sv
-premise_check.sv eco/formal/premise_check.sv
+window_check.sv eco/compact_eco/formal/window_check.sv
+window_credit_check.sv eco/compact_eco/formal/window_credit_check.sv
+premise_check.sv eco/compact_eco/formal/premise_check.sv
 rtl

@@ -31,5 +31,5 @@ select -assert-none t:$dff w:clk %co:+[CLK] %d
 
 [files]
 cells.sv eco/formal/cells.sv
-premise_check.sv eco/formal/premise_check.sv
+premise_check.sv eco/compact_eco/formal/premise_check.sv
 rtl

@@ -21,7 +21,7 @@ select -assert-none t:$dff w:clk %co:+[CLK] %d
 
 [files]
 cells.sv eco/formal/cells.sv
-index_check.sv eco/formal/index_check.sv
+index_check.sv eco/compact_eco/formal/index_check.sv
 mpt_clock_gate.sv rtl/mpt_clock_gate.sv
 mpt_sram.sv rtl/mpt_sram.sv
 mpt_l1_mem.sv ${L1_MEM}

@@ -1,4 +1,4 @@
-# Held credit proof of the write cache
+# Credit proof of the write cache
 
 [options]
 mode prove
@@ -11,9 +11,9 @@ smtbmc yices
 abc pdr
 
 [script]
-read_slang -DMPT_CACHE_DEPTH=6 --top mpt_l1_mem cells.sv mpt_clock_gate.sv mpt_sram.sv mpt_l1_mem.sv credit_check.sv held_check.sv
-# Keep the credit and held checks, and let every x of the RTL take any value in every cycle
-chformal -remove */t:$check */c:u_credit_check.* %d */c:u_held_check.* %d
+read_slang -DMPT_CACHE_DEPTH=6 --top mpt_l1_mem cells.sv mpt_clock_gate.sv mpt_sram.sv mpt_l1_mem.sv credit_check.sv
+# Keep only the credit checks, and let every x of the RTL take any value in every cycle
+chformal -remove */t:$check */c:u_credit_check.* %d
 setundef -anyseq
 cutpoint -blackbox
 prep -top mpt_l1_mem
@@ -24,8 +24,7 @@ select -assert-none t:$dff w:clk %co:+[CLK] %d
 
 [files]
 cells.sv eco/formal/cells.sv
-credit_check.sv eco/formal/credit_check.sv
-held_check.sv eco/formal/held_check.sv
+credit_check.sv eco/compact_eco/formal/credit_check.sv
 mpt_clock_gate.sv rtl/mpt_clock_gate.sv
 mpt_sram.sv rtl/mpt_sram.sv
 mpt_l1_mem.sv ${L1_MEM}

@@ -27,6 +27,6 @@ select -assert-none t:$dff w:clk %co:+[CLK] %d
 
 [files]
 cells.sv eco/formal/cells.sv
-premise_check.sv eco/formal/premise_check.sv
-mutant14_block_check.sv eco/formal/mutant14_block_check.sv
+premise_check.sv eco/compact_eco/formal/premise_check.sv
+mutant14_block_check.sv eco/compact_eco/formal/mutant14_block_check.sv
 rtl ${MUTANT_RTL}
