@@ -14,6 +14,7 @@ include config/config.mk
 -include ci.mk
 -include views.mk
 -include handoff.mk
+-include timing.mk
 
 # Tools and inputs of the layout
 PNR ?=

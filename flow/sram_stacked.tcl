@@ -59,8 +59,15 @@ set out [open $::env(STACKED_OUT) w]
 puts "[llength $sram_names] SRAMs, corner $corner, mode $mode"
 puts $out "srams [llength $sram_names] corner $corner mode $mode"
 
-# Time with the constraints' SRAM derates, then with the OCV stacked on them
-write_worst $out "$sram_late_derate/$sram_early_derate/$sram_late_derate" constraints
+# Time with the constraints' SRAM derates, then with the OCV stacked on
+# them. Constraints that stack the OCV themselves (release 1.2 on) give
+# sram_ocv_late and sram_ocv_early, and both timings are then the same.
+if {[info exists sram_ocv_late]} {
+  write_worst $out [format "%.4f/%.4f/%.4f" [expr {$sram_late_derate * $sram_ocv_late}] \
+    [expr {$sram_early_derate * $sram_ocv_early}] [expr {$sram_late_derate * $sram_ocv_late}]] constraints
+} else {
+  write_worst $out "$sram_late_derate/$sram_early_derate/$sram_late_derate" constraints
+}
 set late [expr {$sram_late_derate * 1.05}]
 set early [expr {$sram_early_derate * 0.95}]
 set_timing_derate -late -cell_delay $late $sram_cells
