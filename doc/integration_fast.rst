@@ -4,9 +4,17 @@ Integration notes: 1.2 GHz grade
 The 1.2 GHz grade is release 1.1's block, the same RTL at write-cache depth
 8, laid out anew to run ``clk`` at 0.833 ns. Its outline, pins, pin order,
 bump sites, SRAM row, registers and the cycle timing at every port are those
-of release 1.1, so a copy drops into release 1.1's slot, and the integration
-notes of release 1.x hold for it except where this guide gives other
-figures. CONFIG reads 0x0000_0068 (latency 6, depth 8), as in release 1.1.
+of release 1.1, so a copy drops into the slot of release 1.1 or 1.2, and the
+integration notes of release 1.x hold for it except where this guide gives
+other figures.
+
+The drop-in holds for releases 1.1 and 1.2 only. Release 1.2's layout r17
+holds spare cells for a later fix in metal and vias alone; the grade holds
+none. A fix that a later release makes in r17's metal changes that
+release's function at the ports, and the grade would then need a new
+layout of its own with the same fix: until then it is not a drop-in for
+that release, although its frozen check, which compares ports, pins, pin
+order and outline with r17, still passes. CONFIG reads 0x0000_0068 (latency 6, depth 8), as in release 1.1.
 Every figure names the run that made it; the runs are listed in
 ``runs/runs.rst``.
 

@@ -13,12 +13,13 @@ synth = "$synth"
 def = "$layout/haiphong_mpt.def"
 gds = "$layout/haiphong_mpt.gds"
 
-# Modes
-# Drop-in for release 1.1: layout r16, built by make in the same checkout
+# Drop-in for releases 1.1 and 1.2: layout r17 (r16 up to release 3.0's
+# commits), built by make in the same checkout; r17's pins are r16's
 [frozen]
 start = "build/flow/haiphong_mpt.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
+# Modes
 [[mode]]
 name = "func"
 sdc = ["constraints/fast/func.sdc"]
