@@ -30,7 +30,7 @@ COMMON := flow/settings.tcl flow/config/$(CONFIG).tcl flow/setup.tcl $(SDC_FILES
 STAMPS := $(B)/stamps
 
 .PHONY: floorplan scan grid spares place cts global-route route eco final picture ci-flow \
-	check-layout check-layout-bad check-outline-bad power-sources signoff FORCE
+	check-layout check-layout-bad check-layout-spare-bad check-outline-bad power-sources signoff FORCE
 
 floorplan: $(B)/1_floorplan.odb
 scan: $(B)/2_scan.odb
@@ -124,7 +124,27 @@ check-outline-bad: $(NETLIST)
 	  echo "PASS: the outline check rejected $(CONFIG)'s netlist in the $(OTHER_CONFIG) outline"; \
 	fi
 
+# Show that the layout check fails on a spare flop moved into a channel, and
+# on a functional flop taken off its chain, each for its own reason
+# (1: edit of the placement, 2: text of the failure, 3: log)
+define layout_expect_failure
+	@mkdir -p $(dir $(3))
+	@FLOW_BUILD=$(B) NETLIST=$(NETLIST) SDC=$(SDC) FLOW_INPUT_DB=$< LAYOUT_EDIT=$(1) $(PNR_BATCH) flow/check_layout.tcl \
+	  > $(3) 2>&1; status=$$?; grep '^Applying\|^Moved\|^Took\|^FAIL' $(3); \
+	if [ $$status -eq 0 ]; then echo "FAIL: the layout check passed $(1)"; exit 1; fi; \
+	if ! grep -q '$(2)' $(3); then echo "FAIL: the layout check failed on $(1), but not with '$(2)'"; exit 1; fi; \
+	echo "PASS: the layout check rejected $(1)"
+endef
+
+SPARE_IN_CHANNEL := ^FAIL: 1 registers in the channels
+SPARE_OFF_CHAIN := ^FAIL: [0-9]* of [0-9]* functional scan flops on the chains
+
+check-layout-spare-bad: $(B)/5_place.odb
+	$(call layout_expect_failure,tests/cases/spare/layout_flop_in_channel.tcl,$(SPARE_IN_CHANNEL),$(B)/reports/in_channel.log)
+	$(call layout_expect_failure,tests/cases/spare/layout_flop_off_chain.tcl,$(SPARE_OFF_CHAIN),$(B)/reports/off_chain.log)
+
 ci-flow: check-layout check-layout-bad check-outline-bad
+ci-flow: $(if $(SPARES),check-layout-spare-bad)
 
 # Draw the final layout
 picture: $(RUNS_DIR)/layout.png

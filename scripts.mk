@@ -15,12 +15,19 @@ OWN_CHAIN_REPORT ?= $(OWN_FLOW)/scan_chains.rpt
 OWN_RTL := $(DESIGN_RTL)
 OWN_CELLS := $(OWN)/cells/cells.f
 OWN_SDC := $(CONSTRAINTS_DIR)/func.sdc
+# Cell views and settings of the checks that know spare cells by their
+# connections (configurations that set SPARES)
+OWN_LEF := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+OWN_SETTINGS := flow/config/$(CONFIG).tcl
 
 .PHONY: own-checks own-bad own-skew own-skew-cts own-skew-bad own-slvt own-slvt-bad \
 	own-reset-x own-reset-x-rtl own-reset-x-netlist own-reset-x-bad own-scan own-scan-bad \
-	own-bist own-bist-bad own-ir own-ir-bad own-config own-config-bad own-define-bad own-deps
+	own-bist own-bist-bad own-ir own-ir-bad own-config own-config-bad own-define-bad own-deps \
+	own-spares own-spares-bad own-scan-spare-bad
 
 own-checks: own-skew own-slvt own-reset-x own-scan own-bist own-ir own-config
+own-checks: $(if $(SPARES),own-spares)
 
 # Install the plotting package of the IR maps where it is missing
 own-deps:
@@ -30,6 +37,7 @@ own-deps:
 	  || { apt-get update -q && DEBIAN_FRONTEND=noninteractive apt-get install -y -q python3-matplotlib; }; }
 	@$(OWN_PYTHON) -c "import matplotlib" || { echo "FAIL own-deps: matplotlib could not be installed"; exit 1; }
 own-bad: own-skew-bad own-slvt-bad own-reset-x-bad own-scan-bad own-bist-bad own-ir-bad own-config-bad own-define-bad
+own-bad: $(if $(SPARES),own-spares-bad own-scan-spare-bad)
 
 # Run a check on a bad input; it must fail and print the given reason
 # (1: command, 2: text of the failure, 3: log)
@@ -94,17 +102,57 @@ own-reset-x-bad: $(OWN_CELLS)
 	  --rtl $(patsubst rtl/mpt_reset_sync.sv,$(OWN)/reset_x_bad/mpt_reset_sync.sv,$(OWN_RTL)) \
 	  --out $(OWN)/reset_x_bad,control output samples unknown,$(OWN)/reset_x_bad/check.log)
 
-# Scan shift through every chain of the final netlist
+# Scan shift through every chain of the final netlist. Where the
+# configuration has spares, they are known by their connections and left
+# out, and the final DEF holds every flop out of the channels.
+OWN_SCAN_SPARES := $(if $(SPARES), --lef $(OWN_LEF) --def $(OWN_DEF))
+
 own-scan: $(OWN_CELLS)
 	$(OWN_PYTHON) scripts/scan_shift.py --netlist $(OWN_NETLIST) --report $(OWN_CHAIN_REPORT) \
-	  --sim "$(OWN_SIM_NETLIST)" --cells $(OWN_CELLS) --out $(OWN)/scan
+	  --sim "$(OWN_SIM_NETLIST)" --cells $(OWN_CELLS) --out $(OWN)/scan$(OWN_SCAN_SPARES)
 
 # Show that the scan check fails on a copy with one scan connection cut
 own-scan-bad: $(OWN_CELLS)
 	@mkdir -p $(OWN)/scan_bad
 	$(OWN_PYTHON) tests/cases/own/cut_scan.py $(OWN_NETLIST) $(OWN)/scan_bad/netlist.v
 	$(call own_expect_failure,$(OWN_PYTHON) scripts/scan_shift.py --netlist $(OWN)/scan_bad/netlist.v \
-	  --report $(OWN_CHAIN_REPORT) --sim "$(OWN_SIM_NETLIST)" --cells $(OWN_CELLS) --out $(OWN)/scan_bad,broken after,$(OWN)/scan_bad/check.log)
+	  --report $(OWN_CHAIN_REPORT) --sim "$(OWN_SIM_NETLIST)" --cells $(OWN_CELLS) --out $(OWN)/scan_bad$(OWN_SCAN_SPARES),broken after,$(OWN)/scan_bad/check.log)
+
+# Show that the scan check fails on a copy of the netlist with a functional
+# flop taken off its chain, and on a copy of the DEF with a spare flop in a
+# channel
+own-scan-spare-bad: $(OWN_CELLS)
+	@mkdir -p $(OWN)/scan_spare_bad
+	$(OWN_PYTHON) tests/cases/spare/flop_off_chain.py $(OWN_NETLIST) $(OWN)/scan_spare_bad/off_chain.v
+	$(call own_expect_failure,$(OWN_PYTHON) scripts/scan_shift.py --netlist $(OWN)/scan_spare_bad/off_chain.v \
+	  --report $(OWN_CHAIN_REPORT) --sim "$(OWN_SIM_NETLIST)" --cells $(OWN_CELLS) --lef $(OWN_LEF) --def $(OWN_DEF) \
+	  --out $(OWN)/scan_spare_bad/off_chain,FAIL scan_shift: .*functional scan flops are on no chain,$(OWN)/scan_spare_bad/off_chain.log)
+	$(OWN_PYTHON) tests/cases/spare/flop_in_channel.py $(OWN_DEF) $(OWN)/scan_spare_bad/in_channel.def
+	$(call own_expect_failure,$(OWN_PYTHON) scripts/scan_shift.py --netlist $(OWN_NETLIST) \
+	  --report $(OWN_CHAIN_REPORT) --sim "$(OWN_SIM_NETLIST)" --cells $(OWN_CELLS) --lef $(OWN_LEF) \
+	  --def $(OWN)/scan_spare_bad/in_channel.def \
+	  --out $(OWN)/scan_spare_bad/in_channel,FAIL scan_shift: .*flops in the channels,$(OWN)/scan_spare_bad/in_channel.log)
+
+# Spare cells of the final DEF and netlist, known by their connections:
+# counts by type and cluster, every input tied, every output open, spare
+# flops tied low and out of the chains, and every site within the
+# configuration's reach of a cluster that holds its whole mix
+own-spares:
+	$(OWN_PYTHON) scripts/spare_check.py --def $(OWN_DEF) --netlist $(OWN_NETLIST) --lef $(OWN_LEF) \
+	  --settings $(OWN_SETTINGS) --out $(OWN)/spares
+
+# Show that it fails on copies of the DEF and the netlist with one cluster
+# removed, and with one spare's output loaded
+own-spares-bad:
+	@mkdir -p $(OWN)/spares_bad
+	$(OWN_PYTHON) tests/cases/spare/remove_cluster.py $(OWN_DEF) $(OWN_NETLIST) $(OWN)/spares_bad/removed
+	$(call own_expect_failure,$(OWN_PYTHON) scripts/spare_check.py --def $(OWN)/spares_bad/removed.def \
+	  --netlist $(OWN)/spares_bad/removed.v --lef $(OWN_LEF) --settings $(OWN_SETTINGS) \
+	  --out $(OWN)/spares_bad/removed,FAIL spare_check: .*band clusters against,$(OWN)/spares_bad/removed.log)
+	$(OWN_PYTHON) tests/cases/spare/load_spare_output.py $(OWN_DEF) $(OWN_NETLIST) $(OWN)/spares_bad/loaded
+	$(call own_expect_failure,$(OWN_PYTHON) scripts/spare_check.py --def $(OWN)/spares_bad/loaded.def \
+	  --netlist $(OWN)/spares_bad/loaded.v --lef $(OWN_LEF) --settings $(OWN_SETTINGS) \
+	  --out $(OWN)/spares_bad/loaded,FAIL spare_check: .*with every input tied drive a load,$(OWN)/spares_bad/loaded.log)
 
 # BIST runs of the testbench on the final netlist
 own-bist: $(OWN_CELLS)

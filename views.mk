@@ -30,4 +30,33 @@ $(VIEW_DIR)/%.done: $(VIEW_DB) $(VIEW_SPEF) flow/views.tcl flow/settings.tcl flo
 	  || { tail -20 $(VIEW_DIR)/$*.log; exit 1; }
 	touch $@
 
+# Spare-cell list, where the configuration has spares: every spare and tie
+# cell of the final DEF, known by its connections, with its cell, cluster,
+# place and orientation. It is checked against the DEF as it is written.
+VIEW_PYTHON ?= python3
+VIEW_DEF := $(LAYOUT_DIR)/haiphong_mpt.def
+VIEW_SPARES := $(VIEW_DIR)/haiphong_mpt.spares.csv
+
+.PHONY: spare-list check-spare-list check-spare-list-bad
+
+views: $(if $(SPARES),$(VIEW_SPARES))
+spare-list: $(VIEW_SPARES)
+
+$(VIEW_SPARES): $(VIEW_DB) scripts/spare_list.py scripts/spare_cells.py
+	@mkdir -p $(VIEW_DIR)
+	$(VIEW_PYTHON) scripts/spare_list.py --def $(VIEW_DEF) --lef $(OWN_LEF) --out $@.new
+	$(VIEW_PYTHON) scripts/spare_list.py --def $(VIEW_DEF) --lef $(OWN_LEF) --check $@.new
+	@mv $@.new $@
+
+check-spare-list: $(VIEW_SPARES)
+	$(VIEW_PYTHON) scripts/spare_list.py --def $(VIEW_DEF) --lef $(OWN_LEF) --check $<
+
+# Show that the check fails on a list with one spare flop a site east of
+# its place
+check-spare-list-bad: $(VIEW_SPARES)
+	@mkdir -p $(VIEW_DIR)/check_bad
+	$(VIEW_PYTHON) tests/cases/spare/move_listed_spare.py $< $(VIEW_DIR)/check_bad/spares_moved.csv
+	$(call handoff_expect_failure,$(VIEW_PYTHON) scripts/spare_list.py --def $(VIEW_DEF) --lef $(OWN_LEF) \
+	  --check $(VIEW_DIR)/check_bad/spares_moved.csv,FAIL spare_list: 1 listed cells differ from the DEF,$(VIEW_DIR)/check_bad/spares.log)
+
 .DEFAULT_GOAL := $(views_default_goal)

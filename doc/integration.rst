@@ -60,6 +60,9 @@ them is committed.
    * - Power virus at the ports
      - ``haiphong_mpt_virus.vcd``, ``haiphong_mpt_virus.saif``,
        ``haiphong_mpt_virus.window``
+   * - Spare cells and their tie cells, from release 1.2: instance, cell,
+       cluster, place in um (the DEF's placement point) and orientation
+     - ``haiphong_mpt.spares.csv``
 
 Each timing view is written in a session with only its own corner loaded,
 from constraints without the port driving cells, so that the fast view

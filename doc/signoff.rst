@@ -3,7 +3,9 @@ Own sign-off checks
 
 The sign-off command judges most of the specification's targets. Seven
 targets that it does not measure are checked by the project's own scripts in
-``scripts/``, and ``scripts.mk`` gives each one a make target. Every script
+``scripts/``, and ``scripts.mk`` gives each one a make target. A
+configuration with spare cells (``SPARES := 1`` in its ``config/*.mk``,
+release 1.2 on) has an eighth, the spare cells. Every script
 reports its progress, ends with one ``PASS`` or ``FAIL`` line that carries
 its figure, and exits non-zero on a failure. A missing input, a missing
 report section, a tool that is not installed or a simulation that stops
@@ -44,6 +46,12 @@ early is a failure.
      - CONFIG reads the configuration's depth
      - ``own-config``
      - the final netlist and the design description
+   * - Spare cells, where the configuration has them
+     - every input tied, every output open, each cluster's mix, every
+       site within ``spare_reach`` of a full cluster
+     - ``own-spares``
+     - the final DEF and netlist, the configuration's flow settings and
+       the kit's LEF
 
 Running the checks
 ------------------
@@ -165,6 +173,19 @@ another chain's output fails, and so does a scan flop on no chain. The trace
 is compared with the flow's chain report, whose length and polarity are
 used for a chain that the trace could not follow.
 
+Where the configuration has spare cells, the script takes the kit's LEF
+and the final DEF too. It knows the spares by their connections, as the
+spare check below does, leaves them out, and requires every other scan flop
+of the netlist, the functional ones, on a chain; on release 1.2 these are
+the 10,707 flops of release 1.1. A flop of any kind, spare or functional,
+whose centre lies over one of the six channels' soft blockages in the DEF
+fails too, since only gates may sit between the SRAM pairs. The bad inputs
+of ``own-scan-spare-bad`` are made by ``tests/cases/spare/flop_off_chain.py``,
+which takes the 100th flop of chain 3 off its chain (the 101st takes its
+scan input, and its own is left open), and by
+``tests/cases/spare/flop_in_channel.py``, which moves a spare flop into the
+first channel of a copy of the DEF.
+
 The script then writes a bench with each chain's length and polarity and
 simulates the netlist with ``test_mode`` and ``scan_en`` at 1 and both
 clocks driven together at 10 ns. Each chain takes a pseudo-random pattern 64
@@ -172,6 +193,55 @@ bits longer than the longest chain, and every bit that leaves ``scan_out[k]``
 after the chain's length is compared. The bad input is made by
 ``tests/cases/own/cut_scan.py``, which leaves the scan input of the 100th
 scan flop of the netlist unconnected.
+
+Spare cells
+-----------
+
+``scripts/spare_check.py`` holds the spare cells of the final DEF and
+netlist to the specification, section "Spare cells". A spare is known by
+its connections, not by its name or cell: every connected input on a tie
+cell's net, at least one of them, and every output driving nothing. A
+spare that a later fix puts into use is therefore logic. An open input does
+not make a spare logic; the check fails on it instead. A tie cell whose
+every load is a spare, or that has none, belongs to the reserve. The spares
+tied to one pair of tie cells form a cluster. The two tie cells of a pair
+share no net, so a tie-low cell pairs with the tie-high cell nearest to it
+when it is also the tie-low cell nearest to that one. A cluster's centre is
+the mean of its cells' centres, and a cluster whose centre lies over a
+channel is a channel cluster.
+
+The script reads the expected mix, the tie cells, the band clusters' places
+(for their number) and the channel fractions from the configuration's flow
+settings (``flow/config/CONFIG.tcl``), and the reach, ``spare_reach``, from
+the same file. It fails unless:
+
+- the DEF and the netlist hold the same spares, tied to the same tie cells;
+- every spare input is on a tie cell's net, and no cell with every input
+  tied drives a load;
+- each spare flop has ``CLK``, ``D``, ``SI`` and ``SE`` on a tie-low net, so
+  that with its ``QN`` open it is on no chain and no clock, and none lies
+  over a channel;
+- there are as many band and channel clusters as the settings place, each
+  with one tie-high and one tie-low cell and exactly its mix, and no tie
+  cell that holds spares also drives logic;
+- every standard-cell site of the DEF's rows, site by site from each
+  site's centre and excluding none, lies within ``spare_reach`` (Manhattan
+  distance) of the centre of a cluster that holds its whole mix.
+
+It prints the farthest site and its cluster, the farthest site from a
+cluster with spare flops for information, and writes the clusters by type
+to ``build/own/spares/clusters.txt``. The bad inputs of ``own-spares-bad``
+are copies of the DEF and the netlist made by
+``tests/cases/spare/remove_cluster.py``, which removes the cluster nearest
+the middle of the south band with its two tie nets, and by
+``tests/cases/spare/load_spare_output.py``, which moves a functional
+buffer's input onto a net driven by a spare inverter.
+
+The other checks and the spare cells: the BIST runs and the reset check
+count no flops, and the spares, whose inputs are tied and whose outputs
+drive nothing, change none of their outputs. The skew check takes the
+registers that ``clk`` reaches, which leaves out every spare flop, whose
+clock is tied.
 
 BIST on the netlist
 -------------------

@@ -88,6 +88,82 @@ for {set pair 0} {$pair < 6} {incr pair} {
   check {$channel >= $channel_min * $dbu} "channel $pair is [um $channel] um wide"
 }
 
+# Spare cells (specification, section "Spare cells"), in a configuration
+# that sets a spare mix. A spare is known by its connections, not by its
+# name or cell: every connected input on a tie cell's net, at least one
+# such input, and every output driving nothing. A spare that a later fix
+# puts into use is then logic. An open input leaves a spare a spare, and
+# the spare checks below fail on it. A tie cell whose every load is a spare,
+# or that has none, belongs to the reserve.
+set have_spares [info exists spare_gates]
+set spares [dict create]
+set spare_open {}
+set tied_loaded {}
+proc is_tie_master {name} {
+  return [regexp {^TIE(HI|LO)} $name]
+}
+proc tie_of {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [is_tie_master [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc drives_nothing {iterm} {
+  set net [$iterm getNet]
+  expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)}
+}
+if {$have_spares} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst isBlock] || [is_tie_master [$master getName]]} {
+      continue
+    }
+    set tied 0
+    set open {}
+    set outputs {}
+    set logic 0
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set io [[$iterm getMTerm] getIoType]
+      if {$io eq "INPUT"} {
+        if {[$iterm getNet] eq "NULL"} {
+          lappend open [[$iterm getMTerm] getName]
+        } elseif {[tie_of [$iterm getNet]] ne "NULL"} {
+          incr tied
+        } else {
+          set logic 1
+        }
+      } elseif {$io eq "OUTPUT"} {
+        lappend outputs $iterm
+      }
+    }
+    if {$logic || !$tied || ![llength $outputs]} {
+      continue
+    }
+    set loaded {}
+    foreach iterm $outputs {
+      if {![drives_nothing $iterm]} {
+        lappend loaded "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {[llength $loaded]} {
+      lappend tied_loaded {*}$loaded
+      continue
+    }
+    dict set spares [$inst getName] $inst
+    foreach pin $open {
+      lappend spare_open "[$inst getName]/$pin"
+    }
+  }
+}
+
 # Keep-outs: no cell over an SRAM, no register in a channel, soft blockages kept
 set soft 0
 set channels {}
@@ -113,8 +189,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Count every register, spares included, where the configuration has spares
+set register_pattern [expr {$have_spares ? {^(SDF|DFF|DHL|DLL)} : {^SDFH}}]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![regexp $register_pattern [[$inst getMaster] getName]]} {
     continue
   }
   set box [$inst getBBox]
@@ -129,6 +207,195 @@ foreach inst [$block getInsts] {
 }
 check {$over_sram == 0} "$over_sram cells over the SRAMs"
 check {$registers_in_channels == 0} "$registers_in_channels registers in the channels"
+
+# Spare checks at placement: the cells present, every input tied, every
+# output open, no spare flop in a channel, and the clusters' count and mix.
+# The spares tied to one pair of tie cells form a cluster; a tie-low cell
+# pairs with the tie-high cell nearest to it when it is also the nearest
+# tie-low cell to that one, since the two share no net.
+if {$have_spares} {
+  proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  proc mix_of {pairs} {
+    set mix [dict create]
+    foreach {cell count} $pairs {
+      dict incr mix ${cell}_ASAP7_75t_$::spare_flavor $count
+    }
+    return $mix
+  }
+  proc sorted_mix {mix} {
+    set items {}
+    dict for {cell count} $mix {
+      lappend items [list $cell $count]
+    }
+    return [lsort -index 0 $items]
+  }
+  set band_mix [mix_of [concat $spare_gates $spare_flops]]
+  set channel_mix [mix_of [concat $spare_gates $spare_channel_gates]]
+  set band_expected 0
+  foreach {y columns} $spare_band_rows {
+    incr band_expected [llength $columns]
+  }
+  set channel_expected [expr {[llength $channels] * [llength $spare_channel_fractions]}]
+  set spares_expected 0
+  foreach {kind count} [list $band_mix $band_expected $channel_mix $channel_expected] {
+    dict for {cell number} $kind {
+      incr spares_expected [expr {$number * $count}]
+    }
+  }
+
+  # Tie cells of the reserve, and any other that holds spares, so that a
+  # cluster whose tie cell also drives logic stays one; their pairs
+  set highs {}
+  set lows {}
+  set reserve_ties 0
+  set logic_ties {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![is_tie_master $master]} {
+      continue
+    }
+    set reserve 1
+    set holds 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load getInst] eq $inst} {
+          continue
+        }
+        if {[dict exists $spares [[$load getInst] getName]]} {
+          set holds 1
+        } else {
+          set reserve 0
+        }
+      }
+    }
+    incr reserve_ties $reserve
+    if {$holds && !$reserve} {
+      lappend logic_ties [$inst getName]
+    }
+    if {$reserve || $holds} {
+      if {[string match TIEHI* $master]} {
+        lappend highs $inst
+      } else {
+        lappend lows $inst
+      }
+    }
+  }
+  proc nearest {inst others} {
+    lassign [centre_of $inst] x y
+    set best NULL
+    set best_distance {}
+    foreach other $others {
+      lassign [centre_of $other] ox oy
+      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$best eq "NULL" || $distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    return $best
+  }
+  set clusters {}
+  set unpaired 0
+  foreach low $lows {
+    set high [nearest $low $highs]
+    if {$high ne "NULL" && [nearest $high $lows] eq $low} {
+      lappend clusters [list $low $high]
+    } else {
+      incr unpaired
+      puts "  tie cell [$low getName] pairs with no tie-high cell"
+    }
+  }
+  set unpaired [expr {$unpaired + [llength $highs] - [llength $clusters]}]
+
+  # Each cluster's spares, centre, kind and mix
+  set clustered [dict create]
+  set band_clusters 0
+  set channel_clusters 0
+  set wrong_mix 0
+  foreach pair $clusters {
+    set members [dict create]
+    foreach tie $pair {
+      foreach iterm [$tie getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          set name [[$load getInst] getName]
+          if {[dict exists $spares $name]} {
+            dict set members $name [$load getInst]
+          }
+        }
+      }
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set mix [dict create]
+    dict for {name inst} $members {
+      dict incr clustered $name
+      dict incr mix [[$inst getMaster] getName]
+    }
+    foreach inst [concat [dict values $members] $pair] {
+      lassign [centre_of $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [expr {[dict size $members] + 2}]
+    set cx [expr {$sum_x / $count}]
+    set cy [expr {$sum_y / $count}]
+    set kind band
+    foreach channel $channels {
+      if {[inside $channel $cx $cy]} {
+        set kind channel
+      }
+    }
+    incr ${kind}_clusters
+    set expected [expr {$kind eq "band" ? $band_mix : $channel_mix}]
+    if {[sorted_mix $mix] ne [sorted_mix $expected]} {
+      incr wrong_mix
+      puts "  $kind cluster of [[lindex $pair 0] getName] at ([um $cx], [um $cy]) holds [dict size $members] spares: [sorted_mix $mix]"
+    }
+  }
+  set spare_flops_in_channels 0
+  set loose 0
+  dict for {name inst} $spares {
+    if {![dict exists $clustered $name]} {
+      incr loose
+    }
+    if {[regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
+      lassign [centre_of $inst] x y
+      foreach channel $channels {
+        if {[inside $channel $x $y]} {
+          incr spare_flops_in_channels
+          puts "  spare flop $name in a channel"
+        }
+      }
+    }
+  }
+  foreach pin [lrange $spare_open 0 4] {
+    puts "  spare input $pin is open"
+  }
+  foreach pin [lrange $tied_loaded 0 4] {
+    puts "  $pin drives a load with every input tied"
+  }
+  foreach name [lrange $logic_ties 0 4] {
+    puts "  tie cell $name holds spares and drives logic too"
+  }
+  check {[dict size $spares] == $spares_expected} \
+    "[dict size $spares] spares by connection against $spares_expected, with $reserve_ties reserve tie cells"
+  check {[llength $spare_open] == 0} "[llength $spare_open] spare inputs open"
+  check {[llength $tied_loaded] == 0} "[llength $tied_loaded] outputs of cells with every input tied drive a load"
+  check {$spare_flops_in_channels == 0} "$spare_flops_in_channels spare flops in the channels"
+  check {$band_clusters == $band_expected && $channel_clusters == $channel_expected && $unpaired == 0 && $loose == 0} \
+    "$band_clusters band and $channel_clusters channel clusters against $band_expected and $channel_expected, $unpaired tie cells unpaired, $loose spares in no cluster"
+  check {$wrong_mix == 0} "$wrong_mix clusters off their mix"
+  check {[llength $logic_ties] == 0} "[llength $logic_ties] tie cells hold spares and drive logic too"
+}
 
 # Pin sides and the south order
 set sides {}
@@ -287,17 +554,36 @@ while {[llength $pending]} {
   }
 }
 set off_enable 0
-foreach inst [$block getInsts] {
+set off_chain {}
+set spare_scan_flops 0
+dict for {name inst} $spares {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr spare_scan_flops
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $spares [$inst getName]]} {
     incr scan_flops
+    if {![dict exists $on_chain [$inst getName]]} {
+      lappend off_chain [$inst getName]
+    }
     set se [[$inst findITerm SE] getNet]
     if {$se eq "NULL" || ![dict exists $enable_nets [$se getName]]} {
       incr off_enable
     }
   }
 }
-check {[dict size $on_chain] == $scan_flops} "[dict size $on_chain] of $scan_flops scan flops on the chains"
-check {$off_enable == 0} "$off_enable scan flops off the scan_en tree"
+if {$have_spares} {
+  foreach name [lrange $off_chain 0 4] {
+    puts "  functional scan flop $name on no chain"
+  }
+  check {[dict size $on_chain] == $scan_flops && [llength $off_chain] == 0} \
+    "[dict size $on_chain] of $scan_flops functional scan flops on the chains, $spare_scan_flops spare flops left out"
+  check {$off_enable == 0} "$off_enable functional scan flops off the scan_en tree"
+} else {
+  check {[dict size $on_chain] == $scan_flops} "[dict size $on_chain] of $scan_flops scan flops on the chains"
+  check {$off_enable == 0} "$off_enable scan flops off the scan_en tree"
+}
 check {[llength [$enable_net getITerms]] <= 64} "scan_en port drives [llength [$enable_net getITerms]] pins through a buffer tree"
 
 # Routing layers: signals up to M7, M8 and M9 for the grid alone

@@ -52,3 +52,12 @@ set bist_repair_below 40
 # covers the difference.
 set bist_hold_repair 1
 set bist_hold_margin 8
+
+# Every standard-cell site lies within this Manhattan distance, in um, of
+# the centre of a cluster that holds its whole mix (scripts/spare_check.py,
+# site by site over the DEF's rows). Layout r17's farthest site is 41.67 um
+# from one, on the core's east edge 33.9 um up, and the west edge at the
+# same height is 41.58 um away: the middle row's end clusters sit 37.5 um
+# in from the edges. Everywhere else r17 is within the specification's
+# expected 30 um; 1.4% of the sites, on both edges 16 to 45 um up, are not.
+set spare_reach 42
