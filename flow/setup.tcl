@@ -144,7 +144,7 @@ proc check_spares {} {
       continue
     }
     foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ne "SIGNAL"} {
+      if {[$iterm getSigType] in {POWER GROUND}} {
         continue
       }
       set pin "$name/[[$iterm getMTerm] getName]"

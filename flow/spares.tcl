@@ -128,10 +128,11 @@ foreach cluster $clusters {
       set orient [expr {$orient eq "R0" ? "MX" : "R0"}]
     }
 
-    # Tie every input: flops and every other gate low, the rest high; the
-    # tie cells drive their nets
+    # Tie every input, the flops' clock pins included (their use is CLOCK,
+    # not SIGNAL): flops and every other gate low, the rest high; the tie
+    # cells drive their nets
     foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ne "SIGNAL"} {
+      if {[$mterm getSigType] in {POWER GROUND}} {
         continue
       }
       set iterm [$inst findITerm [$mterm getName]]

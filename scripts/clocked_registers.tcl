@@ -35,7 +35,7 @@ set block [ord::get_db_block]
 # signal output on no net or on a net with no other pin
 proc is_spare {inst} {
   foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ne "SIGNAL"} {
+    if {[$iterm getSigType] in {POWER GROUND}} {
       continue
     }
     set net [$iterm getNet]

@@ -22,12 +22,13 @@ set spare_tie_high TIEHIx1
 set spare_tie_low TIELOx1
 
 # Cluster centres in the south band, in um: three rows, the middle one
-# staggered by half a pitch. The bottom row sits below the congestion hot
+# staggered by half a pitch and closed at both core edges, where the first
+# layout of r17 left sites 41.7 um from a cluster. The bottom row sits below the congestion hot
 # spots of r16's map (10 to 22 um up, under each level-one memory's queue
 # logic), and the top row in the rows just below the SRAM row.
 set spare_band_rows {
   5.0  {21.0 58.5 96.0 133.5 171.0 208.5 246.0 283.5}
-  30.0 {40.0 77.5 115.0 152.5 190.0 227.5 265.0}
+  30.0 {8.0 40.0 77.5 115.0 152.5 190.0 227.5 265.0 296.5}
   57.0 {21.0 58.5 96.0 133.5 171.0 208.5 246.0 283.5}
 }
 # Clusters in each channel beside the SRAM pairs, found from the SRAMs, at
@@ -55,9 +56,7 @@ set bist_hold_margin 8
 
 # Every standard-cell site lies within this Manhattan distance, in um, of
 # the centre of a cluster that holds its whole mix (scripts/spare_check.py,
-# site by site over the DEF's rows). Layout r17's farthest site is 41.67 um
-# from one, on the core's east edge 33.9 um up, and the west edge at the
-# same height is 41.58 um away: the middle row's end clusters sit 37.5 um
-# in from the edges. Everywhere else r17 is within the specification's
-# expected 30 um; 1.4% of the sites, on both edges 16 to 45 um up, are not.
-set spare_reach 42
+# site by site over the DEF's rows). On r17 the farthest site is 29.38 um
+# from one, at the top of the westmost channel. Before the middle row was
+# closed at both core edges, sites on those edges were 41.7 um from one.
+set spare_reach 30
