@@ -59,4 +59,12 @@ check-spare-list-bad: $(VIEW_SPARES)
 	$(call handoff_expect_failure,$(VIEW_PYTHON) scripts/spare_list.py --def $(VIEW_DEF) --lef $(OWN_LEF) \
 	  --check $(VIEW_DIR)/check_bad/spares_moved.csv,FAIL spare_list: 1 listed cells differ from the DEF,$(VIEW_DIR)/check_bad/spares.log)
 
+# Picture of the final layout with the spare clusters marked, for the run
+# record
+.PHONY: spare-picture
+spare-picture: $(VIEW_SPARES) scripts/spare_picture.py own-deps
+	@mkdir -p $(RUNS_DIR)
+	$(VIEW_PYTHON) scripts/spare_picture.py --def $(VIEW_DEF) --spares $(VIEW_SPARES) \
+	  --title "Layout $(SPARE_LAYOUT_NAME): spare cells (red) by cluster, from $(VIEW_SPARES)" --out $(RUNS_DIR)/spares.png
+
 .DEFAULT_GOAL := $(views_default_goal)
