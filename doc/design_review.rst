@@ -544,3 +544,97 @@ changes, and the budgets. The five faults below were fixed in the plan.
        for byte from main and the ECO's proofs run again (record of runs
        S12 to S14, section "Releases rebuilt"), and again from the clean
        clones of release 3.0's commit (record of release 3.0).
+
+Spare cells: release 1.2
+------------------------
+
+The plan of release 1.2 (specification, section "Spare cells: release 1.2")
+was reviewed with the requirements, the plan and the released project,
+hunting ordinary operation, limits, errors and mode changes, and the
+budgets. The four faults below were fixed in the plan. The record of layout
+r17 (``runs/r17-spares.rst``) gives the runs named here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - Shared ECO folder. The ECO's make applied every patch in ``eco/``
+       to release 2.1's copy of the RTL, so a later ECO's patch would
+       break e2's rebuild, its netlist patch, its proofs and its bench,
+       and the recorded files would collide.
+     - high
+     - Each ECO configuration takes its patches and recorded files from a
+       folder of its own: release 2.1's are in ``eco/compact_eco``.
+     - e2 and c2 rebuilt byte for byte after the move, and the ECO's
+       proofs, range check, equivalence and depth bench ended as recorded
+       before; ``make eco-split`` fails on a patch left in ``eco/`` itself
+       or a patch list that names another folder (``eco-split-bad``), and
+       runs in CI and in the ECO's own checks.
+   * - SP-2
+     - Drop-in broken by a later metal fix. The 1.2 GHz grade holds
+       release 1.1's RTL and no spares, so after a fix in r17's metal it
+       would differ from the 1.x line at the ports while its frozen check
+       against r17 still passes.
+     - high
+     - The grade's drop-in claim covers releases 1.1 and 1.2 only, and a
+       metal fix of r17 needs a new layout of the grade.
+     - README (releases and grade sections) and the grade's integration
+       notes, section on placing a copy.
+   * - SP-3
+     - Spare flops in the checks. Spare scan flops off the chains, with
+       ``SE`` tied, would fail CI's floorplan and scan check and the own
+       scan check on every landing, and a spare flop in a channel would
+       be a register where none may go.
+     - high
+     - Only gates in the channels; every check recognises a spare by its
+       connections, every input tied and every output unloaded.
+     - ``make check-layout`` and ``own-scan`` on r17 count the 10,707
+       functional flops of r16; ``check-layout-spare-bad`` and
+       ``own-scan-spare-bad`` each fail on a spare flop moved into a
+       channel and on a functional flop taken off its chain.
+   * - SP-4
+     - Shared constraints. The 10% SRAM derate sits in the constraint file
+       that the compact line reads, so changing it there would rebuild c2
+       differently, stop the ECO's start check and sign c2 off under
+       figures it was not released with.
+     - high
+     - Release 1.2 has a constraint folder of its own,
+       ``constraints/default``, which sources the shared files and adds
+       the kit's SRAM ratios with the OCV on top.
+     - c2 and e2 rebuilt byte for byte with r17 in the tree; r17 signed
+       off under its own constraints (sign-off's effective constraints
+       show the SRAM at 1.6695 late and on its setup check, 0.6365 early).
+
+Also noted and taken into the plan: spare flops are not dont_touch; the
+kit's only flop with an asynchronous reset has no scan pins, so the reserve
+holds none; the rows between the south band and the SRAM row get clusters
+of their own; the reserve is sized against release 2.1's fix; clusters are
+moved off the south band's hot spots; the stacked SRAM slack has a make
+target for the configuration (``make sram-stacked``); the recorded sign-off
+figures of ``haiphong_mpt`` are renewed from r17's run.
+
+Found in the work, beyond the review:
+
+- The review held that sign-off needs no entry for tied spares. It needs
+  two. Its structure check reads a spare flop's tied clock as undriven,
+  which an allow entry lists. Its constrained check fails each mode on the
+  46 spare flops as registers with no clock and offers no entry that lists
+  them; those items stay open in ``signoff/pending`` with a reason that
+  starts with 'tool:', and ``make own-clocked`` stands in (every register
+  without a clock must be a spare flop, by its connections; seen failing on
+  a functional register whose clock is tied low). Release 1.2 therefore
+  can't end SIGNOFF PASS under the release bars.
+- The first layout of r17 left every spare flop's clock pin open: the
+  spare stage tied only pins of signal use, and the kit's views give the
+  clock pin clock use. The spare check found it; the stage and every
+  stage's save check now tie and check every pin but supply pins.
+- The review's estimate of about 70 ps of setup at 1.0 GHz under the new
+  SRAM figures held for the functional paths until BIST hold repair put
+  delay cells on the SRAM address pins' shared segment; the functional
+  setup is then about 50 ps (record of r17).

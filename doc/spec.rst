@@ -656,7 +656,7 @@ the floorplan and r16's congestion map.
        output, hold check typical
    * - Spare cells
      - none
-     - 770 cells in 35 clusters, about 1.5% of the placed cells
+     - 814 cells in 37 clusters, about 1.6% of the placed cells
 
 Release 1.1 builds from every commit up to the one before r17 landed; the
 README names the last. Layouts c2, e2 and f4 rebuild byte for byte with
@@ -743,10 +743,10 @@ three- or four-input OR from two or three, an ``OA332`` from the cluster's
 own or from three gates. About 60 spare gates then carry one group. The
 band clusters stand 37.5 um apart, so each memory's logic, about 75 um
 wide, has two columns of three rows of clusters within reach, 120 gates
-and 12 flops, twice what a group of that fix needs. 23 band clusters and
-12 channel clusters hold 700 spares and 70 tie cells (85.2 um2 of cell
-area): 1.0% of r16's standard-cell area and 1.5% of its placed cells, and
-0.19 points of core utilization on top of the 53% starting utilization
+and 12 flops, twice what a group of that fix needs. 25 band clusters and
+12 channel clusters hold 740 spares and 74 tie cells (90.4 um2 of cell
+area): 1.1% of r16's standard-cell area and 1.6% of its placed cells, and
+0.20 points of core utilization on top of the 53% starting utilization
 that the outline was fixed at.
 
 Spread
@@ -757,22 +757,29 @@ above the core's south edge, sits below the horizontal congestion hot spots
 of r16's global routes, which lie 10 to 22 um up under each level-one
 memory's queue logic (``runs/congestion-south.png``). The middle row at
 30 um is staggered by half a pitch, so that it falls between the hot spots
-at 100, 160 and 240 um. The top row at 57 um sits in the rows just below
+at 100, 160 and 240 um, and closed by a cluster 8 um from each core edge:
+without those two, the first layout of r17 left sites on both edges
+41.7 um from a cluster. The top row at 57 um sits in the rows just below
 the SRAM row, next to the SRAM pins' paths, which keep the least setup
 slack under the new SRAM figures. The west column at 21 um serves the
-register block by the west edge. Each of the six channels holds two
+register block by the west edge, with the middle row's cluster at 8 um
+beside it. Each of the six channels holds two
 clusters of gates, a quarter and three quarters of the way up. Every
-standard-cell site lies within the distance bound (section "Checks") of a
-full cluster's centre.
+standard-cell site lies within 30 um, Manhattan, of a full cluster's
+centre: on r17 the farthest is 29.38 um from one, at the top of the
+westmost channel. The channel clusters hold no flop, so a held bit for
+logic at the top of a channel comes from the band's top row, up to 113 um
+away.
 
 Connection
 ~~~~~~~~~~
 
 Every spare input is tied to its cluster's tie-high or tie-low cell, and
 every spare output is left unconnected. Each spare flop's ``CLK``, ``D``,
-``SI`` and ``SE`` are tied low, so the flop draws no clock power, stays out
+``SI`` and ``SE`` are tied low (the clock pin too, although its use in the
+kit's views is clock rather than signal), so the flop draws no clock power, stays out
 of the clock tree and is in no scan chain. Spares carry the name prefix
-``spare_`` and their cluster's name (``b01`` to ``b23`` in the band,
+``spare_`` and their cluster's name (``b01`` to ``b25`` in the band,
 ``h01`` to ``h12`` in the channels). The spare stage inserts them after
 global placement, and detailed placement legalizes them with the other
 cells before the clock tree and the decap fill. Spare gates and the tie
@@ -793,4 +800,5 @@ functional flops as r16. The spare check reads the final DEF and netlist
 and counts spares by type and cluster (a cluster is the set of spares on
 one pair of tie nets). It fails on an input not tied, a loaded output, a
 spare flop whose clock is not tied or that sits in a chain, and on any
-standard-cell site farther from a full cluster's centre than the bound.
+standard-cell site farther from a full cluster's centre than the bound of
+30 um (``spare_reach`` in the configuration's flow settings).
