@@ -78,7 +78,7 @@ def main():
         elif name not in listed and not re.match(r"(FILLER|DECAP|TAP)", cell):
             cells_x.append(x)
             cells_y.append(y)
-    axes.scatter(cells_x, cells_y, s=0.05, c="0.65", linewidths=0)
+    axes.scatter(cells_x, cells_y, s=0.4, c="0.72", linewidths=0)
     for name, points in sorted(clusters.items()):
         xs = [point[0] for point in points]
         ys = [point[1] for point in points]

@@ -75,12 +75,6 @@ names = ["reg_addr[0]", "reg_addr[1]",
   "reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "registers are word aligned, and only bit 0 of BIST_CTRL is writable"
 
-# Spare flops, which hold no state until a fix uses them
-[[allow]]
-what = "undriven"
-names = ["spare_*.CLK"]
-reason = "each spare flop's clock pin is tied low by its cluster's tie cell, so that it draws no clock power and stays out of the clock tree (specification, section Spare cells)"
-
 # Tester budgets in scan shift
 [[timing.port]]
 name = ["lk*", "up*", "reg_*", "scan_in*", "scan_out*"]
