@@ -86,28 +86,17 @@ ci-equiv:
 # is SIGNOFF PARTIAL with every group below printed PASS. The reader is first
 # seen to reject a run that failed on its constraints, a run that failed on
 # the lock alone, and a log without its verdict.
-# A configuration may name groups in CI_EARLY_OPEN that may print OPEN on
-# pending rows whose reason starts with 'tool:' alone (release 1.2's spare
-# flops in constrained, signoff/pending). The reader is also seen to reject
-# such a group that failed, and one open on a row without 'tool:', and to
-# pass the open group only when it is named.
 CI_EARLY_GROUPS := lock,placement,constrained,exceptions,sdc
-CI_EARLY_OPEN ?=
 
 ci-early: $(CI_PLACED).def ci-early-bad
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED).def --out $(CI_BUILD)/early 2>&1 | tee $(CI_BUILD)/early.log
-	python3 scripts/early_verdict.py $(CI_BUILD)/early.log --groups $(CI_EARLY_GROUPS) --open "$(CI_EARLY_OPEN)"
+	python3 scripts/early_verdict.py $(CI_BUILD)/early.log --groups $(CI_EARLY_GROUPS)
 
 ci-early-bad:
-	@for case in early_sdc_fail early_lock_fail early_no_verdict early_constrained_fail early_constrained_untooled; do \
-	  if python3 scripts/early_verdict.py tests/cases/ci/$$case.log --groups $(CI_EARLY_GROUPS) --open constrained; then \
+	@for case in early_sdc_fail early_lock_fail early_no_verdict; do \
+	  if python3 scripts/early_verdict.py tests/cases/ci/$$case.log --groups $(CI_EARLY_GROUPS); then \
 	    echo "FAIL: the early verdict reader passed tests/cases/ci/$$case.log"; exit 1; fi; \
-	done; echo "PASS: the early verdict reader rejected the five bad logs"
-	@if python3 scripts/early_verdict.py tests/cases/ci/early_constrained_open.log --groups $(CI_EARLY_GROUPS); then \
-	  echo "FAIL: the early verdict reader passed an open group that was not named"; exit 1; fi
-	@python3 scripts/early_verdict.py tests/cases/ci/early_constrained_open.log --groups $(CI_EARLY_GROUPS) --open constrained \
-	  || { echo "FAIL: the early verdict reader rejected a group open on 'tool:' rows alone"; exit 1; }
-	@echo "PASS: the early verdict reader takes an open group only where it is named and open on 'tool:' rows"
+	done; echo "PASS: the early verdict reader rejected the three bad logs"
 
 # Run the own checks that need no routed layout, and read CONFIG from the
 # placed netlist

@@ -199,27 +199,4 @@ own-define-bad:
 	$(call own_expect_failure,$(OWN_LINT) -DMPT_CACHE_DEPT=$(CACHE_DEPTH),\
 	  not defined: .\`MPT_CACHE_DEPTH,$(OWN)/define_bad/lint.log)
 
-# Registers without a clock in each mode on the final layout, which must all
-# be spare flops, recognised by their connections. It stands in for the two
-# items of sign-off's constrained check that the tied spare flops fail
-# (signoff/pending).
-CLOCKED_MODES := func bist shift
-CLOCKED_RUN = CLOCKED_DEF=$(OWN_DEF) CLOCKED_CONSTRAINTS=$(CONSTRAINTS_DIR) $(OWN_TIMER) -no_init -exit \
-  scripts/clocked_registers.tcl
-
-.PHONY: own-clocked own-clocked-bad
-own-clocked:
-	@mkdir -p $(OWN)/clocked
-	@for mode in $(CLOCKED_MODES); do \
-	  CLOCKED_MODE=$$mode $(CLOCKED_RUN) > $(OWN)/clocked/$$mode.log 2>&1; status=$$?; \
-	  grep '^mode \|^PASS\|^FAIL' $(OWN)/clocked/$$mode.log; \
-	  if [ $$status -ne 0 ] || ! grep -q '^PASS clocked_registers' $(OWN)/clocked/$$mode.log; then \
-	    tail -5 $(OWN)/clocked/$$mode.log; echo "FAIL own-clocked: mode $$mode"; exit 1; fi; \
-	done
-
-# Show that it fails once a functional register's clock is tied low
-own-clocked-bad:
-	$(call own_expect_failure,env CLOCKED_MODE=func CLOCKED_EDIT=tests/cases/own/clock_tied_low.tcl $(CLOCKED_RUN),\
-	  registers without a clock that are not spares,$(OWN)/clocked_bad/check.log)
-
 .DEFAULT_GOAL := $(own_default_goal)

@@ -18,12 +18,6 @@ OTHER_BUILD := build/compact
 # Insert the spare cells after global placement (flow/spares.tcl)
 SPARES := 1
 
-# The spares' own checks join the others, with the spare-cell list's check
-# against the final DEF
-own-checks: own-clocked check-spare-list
+# The spare-cell list's check against the final DEF joins the own checks
+own-checks: check-spare-list
 SPARE_LAYOUT_NAME := r17
-own-bad: own-clocked-bad
-
-# Sign-off's constrained check stays open on the spare flops' tied clocks
-# (signoff/pending), in CI's early run too
-CI_EARLY_OPEN := constrained

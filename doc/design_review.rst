@@ -621,22 +621,18 @@ figures of ``haiphong_mpt`` are renewed from r17's run.
 
 Found in the work, beyond the review:
 
-- The review held that sign-off needs no entry for tied spares. Its
-  structure check needs none once the clocks are tied (it had rightly
-  found them open on the first layouts, below), but its constrained check
-  fails each mode on the 46 spare flops as registers with no clock and
-  offers no entry that lists them; those items stay open in ``signoff/pending`` with a reason that
-  starts with 'tool:', and ``make own-clocked`` stands in (every register
-  without a clock must be a spare flop, by its connections; seen failing on
-  a functional register whose clock is tied low). Release 1.2 therefore
-  can't end SIGNOFF PASS under the release bars.
+- The review held that sign-off needs no entry for tied spares. That holds
+  for r17 (runs S24 and the release run). On the first layouts, whose spare
+  flop clocks were open (below), sign-off's structure check found them
+  undriven and its constrained check found 46 registers with no clock in
+  every mode (run S23).
 - The first layouts of r17 left every spare flop's clock pin open: the
   spare stage tied only pins of signal use, and the kit's views give the
-  clock pin clock use. Sign-off's structure check reported the 46 pins as
-  undriven (run S23), and the spare check found them open; an allow entry
-  written for them at first gave a wrong reason and was removed. The stage
-  and every stage's save check now tie and check every pin but supply
-  pins.
+  clock pin clock use. Sign-off's structure and constrained checks
+  reported the 46 pins (run S23), and the spare check found them open. An
+  allow entry and two pending rows written for them at first took the open
+  pins for tied ones, wrongly, and were removed with the fix. The stage and
+  every stage's save check now tie and check every pin but supply pins.
 - The review's estimate of about 70 ps of setup at 1.0 GHz under the new
   SRAM figures held for the functional paths until BIST hold repair put
   delay cells on the SRAM address pins' shared segment; the functional

@@ -7,11 +7,6 @@ unrun, so a clean early run ends SIGNOFF PARTIAL. This script passes an
 early run only if every group that it names printed PASS and the verdict is
 SIGNOFF PARTIAL. A failed group, any other verdict, a log without its verdict
 or without one of the named groups fails.
-
-A group named with --open may print OPEN instead of PASS: sign-off prints
-OPEN where every item that failed is on the pending list. It passes here
-only if each failed item under it carries a pending reason that starts with
-'tool:', the mark of an item that sign-off itself can't serve.
 """
 
 import argparse
@@ -19,8 +14,6 @@ import re
 import sys
 
 GROUP = re.compile(r"^(PASS|FAIL|N/A|OPEN|SKIP)\s+(\w+)\s")
-FAILED_ITEM = re.compile(r"^\s+fail (\S+):")
-TOOL_REASON = re.compile(r"\[open: tool: ")
 VERDICT = re.compile(r"^SIGNOFF (\w+) (\S+)(?: \(([^)]*)\))?: (.*)$")
 
 
@@ -29,27 +22,16 @@ def main():
     parser.add_argument("log", help="the early run's printed output")
     parser.add_argument("--groups", required=True,
                         help="comma-separated groups that must pass")
-    parser.add_argument("--open", default="",
-                        help="comma-separated groups that may be open on 'tool:' rows alone")
     args = parser.parse_args()
-    may_be_open = [group for group in args.open.split(",") if group]
 
     groups = {}
-    untooled = {}
     verdict = None
-    group = None
     with open(args.log, encoding="utf-8", errors="replace") as handle:
         for line in handle:
             line = line.rstrip("\n")
             match = GROUP.match(line)
             if match:
-                group = match.group(2)
-                groups[group] = match.group(1)
-                untooled.setdefault(group, [])
-                continue
-            match = FAILED_ITEM.match(line)
-            if match and group is not None and not TOOL_REASON.search(line):
-                untooled[group].append(match.group(1))
+                groups[match.group(2)] = match.group(1)
                 continue
             match = VERDICT.match(line)
             if match:
@@ -64,10 +46,6 @@ def main():
         state = groups.get(group)
         if state is None:
             errors.append(f"group {group} is not in the log")
-        elif state == "OPEN" and group in may_be_open:
-            if untooled[group]:
-                errors.append(f"group {group} is open on items without a 'tool:' reason: "
-                              + ", ".join(untooled[group]))
         elif state != "PASS":
             errors.append(f"group {group} is {state}")
 
@@ -75,9 +53,7 @@ def main():
         for error in errors:
             print(f"early verdict: FAIL: {error}")
         return 1
-    opened = [group for group in may_be_open if groups.get(group) == "OPEN"]
-    print("early verdict: passed groups " + args.groups + "; SIGNOFF PARTIAL"
-          + ("; open on 'tool:' rows: " + ",".join(opened) if opened else ""))
+    print("early verdict: passed groups " + args.groups + "; SIGNOFF PARTIAL")
     return 0
 
 
