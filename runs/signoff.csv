@@ -6,19 +6,19 @@ haiphong_mpt,bench_lookup_stalls,0
 haiphong_mpt,bench_update_rate_pct,25
 haiphong_mpt,bench_virus_end_ns,4498
 haiphong_mpt,bench_virus_start_ns,402
-haiphong_mpt,cell_area_um2,8174.19
+haiphong_mpt,cell_area_um2,8337.53
 haiphong_mpt,core_area_um2,44747.8
 haiphong_mpt,die_area_um2,46707.3
 haiphong_mpt,excepted_endpoints,4276
 haiphong_mpt,exceptions,15
-haiphong_mpt,hold_slack_ns,0.014234
+haiphong_mpt,hold_slack_ns,0.014803
 haiphong_mpt,max_delays_ns,11
 haiphong_mpt,period_ns,1
-haiphong_mpt,power_mw,54.9658
-haiphong_mpt,setup_slack_ns,0.099114
-haiphong_mpt,synth_cells,42625
+haiphong_mpt,power_mw,54.8614
+haiphong_mpt,setup_slack_ns,0.05152
+haiphong_mpt,synth_cells,42618
 haiphong_mpt,timed_endpoints,70729
-haiphong_mpt,wire_length_um,756907
+haiphong_mpt,wire_length_um,751083
 haiphong_mpt_compact,bench_cycles,4853
 haiphong_mpt_compact,bench_lookup_latency_cycles,6
 haiphong_mpt_compact,bench_lookup_rate_pct,50
