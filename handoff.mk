@@ -15,6 +15,11 @@ VIRUS_DIR := $(BUILD)/virus
 VIRUS_BIN := $(VIRUS_DIR)/obj/V$(TB_TOP)
 VIRUS_SOURCES := scripts/virus_stimulus.vlt $(TB_SOURCES) scripts/virus_stimulus.sv
 VIEWS_CHECK_ARGS := --sdc $(CONSTRAINTS_DIR)/func.sdc --limits $(SIGNOFF_CONFIG)
+# A constraint folder that sources the shared files names their clock script
+# and the file that sets the port budgets
+VIEWS_CLOCKS ?=
+VIEWS_BUDGETS ?=
+VIEWS_CHECK_ARGS += $(if $(VIEWS_CLOCKS),--clocks $(VIEWS_CLOCKS)) $(if $(VIEWS_BUDGETS),--budgets $(VIEWS_BUDGETS))
 
 .PHONY: virus virus-period-bad check-views check-views-bad check-views-period-bad insertion ir-figures decap-figures \
 	decap-figures-bad

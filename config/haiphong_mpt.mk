@@ -10,6 +10,8 @@ RUNS_DIR := runs
 CONSTRAINTS_DIR := constraints/default
 SYNTH_SDC := constraints/default/func.sdc
 FLOW_EXTRA_INPUTS := $(wildcard constraints/default/*)
+VIEWS_CLOCKS := constraints/clocks.tcl
+VIEWS_BUDGETS := constraints/func.sdc
 
 # The configuration of another depth, for the CONFIG check's bad input
 OTHER_CONFIG := haiphong_mpt_compact

@@ -45,6 +45,7 @@ parser.add_argument("--spef", default="build/flow/10_final.spef")
 parser.add_argument("--floorplan", default="flow/floorplan.tcl")
 parser.add_argument("--sdc", default="constraints/func.sdc", help="functional constraints of the flat timing and the budgets")
 parser.add_argument("--clocks", help="clock script of the constraints (default: clocks.tcl beside --sdc)")
+parser.add_argument("--budgets", help="SDC that sets the port budgets (default: --sdc)")
 parser.add_argument("--limits", required=True, help="sign-off configuration or limits file that locks the clock periods")
 parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
 parser.add_argument("--only", default="lef,period,timing,netlist", help="comma-separated parts to run")
@@ -335,13 +336,16 @@ if "lef" in parts:
 # Time the views against the flat layout, and link the netlist
 budgets = {}
 if "timing" in parts:
-    sdc = pathlib.Path(arguments.sdc).read_text()
+    budgets_path = arguments.budgets or arguments.sdc
+    if not pathlib.Path(budgets_path).exists():
+        fail(f"{budgets_path} is missing")
+    sdc = pathlib.Path(budgets_path).read_text()
     for key in ("request_input", "response_output", "register_input", "register_output"):
         match = re.search(rf"^set {key} (\S+)", sdc, re.M)
         if not match:
-            fail(f"{arguments.sdc} does not set {key}")
+            fail(f"{budgets_path} does not set {key}")
         budgets[key] = float(match.group(1))
-    print(f"Budgets from {arguments.sdc}: requests {budgets['request_input']:g} ps in, responses "
+    print(f"Budgets from {budgets_path}: requests {budgets['request_input']:g} ps in, responses "
           f"{budgets['response_output']:g} ps out, register port {budgets['register_input']:g} ps each way")
 
     # Clock the wrapper as the hand-off SDC clocks the block
