@@ -69,6 +69,12 @@ S19 (release-3.0.rst)                  b5ae355  sign-off of c2        +35.9 ps  
 S20 (release-3.0.rst)                  b5ae355  sign-off of r16       +99.1 ps    0          +14.2 ps   n/a       0    8,174.2 um2
 S21 (release-3.0.rst)                  b5ae355  sign-off of e2        +36.0 ps    0          +12.0 ps   n/a       0    7,390.0 um2
 S22 (release-3.0.rst)                  accf7cb  release run of f4     +17.0 ps    0          +20.3 ps   n/a       0    8,368.1 um2
+r17a (r17-spares.rst)                  64f8ebe  GDS                   +111.2 ps   0          +14.3 ps   not read  0    8,318.6 um2
+r17d (r17-spares.rst)                  199f95d  GDS                   +39.8 ps    0          +15.8 ps   not read  0    8,328.2 um2
+S23 (r17-spares.rst)                   199f95d  record run of r17d    +49.2 ps    0          +15.0 ps   n/a       0    8,328.2 um2
+r17 (r17-spares.rst)                   64b762b  GDS                   +43.4 ps    0          +15.5 ps   not read  0    8,337.5 um2
+S24 (r17-spares.rst)                   746eddb  record run of r17     +51.5 ps    0          +14.8 ps   n/a       0    8,337.5 um2
+S25 (release-1.2.rst)                  56fb296  release, r17 rebuilt  +51.5 ps    0          +14.8 ps   n/a       0    8,337.5 um2
 =====================================  =======  ====================  ==========  =========  =========  ========  ===  ===========
 
 Runs f1 to S14 are the 1.2 GHz grade (``make CONFIG=haiphong_mpt_fast``),
@@ -88,6 +94,15 @@ r16 and e2 from clean clones of the same commit. All four gave SIGNOFF
 PASS, once the bench's locked copy was renewed.
 Run S22 repeated S18's command from a clean clone of commit accf7cb on a
 replaced machine, and rebuilt f4 byte for byte with S18's figures.
+
+Runs r17a to S25 are release 1.2, layout r17 with spare cells under the
+kit's SRAM figures (``make``, the default configuration). The slacks of
+r17a, r17d and r17 are the router's estimate in the functional mode at the
+last stage; those of S23 to S25 sign-off's worst over every mode and
+corner. S23 signed off r17d, whose spare flops' clocks were open, and
+ended OPEN; S24 failed on one allow entry only, which was then removed. Two
+trials between r17a and r17d, recorded in ``runs/r17-spares.rst``, were not
+kept.
 
 Runs e1 to S11 are release 2.1, the ECO of layout c2 with the patched RTL
 (``make CONFIG=haiphong_mpt_compact_eco``). The stage routes only the
@@ -124,4 +139,5 @@ checks passed on r09 (setup +44.6 ps, hold +3.0 ps), r10 and r11, and its drc
 check on r11 (setup +101.5 ps, hold +11.5 ps); its clocks check on r10 did
 not end within 40 minutes beside other runs. Run r16 is r15 with decaps in
 the fill, its database before the fill r15's byte for byte. The picture
-``layout.png`` is r16, drawn from M5 up without the supply grid.
+``layout.png`` is r17, drawn from M5 up without the supply grid, as r16's
+was.
