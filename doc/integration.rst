@@ -452,3 +452,31 @@ What is open
    * - DRC of the decap fill
      - Sign-off's deck runs on 100 of the die's 496 windows. Two further
        draws of 100 passed on r16, and no run has covered every window.
+
+Release 1.2: spare cells
+------------------------
+
+Release 1.2's layout r17 has release 1.1's outline, pins, pin order, bumps
+and SRAM row, and drops into the same slot; its figures are in the README
+(release run S25) and the record of r17, and the figures above that name
+r16 are release 1.1's. It holds 814 spare and tie cells in 37 clusters for
+a later fix made in metal and vias alone (specification, section "Spare
+cells: release 1.2").
+
+``make views`` writes ``build/views/haiphong_mpt.spares.csv``, one row per
+cell: instance, cell, cluster (the cluster's tie-low cell names it), x and
+y in um at the DEF's placement point, and orientation. The list holds every
+cell of the final DEF whose inputs all sit on a tie cell's net and whose
+outputs drive nothing, and the tie cells whose loads are all such cells;
+it is found by connection, not by name, so after a fix a spare in use
+drops out of it. ``make check-spare-list`` checks it against the final DEF
+cell by cell, and ``make check-spare-list-bad`` shows the check failing on
+a list with one spare a site off its place.
+
+For the top, the spares change nothing: they are in no scan chain, on no
+clock net and on no port's path; their clocks and inputs are tied, so they
+draw leakage only (0.09 uW at TT in S25's power report). The views,
+checked with ``make check-views`` on r17, time the same ports within the
+same bounds as r16's. The 1.2 GHz grade holds no spares, so after a metal
+fix of r17 it is no longer a drop-in for that release until it is laid
+out again with the same fix.
