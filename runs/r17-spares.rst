@@ -37,7 +37,7 @@ cells before the clock tree and the decap fill.
        edge), 12 in the channels (two each, at a quarter and three quarters
        of the SRAM height)
    * - Cells
-     - 814: 740 spares and 74 tie cells; 46 ``SDFHx1`` flops, all in the
+     - 814: 740 spares and 74 tie cells; 50 ``SDFHx1`` flops, all in the
        band; 90.4 um2
    * - Band cluster
      - 3 ``INVx2``, ``BUFx2``, 2 ``NAND2x1``, 2 ``NOR2x1``, ``AND2x2``,
