@@ -204,16 +204,31 @@ stack the OCV, so both columns are the same: worst SRAM setup +54.0 ps
 SRAM).
 
 Layout c2 under the same SRAM figures (reported, release 2.x unchanged):
-``make CONFIG=haiphong_mpt_compact min-period`` on layout c2, rebuilt byte
-for byte, with ``PERIOD_SRAM_DERATES=constraints/default/sram_derates.tcl``
-and the router's own extraction (c2 had no sign-off extraction on this
-machine at the time) gave 948.7 ps in func and 1,013.1 ps in bist, the
-BIST checkerboard fan-out ``u_l1_2.u_sram_h1.test_addr_q[0]`` into
-``wd_in[72]``. On r17's first layout the router's extraction read the same
-kind of path 37 ps slower than sign-off's, so c2's figure on sign-off's
-extraction may lie under 1.0 ns; until it is measured there, c2's minimum
-period in bist under the new SRAM figures is listed as open for release
-2.x, over 1.0 ns by the router's extraction.
+``make CONFIG=haiphong_mpt_compact min-period`` on layout c2 with
+``PERIOD_SRAM_DERATES=constraints/default/sram_derates.tcl``, by the
+router's timer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extraction
+     - func
+     - bist
+   * - Sign-off's, run S27 at commit 56fb296 (c2 rebuilt byte for byte)
+     - 943.8 ps
+     - 998.3 ps
+   * - The router's own
+     - 948.7 ps
+     - 1,013.1 ps
+
+The worst BIST path is the checkerboard fan-out
+``u_l1_2.u_sram_h1.test_addr_q[0]`` into ``wd_in[52]``; at release 1.1's
+10% derate it stands at 964.8 ps. On sign-off's extraction c2 meets 1.0 ns
+in bist by 1.7 ps, which is less than the 2.7 ps by which the router's
+timer and sign-off's disagreed on r17's functional path (54.0 against
+51.5 ps), and sign-off's own timer was not run on c2 with these figures.
+The README therefore lists c2's BIST minimum period under release 1.2's
+SRAM figures as open for release 2.x, which stays unchanged.
 
 Before and after
 ----------------

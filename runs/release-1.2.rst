@@ -66,14 +66,22 @@ Runs at the same commit
      - Layout rebuilt
    * - S26
      - ``haiphong_mpt_fast``, f4
-     - SIGNOFF PASS, 30 passed, ``PASS frozen`` against r17
+     - SIGNOFF PASS, 30 passed, ``PASS frozen`` against r17, in 31 min 54 s
+       with the own checks; figures equal S18's
      - f4's DEF 1e5ee136… and netlist ba723fe2…, S18's, byte for byte
    * - S27
      - ``haiphong_mpt_compact``, c2
-     - see below
+     - SIGNOFF PASS, 29 passed, in 26 min 30 s with the own checks;
+       figures equal S10's (setup +35.9 ps, hold +12.0 ps, 54.44 mW)
      - c2's DEF c950dba4… and netlist 85a4a848…, the recorded start,
        byte for byte
    * - S28
      - ``haiphong_mpt_compact_eco``, e2
      - see below
      - e2's DEF 7dc7887e… and netlist 19c33ac6…, byte for byte
+
+Every own check passed after S26 (``runs/fast/own_s26.txt``: the
+floorplan and scan check, the views, the virus stimulus, skew 56.9 ps, IR
+1.30%, scan, BIST, reset, CONFIG) and after S27
+(``runs/compact/own_s27.txt``). The sign-off lines are in
+``runs/fast/signoff_s26.txt`` and ``runs/compact/signoff_s27.txt``.
