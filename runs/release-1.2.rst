@@ -77,11 +77,29 @@ Runs at the same commit
        byte for byte
    * - S28
      - ``haiphong_mpt_compact_eco``, e2
-     - see below
+     - SIGNOFF PASS, 30 passed, in 30 min 22 s with the own checks;
+       figures equal E2's and S11's (setup +36.0 ps, hold +12.0 ps,
+       54.47 mW)
      - e2's DEF 7dc7887e… and netlist 19c33ac6…, byte for byte
 
 Every own check passed after S26 (``runs/fast/own_s26.txt``: the
 floorplan and scan check, the views, the virus stimulus, skew 56.9 ps, IR
 1.30%, scan, BIST, reset, CONFIG) and after S27
-(``runs/compact/own_s27.txt``). The sign-off lines are in
-``runs/fast/signoff_s26.txt`` and ``runs/compact/signoff_s27.txt``.
+(``runs/compact/own_s27.txt``), and after S28 (``runs/compact_eco/own_s28.txt``:
+the folder check ``eco-split`` with its bad inputs, the range check, the
+four proofs, equivalence of e2 with the patched RTL, the virus stimulus,
+skew, SLVT, reset, scan, BIST, IR and CONFIG). The sign-off lines are in
+``runs/fast/signoff_s26.txt``, ``runs/compact/signoff_s27.txt`` and
+``runs/compact_eco/signoff_s28.txt``.
+
+CI
+--
+
+``.ci/run`` passed in a clean clone of commit ebf8841 beside the project's
+folder, with an empty HOME, in 7 min 13 s: release 2.1's folder check and
+its bad inputs passed, and each of the three configurations passed 7 steps
+with no failure and no listed miss. For ``haiphong_mpt`` the floorplan
+step ran on r17's placement with the spares, and saw the check fail on a
+spare flop moved into a channel and on a functional flop taken off its
+chain; the early sign-off of the placed layout passed its lock,
+placement, constrained, exceptions and sdc groups with the spares in.

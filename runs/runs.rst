@@ -75,6 +75,9 @@ S23 (r17-spares.rst)                   199f95d  record run of r17d    +49.2 ps  
 r17 (r17-spares.rst)                   64b762b  GDS                   +43.4 ps    0          +15.5 ps   not read  0    8,337.5 um2
 S24 (r17-spares.rst)                   746eddb  record run of r17     +51.5 ps    0          +14.8 ps   n/a       0    8,337.5 um2
 S25 (release-1.2.rst)                  56fb296  release, r17 rebuilt  +51.5 ps    0          +14.8 ps   n/a       0    8,337.5 um2
+S26 (release-1.2.rst)                  56fb296  sign-off of f4        +17.0 ps    0          +20.3 ps   n/a       0    8,368.1 um2
+S27 (release-1.2.rst)                  56fb296  sign-off of c2        +35.9 ps    0          +12.0 ps   n/a       0    7,383.2 um2
+S28 (release-1.2.rst)                  56fb296  sign-off of e2        +36.0 ps    0          +12.0 ps   n/a       0    7,390.0 um2
 =====================================  =======  ====================  ==========  =========  =========  ========  ===  ===========
 
 Runs f1 to S14 are the 1.2 GHz grade (``make CONFIG=haiphong_mpt_fast``),
@@ -102,7 +105,9 @@ last stage; those of S23 to S25 sign-off's worst over every mode and
 corner. S23 signed off r17d, whose spare flops' clocks were open, and
 ended OPEN; S24 failed on one allow entry only, which was then removed. Two
 trials between r17a and r17d, recorded in ``runs/r17-spares.rst``, were not
-kept.
+kept. Runs S26 to S28 signed off layouts f4, c2 and e2 again from clean
+clones of release 1.2's commit, each with SIGNOFF PASS and its recorded
+figures.
 
 Runs e1 to S11 are release 2.1, the ECO of layout c2 with the patched RTL
 (``make CONFIG=haiphong_mpt_compact_eco``). The stage routes only the
