@@ -114,8 +114,9 @@ Layouts and runs
        clusters, 814 cells). Router's timer at the last stage: setup
        +43.4 ps, hold +15.5 ps, 52,212 cells, no routing violation. DEF
        md5 d760f8536748b93afef905a5380fea1b, netlist
-       8532d4afbbb3d4bff08bafb0f5a13a47; commits 746eddb and 56fb296
-       rebuilt both byte for byte.
+       8532d4afbbb3d4bff08bafb0f5a13a47. The flow files did not change
+       after 64b762b; clean checkouts of 56fb296 rebuilt both byte for byte
+       twice (runs S25 and S26).
    * - S24
      - 746eddb
      - Whole sign-off of r17 with ``--record``: 27 passed, structure
