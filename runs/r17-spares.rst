@@ -62,7 +62,14 @@ cells before the clock tree and the decap fill.
    every input tied, every output open, every site within 29.38 um of a full cluster (reach 30 um)
 
 and ``make check-spare-list`` checked the 814 rows of
-``build/views/haiphong_mpt.spares.csv`` against the same DEF.
+``build/views/haiphong_mpt.spares.csv`` against the same DEF. On the same
+outputs, ``make own-spares-bad`` rejected a copy with cluster b09 removed
+("24 band clusters against 25 expected") and one with a spare output
+loaded; ``make own-scan-spare-bad`` rejected a functional flop taken off
+chain 3 and a spare flop moved into a channel; ``make
+check-spare-list-bad`` rejected a list with one spare a site off its
+place. CI's floorplan step saw ``check-layout-spare-bad`` reject the same
+two flop edits on r17's placement (``runs/release-1.2.rst``, section CI).
 
 Layouts and runs
 ----------------
