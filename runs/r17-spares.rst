@@ -63,7 +63,7 @@ cells before the clock tree and the decap fill.
 
 and ``make check-spare-list`` checked the 814 rows of
 ``build/views/haiphong_mpt.spares.csv`` against the same DEF. On the same
-outputs, ``make own-spares-bad`` rejected a copy with cluster b09 removed
+outputs, ``make own-spares-bad`` rejected a copy with cluster b13 removed
 ("24 band clusters against 25 expected") and one with a spare output
 loaded; ``make own-scan-spare-bad`` rejected a functional flop taken off
 chain 3 and a spare flop moved into a channel; ``make
