@@ -64,8 +64,9 @@ module mpt_core_status #(
     core_busy_level <= in_reset || (init_busy && !bist_busy);
   end
 
-  // Follow the command toggle, acting only outside either reset
-  assign adopt = reg_reset_synced || core_reset_request || logic_reset;
+  // Follow the command toggle without acting during either reset or the clear after a core reset.
+  // The register block sends from a lagging or unreset view of the core, so its command can land here.
+  assign adopt = reg_reset_synced || core_reset_request || logic_reset || core_busy_level;
 
   // Echo the command a cycle after the start pulse, so that any snapshot that carries it already shows BIST busy
   always_ff @(posedge clk) begin

@@ -37,6 +37,7 @@ module mpt_lookup_path (
   logic [127:0] level2_data;
   logic         level2_clk;
   logic         output_clk;
+  logic         output_enable;
 
   assign accept = lk_valid & lk_ready;
 
@@ -110,9 +111,12 @@ module mpt_lookup_path (
   end
 
   // Output register
+  // Keep the last response through the edge at which the logic reset clears valid5
+  assign output_enable = valid5 & ~logic_reset;
+
   mpt_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (valid5),
+    .enable      (output_enable),
     .test_enable (test_enable),
     .gated_clk   (output_clk)
   );
