@@ -22,4 +22,4 @@ SPARES := 1
 
 # The spare-cell list's check against the final DEF joins the own checks
 own-checks: check-spare-list
-SPARE_LAYOUT_NAME := r17
+SPARE_LAYOUT_NAME := r18

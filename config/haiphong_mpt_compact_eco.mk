@@ -7,7 +7,7 @@ BUILD := build/compact_eco
 POWER_SOURCES := signoff/haiphong_mpt_compact.power.toml
 RUNS_DIR := runs/compact_eco
 
-# The ECO's own folder: its RTL patch, the checksums of layout c2, the
+# The ECO's own folder: its RTL patch, the checksums of its start layout, the
 # netlist patch and the proofs' inputs. The patched copy of the RTL takes
 # the patches of this folder alone.
 ECO_DIR := eco/compact_eco

@@ -120,19 +120,19 @@ $(ECO_RTL_DIR)/patched.txt: $(wildcard rtl/*.sv) $(ECO_PATCHES) | eco-split
 
 $(filter $(ECO_RTL_DIR)/%,$(DESIGN_RTL)): $(ECO_RTL_DIR)/patched.txt ;
 
-# Build layout c2 by its own configuration's rules from the frozen files, and
-# stop unless its DEF and netlist are the released ones
+# Build the start layout (c3) by its own configuration's rules, and stop
+# unless its DEF and netlist are the recorded ones
 eco-start: $(ECO_LAYOUT)/start.txt
 
 $(ECO_LAYOUT)/start.txt: FORCE
 	$(MAKE) --no-print-directory CONFIG=$(ECO_START_CONFIG) final
 	@mkdir -p $(@D)
 	@cd $(ECO_START) && md5sum -c $(CURDIR)/$(ECO_DIR)/start.md5 \
-	  || { echo "FAIL eco-start: layout c2 differs from release 2.0"; exit 1; }
+	  || { echo "FAIL eco-start: the start layout differs from its recorded checksums"; exit 1; }
 	@cp $(ECO_DIR)/start.md5 $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Derive the netlist patch from layout c2 and the patched RTL's synthesis,
+# Derive the netlist patch from the start layout and the patched RTL's synthesis,
 # and stop unless it is the committed one
 eco-patch: $(ECO_LAYOUT)/netlist_patch.tcl
 
@@ -144,7 +144,7 @@ $(ECO_LAYOUT)/netlist_patch.tcl: $(ECO_LAYOUT)/start.txt $(ECO_SYNTH_NETLIST) ec
 	  || { echo "FAIL eco-patch: the derived patch differs from $(ECO_DIR)/netlist_patch.tcl"; exit 1; }
 	@mv $@.new $@
 
-# Apply the patch to layout c2, place and route it, and write the hand-off
+# Apply the patch to the start layout, place and route it, and write the hand-off
 # layout. The stage is redone when its inputs' content changes.
 eco-layout: $(ECO_LAYOUT)/11_eco_function.odb
 

@@ -13,38 +13,39 @@ synth = "$synth"
 def = "$layout/haiphong_mpt.def"
 gds = "$layout/haiphong_mpt.gds"
 
-# Start of the ECO: layout c2 of release 2.0
+# Start of the ECO: layout c3 of release 2.0.1
 # The patch removes the gates that only the old next state of the queue's
 # second place read, so placement excepts exactly those.
 [frozen]
 start = "build/compact/flow/haiphong_mpt.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-  "_49703_", "_49710_", "_49711_", "_49712_", "_49713_", "_49714_", "_49715_", "_49718_",
-  "_49719_", "_49720_", "_49721_", "_49722_", "_49724_", "_49725_", "_49726_", "_49727_",
-  "_49728_", "_49729_", "_49738_", "_49739_", "_49740_", "_49742_", "_49743_", "_49744_",
-  "_49745_", "_49746_", "_49747_", "_49749_", "_49750_", "_49751_", "_49752_", "_49753_",
-  "_49754_", "_49755_", "_49756_", "_49757_", "_49758_", "_49759_", "_49760_", "_49770_",
-  "_49771_", "_49772_", "_49773_", "_49774_", "_49775_", "_49777_", "_49778_", "_49779_",
-  "_49780_", "_49782_", "_49783_", "_49784_", "_49785_", "_49786_", "_49787_", "_49788_",
-  "_49789_", "_49790_", "_49799_", "_49800_", "_49801_", "_49803_", "_49804_", "_49805_",
-  "_49806_", "_49807_", "_49809_", "_49810_", "_49811_", "_49812_", "_49813_", "_49814_",
-  "_49815_", "_49816_", "_49817_", "_49818_", "_49819_", "_68489_", "_68490_", "_68491_",
-  "_68492_", "_68493_", "_68494_", "_68495_"
+  "hold12376", "_49898_", "_49897_", "_49895_", "_49896_", "hold12648", "_49894_", "_49893_",
+  "_49891_", "_49892_", "hold12271", "_49890_", "_49889_", "_49883_", "_49881_", "_49880_",
+  "_49887_", "_49886_", "_49885_", "_49884_", "_49879_", "hold11056", "_68559_", "_68558_",
+  "_68557_", "_68556_", "_68555_", "_68554_", "_68553_", "_49871_", "_49870_", "_49869_",
+  "_49868_", "_49867_", "_49866_", "_49865_", "_49864_", "_49863_", "_49862_", "_49861_",
+  "_49860_", "_49859_", "_49858_", "_49857_", "_49856_", "_49855_", "_49854_", "_49852_",
+  "_49851_", "_49850_", "_49845_", "_68546_", "_68545_", "_68543_", "_68542_", "_68539_",
+  "_49842_", "_49841_", "_49840_", "_49839_", "_49838_", "_49837_", "_49836_", "_49835_",
+  "_49834_", "_49833_", "_49832_", "_49831_", "_49829_", "_49828_", "_49827_", "_49826_",
+  "_49825_", "_49824_", "_49823_", "_49822_", "_49812_", "_49811_", "_49810_", "_49809_",
+  "_49808_", "_49807_", "_49806_", "_49805_", "_49804_", "_49803_", "_49802_", "_49800_",
+  "_49799_", "_49798_", "_49797_", "_49795_", "_49793_", "_49792_", "_49791_"
 ]
-reason = "gates of the old next state of second_index and head_half that the netlist patch removes, and nothing else reads"
+reason = "gates and hold buffers of the old next state of second_index and head_half that the netlist patch removes, and nothing else reads"
 
 # Size of the ECO, set from the netlist patch before its first sign-off run:
-# 168 cells added and 84 removed, none resized or moved, and 498 nets whose
+# 178 cells added and 95 removed, none resized or moved, and 530 nets whose
 # pins change. Post-route repair may add 32 cells and resize 50, and the
 # router may open 102 more nets.
 [[goal]]
 figure = "cells_added"
-max = 200
+max = 210
 
 [[goal]]
 figure = "cells_removed"
-max = 84
+max = 95
 
 [[goal]]
 figure = "cells_resized"
@@ -56,7 +57,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 600
+max = 632
 
 # Modes
 [[mode]]

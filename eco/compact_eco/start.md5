@@ -1,2 +1,2 @@
-c950dba4616d3ce9019bd5127699b49a  haiphong_mpt.def
-85a4a848cf1369a7d80b3b1ccfcd9dcb  haiphong_mpt.v
+92c97306a58bc3ff755aa89d847cc64f  haiphong_mpt.def
+2021d2179378c42434d92e0fdbc67c4d  haiphong_mpt.v
