@@ -262,6 +262,23 @@ arrived.
        transfer may be taken in reset, and every held request must be taken
        in the first ready cycle after the reset.
      - Case (c), DR-7, R-3
+   * - ``+test=bist_in_reset +seed=11``
+     - 12 core resets of exactly 4 cycles in mid-traffic, each with a BIST
+       start taken at the first or second ``reg_clk`` edge after ``rst_n``
+       falls. The fall lands 0 to 2 core cycles plus a random fraction of a
+       period after a ``reg_clk`` edge, so the rounds meet both clocks at
+       different phases. Each start must be acknowledged within 8 edges,
+       the readies must rise at the end of the clear, and BIST_STATUS must
+       read zero and INIT_STATUS 0x2 afterwards.
+     - Interface, requests meeting a reset or BIST
+   * - ``+test=reset_hold +seed=12``
+     - 6 core resets of 6 cycles, each after a burst of 8 lookups of
+       distinct entries on all three ports, with ``rst_n`` falling in the
+       cycle that ends 1, 2 or 3 edges after the edge that takes the last
+       lookup. The reset drops the lookups in flight. From the last response
+       before the reset until the first one after it, ``lkN_rsp_data`` must
+       keep its value in every cycle.
+     - Interface, lookups
 
 You run them all with ``make sim``, which builds the bench in
 ``build/tb/`` and runs each line of ``tests/cases/bench_runs.txt`` in both
@@ -276,8 +293,10 @@ What the bench does not check
 The bench sees only the ports. It does not check the SRAM enables around
 changes of the BIST select (DR-4 asks for an assertion there, which belongs
 inside the design), the clock and power findings DR-8 and DR-9, or timing.
-It does not compare ``lkN_rsp_data`` with a held value across a core reset,
-because the interface document does not say whether a reset clears it. After
+Its monitor stops comparing ``lkN_rsp_data`` with the held value at a core
+reset. The ``reset_hold`` run carries that comparison through the reset, since
+the interface document (section "Lookups") has the data hold its last value
+while ``lkN_rsp_valid`` is low. After
 a register reset it waits 16 ``reg_clk`` cycles before it reads status, since
 the status copies restart then and the interface document gives no value for
 a read in between. The high-water mark is checked only against bounds (at

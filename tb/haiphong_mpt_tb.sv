@@ -2488,6 +2488,138 @@ module haiphong_mpt_tb;
     sweep_table("after the register resets");
   endtask
 
+  // BIST start taken while a short core reset acts. It is acknowledged and
+  // never runs, so the readies rise at the end of the clear and BIST_STATUS
+  // stays zero.
+  task automatic test_bist_in_reset();
+    bit [31:0] data;
+    bit pulse_done;
+    int unsigned runs_before;
+    int unsigned waited;
+    int lead;
+    int take_edge;
+    real fraction;
+    fill_table();
+    for (int round = 0; round < 12; round++) begin
+      random_traffic(100 + int'(rng.below(300)), 60, 60, 20);
+      runs_before = bist_runs;
+      lead = round % 3;
+      take_edge = 1 + (round / 3) % 2;
+      fraction = 0.05 + 0.9 * real'(rng.below(1000)) / 1000.0;
+
+      // Drop rst_n within the reg_clk cycle that starts here, and take the
+      // write at the first or second reg_clk edge after it
+      @(posedge reg_clk);
+      pulse_done = 0;
+      fork
+        begin
+          #(lead * period_ns);
+          core_reset_pulse(fraction, 4);
+          pulse_done = 1;
+        end
+      join_none
+      if (take_edge == 2)
+        @(posedge reg_clk);
+      reg_access(1, ADDR_BIST_CTRL, 32'h1, data, 1, BIST_ACK_MAX);
+      note($sformatf("round %0d: BIST start taken at reg_clk edge %0d after rst_n fell, acknowledged after %0d reg_clk cycles",
+                     round, take_edge, last_ack_latency));
+      wait (pulse_done);
+
+      // Expect the readies back at the end of the clear
+      waited = 0;
+      while (core_state != CORE_RUN && waited < CLEAR_RISE_MAX + 8) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (core_state != CORE_RUN) begin
+        fail($sformatf("round %0d: readies still low %0d cycles after rst_n rose, after a BIST start taken during the reset",
+                       round, cycle - reset_rise_cycle));
+        wait_run(BIST_HOLD_MAX + 1000);
+      end
+      if (bist_runs != runs_before)
+        fail($sformatf("round %0d: BIST ran after a start taken during the core reset", round));
+      wait_cycles(32);
+      expect_reg(ADDR_BIST_STATUS, 32'h0, $sformatf("round %0d: BIST_STATUS after a start taken during the core reset", round));
+      expect_reg(ADDR_INIT_STATUS, 32'h2, $sformatf("round %0d: INIT_STATUS after the clear", round));
+    end
+    sweep_table("after BIST starts taken during core resets");
+  endtask
+
+  // Response data watch that, unlike the monitor's, runs on through a core
+  // reset: lkN_rsp_data keeps the last response until the next one
+  bit held_watch = 0;
+  bit held_known [LOOKUP_PORTS] = '{default: 0};
+  logic [127:0] held_data [LOOKUP_PORTS];
+  int unsigned held_checks = 0;
+
+  always @(posedge clk) begin
+    if (held_watch)
+      for (int port = 0; port < LOOKUP_PORTS; port++) begin
+        if (lk_rsp_valid[port] === 1'b1) begin
+          held_data[port] = lk_rsp_data[port];
+          held_known[port] = 1;
+        end else if (held_known[port]) begin
+          held_checks++;
+          if (lk_rsp_data[port] !== held_data[port]) begin
+            fail($sformatf("lk%0d_rsp_data changed from %032h to %032h while lk%0d_rsp_valid was low, since the last response",
+                           port, held_data[port], lk_rsp_data[port], port));
+            held_data[port] = lk_rsp_data[port];
+          end
+        end
+      end
+  end
+
+  // Response data held through core resets that drop lookups in flight.
+  // Every lookup port takes 8 lookups of distinct entries back to back, and
+  // rst_n falls in the cycle that ends one to three edges after the edge
+  // that takes the last of them.
+  task automatic test_reset_hold();
+    int unsigned first;
+    int unsigned last;
+    int shift;
+    real fraction;
+    bit [8:0] addr;
+    fill_table();
+    held_watch = 1;
+    for (int round = 0; round < 6; round++) begin
+      wait_quiet();
+      wait_cycles(12);
+      shift = round % 3 - 1;
+      fraction = round < 3 ? 0.3 : 0.7;
+
+      // Plan the bursts on distinct entries
+      first = cycle + 10;
+      last = first + 7;
+      addr = 9'(rng.below(ENTRIES));
+      for (int port = 0; port < LOOKUP_PORTS; port++)
+        for (int k = 0; k < 8; k++) begin
+          plan_lookup[longint'(first + k) * 4 + port] = addr;
+          addr = addr + 9'd37;
+        end
+      for (int port = 0; port < LOOKUP_PORTS; port++)
+        if (model.peek(plan_lookup[longint'(last - 1) * 4 + port])
+            == model.peek(plan_lookup[longint'(last) * 4 + port]))
+          note($sformatf("lk%0d: the last two entries of the burst hold the same data", port));
+
+      // Drop rst_n between edges last + shift + 1 and last + shift + 2
+      wait_cycles(last + 1 + shift - cycle);
+      note($sformatf("round %0d: bursts taken in cycles %0d to %0d, rst_n falls in cycle %0d",
+                     round, first, last, last + shift + 2));
+      core_reset_pulse(fraction, 6);
+      wait_run(500);
+
+      // Close the watch of each port with one lookup of the cleared table
+      wait_cycles(4);
+      for (int port = 0; port < LOOKUP_PORTS; port++)
+        plan_lookup[longint'(cycle + 4) * 4 + port] = 9'(rng.below(ENTRIES));
+      wait_cycles(16);
+      fill_table();
+    end
+    note($sformatf("response data held in %0d port cycles with lkN_rsp_valid low", held_checks));
+    held_watch = 0;
+    sweep_table("after the resets that dropped lookups");
+  endtask
+
   // Watchdog
   task automatic watchdog(int unsigned limit_cycles);
     #(limit_cycles * period_ns);
@@ -2672,6 +2804,8 @@ module haiphong_mpt_tb;
       "turns": test_turns();
       "reset_bist": test_reset_bist();
       "reset_edges": test_reset_edges();
+      "bist_in_reset": test_bist_in_reset();
+      "reset_hold": test_reset_hold();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
