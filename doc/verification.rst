@@ -303,6 +303,51 @@ a read in between. The high-water mark is checked only against bounds (at
 least 4 after a burst of 8 back-to-back updates, at most ``CACHE_DEPTH``),
 since its exact value depends on drain order.
 
+Power-up bench
+--------------
+
+The main bench starts from both resets held at time zero and never reaches
+inside the design, because it also runs on netlists. A power-up can leave
+the register block in any state until ``reg_rst_n`` acts, and a state in
+which it sends a command before then is reached only by setting its flops.
+``tb/powerup_tb.sv`` does this. It runs ``clk`` and ``reg_clk`` from time
+zero (``reg_clk`` first rising at three quarters of its period), holds
+``rst_n`` low over the first 4 ``clk`` edges and ``reg_rst_n`` low for 10
+``reg_clk`` periods, and makes no request. It fails unless all five readies
+rise together 257 to 260 ``clk`` edges after the first edge after ``rst_n``
+rises and stay high for 300 cycles, and BIST_STATUS then reads zero and
+INIT_STATUS 0x2. At the default periods (1.0 and 4.0 ns) the readies rise at
+263.5 ns.
+
+Each run starts from one of these states:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - State
+     - Flops at time zero
+   * - ``given``
+     - Every flop at 0, except the register block's start-wait flag
+       (``u_regs.start_wait_q``) and the output of its snapshot-toggle
+       synchronizer (``u_regs.u_snapshot_sync.q``), which are at 1
+   * - ``zero``
+     - Every flop at 0
+   * - ``random:N``
+     - Every flop random, from Verilator's seed N
+
+The design's assertions are held off until ``rst_n`` rises, because a random
+state can break their invariants before the reset acts.
+
+``make sim-powerup`` builds the bench in Verilator with the configuration's
+depth and periods and runs the states ``given``, ``zero`` and ``random:1``
+to ``random:6``. ``make sim-powerup-bad`` runs the ``given`` state on the
+core side of the register crossings as it was before the command was held
+off through the table clear (``tests/cases/powerup/``), and passes only if
+the bench fails there on the readies. In that state the old module starts
+BIST before the clear ends, so the readies are still low at the 261st edge
+and BIST_STATUS reads 0x1. The check is not part of CI.
+
 Results
 -------
 

@@ -88,6 +88,62 @@ sim-windows-bad:
 	if ! grep -q "outside" $(TB_BUILD)/windows_bad/check.log; then echo "FAIL: the window check failed, but not on a window"; exit 1; fi; \
 	echo "PASS: the window check rejected the bad input"
 
+# Power-up with the register block's flops set before its own reset acts,
+# by a directed bench that writes two of them by name. The main bench runs on
+# netlists too and never reaches inside the design.
+POWERUP_SOURCES = tb/fakeram_256x128.sv tb/icg_model.sv $(1) tb/powerup_tb.sv
+POWERUP_BAD_RTL := $(patsubst rtl/mpt_core_status.sv,tests/cases/powerup/mpt_core_status_unguarded.sv,$(TB_RTL))
+POWERUP_STATES ?= given zero random:1 random:2 random:3 random:4 random:5 random:6
+
+# Build the bench from the RTL in $(2) into folder $(1), then run each state
+# of $(3) there; a state is given (two flops set over zeros), zero, or
+# random:SEED
+define powerup_run
+@mkdir -p $(1)
+@printf '%s\n' $(call POWERUP_SOURCES,$(2)) > $(1)/files.f
+@echo "Building the power-up bench in $(1)"
+@$(VERILATOR) --binary --timing -j 2 --timescale 1ns/1ps --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
+  $(TB_DEFINES) --top-module powerup_tb -Mdir $(1)/obj -f $(1)/files.f \
+  > $(1)/build.log 2>&1 || { tail -40 $(1)/build.log; exit 1; }
+@failed=0; count=0; \
+for state in $(3); do \
+  count=$$((count + 1)); \
+  case $$state in \
+    random:*) args="+state=random +verilator+rand+reset+2 +verilator+seed+$${state#random:}" ;; \
+    *) args="+state=$$state +verilator+rand+reset+0" ;; \
+  esac; \
+  log=$(1)/$${state/:/_}.log; \
+  start=$$(date +%s.%N); \
+  timeout 60 $(1)/obj/Vpowerup_tb $$args $(TB_PERIOD_ARGS) > $$log 2>&1; status=$$?; \
+  end=$$(date +%s.%N); \
+  if [ $$status -eq 0 ] && [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ]; then verdict=pass; \
+  else verdict=FAIL; failed=$$((failed + 1)); fi; \
+  printf 'power-up %-4s %6.2f s  %s\n' $$verdict $$(echo "$$end - $$start" | bc) "$$state"; \
+  grep -h '^readies high\|^CONFIG\|^BIST_STATUS' $$log | sed 's/^/    /'; \
+  [ $$verdict = FAIL ] && grep -m 3 'BENCH FAIL' $$log | sed 's/^/    /'; \
+done; \
+echo "power-up: $$failed of $$count runs failed"; [ $$failed -eq 0 ]
+endef
+
+.PHONY: sim-powerup sim-powerup-bad
+
+sim-powerup:
+	$(call powerup_run,$(TB_BUILD)/powerup,$(TB_RTL),$(POWERUP_STATES))
+
+# Show that the power-up check fails on the core-side status module from
+# before the command was held off through the table clear
+sim-powerup-bad:
+	@mkdir -p $(TB_BUILD)/powerup_bad
+	@$(MAKE) --no-print-directory powerup-bad-run 2>&1 | tee $(TB_BUILD)/powerup_bad/check.log; status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 0 ]; then echo "FAIL: the power-up check passed a bad input"; exit 1; fi; \
+	if ! grep -q "readies are still low" $(TB_BUILD)/powerup_bad/check.log; then \
+	  echo "FAIL: the power-up check failed, but not on the readies"; exit 1; fi; \
+	echo "PASS: the power-up check rejected the bad input"
+
+.PHONY: powerup-bad-run
+powerup-bad-run:
+	$(call powerup_run,$(TB_BUILD)/powerup_bad,$(POWERUP_BAD_RTL),given)
+
 # Whole bench at each write-cache depth of the accepted range, outside CI
 # (DEPTHS="4 5" for the depths below it)
 DEPTHS ?= 6 7 8 9 10 11 12
