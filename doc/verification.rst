@@ -262,6 +262,23 @@ arrived.
        transfer may be taken in reset, and every held request must be taken
        in the first ready cycle after the reset.
      - Case (c), DR-7, R-3
+   * - ``+test=bist_in_reset +seed=11``
+     - 12 core resets of exactly 4 cycles in mid-traffic, each with a BIST
+       start taken at the first or second ``reg_clk`` edge after ``rst_n``
+       falls. The fall lands 0 to 2 core cycles plus a random fraction of a
+       period after a ``reg_clk`` edge, so the rounds meet both clocks at
+       different phases. Each start must be acknowledged within 8 edges,
+       the readies must rise at the end of the clear, and BIST_STATUS must
+       read zero and INIT_STATUS 0x2 afterwards.
+     - Interface, requests meeting a reset or BIST
+   * - ``+test=reset_hold +seed=12``
+     - 6 core resets of 6 cycles, each after a burst of 8 lookups of
+       distinct entries on all three ports, with ``rst_n`` falling in the
+       cycle that ends 1, 2 or 3 edges after the edge that takes the last
+       lookup. The reset drops the lookups in flight. From the last response
+       before the reset until the first one after it, ``lkN_rsp_data`` must
+       keep its value in every cycle.
+     - Interface, lookups
 
 You run them all with ``make sim``, which builds the bench in
 ``build/tb/`` and runs each line of ``tests/cases/bench_runs.txt`` in both
@@ -276,13 +293,60 @@ What the bench does not check
 The bench sees only the ports. It does not check the SRAM enables around
 changes of the BIST select (DR-4 asks for an assertion there, which belongs
 inside the design), the clock and power findings DR-8 and DR-9, or timing.
-It does not compare ``lkN_rsp_data`` with a held value across a core reset,
-because the interface document does not say whether a reset clears it. After
+Its monitor stops comparing ``lkN_rsp_data`` with the held value at a core
+reset. The ``reset_hold`` run carries that comparison through the reset, since
+the interface document (section "Lookups") has the data hold its last value
+while ``lkN_rsp_valid`` is low. After
 a register reset it waits 16 ``reg_clk`` cycles before it reads status, since
 the status copies restart then and the interface document gives no value for
 a read in between. The high-water mark is checked only against bounds (at
 least 4 after a burst of 8 back-to-back updates, at most ``CACHE_DEPTH``),
 since its exact value depends on drain order.
+
+Power-up bench
+--------------
+
+The main bench starts from both resets held at time zero and never reaches
+inside the design, because it also runs on netlists. A power-up can leave
+the register block in any state until ``reg_rst_n`` acts, and a state in
+which it sends a command before then is reached only by setting its flops.
+``tb/powerup_tb.sv`` does this. It runs ``clk`` and ``reg_clk`` from time
+zero (``reg_clk`` first rising at three quarters of its period), holds
+``rst_n`` low over the first 4 ``clk`` edges and ``reg_rst_n`` low for 10
+``reg_clk`` periods, and makes no request. It fails unless all five readies
+rise together 257 to 260 ``clk`` edges after the first edge after ``rst_n``
+rises and stay high for 300 cycles, and BIST_STATUS then reads zero and
+INIT_STATUS 0x2. At the default periods (1.0 and 4.0 ns) the readies rise at
+263.5 ns.
+
+Each run starts from one of these states:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - State
+     - Flops at time zero
+   * - ``given``
+     - Every flop at 0, except the register block's start-wait flag
+       (``u_regs.start_wait_q``) and the output of its snapshot-toggle
+       synchronizer (``u_regs.u_snapshot_sync.q``), which are at 1
+   * - ``zero``
+     - Every flop at 0
+   * - ``random:N``
+     - Every flop random, from Verilator's seed N
+
+The design's assertions are held off until ``rst_n`` rises, because a random
+state can break their invariants before the reset acts.
+
+``make sim-powerup`` builds the bench in Verilator with the configuration's
+depth and periods and runs the states ``given``, ``zero`` and ``random:1``
+to ``random:6``. ``make sim-powerup-bad`` runs the ``given`` state on the
+core side of the register crossings as it was before the command was held
+off through the table clear (``tests/cases/powerup/``), and passes only if
+the bench fails there on the readies. In that state the old module starts
+BIST before the clear ends, so the readies are still low at the 261st edge
+and BIST_STATUS reads 0x1. The check is not part of CI.
 
 Results
 -------
