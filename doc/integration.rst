@@ -386,18 +386,23 @@ Resets
 ------
 
 The clock of a domain must run during its reset, and each reset must be held
-low for at least 4 cycles of its clock. The two resets are independent: a
-core reset alone leaves the register port working, and a register reset
-alone leaves lookups, updates and a BIST run working.
+low for at least 4 cycles of its clock. At power-up, keep the order of the
+two resets that the interface document gives (section "Reset"), which also
+lets ``reg_clk`` stay stopped if the register port is never used. Otherwise
+the two resets are independent: a core reset alone leaves the register port
+working, and a register reset alone leaves lookups, updates and a BIST run
+working. Edges are counted as in the interface document.
 
-#. Core reset: the ready outputs fall at the third or fourth ``clk`` edge
-   after ``rst_n`` falls, and requests in flight are dropped. Two to three
-   edges after ``rst_n`` rises the logic leaves reset, and the table is
-   cleared to zero in 256 cycles. The ready outputs rise in the cycle after
-   the clear, and INIT_STATUS.done then reads 1.
-#. Register reset: ``reg_ack`` is held low from the third or fourth
-   ``reg_clk`` edge after ``reg_rst_n`` falls. The register block takes a new
-   request from the first ``reg_clk`` edge after its logic leaves reset.
+#. Core reset: every ``lkN_ready`` and ``upN_ready`` is low from the 4th or
+   5th ``clk`` edge after ``rst_n`` falls, the edge from which the core logic
+   is reset, and requests in flight are dropped. From the 4th or 5th edge
+   after ``rst_n`` rises the logic is out of reset, and the table is cleared
+   to zero in 256 cycles. The ready outputs are high from the cycle after the
+   clear, and INIT_STATUS.done then reads 1.
+#. Register reset: ``reg_ack`` is low from the 4th or 5th ``reg_clk`` edge
+   after ``reg_rst_n`` falls. The register block takes a new request from the
+   4th or 5th ``reg_clk`` edge after ``reg_rst_n`` rises, the first at which
+   its logic is out of reset.
 
 Test
 ----

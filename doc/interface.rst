@@ -12,7 +12,10 @@ Ports
 
 A transfer on a valid/ready port happens at a rising edge of ``clk`` at
 which valid and ready are both high. Cycle 0 of a request is the cycle that
-ends with that edge. Every output comes straight from a flip-flop.
+ends with that edge. Before the transfer, a requester may lower valid or
+change the address and data. Every output comes straight from a flip-flop.
+An output is high or low at an edge by the value sampled there, as for a
+transfer.
 
 .. list-table::
    :header-rows: 1
@@ -137,9 +140,9 @@ Lookup traffic rule
 
 A lookup port is within its rate when it carries at most 4 + floor(n/2)
 lookups in any n consecutive cycles. This allows bursts of 8 back-to-back
-lookups and one lookup every two cycles sustained. Within this rate
-``lkN_ready`` is never low except during a core reset, the table clear that
-follows it, and BIST.
+lookups and one lookup every two cycles sustained. ``lkN_ready`` is high in
+every cycle in which one more lookup keeps the port within this rate, except
+during a core reset, the table clear that follows it, and BIST.
 
 A port above its rate can hold up the drains of the write caches of the
 memories that it reads. The block meters each port with a level L, counted
@@ -169,8 +172,10 @@ compact derivative, as the CONFIG register gives it. An update port is within it
 most ``CACHE_DEPTH`` updates in any n < R consecutive cycles, and at most
 ``CACHE_DEPTH`` + floor((n - R)/4) in any n >= R cycles, with R = 20. This
 allows a burst of ``CACHE_DEPTH`` and one update every four cycles sustained.
-Within the rule ``upN_ready`` never falls, whatever the lookup ports do
-within their rates. R is the credit round trip, from the transfer to the
+Outside a core reset, the table clear that follows it and BIST, ``upN_ready``
+is high in every cycle in which one more update keeps the port within its
+rule, whatever the lookup ports do within their rates, while the other update
+port keeps its own rule. R is the credit round trip, from the transfer to the
 return of the write cache entry that it used, in the worst case under
 lookups within their rates; the specification derives it.
 
@@ -207,8 +212,8 @@ cycles from the first request's cycle 0 to the second's.
        written to the SRAMs
      - The lookup returns the updated data. Drains are not visible.
    * - Update when a write cache is full
-     - ``upN_ready`` is low and the update waits. Within the update rule this
-       does not happen.
+     - ``upN_ready`` is low and the update waits. An update that keeps its
+       port within the update rule never waits (see Update traffic rule).
    * - Lookups above their rate while write caches wait
      - ``lkN_ready`` of a port above its rate falls for single cycles, so
        that the updates keep draining.
@@ -218,37 +223,46 @@ Reset
 
 Both resets are taken into their clock domains by synchronizers, at
 assertion as well as at release, so every output changes only at a clock
-edge. The clock of the domain must run during its reset. The reset must be
-held low for at least 4 cycles of its clock.
+edge. The clock of a domain must run during its reset, and the reset must be
+held low for at least 4 cycles of that clock. ``reg_clk`` may stay stopped
+from power-up if the register port is never used. The core, its reset
+included, then works alone.
+
+At power-up, ``reg_rst_n`` must be low from the start and ``reg_clk`` must be
+running by the time ``rst_n`` rises, unless ``reg_clk`` stays stopped as
+above. If ``reg_clk`` is started later, reset the core after the register
+reset has acted. Until its own reset has acted, the register block can send
+a BIST start, and the core ignores one only during its reset and the table
+clear that follows it.
 
 Core reset
 ~~~~~~~~~~
 
-After ``rst_n`` falls, the synchronized reset request rises at the second or
-third ``clk`` edge. At the next edge every ``lkN_ready`` and ``upN_ready``
-falls. The core logic is reset from the edge after that. A request
-transferred at the last edge before the logic reset, like every request in
-flight, is dropped: lookups accepted up to that edge and not yet answered get
-no response, and ``lkN_rsp_valid`` is low from the logic reset on. No
-transfer is taken at an edge at which the logic is in reset.
+After ``rst_n`` falls, every ``lkN_ready`` and ``upN_ready`` is low from the
+4th or 5th ``clk`` edge, the edge from which the core logic is reset. A
+request transferred at an earlier edge and still in flight is dropped:
+lookups whose response is due after that edge get none, so
+``lkN_rsp_valid`` is low from the next edge on, and ``lkN_rsp_data`` keeps
+its last value. No transfer is taken at an edge at which the logic is in
+reset.
 
-After ``rst_n`` rises, the logic leaves reset two to three edges later, and
-the table is then cleared to zero in 256 cycles. The ready outputs rise in the
-cycle after the clear ends. The first request may transfer at that first
-ready edge. A core reset alone does not affect the register port, which keeps
-answering. INIT_STATUS.busy reads 1 from shortly after ``rst_n`` falls until
-the clear ends.
+After ``rst_n`` rises, the logic is out of reset from the 4th or 5th edge,
+and the table is then cleared to zero in 256 cycles. The ready outputs are
+high from the cycle after the clear ends, the 260th or 261st edge, and the
+first request may transfer at that edge. A core reset alone does not affect
+the register port, which keeps answering. INIT_STATUS.busy reads 1 from
+shortly after ``rst_n`` falls until the clear ends.
 
 Register reset
 ~~~~~~~~~~~~~~
 
-After ``reg_rst_n`` falls, the synchronized request rises at the second or
-third ``reg_clk`` edge, ``reg_ack`` is held low from the next edge, and the
-register block is reset from the edge after that. A register request in
-progress is dropped without an acknowledge. The register block takes a new
-request from the first ``reg_clk`` edge after its logic leaves reset. A
-register reset alone does not affect lookups, updates or a BIST run in
-progress, and issues no command to the core.
+After ``reg_rst_n`` falls, ``reg_ack`` is low from the 4th or 5th ``reg_clk``
+edge, the edge from which the register block is reset. A register request in
+progress is dropped without an acknowledge. After ``reg_rst_n`` rises, the
+register block takes a new request from the 4th or 5th edge, the first at
+which its logic is out of reset. A register reset alone does not affect
+lookups, updates or a BIST run in progress, and issues no command to the
+core.
 
 Register port
 -------------
@@ -298,7 +312,8 @@ are ignored and acknowledged.
    * - 0x0010
      - INIT_STATUS
      - RO
-     - Bit 0 busy (core in reset or clearing the table); bit 1 done
+     - Bit 0 busy (core in reset or clearing the table); bit 1 done (the
+       last table clear has ended and no clear is running)
    * - 0x0014
      - CACHE_HWM
      - RO
@@ -328,7 +343,9 @@ Requests meeting a reset or BIST
      - Taken and served normally. The table reads zero.
    * - Register request in the cycle in which ``reg_rst_n`` falls
      - Acknowledged if its acknowledge edge comes before ``reg_ack`` is held
-       low, else dropped. The requester must raise it again after the reset.
+       low, else dropped. The requester must raise it again after the reset,
+       or hold it. A held request is taken as a new one from the first edge
+       at which the register logic is out of reset.
    * - Register request in the first ``reg_clk`` cycle after its reset ends
      - Taken and served normally.
    * - Register read during a core reset
@@ -338,7 +355,9 @@ Requests meeting a reset or BIST
        it, or overtaken by a core reset
      - Acknowledged. BIST does not run.
    * - BIST start while BIST runs
-     - Acknowledged and ignored.
+     - Acknowledged as any start, and ignored. A start taken within 6 ``clk``
+       cycles before the ready outputs rise at the end of the run may start a
+       new run instead.
    * - Lookups and updates during a register reset
      - Served normally.
    * - BIST started with lookups and updates in flight
@@ -399,11 +418,12 @@ in the first column, and ``clk`` cycles are at 0.833 ns.
    * - BIST start write to every ready low
      -
      - low from the 6th ``clk`` edge after the edge that takes the write
-       (4.2 to 5.0 ns)
+       (4.2 to 5.0 ns). A write taken by the 9th edge after ``reg_rst_n``
+       rises: from the 6th ``clk`` edge after the 9th or 10th edge.
      - same ``clk`` edges
    * - ``reg_rst_n`` falling to ``reg_ack`` held low
-     - from the 3rd or 4th edge
-     - 8 to 16 ns
+     - from the 4th or 5th edge
+     - 12 to 20 ns
      - same
    * - ``reg_rst_n`` rising to the first request taken
      - the 4th or 5th edge
@@ -418,7 +438,7 @@ in the first column, and ``clk`` cycles are at 0.833 ns.
      - 12 ns, 14.4 ``clk`` cycles
      - about 3 (a late synchronizer can make it 4)
    * - Change in core status to its copy in the status registers
-     - fewer than 6
+     - fewer than 6 periods
      - at most 22.3 ns, 26.8 ``clk`` cycles
      - at most 22.0 ns
    * - ``rst_n`` falling to INIT_STATUS.busy in its copy
@@ -428,19 +448,20 @@ in the first column, and ``clk`` cycles are at 0.833 ns.
 
 Times are given at the nominal periods. The bench runs ``reg_clk`` at
 4.01 ns in release 1.x, where the longest change to its copy reads 22.05 ns,
-still within the 6 edges.
+still within 6 periods.
 
-A read taken at a ``reg_clk`` edge after a copy changes returns the new
-value. The figures are bounds, and they follow from the crossings. Each
-direction has a two-flop synchronizer. The core answers each status copy
-within three ``clk`` cycles, at most 2.5 ns, which is before the next
-``reg_clk`` edge, so the register block takes a copy at exactly every third
-edge. A BIST start write is in the core's status from the fifth ``clk`` edge
-after the edge that takes it. The next copy that the core takes reaches the
-register block 4, 5 or 6 ``reg_clk`` edges after the write, depending on
+A copy is taken at a ``reg_clk`` edge as a request is, and a read taken at a
+later edge returns it. The figures are bounds, and they follow from the
+crossings. Each direction has a two-flop synchronizer. The core answers each
+status copy within three ``clk`` cycles, at most 2.5 ns, which is before the
+next ``reg_clk`` edge, so the register block takes a copy at exactly every
+third edge. A BIST start write is in the core's status from the fifth ``clk``
+edge after the edge that takes it. The next copy that the core takes reaches
+the register block 4, 5 or 6 ``reg_clk`` edges after the write, depending on
 where the write falls among the copies, and ``reg_ack`` follows two edges
 later. After a register reset the register block waits for the first copy
-taken since the reset.
+taken since the reset. Until that copy (the 8th or 9th edge after
+``reg_rst_n`` rises), a status read may return a value from before the reset.
 
 The rows that count from ``reg_rst_n`` allow for a synchronizer flop that
 resolves one edge late, as the Reset section does. The other rows assume

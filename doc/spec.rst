@@ -299,13 +299,30 @@ Register block and crossings
 
 The register block (``mpt_regs``) runs on ``reg_clk``, and its partner in
 the core (``mpt_core_status``) on ``clk``. Commands cross as a toggle on a
-two-flop synchronizer. The core acts when the synchronized toggle differs
-from its last-seen copy. During its own logic reset, and while the
-synchronized register-reset level is high, the core's copy adopts the toggle
-without acting, so that a reset of either domain alone never creates a
-command. The register-reset level reaches the core (two flops, at most 3 ns)
-well before the toggle can change after a register reset (one ``reg_clk``
-cycle, 4 ns, and two more flops).
+two-flop synchronizer. The core starts BIST when the synchronized toggle
+differs from its last-seen copy. Its copy follows the toggle without acting
+in three cases:
+
+* while the synchronized register-reset level is high,
+* while the core's reset request or logic reset is high,
+* while the core's busy level is high. This registered level covers the core
+  reset and the table clear after it, and falls one cycle after that clear
+  ends. It does not cover the clear after a BIST run.
+
+The first two keep a reset of either domain alone from creating a command.
+The register-reset level reaches the core (two flops, at most 3 ns) well
+before the toggle can change after a register reset (one ``reg_clk`` cycle,
+4 ns, and two more flops). The third covers a start that the register block
+sends from a stale view of the core. It sends a start only when its
+synchronized copy of the busy level is low and the last command has been
+echoed, and that copy lags the core by up to three ``reg_clk`` edges, so a
+start written just before a core reset reaches the core during the reset or
+the clear. Until its own reset has acted at power-up, the register block can
+also send from an unknown state. The BIST engine is idle during the clear
+after a core reset, so without the third case it would take such a start and
+run BIST once the clear ends. The power-up case relies on the register reset
+acting before that clear ends, which the interface document requires of the
+order of the resets.
 
 Status crosses as held data qualified by a toggle. The core takes a snapshot
 of its status (BIST busy, done, pass and fail flags, initialization, cache
@@ -313,10 +330,10 @@ high-water marks and the last command toggle that it acted on), flips the
 snapshot toggle, and holds the snapshot until the register block echoes the
 toggle back. A BIST start write is acknowledged only when a snapshot whose
 command echo matches the new toggle has arrived, so a poll after the
-acknowledge never reads the previous run's result. The register block also
-synchronizes a level that is high while the core is in reset or clearing the
-table. While it is high the status copies read zero, INIT_STATUS.busy reads
-1, and a BIST start write is acknowledged at once with no effect.
+acknowledge never reads the previous run's result. While the register
+block's copy of the core's busy level is high, the status copies read zero,
+INIT_STATUS.busy reads 1, and a BIST start write is acknowledged at once with
+no effect.
 
 BIST
 ----
