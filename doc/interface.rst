@@ -353,7 +353,10 @@ Requests meeting a reset or BIST
        INIT_STATUS.busy reads 1.
    * - BIST start written during a core reset or the table clear after
        it, or overtaken by a core reset
-     - Acknowledged. BIST does not run.
+     - Acknowledged. BIST does not run. A start taken by the 3rd
+       ``reg_clk`` edge after the ready outputs rise at the end of the clear
+       may also be acknowledged without effect. A start taken once
+       INIT_STATUS.done reads 1 runs.
    * - BIST start while BIST runs
      - Acknowledged as any start, and ignored. A start taken within 6 ``clk``
        cycles before the ready outputs rise at the end of the run may start a
