@@ -98,11 +98,11 @@ ci-early-bad:
 	    echo "FAIL: the early verdict reader passed tests/cases/ci/$$case.log"; exit 1; fi; \
 	done; echo "PASS: the early verdict reader rejected the three bad logs"
 
-# Run the own checks that need no routed layout, and read CONFIG from the
-# placed netlist
+# Run the own checks that need no routed layout, with the power-up bench,
+# and read CONFIG from the placed netlist
 ci-own:
 	$(MAKE) --no-print-directory own-reset-x-rtl own-reset-x-bad own-slvt own-slvt-bad own-config own-define-bad \
-	  OWN_NETLIST=$(CI_PLACED).v
+	  sim-powerup sim-powerup-bad OWN_NETLIST=$(CI_PLACED).v
 
 # Write any stage's database as a netlist, for equivalence and the own checks
 $(BUILD)/flow/%.v: $(BUILD)/flow/%.odb flow/write_netlist.tcl

@@ -92,7 +92,7 @@ sim-windows-bad:
 # by a directed bench that writes two of them by name. The main bench runs on
 # netlists too and never reaches inside the design.
 POWERUP_SOURCES = tb/fakeram_256x128.sv tb/icg_model.sv $(1) tb/powerup_tb.sv
-POWERUP_BAD_RTL := $(patsubst rtl/mpt_core_status.sv,tests/cases/powerup/mpt_core_status_unguarded.sv,$(TB_RTL))
+POWERUP_BAD_RTL := $(patsubst %/mpt_core_status.sv,tests/cases/powerup/mpt_core_status_unguarded.sv,$(TB_RTL))
 POWERUP_STATES ?= given zero random:1 random:2 random:3 random:4 random:5 random:6
 
 # Build the bench from the RTL in $(2) into folder $(1), then run each state
@@ -127,12 +127,12 @@ endef
 
 .PHONY: sim-powerup sim-powerup-bad
 
-sim-powerup:
+sim-powerup: $(if $(ECO_DIR),eco-rtl,$(TB_RTL))
 	$(call powerup_run,$(TB_BUILD)/powerup,$(TB_RTL),$(POWERUP_STATES))
 
 # Show that the power-up check fails on the core-side status module from
 # before the command was held off through the table clear
-sim-powerup-bad:
+sim-powerup-bad: $(if $(ECO_DIR),eco-rtl,$(TB_RTL))
 	@mkdir -p $(TB_BUILD)/powerup_bad
 	@$(MAKE) --no-print-directory powerup-bad-run 2>&1 | tee $(TB_BUILD)/powerup_bad/check.log; status=$${PIPESTATUS[0]}; \
 	if [ $$status -eq 0 ]; then echo "FAIL: the power-up check passed a bad input"; exit 1; fi; \
@@ -143,6 +143,9 @@ sim-powerup-bad:
 .PHONY: powerup-bad-run
 powerup-bad-run:
 	$(call powerup_run,$(TB_BUILD)/powerup_bad,$(POWERUP_BAD_RTL),given)
+
+# The power-up bench and its bad input join the own checks
+own-checks: sim-powerup sim-powerup-bad
 
 # Whole bench at each write-cache depth of the accepted range, outside CI
 # (DEPTHS="4 5" for the depths below it)
