@@ -65,9 +65,7 @@
       "+test=registers +seed=7",
       "+test=turns +seed=8",
       "+test=reset_bist +seed=9",
-      "+test=reset_edges +seed=10",
-      "+test=bist_in_reset +seed=11",
-      "+test=reset_hold +seed=12"
+      "+test=reset_edges,bist_in_reset,reset_hold +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

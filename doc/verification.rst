@@ -112,7 +112,8 @@ Clocks and options
 2.x). ``reg_clk`` runs at 4.01 times that period, 0.25% slower than four
 core cycles, so that the two clocks pass through every phase of each other
 during a run, unless ``+reg_period_ns`` gives its period (section "1.2 GHz
-grade" below). The test is chosen with ``+test=NAME``. A watchdog ends any
+grade" below). The test is chosen with ``+test=NAME``, and several run in order with
+``+test=NAME,NAME``. A watchdog ends any
 run after 200,000 core cycles with ``BENCH FAIL``.
 
 Runs
@@ -255,14 +256,16 @@ arrived.
        stall checks and polls of BIST_STATUS watch, and the register reset
        must erase nothing.
      - Case (b), R-2
-   * - ``+test=reset_edges +seed=10``
-     - Core resets of exactly 4 cycles that fall 0.95 and 0.05 of a period
-       after an edge, and register resets of 4 cycles likewise, each with
-       requests held on every port. Outputs must change only at edges, no
+   * - ``+test=reset_edges,bist_in_reset,reset_hold +seed=10``
+     - Three tests in one run, ``reset_edges`` and then the two below,
+       because sign-off takes at most 12 runs. ``reset_edges``: core resets
+       of exactly 4 cycles that fall 0.95 and 0.05 of a period after an
+       edge, and register resets of 4 cycles likewise, each with requests
+       held on every port. Outputs must change only at edges, no
        transfer may be taken in reset, and every held request must be taken
        in the first ready cycle after the reset.
      - Case (c), DR-7, R-3
-   * - ``+test=bist_in_reset +seed=11``
+   * - ``bist_in_reset``, in the run above
      - 12 core resets of exactly 4 cycles in mid-traffic, each with a BIST
        start taken at the first or second ``reg_clk`` edge after ``rst_n``
        falls. The fall lands 0 to 2 core cycles plus a random fraction of a
@@ -271,7 +274,7 @@ arrived.
        the readies must rise at the end of the clear, and BIST_STATUS must
        read zero and INIT_STATUS 0x2 afterwards.
      - Interface, requests meeting a reset or BIST
-   * - ``+test=reset_hold +seed=12``
+   * - ``reset_hold``, in the run above
      - 6 core resets of 6 cycles, each after a burst of 8 lookups of
        distinct entries on all three ports, with ``rst_n`` falling in the
        cycle that ends 1, 2 or 3 edges after the edge that takes the last

@@ -2620,6 +2620,27 @@ module haiphong_mpt_tb;
     sweep_table("after the resets that dropped lookups");
   endtask
 
+  // Run one test by name
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "random": test_random();
+      "collisions": test_collisions();
+      "overrate": test_overrate();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "bist": test_bist();
+      "bist_fault": test_bist_fault();
+      "registers": test_registers();
+      "turns": test_turns();
+      "reset_bist": test_reset_bist();
+      "reset_edges": test_reset_edges();
+      "bist_in_reset": test_bist_in_reset();
+      "reset_hold": test_reset_hold();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // Watchdog
   task automatic watchdog(int unsigned limit_cycles);
     #(limit_cycles * period_ns);
@@ -2791,23 +2812,18 @@ module haiphong_mpt_tb;
     join_none
 
     start_up();
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "collisions": test_collisions();
-      "overrate": test_overrate();
-      "core_reset": test_core_reset();
-      "reg_reset": test_reg_reset();
-      "bist": test_bist();
-      "bist_fault": test_bist_fault();
-      "registers": test_registers();
-      "turns": test_turns();
-      "reset_bist": test_reset_bist();
-      "reset_edges": test_reset_edges();
-      "bist_in_reset": test_bist_in_reset();
-      "reset_hold": test_reset_hold();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // Run the tests that +test names, in order, separated by commas.
+    // Sign-off takes at most 12 runs, so later tests share a run.
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          run_test(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+    end
     finish_run();
   end
 
