@@ -9,7 +9,7 @@ haiphong_mpt,bench_virus_start_ns,402
 haiphong_mpt,cell_area_um2,8337.53
 haiphong_mpt,core_area_um2,44747.8
 haiphong_mpt,die_area_um2,46707.3
-haiphong_mpt,excepted_endpoints,4276
+haiphong_mpt,excepted_endpoints,4290
 haiphong_mpt,exceptions,15
 haiphong_mpt,hold_slack_ns,0.014803
 haiphong_mpt,max_delays_ns,11
@@ -29,7 +29,7 @@ haiphong_mpt_compact,bench_virus_start_ns,402
 haiphong_mpt_compact,cell_area_um2,7383.22
 haiphong_mpt_compact,core_area_um2,42802.2
 haiphong_mpt_compact,die_area_um2,44733.8
-haiphong_mpt_compact,excepted_endpoints,4252
+haiphong_mpt_compact,excepted_endpoints,4258
 haiphong_mpt_compact,exceptions,15
 haiphong_mpt_compact,hold_slack_ns,0.012005
 haiphong_mpt_compact,max_delays_ns,11
@@ -69,7 +69,7 @@ haiphong_mpt_fast,bench_virus_start_ns,366
 haiphong_mpt_fast,cell_area_um2,8368.13
 haiphong_mpt_fast,core_area_um2,44747.8
 haiphong_mpt_fast,die_area_um2,46707.3
-haiphong_mpt_fast,excepted_endpoints,4284
+haiphong_mpt_fast,excepted_endpoints,4294
 haiphong_mpt_fast,exceptions,15
 haiphong_mpt_fast,hold_slack_ns,0.020343
 haiphong_mpt_fast,max_delays_ns,10.833
