@@ -49,7 +49,7 @@ haiphong_mpt_compact_eco,bench_virus_start_ns,402
 haiphong_mpt_compact_eco,cell_area_um2,7390.02
 haiphong_mpt_compact_eco,core_area_um2,42802.2
 haiphong_mpt_compact_eco,die_area_um2,44733.8
-haiphong_mpt_compact_eco,excepted_endpoints,4252
+haiphong_mpt_compact_eco,excepted_endpoints,4258
 haiphong_mpt_compact_eco,exceptions,15
 haiphong_mpt_compact_eco,hold_slack_ns,0.011986
 haiphong_mpt_compact_eco,max_delays_ns,11
