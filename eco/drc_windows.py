@@ -38,7 +38,7 @@ def read_def(path):
     die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     components = {}
     section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+\w+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", section, re.M):
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)\s+(?:\+\s+SOURCE\s+\w+\s+)?\+\s+\w+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", section, re.M):
         name, master, x, y, orient = match.groups()
         components[name.replace("\\", "")] = (master, int(x) / units, int(y) / units, orient)
     nets = {}

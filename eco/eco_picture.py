@@ -10,7 +10,7 @@ matplotlib.use("Agg")
 import matplotlib.pyplot as plt  # noqa: E402
 from matplotlib.patches import Rectangle  # noqa: E402
 
-COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM|LOCKED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.M)
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+(?:\+\s+SOURCE\s+\w+\s+)?\+\s+(?:PLACED|FIXED|FIRM|LOCKED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.M)
 
 
 # Read the die, the units and the placed components of a DEF
@@ -37,7 +37,8 @@ def main():
     passive = ("FILLER", "DECAP", "TAPCELL")
     added = {n: c for n, c in final.items() if n not in start and not c[0].startswith(passive)}
     removed = {n: c for n, c in start.items() if n not in final and not c[0].startswith(passive)}
-    resized = {n: c for n, c in final.items() if n in start and start[n][0] != c[0]}
+    resized = {n: c for n, c in final.items()
+               if n in start and start[n][0] != c[0] and not (c[0].startswith(passive) and start[n][0].startswith(passive))}
     print(f"eco_picture: {len(added)} cells added, {len(removed)} removed, {len(resized)} resized")
 
     figure, axes = plt.subplots(figsize=(12, 6.2))
