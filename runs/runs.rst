@@ -78,6 +78,13 @@ S25 (release-1.2.rst)                  56fb296  release, r17 rebuilt  +51.5 ps  
 S26 (release-1.2.rst)                  56fb296  sign-off of f4        +17.0 ps    0          +20.3 ps   n/a       0    8,368.1 um2
 S27 (release-1.2.rst)                  56fb296  sign-off of c2        +35.9 ps    0          +12.0 ps   n/a       0    7,383.2 um2
 S28 (release-1.2.rst)                  56fb296  sign-off of e2        +36.0 ps    0          +12.0 ps   n/a       0    7,390.0 um2
+r18 (reset-bist-repair.rst)            38bd593  GDS                   +48.1 ps    0          +15.0 ps   not read  0    8,300.9 um2
+c3 (reset-bist-repair.rst)             38bd593  GDS                   +64.3 ps    0          +13.2 ps   not read  0    7,362.3 um2
+f5 (reset-bist-repair.rst)             38bd593  GDS                   +18.0 ps    0          +20.4 ps   not read  0    8,369.4 um2
+e3 (reset-bist-repair.rst)             1fee007  GDS, ECO on c3        +33.3 ps    0          +13.2 ps   n/a       0    7,369.0 um2
+S29 (reset-bist-repair.rst)            38bd593  sign-off of r18       +62.2 ps    0          +14.5 ps   n/a       0    8,300.9 um2
+S30 (reset-bist-repair.rst)            6b0e126  release, r18 rebuilt  +62.2 ps    0          +14.5 ps   n/a       0    8,300.9 um2
+S31 (reset-bist-repair.rst)            6b0e126  release run of f5     +29.1 ps    0          +17.9 ps   n/a       0    8,369.4 um2
 =====================================  =======  ====================  ==========  =========  =========  ========  ===  ===========
 
 Runs f1 to S14 are the 1.2 GHz grade (``make CONFIG=haiphong_mpt_fast``),
@@ -97,6 +104,13 @@ r16 and e2 from clean clones of the same commit. All four gave SIGNOFF
 PASS, once the bench's locked copy was renewed.
 Run S22 repeated S18's command from a clean clone of commit accf7cb on a
 replaced machine, and rebuilt f4 byte for byte with S18's figures.
+
+Runs r18 to S33 carry the reset and BIST repair of commit 38bd593
+(releases 1.2.1, 3.0.1, 2.0.1 and 2.1.1). The slacks of r18, c3, e3 and f5
+are the router's estimate at the last stage (e3's after its BIST repair),
+those of S29 to S33 sign-off's worst over every mode and corner. S29 was a
+whole sign-off of r18 before the new bench runs, and failed record on the
+excepted endpoints alone.
 
 Runs r17a to S25 are release 1.2, layout r17 with spare cells under the
 kit's SRAM figures (``make``, the default configuration). The slacks of
