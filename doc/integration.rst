@@ -3,9 +3,10 @@ Integration notes
 
 Haiphong-MPT is one flat hard block with twelve SRAMs inside, and the die
 carries eight copies. This guide tells you how to place, connect, time, power
-and test a copy. What the ports and registers do is in the interface
-document. Every figure names the run that made it; the runs are listed in
-``runs/runs.rst``.
+and test a copy of release 1.2.1, which is built as layout r18. What the
+ports and registers do is in the interface document. Every figure names the
+run or the make target that made it, and the record "Layout runs" lists the
+runs. Release 1.2.1's release run is S30, at commit 6b0e126.
 
 Placing a copy
 --------------
@@ -99,9 +100,8 @@ added.
   in setup or in hold, by more than 5 ps.
 
 The table gives the largest gain of the view over the flat timing in each
-group of ports, in ps (a negative figure is the view's pessimism): before the
-change, on release 1.0's views of layout r15, and after it, on the views of
-layout r16 (``runs/views-frame.rst``).
+group of ports, in ps, where a negative figure is the view's pessimism
+(``make check-views`` on the views of layout r18, commit 6b0e126).
 
 .. list-table::
    :header-rows: 1
@@ -109,107 +109,84 @@ layout r16 (``runs/views-frame.rst``).
    * - Corner
      - Clock
      - Ports
-     - Setup, r15 views
-     - Hold, r15 views
-     - Setup, r16 views
-     - Hold, r16 views
+     - Setup
+     - Hold
    * - SS
      - ``clk``
      - lookup and update requests
-     - +39.7
-     - +68.2
-     - -0.1
+     - -0.0
      - +0.1
    * - SS
      - ``clk``
      - lookup responses, ready outputs
-     - +56.6
-     - +28.2
-     - -12.7
-     - -10.4
+     - -14.4
+     - -12.0
    * - SS
      - ``reg_clk``
      - register inputs
-     - +11.7
-     - +11.0
      - +0.4
      - -0.2
    * - SS
      - ``reg_clk``
      - register outputs
-     - +3.2
-     - +3.2
      - -8.5
-     - -7.6
+     - -7.8
    * - TT
      - ``clk``
      - lookup and update requests
-     - +29.6
-     - +51.1
      - -0.0
      - +0.1
    * - TT
      - ``clk``
      - lookup responses, ready outputs
-     - +42.7
-     - +21.4
-     - -9.2
-     - -7.5
+     - -10.4
+     - -8.8
    * - TT
      - ``reg_clk``
      - register inputs
-     - +8.2
-     - +7.7
      - +0.3
      - -0.2
    * - TT
      - ``reg_clk``
      - register outputs
-     - +2.4
-     - +2.5
-     - -5.7
-     - -5.1
+     - -5.8
+     - -5.2
    * - FF
      - ``clk``
      - lookup and update requests
-     - +24.6
-     - +43.5
      - -0.0
      - +0.1
    * - FF
      - ``clk``
      - lookup responses, ready outputs
-     - +36.9
-     - +18.1
-     - -7.1
-     - -6.0
+     - -8.3
+     - -7.0
    * - FF
      - ``reg_clk``
      - register inputs
-     - +6.1
-     - +5.8
      - +0.2
      - -0.0
    * - FF
      - ``reg_clk``
      - register outputs
-     - +1.9
-     - +2.0
      - -4.2
      - -3.7
 
-The inputs agree within 0.5 ps. The outputs stay 4 to 18 ps pessimistic
-(r16), by the credit that the flat timing takes for the clock path that a
-launching register shares with the reference register, which the view cannot
-hold for each register. Two further margins remain that the check does not
-show. Sign-off chooses its reference register with every corner loaded and
-the views with one, so the two registers can differ. In run S6 sign-off's
-registers arrived 0.3 to 1.8 ps earlier (early) and 1.6 to 2.6 ps earlier
-(late) than the views', so against sign-off's own flat timing of r16 the
-inputs gain up to 1.9 ps in hold, at TT, and lose up to 2.6 ps in setup. A top
-that times the views with propagated clocks counts the derate spread of its
-own tree to the clock pin as well, so it sees the added margin twice, 24 ps
-at SS on ``clk`` (r16).
+The inputs agree within 0.5 ps. The outputs stay 3.7 to 24.8 ps
+pessimistic, the most at the ready outputs and lookup responses at FF, by
+the credit that the flat timing takes for the clock path that a launching
+register shares with the reference register, which the view cannot hold for
+each register. Two further margins remain that the check does not show.
+Sign-off chooses its reference register with every corner loaded and the
+views with one, so the two registers can differ. This was measured on layout
+r16 only, in run S6, and not on r18: there sign-off's registers arrived 0.3
+to 1.8 ps earlier (early) and 1.6 to 2.6 ps earlier (late) than the views',
+so against sign-off's own flat timing the inputs gained up to 1.9 ps in
+hold, at TT, and lost up to 2.6 ps in setup. A top that times the views with
+propagated clocks counts the derate spread of its own tree to the clock pin
+as well, so it sees the added margin twice. On r18 that margin is 24.5 ps at
+SS on ``clk`` (``build/views/haiphong_mpt_SS.frame``, written by ``make
+views``).
 
 Clocks and timing
 -----------------
@@ -237,7 +214,7 @@ Every output comes straight from a flip-flop. Balance the top's tree so that
 the edge reaches the block's clock pin earlier than the top's registers by
 the block's mean insertion delay. ``make insertion`` gives it from the final
 database with its parasitics, one corner at a time, with an ideal edge at the
-clock ports and no derates (layout r16, the same as r15):
+clock ports and no derates (layout r18, commit 6b0e126):
 
 .. list-table::
    :header-rows: 1
@@ -247,20 +224,21 @@ clock ports and no derates (layout r16, the same as r15):
      - TT
      - FF
    * - ``clk``, mean over the registers
-     - 281.0 ps
-     - 207.6 ps
-     - 165.4 ps
+     - 292.7 ps
+     - 217.7 ps
+     - 174.7 ps
    * - ``clk``, earliest register to latest SRAM pin
-     - 264.6 to 326.4 ps
-     - 194.4 to 242.5 ps
-     - 153.4 to 196.6 ps
+     - 276.0 to 332.5 ps
+     - 205.7 to 250.3 ps
+     - 165.0 to 202.9 ps
    * - ``reg_clk``, mean over the registers
-     - 54.5 ps
-     - 41.2 ps
-     - 33.7 ps
+     - 55.2 ps
+     - 41.6 ps
+     - 34.0 ps
 
-The twelve SRAM clock pins come 15 to 17 ps after the latest register at
-every corner, an estimate on the SRAM's typical view. The timing views give
+The latest of the twelve SRAM clock pins comes 4.2 ps after the latest
+register at SS, 9.8 ps at TT and 13.2 ps at FF, an estimate on the SRAM's
+typical view. The timing views give
 the reference register's arrival as both clock-tree paths (see Views).
 
 Power
@@ -268,25 +246,26 @@ Power
 
 The block is fed only from the bump array over it, and each bump lands on
 its own rail's strap on M9 and M8. At the virus power each rail carries
-78.6 mA (55.0 mW at 0.70 V, sign-off run S6). The most loaded VDD bump, at
-(275, 75) um, carries 11.4 mA, and the most loaded VSS bump, at
-(75, 125) um, 10.6 mA, against a mean of 8.8 mA on both rails.
+79.0 mA (55.30 mW at 0.70 V, sign-off run S30 on layout r18). The most
+loaded VDD bump, at (275, 75) um, carries 11.2 mA, and the most loaded VSS
+bump, at (75, 125) um, 10.7 mA, against a mean of 8.9 mA on VDD and 8.8 mA
+on VSS.
 
-The block's own static drop is 4.55 mV on VDD and 5.12 mV on VSS at the
-virus power, and 5.69 mV and 6.40 mV at 1.25 times (0.90% and 1.02% of the
+The block's own static drop is 4.73 mV on VDD and 5.49 mV on VSS at the
+virus power, and 5.91 mV and 6.86 mV at 1.25 times (0.94% and 1.09% of the
 slow corner's 0.63 V), against the specification's 3% at 1.25 times, which
-is 18.9 mV (sign-off run S6 on layout r16; sign-off solves at TT's 0.70 V,
-where the same drops are 0.81% and 0.91%). Both worst nodes lie in the
-south band, 10 um above the south edge, where the port registers, the
-level-two XOR and the update paths sit: VDD's at (165.7, 10.0) um under a
-clock leaf buffer, 43 um from the nearest VDD bump, and VSS's at
-(149.4, 10.8) um, 29 um from the nearest VSS bump. The south band lies
+is 18.9 mV (sign-off run S30 on layout r18; sign-off solves at TT's 0.70 V,
+where the same drops are 0.84% and 0.98%). Both worst nodes lie in the
+south band, about 6 um above the south edge, where the port registers, the
+level-two XOR and the update paths sit: VDD's at (189.0, 5.7) um under a
+clock leaf buffer, 40.9 um from the nearest VDD bump, and VSS's at
+(126.6, 6.5) um, 51.8 um from the nearest VSS bump. The south band lies
 below the lowest bump row at y = 25 um and draws the densest logic current.
 The drops of the bump array and package above the block add to the block's
 own, so set the chip's budget above the bumps with the block's figure taken
 off the whole allowance.
-``make ir-figures`` gives these figures from a sign-off run, and
-``runs/ir_map_VDD.png`` and ``runs/ir_map_VSS.png`` show the maps at 1.25
+``make ir-figures`` gives these figures from sign-off run S30's solve, and
+``runs/ir_map_VDD.png`` and ``runs/ir_map_VSS.png`` show its maps at 1.25
 times.
 
 Decoupling
@@ -297,7 +276,7 @@ cells, and only gaps narrower than the smallest decap hold plain fillers.
 A decap sits between VDD and VSS, so the same capacitance serves both
 rails. ``make decap-figures`` simulates each decap master from the kit's
 transistor netlists, since Liberty has none, and counts them in the layout
-(layout r16):
+(layout r18, commit 6b0e126):
 
 .. list-table::
    :header-rows: 1
@@ -309,25 +288,25 @@ transistor netlists, since Liberty has none, and counts them in the layout
      - Decap leakage
    * - SS
      - 0.63 V, 100 C
-     - 77,099
-     - 253.5 pF
+     - 76,328
+     - 251.8 pF
      - 1.07 uW
    * - TT
      - 0.70 V, 25 C
-     - 77,099
-     - 292.0 pF
-     - 0.90 uW
+     - 76,328
+     - 290.1 pF
+     - 0.89 uW
    * - FF
      - 0.77 V, 0 C
-     - 77,099
-     - 347.4 pF
-     - 1.06 uW
+     - 76,328
+     - 345.1 pF
+     - 1.05 uW
 
-The south third of the die, where the worst drop lies, holds 125.4 pF of
+The south third of the die, where the worst drop lies, holds 124.8 pF of
 it at TT. The figures leave out the capacitance of the cells' own devices,
 the wells, the grid and the SRAMs, so plan the chip's decoupling with the
 block's figure as a lower bound. The decaps' leakage is not in sign-off's
-power, since Liberty has no decap cell, and adds 0.90 uW at TT.
+power, since Liberty has no decap cell, and adds 0.89 uW at TT.
 
 Estimates
 ---------
@@ -360,8 +339,8 @@ memories 1 and 3 rebuild its read, in 517 cycles each. The data alternates
 between complementary patterns.
 
 Sign-off's power over the window, at TT from the final netlist with its
-parasitics (run S6, an estimate on the SRAM's typical view, with each SRAM
-taken to at least 3 mW):
+parasitics (run S30 on layout r18, an estimate on the SRAM's typical view,
+with each SRAM taken to at least 3 mW):
 
 .. list-table::
    :header-rows: 1
@@ -369,17 +348,17 @@ taken to at least 3 mW):
    * - Part
      - Power
    * - SRAMs
-     - 36.98 mW
+     - 36.93 mW
    * - Registers
-     - 7.07 mW
+     - 7.05 mW
    * - Combinational cells
-     - 8.33 mW
+     - 8.70 mW
    * - Clock tree
-     - 2.59 mW
+     - 2.61 mW
    * - Total
-     - 54.97 mW
+     - 55.30 mW
 
-The decaps' leakage, 0.90 uW at TT (see Decoupling), is not in sign-off's
+The decaps' leakage, 0.89 uW at TT (see Decoupling), is not in sign-off's
 figure and does not change it at the digits given.
 
 Resets
@@ -409,8 +388,9 @@ Test
 
 Scan uses 16 chains from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 14
 on ``clk`` with 708 or 709 flops each, and chain 15 on ``reg_clk`` with 81
-(layout r16). Chains 2, 4, 7, 9, 12, 14 and 15 invert, since the kit's scan
-flop has only an inverted output. To shift:
+(layout r18, ``own-scan`` after run S30). Chains 2, 4, 7, 9, 12, 14 and 15
+invert, since the kit's scan flop has only an inverted output. The 50 spare
+flops are on no chain. To shift:
 
 #. Hold ``test_mode`` at 1, which bypasses the reset synchronizers, and drive
    ``clk`` and ``reg_clk`` from the same tester clock at up to 100 MHz.
@@ -452,36 +432,38 @@ What is open
      - Estimates on the SRAM's typical-only Liberty view (see Estimates).
    * - Timing views against flat timing
      - No port gains more than 0.5 ps over the flat timing. The outputs
-       are up to 18 ps harsher, and a top with propagated clocks counts the
-       derate margin of up to 24 ps twice (see Views).
+       are up to 24.8 ps harsher (r18), and a top with propagated clocks
+       counts the derate margin of up to 24.5 ps twice (see Views).
    * - DRC of the decap fill
-     - Sign-off's deck runs on 100 of the die's 496 windows. Two further
-       draws of 100 passed on r16, and no run has covered every window.
+     - Sign-off's deck runs on 100 of the die's 496 windows. On r18 only
+       its default draw ran (run S30). Two further draws of 100 passed on
+       layout r16 and were not repeated on r18. No run has covered every
+       window.
 
-Release 1.2: spare cells
-------------------------
+Spare cells
+-----------
 
-Release 1.2's layout r17 has release 1.1's outline, pins, pin order, bumps
-and SRAM row, and drops into the same slot; its figures are in the README
-(release run S25) and the record of r17, and the figures above that name
-r16 are release 1.1's. It holds 814 spare and tie cells in 37 clusters for
-a later fix made in metal and vias alone (specification, section "Spare
-cells: release 1.2").
+Layout r18 holds 814 spare and tie cells in 37 clusters, 25 in the band and
+12 in the channels, for a later fix made in metal and vias alone
+(specification, section "Spare cells: release 1.2"; ``own-spares`` after run
+S30). It keeps release 1.1's outline, pins, pin order, bumps and SRAM row,
+so a copy of release 1.2.1 drops into the slot of release 1.1 or 1.2. The
+README's main table gives release 1.2.1's sign-off figures from run S30.
 
 ``make views`` writes ``build/views/haiphong_mpt.spares.csv``, one row per
 cell: instance, cell, cluster (the cluster's tie-low cell names it), x and
 y in um at the DEF's placement point, and orientation. The list holds every
 cell of the final DEF whose inputs all sit on a tie cell's net and whose
-outputs drive nothing, and the tie cells whose loads are all such cells;
-it is found by connection, not by name, so after a fix a spare in use
+outputs drive nothing, and the tie cells whose loads are all such cells.
+It is found by connection, not by name, so after a fix a spare in use
 drops out of it. ``make check-spare-list`` checks it against the final DEF
 cell by cell, and ``make check-spare-list-bad`` shows the check failing on
 a list with one spare a site off its place.
 
-For the top, the spares change nothing: they are in no scan chain, on no
-clock net and on no port's path; their clocks and inputs are tied, so they
-draw leakage only (0.09 uW at TT in S25's power report). The views,
-checked with ``make check-views`` on r17, time the same ports within the
-same bounds as r16's. The 1.2 GHz grade holds no spares, so after a metal
-fix of r17 it is no longer a drop-in for that release until it is laid
-out again with the same fix.
+For the top, the spares change nothing. They are in no scan chain, on no
+clock net and on no port's path, and their clocks and inputs are tied, so
+they draw leakage only (0.09 uW at TT for the 814 cells of r18's list in
+S30's per-instance power report). The views of r18 pass ``make
+check-views`` within the bounds given in Views. The 1.2 GHz grade holds no
+spares, so after a metal fix of r18 it is no longer a drop-in for that
+release until it is laid out again with the same fix.
