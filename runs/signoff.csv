@@ -31,11 +31,11 @@ haiphong_mpt_compact,core_area_um2,42802.2
 haiphong_mpt_compact,die_area_um2,44733.8
 haiphong_mpt_compact,excepted_endpoints,4258
 haiphong_mpt_compact,exceptions,15
-haiphong_mpt_compact,hold_slack_ns,0.012005
+haiphong_mpt_compact,hold_slack_ns,0.008352
 haiphong_mpt_compact,max_delays_ns,11
 haiphong_mpt_compact,period_ns,1
 haiphong_mpt_compact,power_mw,54.4424
-haiphong_mpt_compact,setup_slack_ns,0.035858
+haiphong_mpt_compact,setup_slack_ns,0.070112
 haiphong_mpt_compact,synth_cells,38551
 haiphong_mpt_compact,timed_endpoints,63673
 haiphong_mpt_compact,wire_length_um,710492
@@ -51,11 +51,11 @@ haiphong_mpt_compact_eco,core_area_um2,42802.2
 haiphong_mpt_compact_eco,die_area_um2,44733.8
 haiphong_mpt_compact_eco,excepted_endpoints,4258
 haiphong_mpt_compact_eco,exceptions,15
-haiphong_mpt_compact_eco,hold_slack_ns,0.011986
+haiphong_mpt_compact_eco,hold_slack_ns,0.008464
 haiphong_mpt_compact_eco,max_delays_ns,11
 haiphong_mpt_compact_eco,period_ns,1
 haiphong_mpt_compact_eco,power_mw,54.467
-haiphong_mpt_compact_eco,setup_slack_ns,0.035952
+haiphong_mpt_compact_eco,setup_slack_ns,0.053675
 haiphong_mpt_compact_eco,synth_cells,38512
 haiphong_mpt_compact_eco,timed_endpoints,63673
 haiphong_mpt_compact_eco,wire_length_um,711315
