@@ -819,3 +819,48 @@ one pair of tie nets). It fails on an input not tied, a loaded output, a
 spare flop whose clock is not tied or that sits in a chain, and on any
 standard-cell site farther from a full cluster's centre than the bound of
 30 um (``spare_reach`` in the configuration's flow settings).
+
+Reset and BIST repair: releases 1.2.1, 2.0.1, 2.1.1 and 3.0.1
+---------------------------------------------------------------
+
+The command guard of section "Register block and crossings" and the lookup
+output register's enable, which holds ``lkN_rsp_data`` through the edge at
+which the logic reset acts, go into every release. They add four gates and
+change no port, cycle or register. Each release is laid out again by its
+released flow and settings, unchanged. A fix in r17's metal would keep its
+base layers, but the metal-only ECO's configuration and limits belong to
+that later job, so r17 is not patched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Release
+     - Layout
+     - Earlier layout
+   * - ``haiphong_mpt``
+     - 1.2.1
+     - r18, with release 1.2's spare plan
+     - r17
+   * - ``haiphong_mpt_fast``
+     - 3.0.1
+     - f5, frozen against r18
+     - f4
+   * - ``haiphong_mpt_compact``
+     - 2.0.1
+     - c3
+     - c2
+   * - ``haiphong_mpt_compact_eco``
+     - 2.1.1
+     - e3, the ECO on c3
+     - e2
+
+Release 2.1.1 takes the steps of section "Functional ECO of the compact
+derivative" with c3 in place of c2. The netlist patch is derived from c3's
+netlist, and adds 178 cells and 178 nets and removes 95 cells, four of them
+hold buffers on the old next-state cones. The ECO's size goals are set from
+that patch with release 2.1's margins (210 cells added, 95 removed, 50
+resized, none moved, 632 nets rerouted). c2's patch and checksums stay in
+``eco/compact_eco/c2/`` for the commit that last builds c2, which the README
+names. The sections above give each release's plan with the layout that it
+first shipped.
