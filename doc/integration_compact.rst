@@ -10,12 +10,10 @@ and registers do is in the interface document. CONFIG reads 0x0000_0066
 (latency 6, depth 6). Every figure names the run or the make target that
 made it, and the record "Layout runs" lists the runs.
 
-Release 2.0.1 is not signed off yet. Its release run S32, at commit 6b0e126,
-passed every sign-off check but record, which failed on the setup slack
-alone. Layout c3 has a setup slack of 70.1 ps at SS, against the 35.9 ps
-recorded from layout c2 with a bound of 20 ps (``fail setup_slack_ns:
-0.070112, recorded as 0.035858 (within 0.02)``). Every own check after it
-passed. The figures below that name S32 come from that run.
+Release 2.0.1 is signed off by its release run S34 at commit fe1bb16. Run
+S32 judged the same layout c3 at commit 6b0e126 and gave the same figures,
+but failed record on the setup slack alone, which was renewed before S34.
+The figures below that name S32 are therefore S34's too.
 
 You build the derivative's views with ``make CONFIG=haiphong_mpt_compact
 views`` into ``build/compact/views``, with the same file names as release

@@ -175,3 +175,58 @@ CI at commit 684a451 failed its function step in every configuration:
 sign-off's design check takes at most 12 bench runs, and the two new runs
 made 14. Every other step passed. Commit 1b17af7 joined the two tests to
 the ``reset_edges`` run (above).
+
+Release runs
+~~~~~~~~~~~~
+
+Each release run ran ``make CONFIG=... signoff SIGNOFF_ARGS=--release`` in a
+clean clone of its commit beside the project folder, so that the lock is
+compared, with an empty ``build/`` and HOME, one at a time. S30 built its
+layout inside the same command. For S31 to S35 ``make final`` (``make
+eco-final`` for the ECO) built the layouts in the clean clone first, while
+the run before was going, and the command then found every stage built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 62
+
+   * - Run
+     - Release, layout
+     - Commit
+     - Verdict
+   * - S30
+     - 1.2.1, r18
+     - 6b0e126
+     - SIGNOFF PASS, 29 passed with lock and record; every own check passed
+       (``runs/signoff_s30.txt``, ``runs/own_s30.txt``)
+   * - S31
+     - 3.0.1, f5
+     - 6b0e126
+     - SIGNOFF PASS, 30 passed with lock, frozen against r18 and record;
+       every own check passed (``runs/fast/signoff_s31.txt``,
+       ``runs/fast/own_s31.txt``)
+   * - S32
+     - 2.0.1, c3
+     - 6b0e126
+     - SIGNOFF FAIL on record alone: ``fail setup_slack_ns: 0.070112,
+       recorded as 0.035858 (within 0.02)``. 28 passed and every own check
+       passed (``runs/compact/signoff_s32.txt``)
+   * - S33
+     - 2.1.1, e3
+     - e4ae076
+     - stopped at its start, since its recorded slacks were e2's
+   * - S34
+     - 2.0.1, c3
+     - fe1bb16
+     - SIGNOFF PASS, 29 passed with lock and record; every own check passed
+       (``runs/compact/signoff_s34.txt``, ``runs/compact/own_s34.txt``)
+
+S32 failed record because c3's worst setup path, functional into an SRAM
+address pin at +70.1 ps, beats the +35.9 ps recorded for c2 (a BIST path
+into an SRAM data pin) by more than the 20 ps bound. Runs of the slack
+check alone with ``--record`` renewed the slacks of c3 (+70.1 ps setup,
++8.4 ps hold) and of e3 (+53.7 ps, +8.5 ps), commit fe1bb16, and S34 and
+S35 ran at that commit. c3's hold slack is 3.6 ps less than c2's, on
+lookup 0's address input at FF. S32 and S34 caught 29 of 30 mutants and 19
+of 20 in control logic; the two survivors, 14 and 100, are release 2.0's,
+listed in the README.

@@ -85,6 +85,9 @@ e3 (reset-bist-repair.rst)             1fee007  GDS, ECO on c3        +33.3 ps  
 S29 (reset-bist-repair.rst)            38bd593  sign-off of r18       +62.2 ps    0          +14.5 ps   n/a       0    8,300.9 um2
 S30 (reset-bist-repair.rst)            6b0e126  release, r18 rebuilt  +62.2 ps    0          +14.5 ps   n/a       0    8,300.9 um2
 S31 (reset-bist-repair.rst)            6b0e126  release run of f5     +29.1 ps    0          +17.9 ps   n/a       0    8,369.4 um2
+S32 (reset-bist-repair.rst)            6b0e126  release run of c3     +70.1 ps    0          +8.4 ps    n/a       0    7,362.3 um2
+S33 (reset-bist-repair.rst)            e4ae076  stopped at its start  n/a         n/a        n/a        n/a       n/a  n/a
+S34 (reset-bist-repair.rst)            fe1bb16  release run of c3     +70.1 ps    0          +8.4 ps    n/a       0    7,362.3 um2
 =====================================  =======  ====================  ==========  =========  =========  ========  ===  ===========
 
 Runs f1 to S14 are the 1.2 GHz grade (``make CONFIG=haiphong_mpt_fast``),
