@@ -230,8 +230,8 @@ ECO's layout is e3. You build its views with ``make
 CONFIG=haiphong_mpt_compact_eco views`` into ``build/compact_eco/views``,
 with the same file names, and ``make CONFIG=haiphong_mpt_compact_eco
 check-views`` checks them against the ECO's layout in
-``build/compact_eco/layout``. Release 2.1.1's release run is S33, at commit
-e4ae076.
+``build/compact_eco/layout``. Release 2.1.1 is signed off by its release
+run S35, at commit fe1bb16.
 
 Nothing changes at the ports. The index proof shows that no reachable state
 uses a read past the last entry, so every port sees the same sequence as in
@@ -265,7 +265,6 @@ decaps and 274.9 pF between VDD and VSS at TT (238.6 pF at SS, 327.0 pF at
 FF), 13 decaps and 0.3 pF less than c3 (``make
 CONFIG=haiphong_mpt_compact_eco decap-figures`` on layout e3).
 
-Power at the virus and the static IR drop have not been measured on e3.
-Release run S33 gives them. On e2 they were 54.47 mW, and 1.15% of 0.63 V
-on VSS at 1.25 times that power (run E2 and its own checks), and these are
-e2's figures, not e3's.
+Power at the virus is 54.64 mW on e3 (run S35), and the static IR drop at
+1.25 times that power is 6.92 mV, 1.10% of 0.63 V, on VSS and 5.63 mV,
+0.89%, on VDD (``own-ir`` after S35). Both are estimates, as for c3.

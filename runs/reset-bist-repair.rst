@@ -220,6 +220,13 @@ the run before was going, and the command then found every stage built.
      - fe1bb16
      - SIGNOFF PASS, 29 passed with lock and record; every own check passed
        (``runs/compact/signoff_s34.txt``, ``runs/compact/own_s34.txt``)
+   * - S35
+     - 2.1.1, e3
+     - fe1bb16
+     - SIGNOFF PASS, 30 passed with lock, frozen against c3, goals and
+       record; every own check passed, the ECO's range check, proofs and
+       equivalence included (``runs/compact_eco/signoff_s35.txt``,
+       ``runs/compact_eco/own_s35.txt``)
 
 S32 failed record because c3's worst setup path, functional into an SRAM
 address pin at +70.1 ps, beats the +35.9 ps recorded for c2 (a BIST path
@@ -230,3 +237,78 @@ S35 ran at that commit. c3's hold slack is 3.6 ps less than c2's, on
 lookup 0's address input at FF. S32 and S34 caught 29 of 30 mutants and 19
 of 20 in control logic; the two survivors, 14 and 100, are release 2.0's,
 listed in the README.
+
+Figures
+~~~~~~~
+
+Sign-off's figures of each release run, against the release before the
+repair (S25 on r17, S18 on f4, S10 on c2, S11 on e2). Slacks are the worst
+over every mode at SS (setup) and FF (hold).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Figure
+     - r17 / r18
+     - f4 / f5
+     - c2 / c3
+     - e2 / e3
+   * - Setup
+     - +51.5 / +62.2 ps
+     - +17.0 / +29.1 ps
+     - +35.9 / +70.1 ps
+     - +36.0 / +53.7 ps
+   * - Hold
+     - +14.8 / +14.5 ps
+     - +20.3 / +17.9 ps
+     - +12.0 / +8.4 ps
+     - +12.0 / +8.5 ps
+   * - Skew at SS (own)
+     - 67.9 / 53.3 ps
+     - 56.9 / 54.7 ps
+     - 57.8 / 56.8 ps
+     - 57.9 / 56.8 ps
+   * - IR on VSS at 1.25 times (own)
+     - 1.10 / 1.09%
+     - 1.30 / 1.28%
+     - 1.15 / 1.10%
+     - 1.15 / 1.10%
+   * - Power
+     - 54.86 / 55.30 mW
+     - 65.24 / 65.44 mW
+     - 54.44 / 54.61 mW
+     - 54.47 / 54.64 mW
+   * - Placed cells
+     - 52,212 / 51,617
+     - 53,838 / 53,727
+     - 46,863 / 46,643
+     - 46,947 / 46,726
+
+DRC of the ECO's changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+58 windows of e3 hold a changed cell or net. The deck's default draw in S35
+checked 29 of them. Five further draws were run on e3 with their own
+``--out`` and two jobs each (``signoff run
+signoff/haiphong_mpt_compact_eco.toml --only drc --seed N -j 2``): seeds 31,
+15, 11, 17 and 26, the draws that had covered e2's windows. Each passed,
+with 3 of 3 items, in 28 to 31 minutes beside the release runs. Seeds 31
+and 15 were run first. The windows that they and the default draw left
+were matched against the draws that held them on e2, which chose 11, 17
+and 26. Together the six draws checked all 58
+(``runs/compact_eco/drc_windows.txt``: "58 windows hold a changed cell or
+net, 0 not checked"). The windows that hold no change were checked only as
+far as these draws reach.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- DRC beyond the default draw on r18, c3 and f5.
+- The views of e3 against c3 (``eco/compare_views.py``). The integration
+  notes keep e2's comparison, marked as e2's.
+- ``make sim-depths`` and ``make model`` on the repaired RTL. The repair
+  touches no write cache, update or lookup data path.
+- The delay cells on r18's worst functional path were not read.
+- Sign-off's timer with release 1.2's SRAM figures on c3. The router's
+  timer gives 969.1 ps (func) and 949.3 ps (bist) on its own extraction.

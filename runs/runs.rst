@@ -88,6 +88,7 @@ S31 (reset-bist-repair.rst)            6b0e126  release run of f5     +29.1 ps  
 S32 (reset-bist-repair.rst)            6b0e126  release run of c3     +70.1 ps    0          +8.4 ps    n/a       0    7,362.3 um2
 S33 (reset-bist-repair.rst)            e4ae076  stopped at its start  n/a         n/a        n/a        n/a       n/a  n/a
 S34 (reset-bist-repair.rst)            fe1bb16  release run of c3     +70.1 ps    0          +8.4 ps    n/a       0    7,362.3 um2
+S35 (reset-bist-repair.rst)            fe1bb16  release run of e3     +53.7 ps    0          +8.5 ps    n/a       0    7,369.0 um2
 =====================================  =======  ====================  ==========  =========  =========  ========  ===  ===========
 
 Runs f1 to S14 are the 1.2 GHz grade (``make CONFIG=haiphong_mpt_fast``),
