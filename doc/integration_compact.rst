@@ -71,8 +71,8 @@ The update rule keeps its form with the smaller depth. An update port may
 carry at most 6 updates in any n < 20 consecutive cycles and at most
 6 + floor((n - 20)/4) in any n >= 20 cycles. A burst is therefore at most
 6 updates, against 8 in release 1.x, and one update every four cycles is
-sustained as before. Within the rule ``upN_ready`` never falls, whatever the
-lookup ports do within their rates.
+sustained as before. Within the rule, ``upN_ready`` keeps the promise of the
+interface document, section "Update traffic rule".
 
 Plan the pipelines' update queues for the shorter burst. One update every
 four cycles keeps to the rule only while R = 20 is at most 4 x 6 - 3 = 21,

@@ -562,8 +562,9 @@ Release 3.x is the full-size block closed at 1.2 GHz for the switch's
 faster parts. It drops into release 1.1's slot of the die: the outline, the
 pins and their order, the bump array and the SRAM row are those of release
 1.1, and so is the cycle timing at every port. The RTL is release 1.1's at
-``CACHE_DEPTH`` 8, unchanged, so the lookup latency stays 6 cycles and the
-update rule's R stays 20. It is a new layout of that RTL, not an ECO of r16.
+``CACHE_DEPTH`` 8 (release 3.0.1: release 1.2.1's, with the reset and BIST
+repair), so the lookup latency stays 6 cycles and the update rule's R stays
+20. It is a new layout of that RTL, not an ECO of r16.
 
 .. list-table::
    :header-rows: 1

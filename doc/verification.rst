@@ -242,7 +242,8 @@ arrived.
        with update 0 and on memory 2 with update 1. Then 18 first-credit
        rounds (design review case C-6, see below) on memories 0 and 2, and
        at depths 11 and 12 another 18 each on memories 1 and 3.
-       ``upN_ready`` may not fall while the port keeps to the rule, and the
+       ``upN_ready`` may not be low in a cycle in which one more update
+       keeps the port within its rule, and the
        run prints the slack, headroom and longest wait. Then, after a read of
        every entry, lookup 0 in every even cycle and lookup 1 in every odd
        cycle, while update 0 sends one update every four cycles: on the
@@ -301,8 +302,8 @@ reset. The ``reset_hold`` run carries that comparison through the reset, since
 the interface document (section "Lookups") has the data hold its last value
 while ``lkN_rsp_valid`` is low. After
 a register reset it waits 16 ``reg_clk`` cycles before it reads status, since
-the status copies restart then and the interface document gives no value for
-a read in between. The high-water mark is checked only against bounds (at
+the status copies restart then and a read in between may return a value from
+before the reset. The high-water mark is checked only against bounds (at
 least 4 after a burst of 8 back-to-back updates, at most ``CACHE_DEPTH``),
 since its exact value depends on drain order.
 
@@ -349,7 +350,8 @@ core side of the register crossings as it was before the command was held
 off through the table clear (``tests/cases/powerup/``), and passes only if
 the bench fails there on the readies. In that state the old module starts
 BIST before the clear ends, so the readies are still low at the 261st edge
-and BIST_STATUS reads 0x1. The check is not part of CI.
+and BIST_STATUS reads 0x1. Both run in CI and in every configuration's own
+checks.
 
 Results
 -------
@@ -1278,7 +1280,7 @@ the cut did not finish and stays a listed miss.
 1.2 GHz grade
 -------------
 
-The 1.2 GHz grade runs the same bench, unchanged, on release 1.1's RTL at
+The 1.2 GHz grade runs the same bench, unchanged, on release 1.2.1's RTL at
 depth 8. ``make CONFIG=haiphong_mpt_fast sim`` runs the twelve lines of the
 run list in both simulators with ``+period_ns=0.833 +reg_period_ns=4.0``,
 both taken from the clocks of ``design_fast.json``, so the register and BIST
