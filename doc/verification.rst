@@ -710,7 +710,10 @@ down). ``BENCH_JOBS`` sets how many depths build and run at once, three by
 default, and each build takes two threads.
 
 On the RTL of commit 8fc3bc6 every run passed at every depth from 6 to 12,
-and no update waited for ready. The whole bench's lowest slack is the
+and no update waited for ready. On the repaired RTL of release 1.2.1, at
+commit 67d468c, every run passed again at every depth, with the same update
+rate (25%) and the same lowest slacks of first credit (5), lone reads (9)
+and the whole bench (5); the other edge rounds' slack is not printed alone. The whole bench's lowest slack is the
 ``update rule edge`` line of ``turns``, which includes the first-credit
 rounds.
 

@@ -301,14 +301,30 @@ and 26. Together the six draws checked all 58
 net, 0 not checked"). The windows that hold no change were checked only as
 far as these draws reach.
 
+Depth bench and models
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make sim-depths`` and ``make model`` were run at commit 67d468c, whose RTL
+is release 1.2.1's. Every line of the run list passed at every depth from 6
+to 12, with the update rate and the lowest slacks of the earlier RTL. The
+three models passed and caught their planted faults. They read no RTL, so
+this run confirms only that they still build and pass.
+
+.. code-block:: text
+
+   depth 8:       FIGURE update_rate_pct 25
+   depth 8:       update rule edge: lowest slack 5 cycles (up0, first credit on memories 0 and 2, shift 0, half 0), ...
+   depth_bench: 0 of 7 depths failed
+   model l1_mem: pass        202464 states, 15497120 rules fired in 71s.
+   model pipeline: pass      524977 states, 3942153 rules fired in 41s.
+   model l1_rate: pass       484421 states, 2870067 rules fired in 29s.
+
 What was not run
 ~~~~~~~~~~~~~~~~
 
 - DRC beyond the default draw on r18, c3 and f5.
 - The views of e3 against c3 (``eco/compare_views.py``). The integration
   notes keep e2's comparison, marked as e2's.
-- ``make sim-depths`` and ``make model`` on the repaired RTL. The repair
-  touches no write cache, update or lookup data path.
 - The delay cells on r18's worst functional path were not read.
 - Sign-off's timer with release 1.2's SRAM figures on c3. The router's
   timer gives 969.1 ps (func) and 949.3 ps (bist) on its own extraction.
