@@ -319,12 +319,38 @@ this run confirms only that they still build and pass.
    model pipeline: pass      524977 states, 3942153 rules fired in 41s.
    model l1_rate: pass       484421 states, 2870067 rules fired in 29s.
 
+Delay on r18's worst functional path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's timer was run on r18 with the extraction of a sign-off run
+with ``--only timing`` (setup +62.2 ps, hold +14.5 ps, as in S30), one corner
+and mode a session (``flow/corner_paths.tcl``, then a report to and through
+the pin). The worst setup path at SS in ``func`` reads +59.1 ps. It runs
+from ``u_l1_2.slot_half[0]`` through 13 gates of the read issue and the
+BIST select to ``u_l1_2.u_sram_h1.u_ram/addr_in[0]``. The last cell is
+the hold buffer ``hold12943`` (HB1xp67), which takes 102 ps of the path at
+SS. It is the only delay cell on the path.
+
+The buffer sits on the pin's own segment, which the functional and BIST
+paths share. At FF it delays the pin by 40.7 ps, and the pin's hold slack
+with it is +40.3 ps in ``func`` (from ``u_l1_2.request_row[0]``) and
++65.4 ps in ``bist``. Without it the functional hold at the pin would be
+about zero against the SRAM's 50 ps hold time. Unlike r17's, this delay is
+needed by functional hold, not by BIST alone.
+
+.. code-block:: text
+
+   scene        pin            delay (ps)  arrival (ps)  slack (ps)
+   SS func max  hold12943/A          21.0        1090.0
+   SS func max  hold12943/Y         102.0        1192.0        59.1
+   FF func min  hold12943/Y          40.7         317.0        40.3
+   FF bist min  hold12943/Y          39.4         330.6        65.4
+
 What was not run
 ~~~~~~~~~~~~~~~~
 
 - DRC beyond the default draw on r18, c3 and f5.
 - The views of e3 against c3 (``eco/compare_views.py``). The integration
   notes keep e2's comparison, marked as e2's.
-- The delay cells on r18's worst functional path were not read.
 - Sign-off's timer with release 1.2's SRAM figures on c3. The router's
   timer gives 969.1 ps (func) and 949.3 ps (bist) on its own extraction.

@@ -10,7 +10,7 @@ clip's window is the grid cell under the centre of its vias, V1 to V8, which
 are cut at the halo. A draw counts as checked only where its run
 reported the drc check as passed. With --choose, the clips of draws that
 were stopped once clipped are read too, and a few of them are picked to
-cover the windows that no passed draw holds.
+cover the windows that the given draws leave.
 """
 
 import argparse
@@ -127,19 +127,22 @@ def main():
 
     # Read the draws that ran in full
     checked = {}
+    drawn = set()
     for label, folder in labelled(args.drc):
         windows, count = clipped_windows(folder, grid)
         passed, verdict = drc_passed(folder)
         print(f"drc_coverage: {label}: {count} clips, {len(windows)} windows, {verdict}")
+        drawn |= windows
         if passed:
             for window in windows:
                 checked.setdefault(window, []).append(label)
     missing = [w for w in grid.all() if w not in checked]
 
-    # Pick further draws, greedily, from the stopped ones
+    # Pick further draws, greedily, from the stopped ones, to cover what the
+    # draws above leave, whatever their verdict
     if args.choose is not None:
         offered = {label: clipped_windows(folder, grid)[0] for label, folder in labelled(args.choose)}
-        left = set(missing)
+        left = set(grid.all()) - drawn
         while left:
             label, windows = max(offered.items(), key=lambda item: (len(item[1] & left), item[0]))
             gain = windows & left
