@@ -167,9 +167,30 @@ on one figure alone: ``excepted_endpoints`` 4290 against 4276 recorded
 of the exceptions check alone with ``--record`` on r18, f5, c3 and e3
 renewed that figure of each configuration (4290, 4294, 4258 and 4258, from
 4276, 4284, 4252 and 4252), with every exception still matching paths and
-carrying its reason. Sign-off's report gives only the count, so which
-endpoints joined was not traced. Every other figure of S29 lay within its
-recorded bound.
+carrying its reason. Every other figure of S29 lay within its recorded
+bound.
+
+The 14 endpoints were traced later, by sign-off timing runs with ``--only
+timing`` on r17 (commit 200450d, DEF d760f853) and r18 and the router's
+timer on the same extraction. Every one of them belongs to the bound on the
+raw core reset (timing constraints, the ``set_max_delay`` and
+``set_false_path -hold`` from ``rst_n``), which covers 2 endpoints on r17 and
+4 on r18 in ``func`` and ``bist``, and 1,936 and 1,939 in ``shift``. The
+other exceptions cover the same counts on both. The joined endpoints are
+gate inputs on the path from ``rst_n`` through the scan bypass of the core
+reset (``logic_reset = test_mode ? raw_reset : logic_reset_q``), where the
+held ``test_mode`` ends the path. On r18 synthesis merged that bypass with
+the repaired guard into one AO32 gate (``_54543_``), which drives
+``core_busy_level``, ``bist_start`` and the ready registers and takes the raw
+reset on two pins (A2 and A3). On r17 the reset met one NAND input there.
+
+.. code-block:: text
+
+   endpoints of paths from rst_n, SS func   r17                r18
+                                            _44208_/A          _44179_/A
+                                                               _54543_/A2
+                                                               _54543_/A3
+                                            first_q$_DFF_P_/D  first_q$_DFF_P_/D
 
 CI at commit 684a451 failed its function step in every configuration:
 sign-off's design check takes at most 12 bench runs, and the two new runs

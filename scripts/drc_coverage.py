@@ -97,12 +97,11 @@ def drc_passed(folder):
     report = pathlib.Path(folder, "report.json")
     if not report.exists():
         return False, "no report.json"
-    data = json.loads(report.read_text())
-    for check in data.get("checks", []):
-        if check.get("name") == "drc":
-            status = str(check.get("status", "")).upper()
-            return status == "PASS", f"drc {status}"
-    return False, "no drc check in report.json"
+    check = json.loads(report.read_text()).get("checks", {}).get("drc")
+    if not check:
+        return False, "no drc check in report.json"
+    status = str(check.get("status", "")).lower()
+    return status == "pass", f"drc {status}"
 
 
 def labelled(entries):
