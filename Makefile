@@ -197,3 +197,12 @@ signoff: $(SIGNOFF_LAYOUT)
 	exit $$status
 
 FORCE:
+
+# Every DRC window of the die with the passed draws that checked it, from
+# the folders of sign-off DRC runs given as LABEL=FOLDER in DRC_DRAWS; fails
+# while a window is unchecked
+DRC_DRAWS ?= default=build/signoff/$(CONFIG)
+.PHONY: drc-coverage
+drc-coverage: $(B)/haiphong_mpt.def
+	@mkdir -p $(RUNS_DIR)
+	$(GDS_PYTHON) scripts/drc_coverage.py --def $< --drc $(DRC_DRAWS) --out $(RUNS_DIR)/drc_windows.txt

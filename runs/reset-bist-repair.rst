@@ -370,7 +370,8 @@ needed by functional hold, not by BIST alone.
 What was not run
 ~~~~~~~~~~~~~~~~
 
-- DRC beyond the default draw on r18, c3 and f5.
+- DRC beyond the default draw on r18, c3 and f5, in these runs. Later draws
+  are in the record of the further DRC draws.
 - The views of e3 against c3 (``eco/compare_views.py``). The integration
   notes keep e2's comparison, marked as e2's.
 - Sign-off's timer with release 1.2's SRAM figures on c3. The router's

@@ -163,6 +163,12 @@ def main():
             draws = ",".join(checked.get(window, [])) or "-"
             lines.append(f"{column} {row} " + " ".join(f"{v:.2f}" for v in box) + f" {draws}")
         pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
+    # Map of the die, north row first: the number of passed draws that
+    # checked each window, or a dot
+    for row in reversed(range(grid.rows)):
+        marks = "".join(str(min(len(checked.get((column, row), [])), 9)) if (column, row) in checked else "."
+                        for column in range(grid.columns))
+        print(f"drc_coverage: row {row:2d} {marks}")
     print(f"drc_coverage: {len(grid.all()) - len(missing)} of {len(grid.all())} windows checked by a passed draw, "
           f"{len(missing)} not checked" + (f"; wrote {args.out}" if args.out else ""))
     if missing:
