@@ -4,8 +4,9 @@ Further DRC draws on r18, f5 and c3
 Sign-off's DRC deck checks a draw of the die's windows of about 10 um: 100
 of r18's and f5's 496, 93 of c3's 465. Releases 1.2.1, 3.0.1 and 2.0.1
 were signed off on the default draw alone (runs S30, S31 and S34). These
-runs check further windows of the same layouts, rebuilt at commit 67d468c
-with the recorded DEFs (r18 3e324e43, f5 13186609, c3 92c97306).
+runs check further windows of the same layouts, rebuilt with the recorded
+DEFs, r18 at commit 67d468c (3e324e43) and f5 and c3 at fadf199 (13186609
+and 92c97306).
 
 Choice of draws
 ---------------

@@ -90,8 +90,8 @@ S33 (reset-bist-repair.rst)            e4ae076  stopped at its start  n/a       
 S34 (reset-bist-repair.rst)            fe1bb16  release run of c3     +70.1 ps    0          +8.4 ps    n/a       0    7,362.3 um2
 S35 (reset-bist-repair.rst)            fe1bb16  release run of e3     +53.7 ps    0          +8.5 ps    n/a       0    7,369.0 um2
 D1 (drc-draws.rst)                     67d468c  DRC draws of r18      n/a         n/a        n/a        n/a       0    8,300.9 um2
-D2 (drc-draws.rst)                     67d468c  DRC draws of f5       n/a         n/a        n/a        n/a       0    8,369.4 um2
-D3 (drc-draws.rst)                     67d468c  DRC draws of c3       n/a         n/a        n/a        n/a       0    7,362.3 um2
+D2 (drc-draws.rst)                     fadf199  DRC draws of f5       n/a         n/a        n/a        n/a       0    8,369.4 um2
+D3 (drc-draws.rst)                     fadf199  DRC draws of c3       n/a         n/a        n/a        n/a       0    7,362.3 um2
 =====================================  =======  ====================  ==========  =========  =========  ========  ===  ===========
 
 Runs f1 to S14 are the 1.2 GHz grade (``make CONFIG=haiphong_mpt_fast``),
